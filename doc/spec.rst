@@ -1,0 +1,320 @@
+.. ===========================================================================
+.. spec.rst : Raglan-EINJ design specification
+.. ===========================================================================
+
+===================================
+Raglan-EINJ design specification
+===================================
+
+Raglan-EINJ is one slice of the tester's RS-FEC symbol-error injector. It sits
+in line between the receive and transmit PMA gearboxes of one 400GBASE-R port
+and carries sixteen 32-bit PCS lanes, 512 bits a cycle at 1.0 GHz, enough for
+the port's 425 Gb/s. It locks each lane to its alignment markers, deskews the
+lanes to whole words, puts them in PCS lane order and XORs programmed 10-bit
+values into chosen RS(544,514) symbols. The behaviour at the ports and
+registers is specified in the Raglan-EINJ interface specification. This
+document gives the structure, the sizes and the margins behind it.
+
+The block is one flat level, ``raglan_einj``, on ASAP7 with the metal stack
+cut to M1 to M7. It holds about 48,000 instances and 13 SRAM macros.
+
+1 Units
+=======
+
+The units are listed in data-flow order in Table 1. Each is one module in its
+own file. Memories, clock gates and synchronizers sit behind wrappers.
+
+.. table:: Table 1. Units
+
+   ====================  ======  =====  ===============================================================
+   unit                  copies  clock  function
+   ====================  ======  =====  ===============================================================
+   ``lane_lock``         16      core   input register, AM search at 32 offsets, lane number, lock
+   ``deskew_pair``       8       core   one 128x64 register file for two lanes, window, read buffers
+   ``deskew_ctrl``       1       core   alignment state, common read index, release, skew status
+   ``lane_reorder``      1       core   16x16 crossbar of 32-bit lanes into PCS lane order
+   ``codeword_tracker``  1       core   symbols that start in each released word, per way
+   ``event_engine``      1       core   schedule, pattern banks, event queues, pooled slot choice
+   ``symbol_steer``      1       core   shift to bit offset, steer to lane, carry, XOR, output register
+   ``reg_bank``          1       core   registers, table access, core side of the request handshake
+   ``ring_node``         1       ring   frame receive and forward, ring side of the handshake
+   ====================  ======  =====  ===============================================================
+
+The wrappers are listed in Table 2.
+
+.. table:: Table 2. Wrappers
+
+   ================  ==========================================================================
+   wrapper           contents
+   ================  ==========================================================================
+   ``deskew_ram``    ``fakeregfile_128x64``, read and write clocks both on ``core_clk``
+   ``pattern_ram``   ``fakeram_256x64``, single port
+   ``schedule_ram``  ``fakeram7_256x32``, single port
+   ``clock_gate``    ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``
+   ``sync_bit``      two-flop synchronizer
+   ``reset_sync``    asynchronous assertion, synchronized release, bypassed by ``test_mode``
+   ================  ==========================================================================
+
+2 Pipeline and latency
+======================
+
+The lane data path has eight registers from the west pins to the east pins,
+as Table 3 lists. A word presented in cycle c is held in stage k during cycle
+c + k and at the east pins in cycle c + 8. The interface specification allows
+9 cycles, so one cycle stays in reserve. The data path never shifts bits: a
+lane keeps its received framing and its AM offset is used only to place
+events. No bit of the last-arriving lane waits for a later word, so the
+latency does not depend on the offsets and is the same after every relock.
+
+.. table:: Table 3. Pipeline
+
+   =====  ==========================================================  ====================
+   stage  register                                                    unit
+   =====  ==========================================================  ====================
+   1      input register at the west pins                             ``lane_lock``
+   2      raw word, valid and AM flag                                 ``lane_lock``
+   3      newest word of the recent-word window, row packing          ``deskew_pair``
+   4      deskewed word from the window or a read buffer              ``deskew_pair``
+   5      reordered lane, slot choice for this word                   ``lane_reorder``, ``event_engine``
+   6      events placed at lane and bit offset, data delayed          ``symbol_steer``
+   7      data XOR events and carry                                   ``symbol_steer``
+   8      output register at the east pins                            ``symbol_steer``
+   =====  ==========================================================  ====================
+
+The release decision for word r is taken in the cycle in which the last
+lane's word r is in stage 2 and registered with it into stage 3, so stage 4
+loads word r one cycle later from every lane. The event engine is told one
+cycle ahead (``s3_release``) and registers the slot choice for word r with
+stage 5.
+
+3 Clocks, resets, gating and scan
+=================================
+
+``core_clk`` clocks every core flop and all 13 macros. ``ring_clk`` clocks
+``ring_node`` and the ring-side synchronizers only. The two clocks are
+asynchronous, and every crossing is bounded by set_max_delay 1.0 ns.
+
+Each reset pin feeds a ``reset_sync`` in its own domain and one in the other
+domain, four in all. A synchronizer asserts its output at once and releases
+it on the second edge of its clock. In the core domain the synchronized reset
+is distributed through two registered stages as ``core_rst`` (active high,
+synchronous), because no ASAP7 scan flop has an asynchronous reset. The ring
+domain uses one stage. The request handshake is held in reset on both sides
+while either reset is asserted.
+
+The minimum reset length follows from the slowest path that it must clear.
+Ring reset: two ``ring_clk`` edges through the synchronizer, one through the
+distribution stage and one edge at the flops, 40 ns. Core reset in the ring
+domain, holding the handshake: the same 40 ns. Core reset in the core domain:
+four ``core_clk`` edges, 4 ns. With one ``ring_clk`` period of margin for the
+asynchronous assertion, each reset must be held for at least 50 ns.
+
+Clock gates with a test enable sit on each lane lock's search logic, each
+deskew pair's buffer logic, the event engine's queues and the register bank.
+Their enable is the unit's activity ORed with ``core_rst``, so gated flops see
+edges during reset. The test enable is ``scan_en``.
+
+Every flop is a scan flop except the flops inside the four reset
+synchronizers, which need an asynchronous reset and are bypassed by
+``test_mode``. Scan is inserted after synthesis: 16 chains, 15 on
+``core_clk`` and one on ``ring_clk``, stitched by placement. Each
+``scan_out`` is gated by ``test_mode``, so it is constant in functional mode.
+
+4 Lane lock
+===========
+
+Each lane lock registers its lane at the west pins (stage 1) and again in
+stage 2. The search compares the 56 marker bits at each of the 32 bit offsets
+of a word. A marker that starts at offset o of word n ends in word n + 2, so
+the search works on a three-word window and reports a candidate two valid
+words after the AM word has passed stage 2. The lock state then predicts each
+later AM word from a count of valid words modulo AM_PERIOD, and the stage 2
+AM flag marks the predicted word in step with its data. The check of a
+predicted marker follows two valid words later.
+
+The stage 2 outputs of lane l are its word, valid bit and AM flag. Its lock
+bit, lane number (from UP0) and AM offset are held until the lock is lost.
+
+5 Deskew
+========
+
+Each ``deskew_pair`` serves lanes 2k and 2k + 1 with one 128x64 register
+file. A row holds two consecutive words of one lane: rows 0 to 63 belong to
+lane 2k and rows 64 to 127 to lane 2k + 1, so each lane buffers 128 words.
+The write port serves lane 2k in even cycles and lane 2k + 1 in odd cycles. A
+lane completes at most one row every two cycles, so one held row per lane is
+enough. The read port alternates in the same way and fills two row buffers
+per lane, the row that holds word r and the next one. A word that is too new
+to be read back from the register file is taken from the lane's
+recent-word window.
+
+The lead limit follows from the buffer. Of the 128 words, one row is being
+written and the two rows in the read buffers must not be overwritten before
+they have been read, which leaves 122 to 124 words depending on the phase of
+the write slot. A lead of 125 words is therefore an error, and 124 words
+(124 ns at one word a cycle, 149 ns at the lane rate) is the specified skew,
+above the 120 ns that the port needs.
+
+``deskew_ctrl`` holds the alignment state, the common read index r and the
+count of released words modulo AM_PERIOD, which gives the AM flag of each
+released word. Word r is released when every lane holds it. The lanes
+report each cycle whether they hold word r at stage 2 or earlier, and the AND
+of the sixteen flags is registered as the release decision.
+
+6 Lane reorder
+==============
+
+``lane_reorder`` is a 16x16 crossbar of 32-bit lanes. East lane n takes the
+west lane whose lane number is n. The select is built once at alignment from
+the lane numbers and held, so only the 16-to-1 data multiplexers are on the
+stage 4 to stage 5 path. In the unlocked state the crossbar passes lane l to
+lane l.
+
+7 Event path
+============
+
+7.1 Codeword tracker
+--------------------
+
+All lanes share one AM-relative word count after alignment. For every
+released word the tracker gives the lane symbols that start in it, which is
+the same list on every lane. Because a symbol is 10 bits and a word 32, three
+or four symbols start in each word: with the first at offset f (0 to 9) the
+others follow at f + 10, f + 20 and, when f is 0 or 1, f + 30. The tracker
+keeps the next symbol number and its offset and steps them by the count, so
+no division is needed. Symbol 34W - 1 is followed by symbol 0 of the next
+group, so one word can hold the end of codeword g of a way and the start of
+codeword g + 1. The tracker therefore gives each way up to two symbol ranges
+with their group, restarting at group 0 on every AM word.
+
+An event of way w at position p is on PCS lane W x (p mod (16/W)) + w at lane
+symbol s = p div (16/W), which at W = 2 and W = 4 is bit selection only. Its
+bit offset in its AM-relative word is its symbol's offset plus the lane's AM
+offset, 0 to 62, so the symbol ends at most at bit 71 and reaches two words
+beyond its own.
+
+7.2 Event engine
+----------------
+
+The engine follows the schedule for every way, reads row sets from the four
+pattern banks and fills one queue per way. The queues hold 8 x NUM_SLOTS
+events in all: 32 per way at two-way and 16 at four-way for 8 slots. A word
+can start at most four symbols on each of the 16/W lanes of a way, 32 at
+two-way and 16 at four-way, so one queue holds one word's worst case of its
+way. Each way's events are in ascending position, which is ascending lane
+symbol, so the due events of a word are a prefix of each queue.
+
+For the word in stage 4 the engine marks the due prefix of each queue, takes
+the first NUM_SLOTS due events in ascending way, registers them as slots with
+stage 5, counts the rest as over-slot events and removes the whole prefix.
+Events of a group later than the stopping group, and events with an invalid
+position, are removed without effect. The next schedule entry of each way is
+read before the word in which its codeword starts.
+
+The fill policy, the late-event rule and the start and stop rules are those
+of the interface specification, section 3.
+
+7.3 Symbol steering
+-------------------
+
+A slot holds a lane, a bit offset (0 to 62) and a 10-bit XOR value. Stage 6
+forms for each lane a 72-bit mask, the OR of the XOR values of its slots
+shifted to their offsets. Stage 7 XORs bits 31 to 0 of the mask and bits 31 to
+0 of the lane's carry into the data. The carry, 40 bits a lane, then takes the
+mask's bits 71 to 32 XORed with its own bits 39 to 32 moved down by 32, so
+it holds the tail of every symbol for the next two released words. The carry
+moves only with a released word and is cleared by a word that is not
+released while aligned. Stage 8 registers the result at the east pins, and a
+lane's data is forced to zero where its valid bit is low.
+
+8 Register ring and crossing
+============================
+
+``ring_node`` delays every byte by 12 ``ring_clk`` cycles. It recognizes a
+frame as eight consecutive valid bytes followed by an idle cycle, which it
+has seen by cycle 8 of the frame. A frame that is not eight bytes long is not
+forwarded. A frame for this node raises a request in cycle 9: the request
+toggle flips and the address, data and write flag are held.
+
+``reg_bank`` sees the toggle through a two-flop synchronizer, performs the
+access, holds the read data and status and flips the acknowledge toggle,
+which returns through a two-flop synchronizer. At 1.0 GHz the core side takes
+under 10 ns including a table read, and the acknowledge is seen in ring
+cycle 11. Byte 3 of the frame leaves in cycle 15 and needs the answer in
+cycle 14, so 3 cycles remain.
+
+The toggles are synchronized signals, and the held request and response
+words are qualified by them. Both sides of the handshake are held in reset
+while either reset is asserted, so the toggles restart equal, an open
+request is dropped on both sides, and no held word is performed twice or
+performed from reset values.
+
+9 Memories
+==========
+
+The 13 macros are the kit's, as Table 4 lists. Their pins are all on the left
+edge on M4. The kit gives them a typical view only, so every slow and fast
+figure that involves a macro is an estimate.
+
+.. table:: Table 4. Macros
+
+   ==============  ======================  =============  =============================================
+   instances       kit macro               size (um)      use
+   ==============  ======================  =============  =============================================
+   8               ``fakeregfile_128x64``  8.36 x 33.60   deskew, lanes 2k and 2k + 1
+   4               ``fakeram_256x64``      16.72 x 42.00  pattern banks
+   1               ``fakeram7_256x32``     8.36 x 42.00   schedule table
+   ==============  ======================  =============  =============================================
+
+The kit's register-file model has other ports than its abstract, and the
+fakeram models OR new data into the old, so each macro has a behavioural
+model of its own in ``rtl/models``. Reads are synchronous: the address is
+sampled at a rising edge and the data is valid after it. A read of a row in
+the cycle in which it is written returns the old contents.
+
+10 Unit boundaries
+==================
+
+The signals that cross between the front end (lane lock, deskew and reorder),
+the event path and the register bank are fixed in Table 5. ``core_rst`` is
+the distributed synchronous reset. Every unit with a clock gate also takes
+``scan_en``.
+
+.. table:: Table 5. Boundary signals
+
+   ======================  =====  =============  ==========================================================
+   signal                  width  from          meaning
+   ======================  =====  =============  ==========================================================
+   ``s5_data``             512    reorder        stage 5 data, PCS lane order when aligned
+   ``s5_valid``            16     reorder        stage 5 valid per lane
+   ``s5_aligned``          1      reorder        the stage 5 word was released while aligned
+   ``s3_release``          1      deskew_ctrl    stage 4 loads a released word at the end of this cycle
+   ``s3_am``               1      deskew_ctrl    that word is an AM word
+   ``aligned``             1      deskew_ctrl    aligned state
+   ``aligning``            1      deskew_ctrl    aligning state
+   ``pcs_am_offset``       80     deskew_ctrl    AM offset of the lane carrying PCS lane n at 5n+4..5n
+   ``lane_locked``         16     lane_lock      per west lane
+   ``lane_number``         64     lane_lock      per west lane, 4 bits
+   ``lane_am_offset``      80     lane_lock      per west lane, 5 bits
+   ``skew_error``          1      deskew_ctrl    one-cycle pulse
+   ``lane_id_error``       1      deskew_ctrl    one-cycle pulse
+   ``max_lead``            8      deskew_ctrl    greatest lead since ``max_lead_clear``
+   ``max_lead_clear``      1      reg_bank       pulse
+   ``am_period``           20     reg_bank       AM spacing in words
+   ``inject_enable``       1      reg_bank       CTRL.ENABLE
+   ``four_way``            1      reg_bank       CTRL.FOUR_WAY
+   ``sched_start``         32     reg_bank       SCHED_START
+   ``table_request``       1      reg_bank       pulse; only while injection is idle
+   ``table_write``         1      reg_bank       write, else read
+   ``table_select``        3      reg_bank       0 to 3 pattern bank, 4 schedule
+   ``table_row``           8      reg_bank       row
+   ``table_wdata``         64     reg_bank       row data (schedule uses 31:0)
+   ``table_done``          1      event_engine   pulse; read data valid
+   ``table_rdata``         64     event_engine   row data
+   ``inject_active``       1      event_engine   STATUS.ACTIVE
+   ``inject_busy``         1      event_engine   enabled or stopping
+   ``count_applied``       32     event_engine   APPLIED
+   ``count_over_slots``    32     event_engine   OVER_SLOTS
+   ``count_late``          32     event_engine   LATE
+   ``count_clear``         3      reg_bank       pulses for APPLIED, OVER_SLOTS, LATE
+   ======================  =====  =============  ==========================================================
