@@ -302,13 +302,20 @@ handshake is held in reset on both sides while either reset is asserted.
   and the counters clear. Frames for this node get IN_RESET and change
   nothing. An open request is dropped and its frame gets IN_RESET.
 - Ring reset alone. ``ring_out_valid`` is low and arriving bytes are lost. An
-  open request is dropped on both sides and not performed. The lanes, lock,
-  alignment, injection and registers are not affected.
+  open request is dropped on both sides and not performed, unless the core
+  domain has already taken it, which it does within about 5 ns of the request
+  being raised in ring cycle 9 of the frame. Such a request is performed once
+  and its frame is lost. The lanes, lock, alignment, injection and registers
+  are not affected.
 
-A frame whose first byte arrives in the first ``ring_clk`` cycle after either
-reset has been released is received and acted on normally. A frame cut short
-by a ring reset at this or another node is discarded, because it is not eight
-consecutive bytes.
+After a core reset, a frame whose first byte arrives in the first
+``ring_clk`` cycle after ``core_rst_n`` rises is acted on normally. After a
+ring reset, the node takes bytes from the fourth rising edge of ``ring_clk``
+after ``ring_rst_n`` rises (two synchronizer edges and one distribution
+stage), and a frame whose first byte arrives in that cycle is acted on
+normally. A frame that starts earlier, or is cut short by a ring reset at
+this or another node, is discarded, because it is not eight consecutive
+bytes.
 
 5 Registers
 ===========

@@ -102,12 +102,14 @@ synchronous), because no ASAP7 scan flop has an asynchronous reset. The ring
 domain uses one stage. The request handshake is held in reset on both sides
 while either reset is asserted.
 
-The minimum reset length follows from the slowest path that it must clear.
-Ring reset: two ``ring_clk`` edges through the synchronizer, one through the
-distribution stage and one edge at the flops, 40 ns. Core reset in the ring
-domain, holding the handshake: the same 40 ns. Core reset in the core domain:
-four ``core_clk`` edges, 4 ns. With one ``ring_clk`` period of margin for the
-asynchronous assertion, each reset must be held for at least 50 ns.
+The minimum reset length follows from the request handshake. Assertion is
+asynchronous, so every flop of a domain is reset within three edges of its
+clock. The binding condition is that the core side must stay in reset until
+the ring side's request toggle has been cleared and synchronized back, which
+takes three ``ring_clk`` edges (30 ns, allowing one late capture), 1 ns of
+crossing and two core cycles, less the four core cycles in which the core
+side releases, about 29 ns. Each reset must therefore be held for at least
+50 ns with both clocks running, which leaves about 21 ns of margin.
 
 Clock gates with a test enable sit on each lane lock's search logic, each
 deskew pair's buffer logic, the event engine's queues and the register bank.

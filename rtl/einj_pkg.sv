@@ -13,10 +13,15 @@ package einj_pkg;
     localparam logic [23:0] AM_CM_HIGH = 24'hD9B565;
     localparam int          AM_COMPARE_BITS = 56;
 
-    localparam logic [7:0] AM_UP0 [NUM_LANES] = '{
-        8'hB6, 8'h04, 8'h46, 8'h5A, 8'hE1, 8'hF2, 8'h3D, 8'h22,
-        8'h60, 8'h6B, 8'hFA, 8'h6C, 8'h18, 8'h14, 8'hD0, 8'hB4
+    // UP0 by PCS lane, lane n at bits 8n+7..8n
+    localparam logic [8*NUM_LANES-1:0] AM_UP0_TABLE = {
+        8'hB4, 8'hD0, 8'h14, 8'h18, 8'h6C, 8'hFA, 8'h6B, 8'h60,
+        8'h22, 8'h3D, 8'hF2, 8'hE1, 8'h5A, 8'h46, 8'h04, 8'hB6
     };
+
+    function automatic logic [7:0] am_up0(input int lane);
+        return AM_UP0_TABLE[8*lane +: 8];
+    endfunction
 
     // deskew
     localparam int DESKEW_WORDS     = 128;

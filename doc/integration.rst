@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration
+.. ===========================================================================
+
+===============================
+Raglan-EINJ integration notes
+===============================
+
+Raglan-EINJ is delivered as a hardened block for the tester ASIC, which
+carries eight copies, one per 400GBASE-R port. These notes give what the chip
+must provide around each copy. Ports and registers are specified in the
+Raglan-EINJ interface specification.
+
+1 Views
+=======
+
+The hand-off views are built by ``make handoff`` from the routed database and
+are listed in Table 1.
+
+.. table:: Table 1. Hand-off views
+
+   ==========================  ================================================
+   view                        file
+   ==========================  ================================================
+   layout                      ``handoff/raglan_einj.gds``, ``handoff/raglan_einj.def``
+   abstract                    ``handoff/raglan_einj.lef``
+   timing                      ``handoff/raglan_einj_ss.lib``, ``handoff/raglan_einj_ff.lib``
+   netlist                     ``handoff/raglan_einj.v`` (scan inserted)
+   parasitics                  ``handoff/raglan_einj_ss.spef``, ``handoff/raglan_einj_ff.spef``
+   constraints                 ``handoff/raglan_einj_func.sdc``, ``handoff/raglan_einj_shift.sdc``
+   pin order                   ``flow/pin_order.tcl``
+   ==========================  ================================================
+
+The timing views are written in one session per corner, because with several
+corners loaded the fast view takes the slow clock-to-output delays.
+
+2 Metal stack
+=============
+
+The block uses M1 to M7 only and has no shape above M7. Its power pins are the
+M7 straps. The chip's M8 and M9 are removed on this part, so the chip feeds
+the block through its bump and redistribution connections straight onto the
+block's M7 straps.
+
+3 Power feed
+============
+
+The static IR-drop budget of 3% per rail belongs entirely to this level. It
+holds only if each rail is fed on the block's M7 straps at points no more
+than 25 um apart in both directions, with the VSS points offset from the VDD
+points by 12.5 um. The chip's bump map must provide these points. The points
+used for sign-off are listed in ``signoff/feed_points.toml``.
+
+4 Clocks and resets
+===================
+
+``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
+other. Each reset is asserted asynchronously and must be held low for at least
+50 ns with both clocks running. In functional mode ``scan_en`` and
+``test_mode`` are tied low and ``ring_node_id`` is a static strap.
+
+5 Port timing
+=============
+
+The lane inputs are budgeted 450 ps outside the block and the lane outputs
+450 ps, counted from the mean clock arrival at the port registers. The ring
+ports are budgeted 4.0 ns in and out of the 10 ns ring period. The input and
+output registers sit next to their pins, in lane order, so the chip's lane
+routing from the gearboxes should keep each lane's 33 pins together at the
+block edge.
