@@ -112,9 +112,11 @@ side releases, about 29 ns. Each reset must therefore be held for at least
 50 ns with both clocks running, which leaves about 21 ns of margin.
 
 Clock gates with a test enable sit on each lane lock's search logic, each
-deskew pair's buffer logic, the event engine's queues and the register bank.
-Their enable is the unit's activity ORed with ``core_rst``, so gated flops see
-edges during reset. The test enable is ``scan_en``.
+deskew pair's window and row buffers (six a pair), the event engine's queues
+and the register bank. Where gated flops have a reset, the enable is the
+unit's activity ORed with the reset, so they see edges during reset. The
+window, row-buffer and stage data have no reset and their gates no reset
+term. The test enable is ``scan_en``.
 
 Every flop is a scan flop except the flops inside the four reset
 synchronizers, which need an asynchronous reset and are bypassed by
@@ -126,13 +128,19 @@ synchronizers, which need an asynchronous reset and are bypassed by
 ===========
 
 Each lane lock registers its lane at the west pins (stage 1) and again in
-stage 2. The search compares the 56 marker bits at each of the 32 bit offsets
-of a word. A marker that starts at offset o of word n ends in word n + 2, so
-the search works on a three-word window and reports a candidate two valid
-words after the AM word has passed stage 2. The lock state then predicts each
-later AM word from a count of valid words modulo AM_PERIOD, and the stage 2
-AM flag marks the predicted word in step with its data. The check of a
-predicted marker follows two valid words later.
+stage 2. Stage 1 and the stage 2 valid bit run on the free clock. The rest of
+the unit advances once per valid word on a gated clock, so every count is in
+valid words. The search compares the 56 marker bits at each of the 32 bit
+offsets of a word. A marker that starts at offset o of word n ends in word
+n + 2, so the search works on a three-word window (stage 1, stage 2 and one
+older word). The 48 common bits cannot match at two offsets less than 32
+apart, so at most one offset hits, and the offset and UP0 are gathered by OR
+trees into a single UP0 decoder. The result is registered and used one valid
+word later, so a candidate loads the word counter with AM_PERIOD - 3. The
+counter reloads AM_PERIOD at each predicted AM word, sampling the register as
+that word passes stage 1, and the stage 2 AM flag marks the predicted word in
+step with its data. A failed confirmation restarts the search with the word
+after the one checked.
 
 The stage 2 outputs of lane l are its word, valid bit and AM flag. Its lock
 bit, lane number (from UP0) and AM offset are held until the lock is lost.
@@ -143,34 +151,42 @@ bit, lane number (from UP0) and AM offset are held until the lock is lost.
 Each ``deskew_pair`` serves lanes 2k and 2k + 1 with one 128x64 register
 file. A row holds two consecutive words of one lane: rows 0 to 63 belong to
 lane 2k and rows 64 to 127 to lane 2k + 1, so each lane buffers 128 words.
-The write port serves lane 2k in even cycles and lane 2k + 1 in odd cycles. A
-lane completes at most one row every two cycles, so one held row per lane is
-enough. The read port alternates in the same way and fills two row buffers
-per lane, the row that holds word r and the next one. A word that is too new
-to be read back from the register file is taken from the lane's
-recent-word window.
+Each lane keeps a window of its five newest words (stage 3 and four older),
+which is the least that covers the register file's write and read delay. A
+completed row waits at most one cycle for its write slot and is written
+straight from window positions 0 and 1 or 1 and 2, so no separate held row
+is needed. Lane 2k writes in even cycles and reads in odd cycles, lane 2k + 1
+the other way round. Rows are read in order into two row buffers (even and
+odd rows), at most two rows ahead of the row of the next release. A released
+word at lead L comes from window position L - 1 if L is 5 or less and from a
+row buffer otherwise.
 
-The lead limit follows from the buffer. Of the 128 words, one row is being
-written and the two rows in the read buffers must not be overwritten before
-they have been read, which leaves 122 to 124 words depending on the phase of
-the write slot. A lead of 125 words is therefore an error, and 124 words
-(124 ns at one word a cycle, 149 ns at the lane rate) is the specified skew,
-above the 120 ns that the port needs.
+A lane's lead counts its words that have passed stage 2 less the release
+decisions taken. A lead of 125 words stops the release and is a skew error,
+so 124 words (124 ns at one word a cycle, 149 ns at the lane rate) is the
+specified skew, above the 120 ns that the port needs. Rows already copied to
+a row buffer are free, so the register file would be overwritten only at a
+lead of about 131 words.
 
-``deskew_ctrl`` holds the alignment state, the common read index r and the
-count of released words modulo AM_PERIOD, which gives the AM flag of each
-released word. Word r is released when every lane holds it. The lanes
-report each cycle whether they hold word r at stage 2 or earlier, and the AND
-of the sixteen flags is registered as the release decision.
+``deskew_ctrl`` holds the alignment state and the common read index r. Word
+r is released when every lane holds it. Each pair reports whether its lanes
+hold word r at stage 2 or earlier, the control ANDs the sixteen flags,
+suppresses the release if an error occurs in that cycle, and registers the
+result as the release decision. The AM flag of the released word is the AND
+of the lanes' AM flags for it. A word that is an AM word on only some lanes
+is not released: SKEW is set and the block returns to aligning. The lane map
+is built in ``deskew_ctrl`` while unlocked, by scanning one lane a cycle, and
+is frozen at alignment. A lane number is stable for at least AM_PERIOD
+cycles before its lane locks, so the scan is always complete in time.
 
 6 Lane reorder
 ==============
 
 ``lane_reorder`` is a 16x16 crossbar of 32-bit lanes. East lane n takes the
-west lane whose lane number is n. The select is built once at alignment from
-the lane numbers and held, so only the 16-to-1 data multiplexers are on the
+west lane whose lane number is n. The select comes registered from the lane
+map in ``deskew_ctrl``, so only the 16-to-1 data multiplexers are on the
 stage 4 to stage 5 path. In the unlocked state the crossbar passes lane l to
-lane l.
+lane l. Stage 5 data is zero on lanes whose valid bit is low.
 
 7 Event path
 ============

@@ -1,0 +1,164 @@
+# ----------------------------------------------------------------------------
+# Makefile : raglan_einj build and checks
+# ----------------------------------------------------------------------------
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+ROOT           := $(abspath .)
+BUILD          := $(ROOT)/build
+FLOW_BUILD     := $(BUILD)/flow
+PLATFORM_DIR   := $(BUILD)/platform/asap7_m7
+THREADS        ?= 8
+OPENROAD       := openroad -no_init -exit -threads $(THREADS)
+SIGNOFF_CONFIG := signoff/raglan_einj.toml
+
+# The platform's config.mk sets DONT_USE_CELLS unconditionally, so the list
+# goes on make's command line. DFFHQx4 has no scan twin. SLVT is kept out of
+# mapping, where ABC gave it 40% of the cells, and is left to timing repair.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+         WORK_HOME=$(FLOW_BUILD) \
+         RESULTS_DIR=$(FLOW_BUILD) \
+         LOG_DIR=$(FLOW_BUILD)/logs \
+         REPORTS_DIR=$(FLOW_BUILD)/reports \
+         OBJECTS_DIR=$(FLOW_BUILD)/objects \
+         NUM_CORES=$(THREADS) \
+         DONT_USE_CELLS="$(DONT_USE)" \
+         $(ORFS_ARGS)
+
+STAGE = mkdir -p $(FLOW_BUILD)/logs && \
+        cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) MODE=$(2) \
+        env time -f "stage $(1)$(2): %e s, %M KB" \
+        $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)$(2).log
+
+.PHONY: platform synth floorplan place feed-points check-feed-points check-floorplan \
+        check-floorplan-faults ci-function ci-flow early ci clean-flow
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+platform: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_DIR)/config.mk: scripts/setup_platform.tcl scripts/check_platform.tcl
+	tclsh scripts/setup_platform.tcl $(PLATFORM_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/check_platform.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(FLOW_BUILD)/1_2_yosys.v
+
+$(FLOW_BUILD)/1_2_yosys.v: $(PLATFORM_DIR)/config.mk flow/config.mk design.json constraints/func.sdc \
+                           $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	rm -f $(FLOW_BUILD)/1_1_yosys_canonicalize.rtlil $(FLOW_BUILD)/1_2_yosys.v
+	$(ORFS) $(FLOW_BUILD)/1_2_yosys.v
+	tclsh scripts/unit_cells.tcl | tee $(FLOW_BUILD)/reports/unit_cells.txt
+
+# ============================================================================
+# Floorplan and placement
+# ============================================================================
+
+floorplan: $(FLOW_BUILD)/2_5_pdn.odb
+
+$(FLOW_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl flow/setup.tcl $(FLOW_BUILD)/1_2_yosys.v
+	$(call STAGE,floorplan)
+
+$(FLOW_BUILD)/2_2_macros.odb: flow/macro_place.tcl $(FLOW_BUILD)/2_1_floorplan.odb
+	$(call STAGE,macro_place)
+
+$(FLOW_BUILD)/2_3_pins.odb: flow/pin_place.tcl $(FLOW_BUILD)/2_2_macros.odb
+	$(call STAGE,pin_place)
+
+$(FLOW_BUILD)/2_4_tapcell.odb: flow/tapcell.tcl $(FLOW_BUILD)/2_3_pins.odb
+	$(call STAGE,tapcell)
+
+$(FLOW_BUILD)/2_5_pdn.odb: flow/pdn.tcl $(FLOW_BUILD)/2_4_tapcell.odb
+	$(call STAGE,pdn)
+
+place: $(FLOW_BUILD)/reports/place_timing_shift.txt
+
+$(FLOW_BUILD)/3_1_scan.odb: flow/scan_swap.tcl $(FLOW_BUILD)/2_5_pdn.odb
+	$(call STAGE,scan_swap)
+
+$(FLOW_BUILD)/3_2_global.odb: flow/global_place.tcl $(FLOW_BUILD)/3_1_scan.odb constraints/func.sdc
+	$(call STAGE,global_place)
+
+$(FLOW_BUILD)/3_3_stitched.odb: flow/scan_stitch.tcl $(FLOW_BUILD)/3_2_global.odb
+	$(call STAGE,scan_stitch)
+
+$(FLOW_BUILD)/3_4_place.odb: flow/detail_place.tcl $(FLOW_BUILD)/3_3_stitched.odb
+	$(call STAGE,detail_place)
+
+# The shift report also fails on endpoints that neither mode constrains.
+$(FLOW_BUILD)/reports/place_timing_func.txt: flow/place_report.tcl $(FLOW_BUILD)/3_4_place.odb constraints/func.sdc
+	$(call STAGE,place_report,func)
+
+$(FLOW_BUILD)/reports/place_timing_shift.txt: $(FLOW_BUILD)/reports/place_timing_func.txt constraints/shift.sdc
+	$(call STAGE,place_report,shift)
+
+# ============================================================================
+# Feed points
+# ============================================================================
+
+# The committed list is generated from the grid. Rerun after the grid or the
+# outline changes; check-feed-points compares it with a fresh one.
+FEED_POINTS := signoff/raglan_einj.feed.toml
+
+feed-points: $(FLOW_BUILD)/2_5_pdn.odb
+	FEED_DATABASE=$(FLOW_BUILD)/2_5_pdn.odb FEED_OUTPUT=$(FEED_POINTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) scripts/feed_points.tcl
+
+check-feed-points: $(FLOW_BUILD)/2_5_pdn.odb
+	mkdir -p $(FLOW_BUILD)/feed
+	FEED_DATABASE=$(FLOW_BUILD)/2_5_pdn.odb FEED_OUTPUT=$(FLOW_BUILD)/feed/$(notdir $(FEED_POINTS)) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/feed_points.tcl
+	diff $(FEED_POINTS) $(FLOW_BUILD)/feed/$(notdir $(FEED_POINTS))
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+CHECK_FLOORPLAN = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) $(1) \
+                  $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_BUILD)/reports/place_timing_shift.txt
+	$(call CHECK_FLOORPLAN) 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
+
+# The broken case must fail, and for each of the faults that it holds.
+FAULT_LOG := $(FLOW_BUILD)/logs/check_floorplan_faults.log
+
+check-floorplan-faults: $(FLOW_BUILD)/3_4_place.odb
+	! ($(call CHECK_FLOORPLAN,CHECK_EDIT=tests/cases/floorplan_faults.tcl)) > $(FAULT_LOG) 2>&1
+	grep -q "does not face its channel" $(FAULT_LOG)
+	grep -q 'in_data\[40\] is on the east edge' $(FAULT_LOG)
+	grep -q "scan flops are stitched" $(FAULT_LOG)
+	@echo "floorplan check fails on tests/cases/floorplan_faults.tcl as it must"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-flow: platform synth floorplan place check-floorplan check-floorplan-faults
+
+early: $(FLOW_BUILD)/3_4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_4_place.odb
+
+# Each part runs even when an earlier one fails, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for part in ci-function ci-flow early; do \
+	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-flow:
+	rm -rf $(FLOW_BUILD) $(BUILD)/platform

@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# func.sdc : functional mode, core at 1.0 GHz
+# ----------------------------------------------------------------------------
+# Units are ps and fF, as in the ASAP7 Liberty files.
+
+set core_period       1000
+set ring_period      10000
+set core_setup_margin   30
+set ring_setup_margin  300
+set hold_margin          8
+set lane_budget        450
+set ring_budget       4000
+set test_budget       4000
+set crossing_bound    1000
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_margin [get_clocks core_clk]
+set_clock_uncertainty -hold  $hold_margin       [get_clocks core_clk]
+
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup $ring_setup_margin [get_clocks ring_clk]
+set_clock_uncertainty -hold  $hold_margin       [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode: scan shift off and the reset synchronizers not bypassed.
+# The scan outputs are gated by test_mode, so they are constant here.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, which is used at every corner, so
+# their delays carry 10% each way in place of the 5% above.
+set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late  1.10 -cell_delay $typical_only
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# ============================================================================
+# core_clk: west lanes
+# ============================================================================
+
+set west_lanes [get_ports {in_data[*] in_valid[*]}]
+set_input_delay {*}$core_outside -max $lane_budget $west_lanes
+set_input_delay {*}$core_outside -min 0            $west_lanes
+
+# ============================================================================
+# core_clk: east lanes
+# ============================================================================
+
+set east_lanes [get_ports {out_data[*] out_valid[*]}]
+set_output_delay {*}$core_outside -max $lane_budget $east_lanes
+set_output_delay {*}$core_outside -min 0            $east_lanes
+
+# ============================================================================
+# core_clk: test
+# ============================================================================
+
+# Chains 0 to 14 shift on core_clk and chain 15 on ring_clk.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                              scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                              scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                              scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                              scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core_outside -max $test_budget [concat $core_scan_in $test_controls]
+set_input_delay  {*}$core_outside -min 0            [concat $core_scan_in $test_controls]
+set_output_delay {*}$core_outside -max $test_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0            $core_scan_out
+
+# ============================================================================
+# Scan inputs
+# ============================================================================
+
+# The scan inputs reach only SI pins, which every flop ignores while scan_en
+# is low. OpenSTA keeps the SI checks under that case analysis, so the paths
+# are cut here. The shift mode times them at 100 MHz.
+set_false_path -from [get_ports {scan_in[*]}]
+
+# ============================================================================
+# ring_clk: register ring and its scan chain
+# ============================================================================
+
+set ring_inputs  [get_ports {ring_in_data[*] ring_in_valid scan_in[15]}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[15]}]
+set_input_delay  {*}$ring_outside -max $ring_budget $ring_inputs
+set_input_delay  {*}$ring_outside -min 0            $ring_inputs
+set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
+set_output_delay {*}$ring_outside -min 0            $ring_outputs
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# core_clk and ring_clk are asynchronous. Every crossing between them goes
+# through a two-flop synchronizer or is a word held stable by a toggle
+# handshake, so only its delay is bounded and hold is not checked.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold                                -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold                                -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+# Both resets are asserted asynchronously and released through a synchronizer
+# in their own domain, and ring_node_id is a strap that is static while the
+# ring runs. Their delay is bounded and hold is not checked.
+set async_inputs [get_ports {core_rst_n ring_rst_n ring_node_id[*]}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
+set_false_path -hold                                -from $async_inputs

@@ -1,0 +1,469 @@
+// ----------------------------------------------------------------------------
+// event_engine.sv : schedule, pattern banks, event queues and slot choice
+// ----------------------------------------------------------------------------
+module event_engine #(
+    parameter int NUM_SLOTS = 8
+) (
+    input  logic                      core_clk,
+    input  logic                      core_rst,
+    input  logic                      scan_en,
+
+    // front end
+    input  logic                      s3_release,
+    input  logic                      s3_am,
+    input  logic                      aligned,
+
+    // configuration
+    input  logic                      inject_enable,
+    input  logic                      four_way,
+    input  logic [31:0]               sched_start,
+
+    // table port
+    input  logic                      table_request,
+    input  logic                      table_write,
+    input  logic [2:0]                table_select,
+    input  logic [7:0]                table_row,
+    input  logic [63:0]               table_wdata,
+    output logic                      table_done,
+    output logic [63:0]               table_rdata,
+
+    // status and counters
+    output logic                      inject_active,
+    output logic                      inject_busy,
+    input  logic [2:0]                count_clear,
+    output logic [31:0]               count_applied,
+    output logic [31:0]               count_over_slots,
+    output logic [31:0]               count_late,
+
+    // stage 5 slots
+    output logic [NUM_SLOTS-1:0]      slot_valid,
+    output logic [10*NUM_SLOTS-1:0]   slot_value,
+    output logic [4*NUM_SLOTS-1:0]    slot_lane,
+    output logic [2*NUM_SLOTS-1:0]    slot_symbol,
+    output logic [3:0]                slot_offset
+);
+
+    localparam int NS         = NUM_SLOTS;
+    localparam int PTR_BITS   = $clog2(8 * NS);
+    localparam int OCC_BITS   = $clog2(4 * NS + 1);
+    localparam int BANK_BITS  = $clog2(2 * NS + 1);
+    localparam int COL_BITS   = (NS > 1) ? $clog2(NS) : 1;
+    localparam int SLOT_BITS  = $clog2(NS + 1);
+    localparam int TOTAL_BITS = $clog2(8 * NS + 1);
+
+    typedef enum logic [2:0] {
+        IDLE,
+        ARM,
+        RUN,
+        STOP,
+        DRAIN
+    } run_state_t;
+
+    run_state_t                    state;
+    logic [5:0]                    arm_count;
+    logic [1:0]                    drain_count;
+    logic [1:0]                    stop_tag;
+    logic                          start_now;
+    logic                          go;
+    logic                          stop_next;
+    logic [1:0]                    stop_tag_next;
+    logic                          stop_now;
+    logic [1:0]                    stop_tag_now;
+    logic                          queue_active;
+    logic                          queue_clk;
+
+    logic                          track_hold;
+    logic                          am_cut;
+    logic [2:0][1:0]               start_tag;
+    logic [2:0][7:0]               start_symbol;
+    logic [1:0]                    cut_tag;
+    logic                          track_step;
+    logic                          stop_held;
+    logic [3:0]                    start_offset;
+    logic [1:0]                    next_tag;
+
+    logic                          arrive_valid;
+    logic [1:0]                    arrive_way;
+    logic [1:0]                    arrive_tag;
+    logic [21*NS-1:0]              arrive_events;
+    logic [NS-1:0]                 arrive_keep;
+
+    logic [3:0]                    pattern_enable;
+    logic                          pattern_write;
+    logic [7:0]                    pattern_row;
+    logic [63:0]                   pattern_wdata;
+    logic [3:0][63:0]              pattern_rdata;
+    logic                          schedule_enable;
+    logic                          schedule_write;
+    logic [7:0]                    schedule_row;
+    logic [31:0]                   schedule_wdata;
+    logic [31:0]                   schedule_rdata;
+
+    logic [3:0]                    head_load;
+    logic [3:0][PTR_BITS-1:0]      head_value;
+    logic [3:0][PTR_BITS-1:0]      tail;
+    logic [3:0][OCC_BITS-1:0]      occupancy;
+    logic [3:0][OCC_BITS-1:0]      occupancy_after;
+    logic [8*NS-1:0][14:0]         entry_data;
+    logic [3:0][BANK_BITS-1:0]     mark_stale;
+    logic [3:0][BANK_BITS-1:0]     mark_due;
+    logic [3:0][BANK_BITS-1:0]     mark_remove;
+    logic [3:0][PTR_BITS-1:0]      mark_head;
+    logic [3:0][PTR_BITS-1:0]      mark_place;
+    logic [3:0][COL_BITS-1:0]      mark_column;
+    logic                          mark_written;
+    logic [1:0]                    mark_way;
+    logic [SLOT_BITS-1:0]          mark_written_stale;
+    logic [SLOT_BITS-1:0]          mark_written_due;
+    logic [SLOT_BITS-1:0]          mark_written_remove;
+    logic                          land_valid;
+    logic [1:0]                    land_way;
+    logic [PTR_BITS-1:0]           land_tail;
+    logic [SLOT_BITS-1:0]          land_written;
+    logic [NS-1:0][14:0]           land_data;
+    logic [SLOT_BITS-1:0]          land_late;
+    logic [SLOT_BITS-1:0]          land_remove;
+    logic [SLOT_BITS-1:0]          land_due;
+    logic                          choosing;
+
+    logic                          chosen_valid;
+    logic [SLOT_BITS-1:0]          chosen_applied;
+    logic [TOTAL_BITS-1:0]         chosen_over;
+    logic [SLOT_BITS-1:0]          late_step;
+    logic                          count_valid;
+    logic [SLOT_BITS-1:0]          count_applied_step;
+    logic [TOTAL_BITS-1:0]         count_over_step;
+
+    // ========================================================================
+    // Start and stop
+    // ========================================================================
+
+    // Injection starts at the first AM word released after at least 32
+    // further words, and stops at the end of the group of the first symbol
+    // of the next word to be marked. Two more released words carry the
+    // tails of that group's symbols before the engine is idle again.
+    assign start_now = (state == ARM) & inject_enable & s3_release & s3_am & (arm_count == 6'd32);
+    assign go        = aligned & s3_release & ~am_cut & ((state == RUN) | (state == STOP) | start_now);
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || !aligned) begin
+            state       <= IDLE;
+            arm_count   <= '0;
+            drain_count <= '0;
+            stop_tag    <= '0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    arm_count <= '0;
+                    if (inject_enable) begin
+                        state <= ARM;
+                    end
+                end
+                ARM: begin
+                    if (!inject_enable) begin
+                        state <= IDLE;
+                    end else if (start_now) begin
+                        state <= RUN;
+                    end else if (s3_release && (arm_count != 6'd32)) begin
+                        arm_count <= arm_count + 6'd1;
+                    end
+                end
+                RUN: begin
+                    if (!inject_enable) begin
+                        state    <= STOP;
+                        stop_tag <= next_tag;
+                    end
+                end
+                STOP: begin
+                    drain_count <= '0;
+                    if (s3_release && (am_cut || (next_tag != stop_tag))) begin
+                        state <= DRAIN;
+                    end
+                end
+                DRAIN: begin
+                    if (s3_release) begin
+                        drain_count <= drain_count + 2'd1;
+                        if (drain_count == 2'd1) begin
+                            state <= IDLE;
+                        end
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // The stopping group applies to the marking of the word after the one
+    // in stage 3, from the cycle in which the disable is seen. The landing
+    // register marks the word in stage 3 itself, one cycle behind. The fill
+    // follows the stop from the next cycle: a row set read in between for
+    // the following group is only marked not due.
+    assign stop_next     = (state == STOP) | ((state == RUN) & ~inject_enable);
+    assign stop_tag_next = (state == STOP) ? stop_tag : next_tag;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            stop_now     <= 1'b0;
+            stop_tag_now <= '0;
+        end else begin
+            stop_now     <= stop_next;
+            stop_tag_now <= stop_tag_next;
+        end
+    end
+
+    assign track_hold    = ~((state == RUN) | (state == STOP) | (state == DRAIN) | start_now);
+    assign track_step    = s3_release & ~track_hold;
+    assign stop_held     = (state == STOP);
+    assign inject_active = (state == RUN) | (state == STOP);
+    assign inject_busy   = inject_enable | (state != IDLE);
+
+    // ========================================================================
+    // Units
+    // ========================================================================
+
+    codeword_tracker u_tracker (
+        .core_clk     (core_clk),
+        .core_rst     (core_rst),
+        .four_way     (four_way),
+        .hold         (track_hold),
+        .advance      (s3_release),
+        .am           (s3_am),
+        .am_cut       (am_cut),
+        .start_tag    (start_tag),
+        .start_symbol (start_symbol),
+        .start_offset (start_offset),
+        .cut_tag      (cut_tag),
+        .next_tag     (next_tag)
+    );
+
+    event_fill #(
+        .NUM_SLOTS (NS)
+    ) u_fill (
+        .core_clk        (core_clk),
+        .core_rst        (core_rst),
+        .four_way        (four_way),
+        .fill_reset      (state == IDLE),
+        .fill_enable     ((state == ARM) | (state == RUN) | (state == STOP)),
+        .sched_start     (sched_start),
+        .current_tag     (start_tag[0]),
+        .stop_held       (stop_held),
+        .stop_tag        (stop_tag),
+        .occupancy_after (occupancy_after),
+        .arrive_valid    (arrive_valid),
+        .arrive_way      (arrive_way),
+        .arrive_tag      (arrive_tag),
+        .arrive_events   (arrive_events),
+        .arrive_keep     (arrive_keep),
+        .pattern_enable  (pattern_enable),
+        .pattern_write   (pattern_write),
+        .pattern_row     (pattern_row),
+        .pattern_wdata   (pattern_wdata),
+        .pattern_rdata   (pattern_rdata),
+        .schedule_enable (schedule_enable),
+        .schedule_write  (schedule_write),
+        .schedule_row    (schedule_row),
+        .schedule_wdata  (schedule_wdata),
+        .schedule_rdata  (schedule_rdata),
+        .table_request   (table_request),
+        .table_write     (table_write),
+        .table_select    (table_select),
+        .table_row       (table_row),
+        .table_wdata     (table_wdata),
+        .table_done      (table_done),
+        .table_rdata     (table_rdata)
+    );
+
+    for (genvar b = 0; b < 4; b++) begin : g_pattern
+        pattern_ram u_pattern (
+            .core_clk (core_clk),
+            .enable   (pattern_enable[b]),
+            .write    (pattern_write),
+            .row      (pattern_row),
+            .wdata    (pattern_wdata),
+            .rdata    (pattern_rdata[b])
+        );
+    end
+
+    schedule_ram u_schedule (
+        .core_clk (core_clk),
+        .enable   (schedule_enable),
+        .write    (schedule_write),
+        .row      (schedule_row),
+        .wdata    (schedule_wdata),
+        .rdata    (schedule_rdata)
+    );
+
+    // The queue storage is clocked only while injection is armed or running,
+    // and during reset so that a reset of minimum length reaches it.
+    assign queue_active = (state != IDLE) | core_rst;
+
+    clock_gate u_queue_gate (
+        .clk         (core_clk),
+        .enable      (queue_active),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    event_queue #(
+        .NUM_SLOTS (NS)
+    ) u_queue (
+        .core_clk            (core_clk),
+        .queue_clk           (queue_clk),
+        .core_rst            (core_rst),
+        .four_way            (four_way),
+        .flush               (state == IDLE),
+        .arrive_valid        (arrive_valid),
+        .arrive_way          (arrive_way),
+        .arrive_tag          (arrive_tag),
+        .arrive_events       (arrive_events),
+        .arrive_keep         (arrive_keep),
+        .start_tag           (start_tag),
+        .start_symbol        (start_symbol),
+        .step                (track_step),
+        .cut                 (am_cut),
+        .cut_tag             (cut_tag),
+        .stop_now            (stop_now),
+        .stop_tag_now        (stop_tag_now),
+        .stop_next           (stop_next),
+        .stop_held           (stop_held),
+        .stop_tag            (stop_tag),
+        .remove_now          (choosing),
+        .head_load           (head_load),
+        .head_value          (head_value),
+        .tail                (tail),
+        .occupancy           (occupancy),
+        .entry_data          (entry_data),
+        .mark_stale          (mark_stale),
+        .mark_due            (mark_due),
+        .mark_remove         (mark_remove),
+        .mark_head           (mark_head),
+        .mark_place          (mark_place),
+        .mark_column         (mark_column),
+        .mark_written        (mark_written),
+        .mark_way            (mark_way),
+        .mark_written_stale  (mark_written_stale),
+        .mark_written_due    (mark_written_due),
+        .mark_written_remove (mark_written_remove),
+        .land_valid          (land_valid),
+        .land_way            (land_way),
+        .land_tail           (land_tail),
+        .land_written        (land_written),
+        .land_data           (land_data),
+        .land_late           (land_late),
+        .land_remove         (land_remove),
+        .land_due            (land_due)
+    );
+
+    slot_select #(
+        .NUM_SLOTS (NS)
+    ) u_select (
+        .core_clk            (core_clk),
+        .core_rst            (core_rst),
+        .aligned             (aligned),
+        .four_way            (four_way),
+        .go                  (go),
+        .word_offset         (start_offset),
+        .word_symbol         (start_symbol[0][1:0]),
+        .arrive_valid        (arrive_valid),
+        .arrive_way          (arrive_way),
+        .mark_stale          (mark_stale),
+        .mark_due            (mark_due),
+        .mark_remove         (mark_remove),
+        .mark_head           (mark_head),
+        .mark_place          (mark_place),
+        .mark_column         (mark_column),
+        .mark_written        (mark_written),
+        .mark_way            (mark_way),
+        .mark_written_stale  (mark_written_stale),
+        .mark_written_due    (mark_written_due),
+        .mark_written_remove (mark_written_remove),
+        .tail                (tail),
+        .occupancy           (occupancy),
+        .entry_data          (entry_data),
+        .land_valid          (land_valid),
+        .land_way            (land_way),
+        .land_tail           (land_tail),
+        .land_written        (land_written),
+        .land_data           (land_data),
+        .land_late           (land_late),
+        .land_remove         (land_remove),
+        .land_due            (land_due),
+        .choosing            (choosing),
+        .head_load           (head_load),
+        .head_value          (head_value),
+        .occupancy_after     (occupancy_after),
+        .chosen_valid        (chosen_valid),
+        .chosen_applied      (chosen_applied),
+        .chosen_over         (chosen_over),
+        .slot_valid          (slot_valid),
+        .slot_value          (slot_value),
+        .slot_lane           (slot_lane),
+        .slot_symbol         (slot_symbol),
+        .slot_offset         (slot_offset)
+    );
+
+    // ========================================================================
+    // Counters
+    // ========================================================================
+
+    // A word's events are counted in the cycle in which its data is XORed
+    // (stage 6 to 7), so the events of words still in flight when alignment
+    // is lost are counted nowhere, like the rest of the cleared events.
+    // Each counter saturates, and a clear wins over the increment of its
+    // cycle.
+    always_ff @(posedge core_clk) begin
+        if (core_rst || !aligned) begin
+            count_valid <= 1'b0;
+        end else begin
+            count_valid <= chosen_valid;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        count_applied_step <= chosen_applied;
+        count_over_step    <= chosen_over;
+    end
+
+    // Late events are counted one cycle after they land, to keep the count
+    // of the landing register apart from the counter's adder.
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            late_step <= '0;
+        end else begin
+            late_step <= land_valid ? land_late : '0;
+        end
+    end
+
+    event_counter #(
+        .STEP_BITS (SLOT_BITS)
+    ) u_applied (
+        .core_clk (core_clk),
+        .core_rst (core_rst),
+        .clear    (count_clear[0]),
+        .step     ((count_valid & aligned) ? count_applied_step : '0),
+        .count    (count_applied)
+    );
+
+    event_counter #(
+        .STEP_BITS (TOTAL_BITS)
+    ) u_over_slots (
+        .core_clk (core_clk),
+        .core_rst (core_rst),
+        .clear    (count_clear[1]),
+        .step     ((count_valid & aligned) ? count_over_step : '0),
+        .count    (count_over_slots)
+    );
+
+    event_counter #(
+        .STEP_BITS (SLOT_BITS)
+    ) u_late (
+        .core_clk (core_clk),
+        .core_rst (core_rst),
+        .clear    (count_clear[2]),
+        .step     (late_step),
+        .count    (count_late)
+    );
+
+endmodule

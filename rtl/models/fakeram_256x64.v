@@ -1,0 +1,26 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x64.v : behavioural model of the 256x64 SRAM
+// ----------------------------------------------------------------------------
+module fakeram_256x64 (
+    output reg  [63:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [63:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [63:0] mem [0:255];
+
+    // A write replaces the row. The read samples the row before the write
+    // of the same edge lands, so it returns the old contents.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule

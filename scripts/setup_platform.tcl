@@ -1,0 +1,183 @@
+#!/usr/bin/env tclsh
+# ----------------------------------------------------------------------------
+# setup_platform.tcl : seven-metal copy of the ASAP7 platform
+# ----------------------------------------------------------------------------
+
+set root     [file dirname [file dirname [file normalize [info script]]]]
+set source   [file join $::env(FLOW_HOME) platforms asap7]
+set target   [file join $root build platform asap7_m7]
+if {[llength $argv] > 0} {
+    set target [file normalize [lindex $argv 0]]
+}
+
+set removed_layers {V7 M8 V8 M9 V9 Pad}
+set tech_name      asap7_tech_1x_201209.lef
+
+proc read_file {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_file {path text} {
+    file mkdir [file dirname $path]
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# Drop every line that names one of the words, as a whole word.
+proc drop_lines {text words} {
+    set kept {}
+    foreach line [split $text "\n"] {
+        set hit 0
+        foreach word $words {
+            if {[regexp "(^|\[^A-Za-z0-9_\])${word}(\[^A-Za-z0-9_\]|$)" $line]} {
+                set hit 1
+                break
+            }
+        }
+        if {!$hit} {
+            lappend kept $line
+        }
+    }
+    return [join $kept "\n"]
+}
+
+# ============================================================================
+# Fresh folder and shared views
+# ============================================================================
+
+file delete -force $target
+file mkdir $target
+
+# Liberty, GDS, models and the DRC deck are used unchanged, so link them.
+foreach folder {lib gds verilog yoSys drc} {
+    file link -symbolic [file join $target $folder] [file join $source $folder]
+}
+foreach name {rcx_patterns.rules liberty_suppressions.tcl} {
+    file link -symbolic [file join $target $name] [file join $source $name]
+}
+
+file mkdir [file join $target lef]
+foreach path [glob [file join $source lef *.lef]] {
+    set name [file tail $path]
+    if {$name ne $tech_name} {
+        file link -symbolic [file join $target lef $name] $path
+    }
+}
+
+# ============================================================================
+# Technology LEF without M8, M9 and their cuts
+# ============================================================================
+
+# A LAYER, VIA or VIARULE block is dropped when it is one of the removed
+# layers or draws on one of them. Everything else is copied as it stands.
+set output {}
+set block {}
+set block_name {}
+set block_drop 0
+foreach line [split [read_file [file join $source lef $tech_name]] "\n"] {
+    if {$block_name eq ""} {
+        if {[regexp {^(LAYER|VIA|VIARULE)\s+(\S+)} $line -> kind name]} {
+            set block_name $name
+            set block [list $line]
+            set block_drop [expr {$name in $removed_layers}]
+            continue
+        }
+        lappend output $line
+        continue
+    }
+    lappend block $line
+    if {[regexp {^\s+LAYER\s+(\S+)\s*;} $line -> layer] && $layer in $removed_layers} {
+        set block_drop 1
+    }
+    if {[regexp {^END\s+(\S+)} $line -> closing] && $closing ne "UNITS"} {
+        if {!$block_drop} {
+            lappend output {*}$block
+        } else {
+            puts "removed $block_name"
+        }
+        set block {}
+        set block_name {}
+    }
+}
+if {$block_name ne ""} {
+    error "technology LEF ends inside block $block_name"
+}
+set tech_text [join $output "\n"]
+foreach layer $removed_layers {
+    if {[regexp "LAYER\\s+${layer}\\s" $tech_text]} {
+        error "layer $layer is still in the technology LEF"
+    }
+}
+write_file [file join $target lef $tech_name] $tech_text
+
+# ============================================================================
+# Tracks, RC and global-route settings
+# ============================================================================
+
+write_file [file join $target openRoad make_tracks.tcl] \
+    [drop_lines [read_file [file join $source openRoad make_tracks.tcl]] {M8 M9 Pad}]
+
+file copy [file join $source openRoad tapcell.tcl] [file join $target openRoad tapcell.tcl]
+file mkdir [file join $target openRoad pdn]
+foreach path [glob [file join $source openRoad pdn *]] {
+    file copy $path [file join $target openRoad pdn [file tail $path]]
+}
+
+write_file [file join $target setRC.tcl] \
+    [drop_lines [read_file [file join $source setRC.tcl]] {M8 M9 V7 V8 V9}]
+
+# The stock script routes from MIN_ROUTING_LAYER to MAX_ROUTING_LAYER, which
+# the copied config pins at M7.
+write_file [file join $target fastroute.tcl] \
+    [read_file [file join $source fastroute.tcl]]
+
+# ============================================================================
+# Platform configuration
+# ============================================================================
+
+set config [read_file [file join $source config.mk]]
+set config [regsub -line {^export MAX_ROUTING_LAYER\s+\?=.*$} $config \
+    {export MAX_ROUTING_LAYER       = M7}]
+set config [regsub -line {^export MIN_CLK_ROUTING_LAYER\s+\?=.*$} $config \
+    {export MIN_CLK_ROUTING_LAYER   ?= M4}]
+if {![regexp -line {^export MAX_ROUTING_LAYER\s+= M7$} $config]} {
+    error "MAX_ROUTING_LAYER not found in config.mk"
+}
+write_file [file join $target config.mk] $config
+
+# ============================================================================
+# KLayout technology
+# ============================================================================
+
+# LEF paths in a .lyt are read relative to the DEF's folder, so they are
+# written absolute here. The cell and macro LEFs are listed too, so that a
+# DEF streamed from any folder keeps its vias and pins.
+set lef_files [list [file join $target lef $tech_name]]
+foreach vt {L R SL} {
+    lappend lef_files [file join $target lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
+    lappend lef_files [file join $target lef ${macro}.lef]
+}
+set lef_xml {}
+foreach path $lef_files {
+    append lef_xml "<lef-files>$path</lef-files>"
+}
+
+set lyt [read_file [file join $source KLayout asap7.lyt]]
+set lyt [regsub {<base-path>[^<]*</base-path>} $lyt \
+    "<base-path>[file join $target KLayout]</base-path>"]
+set lyt [regsub {<lef-files>[^<]*</lef-files>} $lyt $lef_xml]
+
+# No layer above M7 is mapped or connected.
+set lyt [regsub -all {;?'(M8|M9|V7|V8|V9)(\.[A-Z]+)? : [0-9]+/[0-9]+'} $lyt {}]
+set lyt [regsub {layer_map\(;} $lyt {layer_map(}]
+set lyt [drop_lines $lyt {V7 V8 V9 M8 M9}]
+write_file [file join $target KLayout asap7.lyt] $lyt
+file copy [file join $source KLayout asap7.lyp] [file join $target KLayout asap7.lyp]
+
+puts "platform written to $target"

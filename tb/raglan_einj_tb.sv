@@ -1,0 +1,1772 @@
+// ============================================================================
+// raglan_einj_tb.sv : self-checking testbench of raglan_einj
+// ============================================================================
+`timescale 1ns/1ps
+
+module raglan_einj_tb;
+
+    import einj_model::*;
+    import einj_stimulus::*;
+
+    // ========================================================================
+    // Clocks, resets and the block
+    // ========================================================================
+    real          core_period_ns = 1.0;
+    real          ring_period_ns = 10.0;
+    logic         core_clk       = 1'b0;
+    logic         ring_clk       = 1'b0;
+    logic         core_rst_n     = 1'b0;
+    logic         ring_rst_n     = 1'b0;
+
+    logic [511:0] in_data        = '0;
+    logic [15:0]  in_valid       = '0;
+    logic [511:0] out_data;
+    logic [15:0]  out_valid;
+    logic [7:0]   ring_in_data   = '0;
+    logic         ring_in_valid  = 1'b0;
+    logic [7:0]   ring_out_data;
+    logic         ring_out_valid;
+    logic [2:0]   ring_node_id   = '0;
+    logic [15:0]  scan_out;
+
+    raglan_einj dut (
+        .core_clk       (core_clk),
+        .core_rst_n     (core_rst_n),
+        .in_data        (in_data),
+        .in_valid       (in_valid),
+        .out_data       (out_data),
+        .out_valid      (out_valid),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_data   (ring_in_data),
+        .ring_in_valid  (ring_in_valid),
+        .ring_out_data  (ring_out_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_node_id   (ring_node_id),
+        .scan_en        (1'b0),
+        .test_mode      (1'b0),
+        .scan_in        (16'h0000),
+        .scan_out       (scan_out)
+    );
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period_ns))
+            core_period_ns = 1.0;
+        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    // the ring clock runs on its own phase so that no edge meets a core edge
+    initial begin
+        #(3.3);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    end
+
+    // ========================================================================
+    // Bench state
+    // ========================================================================
+    string          test_name;
+    longint         seed;
+    einj_random     random;
+    einj_reference  model;
+    lane_source     source [LANES];
+    longint         core_cycle;
+    longint         ring_cycle;
+    longint         watchdog_cycles;
+    int             errors;
+    int             max_errors;
+    event           core_done;
+    event           ring_done;
+
+    // east pins
+    int             cut_window;
+    int             bare_window;
+    longint         words_checked;
+    longint         payload_bits;
+    bit             measure_on;
+    longint         measure_cycles;
+    int             latency_min;
+    int             latency_max;
+    logic [511:0]   probe_data [$];
+    longint         probe_cycle [$];
+    longint         last_released_word;
+
+    // ring
+    ring_frame      tx_queue [$];
+    ring_frame      tx_frame;
+    int             tx_index;
+    int             tx_idle;
+    ring_frame      inflight [$];
+    int             frame_count;
+    bit             sent_valid [256];
+    ring_frame      sent_frame [256];
+    int             sent_index [256];
+    longint         core_at_ring [256];
+    bit             core_low_at_ring [256];
+    bit             ring_low_at_ring [256];
+    longint         ring_release_cycle;
+    int             handshakes;
+    int             next_row;
+
+    // ========================================================================
+    // Reporting
+    // ========================================================================
+    function automatic void fail(string text);
+        errors++;
+        $display("BENCH FAIL: [%s] core cycle %0d, ring cycle %0d: %s", test_name, core_cycle, ring_cycle, text);
+        if (errors >= max_errors) begin
+            $display("BENCH FAIL: [%s] stopped after %0d errors", test_name, errors);
+            $finish;
+        end
+    endfunction
+
+    function automatic void note(string text);
+        $display("[%s] %0d: %s", test_name, core_cycle, text);
+    endfunction
+
+    function automatic void drain_problems();
+        while (model.problems.size() > 0)
+            fail({"bench stimulus: ", model.problems.pop_front()});
+        while (model.notes.size() > 0)
+            note(model.notes.pop_front());
+    endfunction
+
+    // ========================================================================
+    // East pins against the model
+    // ========================================================================
+    function automatic string lane_differences(logic [511:0] want, logic [15:0] want_valid);
+        string text = "";
+        int    shown = 0;
+        if (out_valid != want_valid)
+            text = $sformatf(" out_valid %04h, expected %04h;", out_valid, want_valid);
+        for (int n = 0; n < LANES && shown < 4; n++)
+            if (out_data[32*n +: 32] !== want[32*n +: 32]) begin
+                text = {text, $sformatf(" lane %0d %08h, expected %08h (xor %08h);", n,
+                        out_data[32*n +: 32], want[32*n +: 32], out_data[32*n +: 32] ^ want[32*n +: 32])};
+                shown++;
+            end
+        return text;
+    endfunction
+
+    function automatic void check_east();
+        expect_t e;
+        bit      new_match;
+        bit      old_match;
+        bit      bare_match;
+        e = model.expected(core_cycle);
+        new_match  = (out_valid === e.valid) && (out_data === e.data);
+        old_match  = (out_valid === e.old_valid) && (out_data === e.old_data);
+        bare_match = e.bare && (out_valid === 16'hFFFF) && (out_data === e.bare_data);
+
+        // A word released as alignment is lost may leave with its events
+        // and carries cleared, and every later released word likewise.
+        if (e.window && cut_window != e.window_id && bare_window == e.window_id && e.bare)
+            old_match = 0;
+        if (e.window && cut_window != e.window_id && !old_match && bare_match) begin
+            if (bare_window != e.window_id)
+                note($sformatf("released word leaves without its events as alignment is lost (window %0d)", e.window_id));
+            bare_window = e.window_id;
+        end else if (e.window && cut_window != e.window_id) begin
+            if (old_match)
+                ;
+            else if (new_match) begin
+                cut_window = e.window_id;
+                note($sformatf("east pins changed state (window %0d), last released word %0d",
+                               e.window_id, last_released_word));
+            end else
+                fail($sformatf("east pins in a state change (window %0d) match neither state; against the new:%s against the old:%s",
+                               e.window_id, lane_differences(e.data, e.valid), lane_differences(e.old_data, e.old_valid)));
+        end else if (!new_match) begin
+            if (e.word >= 0)
+                fail($sformatf("released word %0d (last lane presented at cycle %0d, latency %0d):%s",
+                               e.word, e.source_cycle, LATENCY, lane_differences(e.data, e.valid)));
+            else
+                fail($sformatf("east pins:%s", lane_differences(e.data, e.valid)));
+        end
+        if (e.window && cut_window == e.window_id && !new_match && old_match)
+            fail($sformatf("east pins went back to the old state:%s", lane_differences(e.data, e.valid)));
+        if (scan_out !== 16'h0000)
+            fail($sformatf("scan_out %04h while test_mode is low", scan_out));
+
+        if (e.word >= 0 && new_match) begin
+            words_checked++;
+            last_released_word = e.word;
+        end
+
+        // latency seen at the pins: the word is looked up by its data
+        if (e.word >= 0) begin
+            probe_data.push_back(e.data);
+            probe_cycle.push_back(e.source_cycle);
+        end
+        if (out_valid === 16'hFFFF && probe_data.size() > 0) begin
+            for (int i = 0; i < probe_data.size() && i < 4; i++)
+                if (probe_data[i] === out_data) begin
+                    int latency = int'(core_cycle - probe_cycle[i]);
+                    if (latency < latency_min)
+                        latency_min = latency;
+                    if (latency > latency_max)
+                        latency_max = latency;
+                    for (int k = 0; k <= i; k++) begin
+                        void'(probe_data.pop_front());
+                        void'(probe_cycle.pop_front());
+                    end
+                    break;
+                end
+        end
+        while (probe_data.size() > 16) begin
+            void'(probe_data.pop_front());
+            void'(probe_cycle.pop_front());
+        end
+
+        if (measure_on) begin
+            measure_cycles++;
+            for (int l = 0; l < LANES; l++)
+                if (out_valid[l])
+                    payload_bits += 32;
+        end
+    endfunction
+
+    // ========================================================================
+    // Core cycle: check the east pins, drive the west pins, step the model
+    // ========================================================================
+    function automatic void core_tick();
+        logic [511:0] data;
+        logic [15:0]  valid;
+        bit           word_valid;
+        logic [31:0]  word;
+
+        core_cycle++;
+        if (core_cycle > watchdog_cycles) begin
+            $display("BENCH FAIL: [%s] watchdog at core cycle %0d", test_name, core_cycle);
+            $finish;
+        end
+        if (!core_rst_n)
+            model.reset_seen(core_cycle);
+        check_east();
+
+        data  = '0;
+        valid = '0;
+        for (int l = 0; l < LANES; l++) begin
+            if (source[l] == null)
+                continue;
+            source[l].next(word_valid, word);
+            valid[l]         = word_valid;
+            data[32*l +: 32] = word;
+        end
+        in_data  = data;
+        in_valid = valid;
+        model.step(core_cycle, data, valid, !core_rst_n);
+        drain_problems();
+    endfunction
+
+    always @(negedge core_clk) begin
+        core_tick();
+        -> core_done;
+    end
+
+    // ========================================================================
+    // Ring cycle: check the ring output, drive the ring input
+    // ========================================================================
+    function automatic bit core_low_between(longint first, longint last);
+        for (longint t = first; t <= last; t++)
+            if (t >= 0 && t <= ring_cycle && core_low_at_ring[t % 256])
+                return 1;
+        return 0;
+    endfunction
+
+    function automatic bit core_low_all(longint first, longint last);
+        for (longint t = first; t <= last; t++)
+            if (t < 0 || t > ring_cycle || !core_low_at_ring[t % 256])
+                return 0;
+        return 1;
+    endfunction
+
+    // the core side performs a request from the frame's ninth cycle
+    function automatic void ring_request(ring_frame f);
+        logic [7:0]  status;
+        logic [31:0] read_data;
+        bit          exact;
+        bit          from_history;
+        longint      q;
+        q = f.start + 9;
+        f.request_core_cycle = core_cycle;
+        if (core_low_all(q - 3, q)) begin
+            f.expect_status = STATUS_IN_RESET;
+            return;
+        end
+        if (core_low_between(q - 7, q)) begin
+            f.deferred = 1;
+            return;
+        end
+        model.access(f.write, f.address, f.data, status, read_data, exact, from_history);
+        f.expect_status  = status;
+        f.expect_data    = read_data;
+        f.expect_exact   = exact;
+        f.expect_history = from_history;
+    endfunction
+
+    function automatic void check_read_data(ring_frame f, longint from_cycle, longint to_cycle);
+        string seen;
+        if (f.expect_exact && f.seen_data() !== f.expect_data)
+            fail($sformatf("read of %04h returned %08h, expected %08h", f.address, f.seen_data(), f.expect_data));
+        if (f.expect_history &&
+            !model.register_held(f.address, f.seen_data(), from_cycle, to_cycle, seen))
+            fail($sformatf("read of %04h returned %08h; the register held%s between cycles %0d and %0d",
+                           f.address, f.seen_data(), seen, from_cycle, to_cycle));
+    endfunction
+
+    function automatic void check_response(ring_frame f);
+        logic [7:0]  status;
+        logic [31:0] read_data;
+        bit          exact;
+        bit          from_history;
+        longint      from_cycle;
+        longint      to_cycle;
+        if (!f.own || f.custom || f.cut)
+            return;
+        status     = f.seen[7];
+        from_cycle = core_at_ring[(f.start + 8) % 256] - SAMPLE_SLACK;
+        to_cycle   = core_at_ring[(f.start + 15) % 256] + SAMPLE_SLACK;
+        if (status != STATUS_IN_RESET)
+            handshakes++;
+
+        if (f.deferred) begin
+            if (status == STATUS_IN_RESET)
+                return;
+            if (status != STATUS_OK) begin
+                fail($sformatf("frame %0d to %04h near a core reset: status %02h, expected OK or IN_RESET",
+                               f.id, f.address, status));
+                return;
+            end
+            // performed after the reset: it counts now
+            model.access(f.write, f.address, f.data, status, read_data, exact, from_history);
+            f.expect_data    = read_data;
+            f.expect_exact   = exact;
+            f.expect_history = from_history;
+            if (!f.write)
+                check_read_data(f, from_cycle, core_cycle);
+            return;
+        end
+
+        if (status != f.expect_status &&
+            !(status == STATUS_IN_RESET && core_low_between(f.start + 9, f.start + 15))) begin
+            fail($sformatf("frame %0d %s %04h data %08h: status %02h, expected %02h",
+                           f.id, f.write ? "write" : "read", f.address, f.data, status, f.expect_status));
+            return;
+        end
+        if (status == STATUS_OK && !f.write)
+            check_read_data(f, from_cycle, to_cycle);
+        if ((status == STATUS_OK && f.write) || status == STATUS_REFUSED)
+            if (f.seen_data() !== f.data)
+                fail($sformatf("frame %0d to %04h status %02h changed its data bytes to %08h from %08h",
+                               f.id, f.address, status, f.seen_data(), f.data));
+    endfunction
+
+    function automatic void ring_check_output();
+        longint     s;
+        ring_frame  f;
+        int         index;
+        bit         want_valid;
+        s = ring_cycle - RING_DELAY;
+
+        // ring reset: output low from two cycles after the reset is seen
+        if (ring_low_at_ring[ring_cycle % 256] && ring_low_at_ring[(ring_cycle - 1) % 256] &&
+            ring_low_at_ring[(ring_cycle - 2) % 256]) begin
+            if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
+                fail($sformatf("ring output valid %b data %02h during ring reset", ring_out_valid, ring_out_data));
+            return;
+        end
+        // nothing to forward, though part of a frame cut by a ring reset may leave
+        if (s < 0 || !sent_valid[s % 256]) begin
+            if ((ring_out_valid !== 1'b0 || ring_out_data !== 8'h00) &&
+                !(ring_out_valid === 1'b1 && recent_ring_reset()))
+                fail($sformatf("ring output valid %b data %02h where nothing was forwarded",
+                               ring_out_valid, ring_out_data));
+            return;
+        end
+
+        f     = sent_frame[s % 256];
+        index = sent_index[s % 256];
+        if (f.cut) begin
+            if (ring_out_valid === 1'b1) begin
+                f.seen[index]       = ring_out_data;
+                f.seen_valid[index] = 1;
+                if (index == 7 && f.seen_valid[0] && f.seen_valid[1] && f.seen_valid[2] && f.seen_valid[3] &&
+                    f.seen_valid[4] && f.seen_valid[5] && f.seen_valid[6])
+                    fail($sformatf("frame %0d cut by a ring reset left the node whole", f.id));
+            end
+            return;
+        end
+        want_valid = f.forward;
+        if (ring_out_valid !== want_valid) begin
+            fail($sformatf("frame %0d (%0d bytes, byte 0 %02h, address %04h, in at ring cycle %0d, %0d cycles after the last ring reset) byte %0d: ring output valid %b, expected %b (delay %0d)",
+                           f.id, f.bytes.size(), f.bytes[0], f.address, f.start, f.start - ring_release_cycle,
+                           index, ring_out_valid, want_valid, RING_DELAY));
+            return;
+        end
+        if (!want_valid) begin
+            if (ring_out_data !== 8'h00)
+                fail($sformatf("ring output data %02h while not valid", ring_out_data));
+            return;
+        end
+        f.seen[index]       = ring_out_data;
+        f.seen_valid[index] = 1;
+        if ((!f.own || index < 3) && ring_out_data !== f.bytes[index])
+            fail($sformatf("frame %0d byte %0d left as %02h, arrived as %02h",
+                           f.id, index, ring_out_data, f.bytes[index]));
+        if (index == 7) begin
+            f.done = 1;
+            check_response(f);
+        end
+    endfunction
+
+    function automatic bit recent_ring_reset();
+        for (longint t = ring_cycle - 30; t <= ring_cycle; t++)
+            if (t >= 0 && ring_low_at_ring[t % 256])
+                return 1;
+        return 0;
+    endfunction
+
+    function automatic void ring_tick();
+        bit         valid;
+        logic [7:0] data;
+
+        ring_cycle++;
+        core_at_ring[ring_cycle % 256]     = core_cycle;
+        core_low_at_ring[ring_cycle % 256] = !core_rst_n;
+        ring_low_at_ring[ring_cycle % 256] = !ring_rst_n;
+        if (ring_rst_n && ring_low_at_ring[(ring_cycle - 1) % 256])
+            ring_release_cycle = ring_cycle;
+
+        // a ring reset cuts every frame still inside the node
+        if (!ring_rst_n) begin
+            foreach (inflight[i])
+                if (inflight[i].start + 19 > ring_cycle)
+                    inflight[i].cut = 1;
+            handshakes = 0;
+        end
+        if (!core_rst_n)
+            handshakes = 0;
+
+        ring_check_output();
+
+        // requests from complete frames
+        foreach (inflight[i])
+            if (inflight[i].own && !inflight[i].custom && !inflight[i].cut &&
+                inflight[i].start + 9 == ring_cycle)
+                ring_request(inflight[i]);
+
+        // next byte in
+        valid = 0;
+        data  = '0;
+        if (tx_frame == null && tx_queue.size() > 0 && tx_idle >= 1 && ring_cycle >= tx_queue[0].not_before) begin
+            tx_frame       = tx_queue.pop_front();
+            tx_index       = 0;
+            tx_frame.start = ring_cycle;
+            tx_frame.sent  = 1;
+            inflight.push_back(tx_frame);
+        end
+        if (tx_frame != null) begin
+            valid = 1;
+            data  = tx_frame.bytes[tx_index];
+            if (!ring_rst_n)
+                tx_frame.cut = 1;
+            sent_valid[ring_cycle % 256] = tx_frame.forward || tx_frame.cut;
+            sent_frame[ring_cycle % 256] = tx_frame;
+            sent_index[ring_cycle % 256] = tx_index;
+            tx_index++;
+            if (tx_index == tx_frame.bytes.size())
+                tx_frame = null;
+            tx_idle = 0;
+        end else begin
+            sent_valid[ring_cycle % 256] = 0;
+            sent_frame[ring_cycle % 256] = null;
+            tx_idle++;
+        end
+        ring_in_valid = valid;
+        ring_in_data  = data;
+
+        while (inflight.size() > 0 && (inflight[0].done || inflight[0].start + 30 < ring_cycle))
+            void'(inflight.pop_front());
+    endfunction
+
+    always @(negedge ring_clk) begin
+        ring_tick();
+        -> ring_done;
+    end
+
+    // ========================================================================
+    // Waiting
+    // ========================================================================
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(core_done);
+    endtask
+
+    task automatic wait_ring(int cycles);
+        repeat (cycles) @(ring_done);
+    endtask
+
+    task automatic wait_state(block_state_t state, int limit, string what);
+        int waited = 0;
+        while (model.state != state) begin
+            @(core_done);
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("model never reached %s (%s)", state.name(), what));
+                return;
+            end
+        end
+    endtask
+
+    task automatic wait_active(int limit);
+        int waited = 0;
+        while (model.current == null || !model.current.active) begin
+            @(core_done);
+            waited++;
+            if (waited > limit) begin
+                fail("injection never became active in the model");
+                return;
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Ring accesses
+    // ========================================================================
+    function automatic ring_frame new_frame(logic [3:0] command, logic [2:0] node, logic [15:0] address,
+                                            logic [31:0] data);
+        ring_frame f;
+        f = new(frame_count++);
+        f.make(command, node, address, data, 8'(random.below(256)));
+        f.forward = 1;
+        f.own     = (command == COMMAND_READ || command == COMMAND_WRITE) && node == ring_node_id;
+        return f;
+    endfunction
+
+    task automatic send_frame(ring_frame f);
+        tx_queue.push_back(f);
+    endtask
+
+    task automatic finish_frame(ring_frame f);
+        int waited = 0;
+        while (!f.done && !(f.sent && f.start + 24 < ring_cycle)) begin
+            @(ring_done);
+            waited++;
+            if (waited > 2000) begin
+                fail($sformatf("frame %0d to %04h never left the node", f.id, f.address));
+                return;
+            end
+        end
+        if (f.own && f.forward && !f.cut && !f.done)
+            fail($sformatf("frame %0d to %04h did not come back", f.id, f.address));
+    endtask
+
+    task automatic reg_access(bit write, logic [15:0] address, logic [31:0] data,
+                              output logic [31:0] read_data, output logic [7:0] status);
+        ring_frame f;
+        f = new_frame(write ? COMMAND_WRITE : COMMAND_READ, ring_node_id, address, data);
+        send_frame(f);
+        finish_frame(f);
+        read_data = f.seen_data();
+        status    = f.seen[7];
+    endtask
+
+    task automatic reg_read(logic [15:0] address, output logic [31:0] value);
+        logic [7:0] status;
+        reg_access(0, address, random.word(), value, status);
+    endtask
+
+    task automatic reg_write(logic [15:0] address, logic [31:0] value);
+        logic [31:0] unused;
+        logic [7:0]  status;
+        reg_access(1, address, value, unused, status);
+    endtask
+
+    task automatic reg_expect(logic [15:0] address, logic [31:0] want);
+        logic [31:0] value;
+        reg_read(address, value);
+        if (value !== want)
+            fail($sformatf("register %04h reads %08h, expected %08h", address, value, want));
+    endtask
+
+    task automatic read_all_registers();
+        logic [31:0] value;
+        for (int a = 0; a <= REG_LAST; a++)
+            if (model.register_exists(a))
+                reg_read(16'(a), value);
+    endtask
+
+    // one more read when needed so that the handshake count has the parity asked for
+    task automatic handshake_parity(bit odd);
+        logic [31:0] value;
+        if ((handshakes % 2) != odd)
+            reg_read(REG_ID, value);
+    endtask
+
+    // ========================================================================
+    // Tables
+    // ========================================================================
+    function automatic logic [20:0] event_field(int position, logic [9:0] value, bit last);
+        return {last, value, 10'(position)};
+    endfunction
+
+    task automatic load_pattern(int first_row, int positions [$], logic [9:0] values [$]);
+        logic [63:0] rows [int];
+        int          row;
+        int          bank;
+        int          slot;
+        int          key;
+        for (int e = 0; e < positions.size(); e++) begin
+            row  = (first_row + e / model.num_slots) % 256;
+            bank = e % 4;
+            slot = (e / 4) % (model.num_slots / 4);
+            key  = 4 * row + bank;
+            if (!rows.exists(key))
+                rows[key] = '0;
+            rows[key][21*slot +: 21] = event_field(positions[e], values[e], e == positions.size() - 1);
+        end
+        foreach (rows[k]) begin
+            reg_write(16'(REG_PATTERN + 512 * (k % 4) + 2 * (k / 4)), rows[k][31:0]);
+            reg_write(16'(REG_PATTERN + 512 * (k % 4) + 2 * (k / 4) + 1), rows[k][63:32]);
+        end
+    endtask
+
+    // patterns take whole row sets, as many as their events need
+    task automatic add_pattern(int positions [$], logic [9:0] values [$], output int row);
+        row       = next_row;
+        next_row += (positions.size() + model.num_slots - 1) / model.num_slots;
+        load_pattern(row, positions, values);
+    endtask
+
+    function automatic logic [31:0] schedule_entry(int pattern_row, bit none, int count, int next);
+        return {8'(next), 3'b000, 12'(count), none, 8'(pattern_row)};
+    endfunction
+
+    task automatic load_schedule(int entry, int pattern_row, bit none, int count, int next);
+        reg_write(16'(REG_SCHEDULE + entry), schedule_entry(pattern_row, none, count, next));
+    endtask
+
+    function automatic logic [9:0] nonzero_value();
+        logic [9:0] value;
+        do
+            value = 10'(random.below(1024));
+        while (value == 0);
+        return value;
+    endfunction
+
+    function automatic bit near_used(bit [SYMBOLS/4-1:0] used, int s);
+        for (int d = -3; d <= 3; d++)
+            if (s + d >= 0 && s + d < SYMBOLS / 8 && used[s + d])
+                return 1;
+        return 0;
+    endfunction
+
+    // Ascending positions whose lane symbols are at least four apart, so
+    // that a pattern has at most one due event in any word at either
+    // interleave and every word fits in four slots.
+    function automatic void random_positions(int count, ref int positions [$]);
+        bit [SYMBOLS/4-1:0] used;
+        int s;
+        int tries;
+        used = '0;
+        positions.delete();
+        for (int i = 0; i < count; i++) begin
+            tries = 0;
+            do begin
+                s = random.below(SYMBOLS / 8);
+                tries++;
+            end while (near_used(used, s) && tries < 1000);
+            used[s] = 1;
+        end
+        // symbol s of 16/W lanes holds positions (16/W)s .. (16/W)s + 16/W - 1
+        for (int i = 0; i < SYMBOLS / 8; i++)
+            if (used[i])
+                positions.push_back(8 * i + random.below(8));
+    endfunction
+
+    function automatic void random_values(int count, ref logic [9:0] values [$]);
+        values.delete();
+        for (int i = 0; i < count; i++)
+            values.push_back(nonzero_value());
+    endfunction
+
+    // ========================================================================
+    // Lanes
+    // ========================================================================
+    // west lane l carries PCS lane permutation[l] with its own offset and lead
+    task automatic setup_lanes(bit shuffle, int offsets [LANES], int leads [LANES], int cadence);
+        int permutation [LANES];
+        int pick;
+        int swap;
+        for (int l = 0; l < LANES; l++)
+            permutation[l] = l;
+        if (shuffle)
+            for (int l = LANES - 1; l > 0; l--) begin
+                pick              = random.below(l + 1);
+                swap              = permutation[l];
+                permutation[l]    = permutation[pick];
+                permutation[pick] = swap;
+            end
+        for (int l = 0; l < LANES; l++) begin
+            source[l]            = new(permutation[l], offsets[l], seed * 64 + l);
+            source[l].word_index = 100 + leads[l];
+            source[l].cadence    = cadence;
+        end
+        note($sformatf("lanes: pcs %p offsets %p leads %p cadence %0d", permutation, offsets, leads, cadence));
+    endtask
+
+    function automatic int west_of(int pcs);
+        for (int l = 0; l < LANES; l++)
+            if (source[l].pcs_lane == pcs)
+                return l;
+        return -1;
+    endfunction
+
+    task automatic run_lanes(bit on);
+        for (int l = 0; l < LANES; l++)
+            source[l].running = on;
+    endtask
+
+    task automatic stall_all(bit on);
+        for (int l = 0; l < LANES; l++)
+            source[l].stall = on;
+    endtask
+
+    task automatic set_cadence(int cadence);
+        for (int l = 0; l < LANES; l++)
+            source[l].cadence = cadence;
+    endtask
+
+    task automatic set_period(int period);
+        for (int l = 0; l < LANES; l++)
+            source[l].period = period;
+    endtask
+
+    // In a cycle this many words ahead, every full-rate lane is at least
+    // margin words from a marker word and all lanes are in one AM period,
+    // so that lanes searching from then on lock in order of arrival.
+    function automatic bit markers_clear(int ahead, int margin);
+        longint index;
+        longint position;
+        longint period_index;
+        period_index = -1;
+        for (int l = 0; l < LANES; l++) begin
+            if (source[l] == null)
+                continue;
+            index    = source[l].word_index + (source[l].running ? ahead : 0);
+            position = index % source[l].period;
+            if (position < margin || source[l].period - position < margin)
+                return 0;
+            if (period_index >= 0 && index / source[l].period != period_index)
+                return 0;
+            period_index = index / source[l].period;
+        end
+        return 1;
+    endfunction
+
+    task automatic wait_markers_clear(int ahead, int margin);
+        int waited = 0;
+        while (!markers_clear(ahead, margin)) begin
+            @(core_done);
+            waited++;
+            if (waited > 4000) begin
+                fail("no marker-free slot found for a reset");
+                return;
+            end
+        end
+    endtask
+
+    // stall every lane while CTRL is written, so that the write meets a known word
+    task automatic write_ctrl_quiet(logic [31:0] value);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_CTRL, value);
+        wait_core(4);
+        stall_all(0);
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+    task automatic reset_both(int length_ns);
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(length_ns);
+        @(ring_done);
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        wait_ring(2);
+    endtask
+
+    // core reset of the minimum length, released at a ring cycle boundary
+    task automatic core_reset_pulse();
+        @(ring_done);
+        core_rst_n = 1'b0;
+        wait_ring(5);
+        core_rst_n = 1'b1;
+    endtask
+
+    task automatic ring_reset_pulse();
+        @(ring_done);
+        ring_rst_n = 1'b0;
+        wait_ring(5);
+        ring_rst_n = 1'b1;
+    endtask
+
+    // ========================================================================
+    // Common start of every run
+    // ========================================================================
+    task automatic start_run(int node, int offsets [LANES], int leads [LANES], bit shuffle, int cadence);
+        ring_frame f;
+        ring_node_id = 3'(node);
+        setup_lanes(shuffle, offsets, leads, cadence);
+        reset_both(60);
+        wait_core(20);
+
+        // the slot count is a build parameter; the model takes it from CONFIG
+        f = new_frame(COMMAND_READ, ring_node_id, REG_CONFIG, 32'h0);
+        f.custom = 1;
+        send_frame(f);
+        finish_frame(f);
+        handshakes++;
+        if (f.seen[7] != STATUS_OK || !(f.seen_data() inside {32'd4, 32'd8, 32'd12}))
+            fail($sformatf("CONFIG read: status %02h value %08h", f.seen[7], f.seen_data()));
+        else
+            model.num_slots = f.seen_data();
+        note($sformatf("%0d slots", model.num_slots));
+    endtask
+
+    function automatic void random_offsets(ref int offsets [LANES]);
+        for (int l = 0; l < LANES; l++)
+            offsets[l] = random.below(32);
+    endfunction
+
+    // The last-arriving lane leads the others by at least three words, so
+    // that no other marker word is near its lock decision.
+    function automatic void random_leads(int most, ref int leads [LANES]);
+        int last;
+        for (int l = 0; l < LANES; l++)
+            leads[l] = 3 + random.below(most - 2);
+        last        = random.below(LANES);
+        leads[last] = 0;
+    endfunction
+
+    function automatic int last_of(int leads [LANES]);
+        for (int l = 0; l < LANES; l++)
+            if (leads[l] == 0)
+                return l;
+        return 0;
+    endfunction
+
+    function automatic int last_lane();
+        int lane = 0;
+        for (int l = 0; l < LANES; l++)
+            if (source[l].word_index < source[lane].word_index)
+                lane = l;
+        return lane;
+    endfunction
+
+    task automatic align_lanes();
+        run_lanes(1);
+        wait_state(BLOCK_ALIGNED, 6000, "first alignment");
+        note("aligned");
+    endtask
+
+    task automatic check_counters(longint applied_low, longint over_want, longint late_want);
+        logic [31:0] applied;
+        logic [31:0] over;
+        logic [31:0] late;
+        stall_all(1);
+        wait_core(16);
+        reg_read(REG_APPLIED, applied);
+        reg_read(REG_OVER_SLOTS, over);
+        reg_read(REG_LATE, late);
+        stall_all(0);
+        note($sformatf("APPLIED %0d OVER_SLOTS %0d LATE %0d", applied, over, late));
+        if (applied < applied_low)
+            fail($sformatf("APPLIED %0d, expected at least %0d", applied, applied_low));
+        if (over_want >= 0 && over != over_want)
+            fail($sformatf("OVER_SLOTS %0d, expected %0d", over, over_want));
+        if (late != late_want)
+            fail($sformatf("LATE %0d, expected %0d", late, late_want));
+    endtask
+
+    // ========================================================================
+    // Shared set-ups
+    // ========================================================================
+    // two-way schedule with a pattern on every codeword of both ways
+    task automatic load_random_two_way(int first_entry);
+        int         positions [$];
+        logic [9:0] values [$];
+        int         row_a;
+        int         row_b;
+        int         row_c;
+        random_positions(6, positions);
+        random_values(6, values);
+        add_pattern(positions, values, row_a);
+        random_positions(5, positions);
+        random_values(5, values);
+        add_pattern(positions, values, row_b);
+        random_positions(4, positions);
+        random_values(4, values);
+        add_pattern(positions, values, row_c);
+        load_schedule(first_entry,     row_a, 0, 3, first_entry + 1);
+        load_schedule(first_entry + 1, row_c, 0, 2, first_entry);
+        load_schedule(first_entry + 2, row_b, 0, 0, first_entry + 2);
+        reg_write(REG_SCHED_START, {16'h0000, 8'(first_entry + 2), 8'(first_entry)});
+    endtask
+
+    // ========================================================================
+    // workload: every lane at full rate, two-way injection on every codeword
+    // ========================================================================
+    task automatic test_workload();
+        int     offsets [LANES];
+        int     leads [LANES];
+        real    gbps;
+
+        random_offsets(offsets);
+        random_leads(40, leads);
+        start_run(1, offsets, leads, 1, 0);
+        run_lanes(1);
+        load_random_two_way(0);
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(64);
+
+        latency_min    = 1000;
+        latency_max    = 0;
+        payload_bits   = 0;
+        measure_cycles = 0;
+        measure_on     = 1;
+        wait_core(5000);
+        measure_on     = 0;
+
+        check_counters(1, 0, 0);
+        read_all_registers();
+
+        gbps = real'(payload_bits) / (real'(measure_cycles) * core_period_ns);
+        note($sformatf("%0d payload bits in %0d cycles, latency %0d to %0d cycles",
+                       payload_bits, measure_cycles, latency_min, latency_max));
+        if (gbps < 425.0)
+            fail($sformatf("east payload rate %.1f Gb/s is below 425", gbps));
+        if (latency_max != LATENCY || latency_min != LATENCY)
+            fail($sformatf("latency %0d to %0d cycles, specified %0d", latency_min, latency_max, LATENCY));
+        $display("FIGURE gbps %.1f", gbps);
+        $display("FIGURE latency_cycles %0d", latency_max);
+    endtask
+
+    // ========================================================================
+    // skew: lane rate with gaps, skew to 120 ns, the 124-word limit and 125
+    // ========================================================================
+    function automatic int leading_lane();
+        int most = -1;
+        int lane = 0;
+        for (int l = 0; l < LANES; l++)
+            if (model.current.queue[l].size() > most) begin
+                most = model.current.queue[l].size();
+                lane = l;
+            end
+        return lane;
+    endfunction
+
+    task automatic hold_others(int leader, int cycles);
+        for (int l = 0; l < LANES; l++)
+            if (l != leader)
+                source[l].hold += cycles;
+    endtask
+
+    task automatic test_skew();
+        int          offsets [LANES];
+        int          leads [LANES];
+        int          leader;
+        int          lead;
+        logic [31:0] value;
+
+        random_offsets(offsets);
+        random_leads(90, leads);
+        leads[(last_of(leads) + 1 + random.below(LANES - 1)) % LANES] = 100;
+        start_run(2, offsets, leads, 1, 6);
+        run_lanes(1);
+        load_random_two_way(20);
+        wait_state(BLOCK_ALIGNED, 8000, "alignment at lane rate");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(3000);
+        reg_read(REG_MAX_LEAD, value);
+        note($sformatf("MAX_LEAD %0d at lane rate", value));
+        check_counters(1, 0, 0);
+
+        // full rate, then the leading lane at exactly 124 words
+        set_cadence(0);
+        wait_core(40);
+        leader = leading_lane();
+        lead   = model.current.lead();
+        note($sformatf("lane %0d leads by %0d words at full rate", leader, lead));
+        hold_others(leader, LEAD_LIMIT - lead);
+        wait_core(LEAD_LIMIT - lead + 40);
+        if (model.current.lead() != LEAD_LIMIT)
+            fail($sformatf("bench could not set a lead of %0d (model %0d)", LEAD_LIMIT, model.current.lead()));
+        wait_core(600);
+        reg_expect(REG_ERRORS, 32'h0);
+        reg_expect(REG_MAX_LEAD, LEAD_LIMIT);
+        reg_expect(REG_STATUS, 32'h7);
+
+        // one more word of lead while every lane is clear of its markers
+        while (!(source[leader].words_since_marker() >= 150 && source[leader].words_since_marker() <= 170))
+            @(core_done);
+        hold_others(leader, 1);
+        wait_core(4);
+        if (!model.error_skew)
+            fail("bench could not reach a lead of 125 words");
+        source[leader].hold += 6;
+        wait_core(20);
+        wait_state(BLOCK_ALIGNED, 2000, "realignment after the skew error");
+        note("realigned after the skew error");
+        wait_core(800);
+        reg_expect(REG_ERRORS, 32'h1);
+        reg_read(REG_MAX_LEAD, value);
+        reg_write(REG_ERRORS, 32'h1);
+        reg_expect(REG_ERRORS, 32'h0);
+        wait_active(1000);
+        wait_core(1200);
+        check_counters(1, 0, 0);
+    endtask
+
+    // ========================================================================
+    // relock: last lane at offsets 17, 31 and 0 with forced relocks
+    // ========================================================================
+    task automatic test_relock();
+        int          offsets [LANES];
+        int          leads [LANES];
+        int          last;
+        int          targets [3] = '{17, 31, 0};
+        logic [31:0] value;
+
+        random_offsets(offsets);
+        last = random.below(LANES);
+        for (int l = 0; l < LANES; l++)
+            leads[l] = 20 + random.below(40);
+        leads[last]   = 0;
+        offsets[last] = 0;
+        start_run(4, offsets, leads, 1, 6);
+        run_lanes(1);
+        load_random_two_way(40);
+        wait_state(BLOCK_ALIGNED, 8000, "alignment");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        latency_min = 1000;
+        latency_max = 0;
+        wait_core(600);
+        note($sformatf("last lane %0d at offset %0d: latency %0d to %0d cycles", last,
+                       source[last].offset, latency_min, latency_max));
+
+        foreach (targets[t]) begin
+            source[last].break_markers = 1;
+            wait_state(BLOCK_UNLOCKED, 4000, "loss of lock on the last lane");
+            source[last].offset        = targets[t];
+            source[last].break_markers = 0;
+            wait_state(BLOCK_ALIGNED, 4000, "relock");
+            latency_min = 1000;
+            latency_max = 0;
+            wait_active(2000);
+            wait_core(400);
+            reg_read(REG_AM_OFFSET + 16'(last / 4), value);
+            note($sformatf("last lane %0d at offset %0d: latency %0d to %0d cycles, AM_OFFSET word %08h",
+                           last, targets[t], latency_min, latency_max, value));
+            if (latency_min != LATENCY || latency_max != LATENCY)
+                fail($sformatf("latency %0d to %0d cycles after relock at offset %0d",
+                               latency_min, latency_max, targets[t]));
+        end
+        check_counters(1, 0, 0);
+    endtask
+
+    // ========================================================================
+    // interleave: pooled slots at two-way and four-way, group boundaries
+    // ========================================================================
+    task automatic load_span(int first, int last, output int row);
+        int         positions [$];
+        logic [9:0] values [$];
+        for (int p = first; p <= last; p++)
+            positions.push_back(p);
+        random_values(positions.size(), values);
+        add_pattern(positions, values, row);
+    endtask
+
+    task automatic load_list(int positions [$], output int row);
+        logic [9:0] values [$];
+        random_values(positions.size(), values);
+        add_pattern(positions, values, row);
+    endtask
+
+    task automatic clear_counters();
+        reg_write(REG_APPLIED, 0);
+        reg_write(REG_OVER_SLOTS, 0);
+        reg_write(REG_LATE, 0);
+    endtask
+
+    task automatic stop_injection();
+        write_ctrl_quiet({30'b0, model.four_way, 1'b0});
+        wait_core(300);
+        if (model.busy())
+            fail("injection still busy in the model after a stop");
+    endtask
+
+    task automatic test_interleave();
+        int          offsets [LANES];
+        int          leads [LANES];
+        longint      over;
+        int          ns;
+        int          full_word;
+        int          codeword_end;
+        int          codeword_start;
+        int          boundary;
+        int          burst;
+        int          four_way_word;
+        int          sparse;
+
+        random_offsets(offsets);
+        random_leads(30, leads);
+        start_run(5, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        // Row 0 fills every slot in one word (lane symbols 26 and 27 of a
+        // group that starts at bit 0). Rows 1 and 2 end and start a codeword
+        // in one word, which with row 3 on way 1 also fills every slot.
+        ns = model.num_slots;
+        load_span(208, 208 + ns - 1, full_word);
+        load_span(SYMBOLS - (ns - 1) / 2, SYMBOLS - 1, codeword_end);
+        load_span(0, (ns - 2) / 2 - 1, codeword_start);
+        load_list('{3, 540}, boundary);
+        load_list('{208, 209, 210, 211, 212, 213, 214, 215, 216, 217, 218, 219, 220, 221, 222, 223,
+                    232, 256, 288, 312, 336, 360, 384, 416}, burst);
+        load_span(104, 104 + (ns < 8 ? ns : 8) - 1, four_way_word);
+        load_list('{200, 300}, sparse);
+
+        // two-way: way 0 cycles full word, codeword end, codeword start and none; way 1 {3, 540}
+        load_schedule(0, full_word, 0, 1, 1);
+        load_schedule(1, codeword_end, 0, 1, 2);
+        load_schedule(2, codeword_start, 0, 1, 3);
+        load_schedule(3, 0, 1, 1, 0);
+        load_schedule(4, boundary, 0, 0, 4);
+        reg_write(REG_SCHED_START, 32'h0000_0400);
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(2 * MIN_AM_PERIOD);
+        check_counters(1, 0, 0);
+        note("two-way pooled slots and group boundaries done");
+
+        // two-way burst of 16 in one word, then one a word
+        stop_injection();
+        clear_counters();
+        load_schedule(5, burst, 0, 1, 6);
+        load_schedule(6, 0, 1, 3, 5);
+        load_schedule(7, 0, 1, 0, 7);
+        reg_write(REG_SCHED_START, 32'h0000_0705);
+        model.allow_crowded = 1;
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(2 * MIN_AM_PERIOD);
+        stop_injection();
+        model.allow_crowded = 0;
+        over = model.over_slots;
+        if (over == 0 || over % (16 - ns) != 0)
+            fail($sformatf("bench: burst words dropped %0d events in the model", over));
+        check_counters(1, over, 0);
+        note($sformatf("two-way burst: %0d events over the slots", over));
+
+        // four-way: way 0 cycles codeword end, codeword start, full word; way 1 {3, 540}; ways 2 and 3 {200, 300}
+        clear_counters();
+        load_schedule(8, codeword_end, 0, 1, 9);
+        load_schedule(9, codeword_start, 0, 1, 10);
+        load_schedule(10, four_way_word, 0, 1, 8);
+        load_schedule(11, sparse, 0, 0, 11);
+        reg_write(REG_SCHED_START, 32'h0B0B_0408);
+        write_ctrl_quiet(32'h0000_0003);
+        wait_active(2000);
+        wait_core(2 * MIN_AM_PERIOD);
+        check_counters(1, 0, 0);
+        note("four-way pooled slots and group boundaries done");
+    endtask
+
+    // ========================================================================
+    // offsets: AM offsets differing between lanes, carries two words on
+    // ========================================================================
+    task automatic test_offsets();
+        int          offsets [LANES];
+        int          leads [LANES];
+        int          positions [$];
+        logic [9:0]  values [$];
+        int          row_zero;
+        int          row_one;
+
+        random_offsets(offsets);
+        random_leads(60, leads);
+        start_run(6, offsets, leads, 1, 0);
+        source[west_of(0)].offset = 31;
+        source[west_of(2)].offset = 0;
+        note($sformatf("PCS lane 0 on west lane %0d at offset 31, PCS lane 2 on west lane %0d at offset 0",
+                       west_of(0), west_of(2)));
+
+        // way 0: positions 8 and 9 with random others; way 1 random
+        positions = '{8, 9, 77, 150, 333, 501};
+        random_values(positions.size(), values);
+        add_pattern(positions, values, row_zero);
+        random_positions(6, positions);
+        random_values(6, values);
+        add_pattern(positions, values, row_one);
+        load_schedule(0, row_zero, 0, 0, 0);
+        load_schedule(1, row_one, 0, 0, 1);
+        reg_write(REG_SCHED_START, 32'h0000_0100);
+
+        // AM spacing of 340 words, sixteen two-way groups
+        reg_write(REG_AM_PERIOD, 340);
+        set_period(340);
+        run_lanes(1);
+        wait_state(BLOCK_ALIGNED, 8000, "alignment at AM_PERIOD 340");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(2 * 340);
+        check_counters(1, 0, 0);
+
+        // the same offsets at four-way, ways 2 and 3 without errors
+        stop_injection();
+        load_schedule(2, 0, 1, 0, 2);
+        reg_write(REG_SCHED_START, 32'h0202_0100);
+        write_ctrl_quiet(32'h0000_0003);
+        wait_active(2000);
+        wait_core(2 * 340);
+        check_counters(1, 0, 0);
+        read_all_registers();
+    endtask
+
+    // ========================================================================
+    // stop: loss of lock after carried events, disable in mid-group
+    // ========================================================================
+    task automatic test_stop();
+        int          offsets [LANES];
+        int          leads [LANES];
+        int          last;
+        int          carry_symbols [$] = '{3, 6, 9, 12, 15, 19, 22, 25, 28, 31, 35, 38, 41, 44, 47, 67};
+        int          positions [$];
+        logic [9:0]  values [$];
+        logic [31:0] value;
+        longint      target;
+        int          row_carry;
+        int          row_other;
+
+        random_offsets(offsets);
+        last = random.below(LANES);
+        for (int l = 0; l < LANES; l++)
+            leads[l] = 10 + random.below(30);
+        leads[last] = 0;
+        start_run(7, offsets, leads, 1, 0);
+        source[west_of(5)].offset = 1;
+
+        // PCS lane 5 is way 1; at offset 1 these symbols of group 0 end at bits 23 to 31
+        positions.delete();
+        foreach (carry_symbols[i])
+            positions.push_back(8 * carry_symbols[i] + 2);
+        random_values(positions.size(), values);
+        add_pattern(positions, values, row_carry);
+        load_list('{100, 200, 300}, row_other);
+        load_schedule(0, row_other, 0, 0, 0);
+        load_schedule(1, row_carry, 0, 0, 1);
+        reg_write(REG_SCHED_START, 32'h0000_0100);
+        run_lanes(1);
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(MIN_AM_PERIOD);
+
+        // loss of lock on the last lane: its third missing marker is an AM word
+        while (source[last].words_since_marker() != 100)
+            @(core_done);
+        source[last].break_markers = 1;
+        wait_state(BLOCK_UNLOCKED, 4000, "loss of lock");
+        source[last].break_markers = 0;
+        note($sformatf("lock lost; the last released word before it was %0d", last_released_word));
+        wait_state(BLOCK_ALIGNED, 4000, "relock");
+        wait_active(2000);
+        wait_core(MIN_AM_PERIOD);
+
+        // disable with the next word in the middle of group 0
+        target = (model.current.released / MIN_AM_PERIOD + 1) * MIN_AM_PERIOD + 8;
+        while (model.current.released != target)
+            @(core_done);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_CTRL, 32'h0);
+        reg_expect(REG_STATUS, 32'h7);
+        reg_write(REG_SCHEDULE + 16'd200, 32'h1234_5678);
+        reg_read(REG_PATTERN + 16'd2, value);
+        reg_write(REG_SCHED_START, 32'h0);
+        reg_expect(REG_CTRL, 32'h0);
+        stall_all(0);
+        wait_core(400);
+        reg_expect(REG_STATUS, 32'h1);
+        reg_write(REG_SCHEDULE + 16'd200, 32'h1234_5678);
+        reg_expect(REG_SCHEDULE + 16'd200, 32'h1234_5678);
+
+        // cleared and set again while busy
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        target = (model.current.released / MIN_AM_PERIOD + 1) * MIN_AM_PERIOD + 50;
+        while (model.current.released != target)
+            @(core_done);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_CTRL, 32'h0);
+        reg_write(REG_CTRL, 32'h1);
+        reg_expect(REG_STATUS, 32'h7);
+        stall_all(0);
+        wait_core(2 * MIN_AM_PERIOD);
+        check_counters(1, 0, 0);
+    endtask
+
+    // ========================================================================
+    // core_reset: mid-traffic, idle, swept over an access, both resets
+    // ========================================================================
+    // frame written at cycle j of which a reset of the given kind starts
+    task automatic reset_in_access(bit core, int j, logic [31:0] written, output ring_frame f);
+        longint start;
+        f = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, written);
+        f.custom     = 1;
+        start        = ring_cycle + 3;
+        f.not_before = start;
+        send_frame(f);
+        while (ring_cycle < start + j - 1)
+            @(ring_done);
+        if (f.start != -1 && f.start != start)
+            fail("bench: frame did not start on time");
+        if (core)
+            core_rst_n = 1'b0;
+        else
+            ring_rst_n = 1'b0;
+        wait_ring(5);
+        if (core)
+            core_rst_n = 1'b1;
+        else
+            ring_rst_n = 1'b1;
+    endtask
+
+    // first frame after a release: one ring cycle after the reset pin rose
+    task automatic first_read(logic [15:0] address, output logic [31:0] value, output logic [7:0] status);
+        ring_frame f;
+        f = new_frame(COMMAND_READ, ring_node_id, address, random.word());
+        f.custom     = 1;
+        f.not_before = ring_cycle + 1;
+        send_frame(f);
+        finish_frame(f);
+        value  = f.seen_data();
+        status = f.seen[7];
+        if (f.start != f.not_before)
+            note($sformatf("first frame after the reset started at ring cycle %0d, %0d cycles after release",
+                           f.start, f.start - f.not_before + 1));
+        if (status == STATUS_OK)
+            handshakes++;
+    endtask
+
+    task automatic test_core_reset();
+        int          offsets [LANES];
+        int          leads [LANES];
+        logic [31:0] value;
+        logic [7:0]  status;
+        logic [31:0] written;
+        ring_frame   f;
+        int          length_ns;
+
+        random_offsets(offsets);
+        random_leads(30, leads);
+        start_run(3, offsets, leads, 1, 0);
+        run_lanes(1);
+        load_random_two_way(0);
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(300);
+
+        // mid-traffic, after an odd number of accesses ending with an ENABLE write
+        handshake_parity(0);
+        reg_write(REG_CTRL, 32'h0000_0001);
+        note($sformatf("core reset mid-traffic after %0d accesses", handshakes));
+        wait_markers_clear(55, 30);
+        core_reset_pulse();
+        first_read(REG_CTRL, value, status);
+        if (status != STATUS_OK || value != 32'h0)
+            fail($sformatf("first access after the core reset: status %02h CTRL %08h, expected OK and 0", status, value));
+        read_all_registers();
+        wait_state(BLOCK_ALIGNED, 6000, "relock after the core reset");
+
+        // lanes idle and no frames: lock, out_valid and registers still reset
+        wait_markers_clear(0, 30);
+        run_lanes(0);
+        wait_core(40);
+        @(ring_done);
+        core_rst_n = 1'b0;
+        wait_ring(5);
+        core_rst_n = 1'b1;
+        wait_core(60);
+        read_all_registers();
+        reg_expect(REG_LOCK, 32'h0);
+        reg_expect(REG_STATUS, 32'h0);
+        run_lanes(1);
+        wait_state(BLOCK_ALIGNED, 6000, "relock after the idle core reset");
+
+        // swept over every cycle of an access, after an even and an odd count
+        for (int parity = 0; parity < 2; parity++)
+            for (int j = 0; j < 20; j++) begin
+                handshake_parity(parity);
+                written = random.word() | 32'h1;
+                wait_markers_clear(10 * (j + 8), 30);
+                reset_in_access(1, j, written, f);
+                first_read(REG_SCHED_START, value, status);
+                if (status != STATUS_OK)
+                    fail($sformatf("core reset at access cycle %0d: first read status %02h", j, status));
+                if (!((f.seen[7] == STATUS_IN_RESET && value == 0) ||
+                      (f.seen[7] == STATUS_OK && value == 0 && j >= 9) ||
+                      (f.seen[7] == STATUS_OK && value == written && j <= 4)) ||
+                    (j >= 5 && j <= 8 && f.seen[7] != STATUS_IN_RESET) ||
+                    (j >= 14 && f.seen[7] != STATUS_OK))
+                    fail($sformatf("core reset at access cycle %0d (%s count): write status %02h, SCHED_START %08h (written %08h)",
+                                   j, parity ? "odd" : "even", f.seen[7], value, written));
+                if (status == STATUS_OK && (value == 0 || value == written))
+                    model.sched_start = value;
+                read_all_registers();
+            end
+        note("core reset sweep done");
+
+        // pattern staging register returns to zero
+        reg_write(REG_PATTERN + 16'd400, 32'hDEAD_BEEF);
+        wait_markers_clear(55, 30);
+        core_reset_pulse();
+        wait_ring(2);
+        reg_write(REG_PATTERN + 16'd401, 32'h0000_1234);
+        reg_expect(REG_PATTERN + 16'd400, 32'h0);
+        reg_expect(REG_PATTERN + 16'd401, 32'h0000_1234);
+
+        // both resets together from random starts, one with a frame in flight
+        for (int trial = 0; trial < 3; trial++) begin
+            wait_core(200 + random.below(2000));
+            length_ns = 50 + random.below(50);
+            f = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, random.word());
+            f.custom = 1;
+            send_frame(f);
+            wait_core(random.below(200));
+            wait_markers_clear(length_ns + 2, 30);
+            #(real'(random.below(1000)) / 1000.0);
+            core_rst_n = 1'b0;
+            ring_rst_n = 1'b0;
+            #(length_ns);
+            core_rst_n = 1'b1;
+            ring_rst_n = 1'b1;
+            @(ring_done);
+            first_read(REG_CTRL, value, status);
+            if (status != STATUS_OK)
+                fail($sformatf("first access after both resets: status %02h", status));
+            model.sched_start = 0;
+            read_all_registers();
+            note($sformatf("both resets, trial %0d, %0d ns", trial, length_ns));
+        end
+
+        // traffic and injection again
+        load_random_two_way(0);
+        wait_state(BLOCK_ALIGNED, 6000, "alignment after the resets");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(600);
+        check_counters(1, 0, 0);
+    endtask
+
+    // ========================================================================
+    // ring_reset: swept over every cycle of an access, lanes unaffected
+    // ========================================================================
+    task automatic test_ring_reset();
+        int          offsets [LANES];
+        int          leads [LANES];
+        logic [31:0] value;
+        logic [31:0] previous;
+        logic [31:0] written;
+        logic [7:0]  status;
+        ring_frame   f;
+
+        random_offsets(offsets);
+        random_leads(30, leads);
+        start_run(0, offsets, leads, 1, 0);
+        run_lanes(1);
+        load_random_two_way(0);
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+
+        for (int parity = 0; parity < 2; parity++)
+            for (int j = 0; j < 20; j++) begin
+                handshake_parity(parity);
+                previous  = model.sched_start;
+                written = random.word();
+                reset_in_access(0, j, written, f);
+                first_read(REG_SCHED_START, value, status);
+                if (status != STATUS_OK)
+                    fail($sformatf("ring reset at access cycle %0d: first read status %02h", j, status));
+                if (!((value == previous && j <= 13) || (value == written && j >= 9)))
+                    fail($sformatf("ring reset at access cycle %0d (%s count): SCHED_START %08h, previous %08h, written %08h",
+                                   j, parity ? "odd" : "even", value, previous, written));
+                if (status == STATUS_OK && (value == previous || value == written))
+                    model.sched_start = value;
+                read_all_registers();
+            end
+        note("ring reset sweep done");
+
+        // injection keeps running through ring resets
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(200);
+        ring_reset_pulse();
+        wait_core(300);
+        ring_reset_pulse();
+        first_read(REG_STATUS, value, status);
+        if (status != STATUS_OK || value != 32'h7)
+            fail($sformatf("after ring resets STATUS %08h status %02h, expected 7 and OK", value, status));
+        read_all_registers();
+        check_counters(1, 0, 0);
+    endtask
+
+    // ========================================================================
+    // registers: reset values, access types, refusals, framing, forwarding
+    // ========================================================================
+    task automatic send_run(int length, logic [2:0] node);
+        ring_frame f;
+        f = new_frame(COMMAND_READ, node, REG_ID, random.word());
+        while (f.bytes.size() < length)
+            f.bytes.push_back(8'(random.below(256)));
+        while (f.bytes.size() > length)
+            void'(f.bytes.pop_back());
+        f.forward = (length == 8);
+        f.own     = f.forward && node == ring_node_id;
+        send_frame(f);
+    endtask
+
+    task automatic test_registers();
+        int          offsets [LANES];
+        int          leads [LANES];
+        logic [31:0] value;
+        logic [15:0] read_only [10] = '{16'h0000, 16'h0002, 16'h0003, 16'h0007, 16'h0008,
+                                        16'h0009, 16'h000A, 16'h000B, 16'h000C, 16'h000D};
+        logic [15:0] unmapped [9]   = '{16'h000F, 16'h0013, 16'h0100, 16'h0FFF, 16'h1800,
+                                        16'h1FFF, 16'h2100, 16'h8000, 16'hFFFF};
+        ring_frame   f;
+        ring_frame   g;
+        int          a;
+        int          b;
+
+        random_offsets(offsets);
+        random_leads(50, leads);
+        start_run(5, offsets, leads, 1, 0);
+
+        // reset values and access types
+        read_all_registers();
+        reg_expect(REG_ID, BLOCK_ID);
+        reg_read(REG_CONFIG, value);
+        if (value != SPEC_NUM_SLOTS)
+            fail($sformatf("CONFIG reads %0d slots; the interface specification gives %0d for this build",
+                           value, SPEC_NUM_SLOTS));
+        reg_expect(REG_AM_PERIOD, 255);
+        foreach (read_only[i]) begin
+            reg_write(read_only[i], random.word());
+            reg_read(read_only[i], value);
+        end
+        foreach (unmapped[i]) begin
+            reg_write(unmapped[i], random.word());
+            reg_read(unmapped[i], value);
+        end
+        reg_write(REG_CTRL, 32'h0000_0002);
+        reg_expect(REG_CTRL, 32'h0000_0002);
+        reg_write(REG_CTRL, 32'hFFFF_FFF0);
+        reg_expect(REG_CTRL, 32'h0);
+        reg_write(REG_AM_PERIOD, 254);
+        reg_write(REG_AM_PERIOD, 0);
+        reg_expect(REG_AM_PERIOD, 255);
+        reg_write(REG_AM_PERIOD, 510);
+        reg_expect(REG_AM_PERIOD, 510);
+        reg_write(REG_AM_PERIOD, 255);
+        reg_write(REG_SCHED_START, 32'hA5C3_3C5A);
+        reg_expect(REG_SCHED_START, 32'hA5C3_3C5A);
+        reg_write(REG_ERRORS, 32'hFFFF_FFFF);
+        reg_write(REG_MAX_LEAD, 32'h0);
+        reg_write(REG_APPLIED, 32'h0);
+        reg_write(REG_OVER_SLOTS, 32'h0);
+        reg_write(REG_LATE, 32'h0);
+        read_all_registers();
+
+        // pattern rows: half 0 is staged until half 1 writes the row
+        reg_write(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222);
+        reg_write(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444);
+        reg_expect(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222);
+        reg_expect(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444);
+        reg_write(REG_PATTERN + 512 * 2 + 2 * 10, 32'h5555_6666);
+        reg_expect(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222);
+        reg_write(REG_PATTERN + 512 * 3 + 2 * 255 + 1, 32'h7777_8888);
+        reg_expect(REG_PATTERN + 512 * 3 + 2 * 255, 32'h5555_6666);
+        reg_expect(REG_PATTERN + 512 * 3 + 2 * 255 + 1, 32'h7777_8888);
+        reg_write(REG_SCHEDULE + 16'h00FF, 32'hFF00_1234);
+        reg_expect(REG_SCHEDULE + 16'h00FF, 32'hFF00_1234);
+        reg_write(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
+        reg_expect(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
+
+        // refusals while enabled (busy even though not aligned)
+        reg_write(REG_CTRL, 32'h0000_0001);
+        reg_expect(REG_STATUS, 32'h4);
+        reg_write(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h0);
+        reg_read(REG_PATTERN + 512 * 2 + 2 * 10, value);
+        reg_write(REG_SCHEDULE + 16'h0000, 32'h0);
+        reg_read(REG_SCHEDULE + 16'h0000, value);
+        reg_write(REG_SCHED_START, 32'h0);
+        reg_write(REG_CTRL, 32'h0000_0003);
+        reg_write(REG_CTRL, 32'h0000_0002);
+        reg_expect(REG_CTRL, 32'h0000_0001);
+        reg_write(REG_CTRL, 32'h0000_0000);
+        reg_expect(REG_STATUS, 32'h0);
+        reg_expect(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444);
+        reg_expect(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
+        reg_expect(REG_SCHED_START, 32'hA5C3_3C5A);
+
+        // back-to-back frames nine cycles apart, in order
+        f = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, 32'h0BAD_F00D);
+        g = new_frame(COMMAND_READ, ring_node_id, REG_SCHED_START, 32'h0);
+        send_frame(f);
+        send_frame(g);
+        finish_frame(g);
+        if (g.start - f.start != 9)
+            fail($sformatf("bench: frames %0d cycles apart", g.start - f.start));
+        f = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHEDULE + 16'd7, 32'h0000_1111);
+        g = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHEDULE + 16'd7, 32'h0000_2222);
+        send_frame(f);
+        send_frame(g);
+        f = new_frame(COMMAND_READ, ring_node_id, REG_SCHEDULE + 16'd7, 32'h0);
+        send_frame(f);
+        finish_frame(f);
+
+        // partial and overlong runs are dropped; the next frame is taken
+        send_run(5, ring_node_id);
+        f = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, 32'h1357_9BDF);
+        send_frame(f);
+        finish_frame(f);
+        send_run(1, ring_node_id);
+        send_run(7, ring_node_id);
+        send_run(12, ring_node_id);
+        send_run(9, ring_node_id);
+        reg_expect(REG_SCHED_START, 32'h1357_9BDF);
+
+        // other nodes and other commands pass unchanged, 12 cycles on
+        for (int n = 0; n < 8; n++)
+            if (n != ring_node_id) begin
+                send_frame(new_frame(COMMAND_WRITE, 3'(n), REG_CTRL, 32'h0000_0003));
+                send_frame(new_frame(COMMAND_READ, 3'(n), REG_ID, random.word()));
+            end
+        send_frame(new_frame(4'h0, ring_node_id, REG_CTRL, 32'h1));
+        send_frame(new_frame(4'h3, ring_node_id, REG_CTRL, 32'h1));
+        send_frame(new_frame(4'hF, ring_node_id, REG_SCHED_START, 32'h0));
+        reg_expect(REG_CTRL, 32'h0);
+        reg_expect(REG_SCHED_START, 32'h1357_9BDF);
+
+        // duplicate lane numbers: locked but not aligned, LANE_ID error
+        a = last_lane();
+        b = (a + 1 + random.below(LANES - 1)) % LANES;
+        source[a].set_lane(source[b].pcs_lane);
+        run_lanes(1);
+        wait_core(3 * MIN_AM_PERIOD + 200);
+        reg_expect(REG_LOCK, 32'h0000_FFFF);
+        reg_expect(REG_ERRORS, 32'h2);
+        reg_expect(REG_STATUS, 32'h0);
+        read_all_registers();
+        source[a].set_lane(missing_lane());
+        wait_state(BLOCK_ALIGNED, 8000, "alignment after the lane numbers were fixed");
+        reg_write(REG_ERRORS, 32'h2);
+        reg_expect(REG_ERRORS, 32'h0);
+        read_all_registers();
+        reg_write(REG_MAX_LEAD, 32'h0);
+        wait_core(300);
+        read_all_registers();
+    endtask
+
+    function automatic int missing_lane();
+        bit seen [LANES];
+        for (int n = 0; n < LANES; n++)
+            seen[n] = 0;
+        for (int l = 0; l < LANES; l++)
+            seen[source[l].pcs_lane] = 1;
+        for (int n = 0; n < LANES; n++)
+            if (!seen[n])
+                return n;
+        return 0;
+    endfunction
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+    initial begin
+        core_cycle              = 0;
+        ring_cycle              = 0;
+        errors                  = 0;
+        frame_count             = 0;
+        cut_window              = -1;
+        bare_window             = -1;
+        words_checked           = 0;
+        payload_bits            = 0;
+        measure_on              = 0;
+        measure_cycles          = 0;
+        latency_min             = 1000;
+        latency_max             = 0;
+        last_released_word      = -1;
+        tx_frame                = null;
+        tx_index                = 0;
+        tx_idle                 = 1;
+        ring_release_cycle      = -1;
+        handshakes              = 0;
+        next_row                = 0;
+        watchdog_cycles         = 400000;
+        for (int i = 0; i < 256; i++) begin
+            sent_valid[i]       = 0;
+            sent_frame[i]       = null;
+            sent_index[i]       = 0;
+            core_at_ring[i]     = 0;
+            core_low_at_ring[i] = 1;
+            ring_low_at_ring[i] = 1;
+        end
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        model = new();
+        if (!$value$plusargs("max_errors=%d", max_errors))
+            max_errors = 12;
+        if ($value$plusargs("trace_from=%d", model.trace_from))
+            if (!$value$plusargs("trace_count=%d", model.trace_to))
+                model.trace_to = 4;
+        model.trace_to += model.trace_from;
+        random = new(seed);
+        $display("[%s] seed %0d, core clock %.3f ns, ring clock %.3f ns", test_name, seed,
+                 core_period_ns, ring_period_ns);
+
+        case (test_name)
+            "workload":   test_workload();
+            "skew":       test_skew();
+            "relock":     test_relock();
+            "interleave": test_interleave();
+            "offsets":    test_offsets();
+            "stop":       test_stop();
+            "core_reset": test_core_reset();
+            "ring_reset": test_ring_reset();
+            "registers":  test_registers();
+            default:      fail($sformatf("no run named %s", test_name));
+        endcase
+
+        wait_core(40);
+        $display("FIGURE cycles %0d", core_cycle);
+        note($sformatf("%0d released words checked, %0d frames", words_checked, frame_count));
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: [%s] %0d errors", test_name, errors);
+        $finish;
+    end
+
+endmodule
