@@ -81,8 +81,10 @@ receiver removes the residual skew of less than one word.
 
 Words presented while the block is aligning are not delivered. When the
 block enters the aligning state, the pass-through words still in the pipeline
-leave normally. When alignment is lost, the words already released leave
-normally and later words pass through unchanged.
+leave normally. When alignment is lost, the words already released still
+leave, but only those that had reached stage 7 carry their events (see 3.4),
+and later words pass through unchanged. A change of state reaches the east
+pins within 20 cycles of the word that decides it.
 
 2.2 Lane lock
 -------------
@@ -161,11 +163,12 @@ The group count restarts at every AM.
 An event is 21 bits: position (bits 9:0), XOR value (bits 19:10) and LAST
 (bit 20). Bit i of the XOR value is XORed into symbol bit i. A pattern is the
 event list of one codeword, in strictly ascending position, and its last event
-has LAST set. Positions 544 to 1023 are invalid: such an event is removed
-without effect and is counted nowhere.
+has LAST set. Positions 544 to 1023 are invalid: an event with an invalid
+position ends the pattern, and neither it nor the events after it are applied
+or counted. The tables keep their contents through a core reset.
 
 The four pattern banks are read together as one row set of NUM_SLOTS events
-(8 in this build). Event e of a pattern that starts at row a lies in row
+(4 in this build, read in CONFIG). Event e of a pattern that starts at row a lies in row
 (a + e div NUM_SLOTS) mod 256, bank e mod 4, slot (e div 4) mod (NUM_SLOTS/4),
 at bits 21 x slot + 20 to 21 x slot of the 64-bit bank row. Unused bits are
 ignored.
@@ -193,13 +196,14 @@ passes to entry NEXT.
 Events are applied only while the block is aligned and injection is active.
 An event is due in the released word that is its symbol's AM-relative word u.
 In each released word the due events are taken in ascending way and, within a
-way, ascending position. The first NUM_SLOTS of them are applied and the rest
+way, in stream order (the end of codeword g before the start of codeword
+g + 1, each in ascending position). The first NUM_SLOTS of them are applied and the rest
 are dropped and counted in OVER_SLOTS. An applied event XORs its value into
 its symbol's bits in words u, u + 1 and u + 2 of its lane. Every applied event
 is counted in APPLIED.
 
-Each way has an event queue that is filled ahead from the banks, 32 events
-deep at two-way and 16 at four-way. In each cycle the engine reads one row set
+Each way has an event queue that is filled ahead from the banks, 8 x
+NUM_SLOTS / W events deep (16 at two-way and 8 at four-way in this build). In each cycle the engine reads one row set
 for one way: the way with the fewest events queued or in flight, lowest way
 first on a tie, among the ways with room for NUM_SLOTS events. A row set
 carries the events of one pattern only, so the last row of a pattern can carry
@@ -214,16 +218,19 @@ event each loses only the events over NUM_SLOTS in that word.
 -------------------------
 
 Setting CTRL.ENABLE while the block is aligned starts injection at the first
-AM word released after at least 32 further words have been released; the
-engine fills its queues in that time. Codeword group 0 of that AM period then
+AM word released after at least 32 further words have been released, counted
+from the cycle after the enable is seen in the core domain; the engine fills
+its queues in that time. If ENABLE is cleared before that AM word, nothing is
+injected and BUSY clears at once. Codeword group 0 of that AM period then
 receives the first events of every way's SCHED_START entry. STATUS.ACTIVE is
 set from that word on.
 
 Clearing CTRL.ENABLE stops injection at the end of the current codeword group,
-which is the group of the first symbol of the next word to be processed. The
-events of that group are applied in full, with their carries into the two
-words that follow it. STATUS.BUSY stays set until then, and the tables cannot
-be accessed. The last codeword group of a run is therefore complete and
+which is the group of the first symbol that starts in the next word to be
+processed. The events of that group are applied in full, with their carries
+into the two words that follow it. STATUS.BUSY stays set until the second
+word released after the group's last word, and the tables cannot be accessed
+until then. The last codeword group of a run is therefore complete and
 repeatable.
 
 Loss of alignment or a core reset stops injection at once: queued events,
@@ -301,7 +308,9 @@ handshake is held in reset on both sides while either reset is asserted.
   released, every lane loses lock, every register returns to its reset value
   and the counters clear. Frames for this node get IN_RESET and change
   nothing. An open request is dropped and its frame gets IN_RESET.
-- Ring reset alone. ``ring_out_valid`` is low and arriving bytes are lost. An
+- Ring reset alone. ``ring_out_valid`` falls within two ``ring_clk`` cycles
+  of ``ring_rst_n`` falling, so a frame that is leaving may be cut short, and
+  arriving bytes are lost. An
   open request is dropped on both sides and not performed, unless the core
   domain has already taken it, which it does within about 5 ns of the request
   being raised in ring cycle 9 of the frame. Such a request is performed once
@@ -332,9 +341,9 @@ The registers are listed in Table 6.
    0x0001             CTRL          RW      0           0 ENABLE, 1 FOUR_WAY
    0x0002             STATUS        RO      0           0 ALIGNED, 1 ACTIVE, 2 BUSY, 3 ALIGNING
    0x0003             LOCK          RO      0           15:0 lane l locked
-   0x0004             AM_PERIOD     RW      255         19:0 AM spacing in lane words, 255 or more
+   0x0004             AM_PERIOD     RW      255         19:0 AM spacing in lane words, 255 or more, a multiple of 85
    0x0005             SCHED_START   RW      0           8 bits per way: way w at 8w+7..8w
-   0x0006             ERRORS        W1C     0           0 SKEW, 1 LANE_ID
+   0x0006             ERRORS        W1C     0           0 SKEW, 1 LANE_ID (all locked, a lane number twice)
    0x0007             CONFIG        RO      NUM_SLOTS   7:0 NUM_SLOTS
    0x0008 - 0x0009    LANE_ID       RO      0           4 bits per lane: lane 8i+j at 4j+3..4j of word i
    0x000A - 0x000D    AM_OFFSET     RO      0           8 bits per lane: lane 4i+j at 8j+4..8j of word i
@@ -347,7 +356,10 @@ The registers are listed in Table 6.
    =================  ============  ======  ==========  =====================================================
 
 ALIGNING in STATUS is set while all lanes are locked and the block is not yet
-aligned. BUSY is set while injection is enabled or stopping. The counters
+aligned. AM_PERIOD must be a multiple of 85 words, so that every AM starts a
+codeword group at both interleaves; with another value the AM word that cuts a
+group short receives no events. BAD_ADDRESS, REFUSED, IN_RESET and TIMEOUT
+frames leave with their data bytes unchanged. BUSY is set while injection is enabled or stopping. The counters
 saturate at 2^32 - 1. The ERRORS bits are set by the event and cleared by
 writing one. LOCK, LANE_ID and AM_OFFSET refer to the west (physical) lanes.
 
@@ -370,7 +382,7 @@ as Table 7 lists.
    PATTERN or SCHEDULE access while ENABLE or BUSY is set     REFUSED, nothing changes; a read returns its data bytes unchanged
    CTRL write changing FOUR_WAY while ENABLE or BUSY is set   REFUSED, nothing changes (ENABLE included)
    SCHED_START write while ENABLE or BUSY is set              REFUSED, nothing changes
-   AM_PERIOD write below 255                                  REFUSED, nothing changes
+   AM_PERIOD write with bits 19:0 below 255                   REFUSED, nothing changes
    write to ID, STATUS, LOCK, CONFIG, LANE_ID or AM_OFFSET    REFUSED, nothing changes
    counter or MAX_LEAD write in a cycle with an increment     the register clears; that cycle's increment is lost
    ERRORS write in a cycle in which an error is detected      the bit stays set

@@ -216,11 +216,14 @@ beyond its own.
 
 The engine follows the schedule for every way, reads row sets from the four
 pattern banks and fills one queue per way. The queues hold 8 x NUM_SLOTS
-events in all: 32 per way at two-way and 16 at four-way for 8 slots. A word
-can start at most four symbols on each of the 16/W lanes of a way, 32 at
-two-way and 16 at four-way, so one queue holds one word's worst case of its
-way. Each way's events are in ascending position, which is ascending lane
-symbol, so the due events of a word are a prefix of each queue.
+events in all, 8 x NUM_SLOTS / W per way. A word can start at most four
+symbols on each of the 16/W lanes of a way, 32 at two-way and 16 at four-way.
+At 8 slots one queue therefore holds one word's worst case of its way. At 4
+slots it holds half of it, which is still four times the slots that the word
+can use, so the excess of such a word is lost as late rather than as
+over-slot events. Each way's events are in ascending position, which is
+ascending lane symbol, so the due events of a word are a prefix of each
+queue.
 
 For the word in stage 4 the engine marks the due prefix of each queue, takes
 the first NUM_SLOTS due events in ascending way, registers them as slots with
@@ -235,14 +238,18 @@ of the interface specification, section 3.
 7.3 Symbol steering
 -------------------
 
-A slot holds a lane, a bit offset (0 to 62) and a 10-bit XOR value. Stage 6
-forms for each lane a 72-bit mask, the OR of the XOR values of its slots
-shifted to their offsets. Stage 7 XORs bits 31 to 0 of the mask and bits 31 to
-0 of the lane's carry into the data. The carry, 40 bits a lane, then takes the
-mask's bits 71 to 32 XORed with its own bits 39 to 32 moved down by 32, so
-it holds the tail of every symbol for the next two released words. The carry
-moves only with a released word and is cleared by a word that is not
-released while aligned. Stage 8 registers the result at the east pins, and a
+A slot holds a PCS lane, the index (0 to 3) of its symbol among the word's
+symbol starts and a 10-bit XOR value, and the word carries the offset (0 to
+9) of its first symbol start. Stage 6 registers for each lane a 40-bit field,
+the XOR of its slots' values placed at bit 10 times the symbol index, with the
+word offset. Stage 7 shifts the field by the word offset plus the lane's AM
+offset into 72 bits, XORs bits 31 to 0 and bits 31 to 0 of the lane's carry
+into the data, and updates the carry. The carry, 40 bits a lane, takes bits
+71 to 32 of the shifted field XORed with its own bits 39 to 32 moved down by
+32, so it holds the tail of every symbol for the next two released words.
+Slots on one lane are combined by XOR, so two events on the same symbol both
+take effect. The carry moves only with a released word and is cleared when
+the block is not aligned. Stage 8 registers the result at the east pins, and a
 lane's data is forced to zero where its valid bit is low.
 
 8 Register ring and crossing
@@ -301,7 +308,7 @@ the distributed synchronous reset. Every unit with a clock gate also takes
 .. table:: Table 5. Boundary signals
 
    ======================  =====  =============  ==========================================================
-   signal                  width  from          meaning
+   signal                  width  from           meaning
    ======================  =====  =============  ==========================================================
    ``s5_data``             512    reorder        stage 5 data, PCS lane order when aligned
    ``s5_valid``            16     reorder        stage 5 valid per lane
@@ -336,3 +343,81 @@ the distributed synchronous reset. Every unit with a clock gate also takes
    ``count_late``          32     event_engine   LATE
    ``count_clear``         3      reg_bank       pulses for APPLIED, OVER_SLOTS, LATE
    ======================  =====  =============  ==========================================================
+
+11 Size and slot count
+======================
+
+The slot count NUM_SLOTS sets most of the event path's area and may be 4, 8
+or 12. It was chosen at the first synthesis of the full RTL, where the cell
+counts of Table 6 were measured (ORFS synthesis at the slow corner, before
+scan insertion and repair). The plan's estimate of 48,000 instances is not
+reached at any slot count, because the AM search, the deskew buffers and the
+reorder crossbar alone take about 55,000 ASAP7 cells. Four slots come nearest
+and are used. A codeword then takes up to 42 errors at two-way interleave,
+well above the 15 symbols that RS(544,514) corrects.
+
+.. table:: Table 6. Cells at the first synthesis
+
+   ====================  ======  ==============  ==============
+   unit                  copies  8 slots         4 slots
+   ====================  ======  ==============  ==============
+   ``lane_lock``         16      21,344          21,344
+   ``deskew_pair``       8       22,954          23,054
+   ``deskew_ctrl``       1       2,011           2,018
+   ``lane_reorder``      1       9,083           9,083
+   ``codeword_tracker``  1       336             311
+   ``event_engine``      1       32,670          19,295
+   ``symbol_steer``      1       33,721          23,298
+   ``reg_bank``          1       1,357           1,371
+   ``ring_node``         1       632             634
+   total                         124,161         100,461
+   ====================  ======  ==============  ==============
+
+The locked cell ceiling of 96,000 allows 144,000 cells in the synthesized
+netlist, so both counts pass the size check, but the outline grows with the
+area as section 12 shows.
+
+12 Floorplan
+============
+
+The outline is a rectangle 1.25 times as tall as it is wide, sized at the
+first synthesis for 46% utilization (cells, taps and macros over the core).
+At 4 slots the die is 184.0 by 230.0 um and the core 179.7 by 225.7 um. The
+block is arranged in vertical bands that follow the data flow from west to
+east:
+
+- a west strip of 20 um with the input registers and lane lock, in lane order;
+- the deskew column, two stacks of four register files facing a channel of
+  30 um that holds the deskew logic. The west stack is mirrored with its pins
+  east and the east stack unmirrored with its pins west. Row r from the north
+  holds pairs 2r and 2r + 1, which carry lanes 4r to 4r + 3, and is centred
+  on those lanes' pins, so the rows are about 22 um apart;
+- a centre band with the reorder crossbar, the tracker and event engine, the
+  pattern banks as facing pairs on the north edge (banks 0 and 1, with the
+  schedule table) and the south edge (banks 2 and 3), and ``reg_bank`` and
+  ``ring_node`` near the north pins;
+- an east band of 20 um with the symbol steering and output registers.
+
+Macros are placed on the track grid in R0 or MY only, with a 2 um halo. Lane
+pins use M4 and M6, with each lane's 33 pins together and lane 0 at the
+north end of both edges. The ring pins are on the north edge and the clock,
+reset and test pins on the south edge, near their middles.
+
+The power grid has M1 and M2 rails on every row, vertical M5 straps,
+horizontal M6 straps taking 12.2% of the M6 tracks (limit one sixth) and
+vertical M7 straps taking 17.2% of the M7 tracks (limit one quarter), with
+nothing above M7. The block is fed at points on its M7 straps, one for each
+rail every 25 um in both directions with VSS offset by 12.5 um, 63 for each
+rail, listed in ``signoff/raglan_einj.feed.toml``.
+
+13 Timing budget
+================
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty, a stage has about 850 ps for logic and wire after the flop's
+clock-to-output and setup time. A lane port has 0.52 ns inside the block
+after its 0.45 ns external budget and the uncertainty, so the input and
+output registers sit within about 20 um of their pins. The reorder crossbar
+selects 32 bits from 16 lanes across the full height in one stage, and the
+steering spreads NUM_SLOTS events over the full height in one stage. The
+macros have a typical view only and carry a 10% derate at every corner.

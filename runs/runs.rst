@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs
+.. ===========================================================================
+
+=================
+Raglan-EINJ runs
+=================
+
+Every flow run that decided something is listed in Table 1, newest last. Timing
+is at the slow corner in the functional mode (setup) and at the placement
+stage with estimated wires and ideal clocks unless the stage says otherwise.
+Hold is the worst hold slack at that stage. A dash marks a figure the stage
+does not give.
+
+.. table:: Table 1. Runs
+
+   ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
+   run   stage        slots     WNS (ps)    TNS (ns)      hold (ps)    overflow  DRC        area (um2)           record
+   ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
+   r01   placement    8         -1156.2     -1303.5       +11.1        -         -          16,688 cells         ``r01_first_synthesis.rst``
+   r02   placement    8         -1172.0     -1471.9       +11.1        -         -          14,812 cells         ``r02_buffers_stripped.rst``
+   r03   placement    4         -822.6      -622.5        +11.1        -         -          12,848 cells         ``r03_four_slots.rst``
+   ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
