@@ -162,3 +162,5 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/platform
+
+include flow/backend.mk

@@ -68,7 +68,8 @@
       "+test=stop",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=races"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,7 @@ package einj_model;
     // ========================================================================
     localparam int LANES           = 16;
     localparam int LATENCY         = 8;
-    localparam int SPEC_NUM_SLOTS  = 8;
+    localparam int SPEC_NUM_SLOTS  = 4;
     localparam int LEAD_LIMIT      = 124;
     localparam int MIN_AM_PERIOD   = 255;
     localparam int SYMBOLS         = 544;
@@ -19,11 +19,13 @@ package einj_model;
     localparam int RING_SLOTS      = 128;
     localparam int RING_DELAY      = 12;
 
-    // Lock, loss, skew and reset decisions have no stated cycle at the pins,
-    // so the east lanes may change state anywhere in a window around the
-    // deciding word. A register read is sampled somewhere inside its access.
-    localparam int DECISION_BEFORE = 4;
-    localparam int DECISION_AFTER  = 16;
+    // Lock, loss, skew and reset decisions have no stated cycle at the pins.
+    // A change of state reaches the east pins within CHANGE_LIMIT cycles of
+    // the deciding word, and a loss of alignment may strip the events of
+    // released words from DECISION_BEFORE cycles ahead of it. A register read
+    // is sampled somewhere inside its access.
+    localparam int CHANGE_LIMIT    = 20;
+    localparam int DECISION_BEFORE = 6;
     localparam int RESET_AFTER     = 12;
     localparam int SAMPLE_SLACK    = 24;
 
@@ -152,6 +154,7 @@ package einj_model;
         logic [15:0]  old_valid;
         logic [511:0] bare_data;
         bit           bare;
+        bit           loose;
         bit           window;
         int           window_id;
         longint       word;
@@ -386,7 +389,6 @@ package einj_model;
         align_context shadow;
         longint       shadow_until;
         bit           in_reset;
-        longint       release_cycle;
         bit [15:0]    am_recent [3];
 
         // east pins
@@ -400,7 +402,6 @@ package einj_model;
         longint       cycle;
 
         // released words and latency
-        longint       words_released;
 
         // registers as seen over time
         // an array of queues must be a power of two long for the simulator
@@ -412,7 +413,12 @@ package einj_model;
         // notes for the log
         string        notes [$];
         bit           allow_crowded;
-        int           crowded_words;
+        bit           allow_cut_groups;
+        // overload: which events a released word carries and the counts
+        // are not predicted
+        bit           loose;
+        bit           counts_open;
+        longint       planned_events;
         longint       trace_from;
         longint       trace_to;
 
@@ -442,12 +448,13 @@ package einj_model;
             window_high   = -1;
             window_kind   = OLD_PASS;
             allow_crowded = 0;
-            crowded_words = 0;
+            allow_cut_groups = 0;
+            loose          = 0;
+            counts_open    = 0;
+            planned_events = 0;
             trace_from    = -1;
             trace_to      = -1;
             in_reset      = 0;
-            release_cycle = -1;
-            words_released = 0;
             am_recent[0] = '0;
             am_recent[1] = '0;
             am_recent[2] = '0;
@@ -555,7 +562,13 @@ package einj_model;
             case (address)
                 'h00: low = BLOCK_ID;
                 'h01: low = {30'b0, four_way, enable};
-                'h02: low = status_value();
+                'h02: begin
+                    // when ACTIVE falls within a stop is not stated; it is
+                    // left open once the stopping group's last word is released
+                    low = status_value();
+                    if (current != null && current.stopping && current.released > current.stop_end_word - 2)
+                        care[1] = 0;
+                end
                 'h03: low = lock_value();
                 'h04: low = am_period;
                 'h05: low = sched_start;
@@ -583,11 +596,21 @@ package einj_model;
                     low  = saturate(over_slots - over_short);
                     high = saturate(over_slots + over_extra);
                 end
-                'h12: low = saturate(late);
+                'h12: begin
+                    // how the events of a cut group beyond its AM are
+                    // counted is not stated
+                    low  = saturate(late);
+                    if (allow_cut_groups)
+                        high = 64'hFFFF_FFFF;
+                end
                 default: low = 0;
             endcase
-            if (address != 'h0E && address != 'h10 && address != 'h11)
+            if (address != 'h0E && address != 'h10 && address != 'h11 && !(address == 'h12 && allow_cut_groups))
                 high = low;
+            if (counts_open && address >= 'h10 && address <= 'h12) begin
+                low  = 0;
+                high = 64'hFFFF_FFFF;
+            end
         endfunction
 
         function bit register_exists(int address);
@@ -780,27 +803,35 @@ package einj_model;
             end
         endfunction
 
-        // first AM word released after at least 32 further words
+        // first AM word released at or after start_word, 32 words on
         function void plan_start(align_context x, longint next_word);
-            longint first = next_word + START_WORDS;
             x.start_pending = 1;
-            x.start_word    = ((first + x.period - 1) / x.period) * x.period;
+            x.start_word    = next_word + START_WORDS;
         endfunction
 
         function void plan_stop(align_context x);
             longint next_word = x.released;
             longint period_of;
+            longint base;
             longint offset_word;
             longint symbol;
             int     group;
-            period_of   = next_word / x.period;
-            offset_word = next_word % x.period;
+            period_of   = x.period_index;
+            base        = x.period_base;
+            offset_word = next_word - base;
+            if (offset_word >= x.period) begin
+                period_of++;
+                base        += x.period;
+                offset_word -= x.period;
+            end
             symbol      = (32 * offset_word + 9) / 10;
             group       = symbol / (34 * x.way_count);
             x.stopping      = 1;
             x.stop_period   = period_of;
             x.stop_group    = group;
-            x.stop_end_word = period_of * x.period + (340 * x.way_count * (group + 1) - 1) / 32 + 2;
+            // the group's last word is the AM-relative word of its last
+            // symbol, and its carries reach the two words after it
+            x.stop_end_word = base + (340 * x.way_count * (group + 1) - 10) / 32 + 2;
             notes.push_back($sformatf("stop at word %0d: period %0d group %0d, last word %0d",
                                       next_word, period_of, group, x.stop_end_word));
         endfunction
@@ -818,9 +849,13 @@ package einj_model;
                 row   = (first_row + e / num_slots) % 256;
                 bank  = e % 4;
                 slot  = (e / 4) % (num_slots / 4);
-                if (!pattern_known[bank][row])
+                if (!pattern_known[bank][row]) begin
                     problem($sformatf("pattern row %0d bank %0d used but never written", row, bank));
+                    pattern_known[bank][row] = 1;
+                end
                 field = pattern[bank][row][21*slot +: 21];
+                if (field[9:0] >= SYMBOLS)
+                    break;
                 list.push_back('{0, int'(field[9:0]), field[19:10], 0, 0});
                 if (field[20])
                     break;
@@ -830,8 +865,10 @@ package einj_model;
         function void next_codeword(align_context x, int way, ref event_t list [$]);
             logic [31:0] item;
             item = schedule[x.entry[way]];
-            if (!schedule_known[x.entry[way]])
+            if (!schedule_known[x.entry[way]]) begin
                 problem($sformatf("schedule entry %0d used but never written", x.entry[way]));
+                schedule_known[x.entry[way]] = 1;
+            end
             if (item[8])
                 list.delete();
             else
@@ -858,7 +895,7 @@ package einj_model;
         // ====================================================================
         // One released word through the tracker, slots, steering and carry
         // ====================================================================
-        function logic [511:0] inject(align_context x, longint word, logic [511:0] data, bit is_shadow);
+        function logic [511:0] inject(align_context x, longint word, logic [511:0] data, bit is_shadow, bit am);
             longint       offset_word;
             int           groups;
             int           group;
@@ -873,13 +910,19 @@ package einj_model;
             int           slot;
             logic [511:0] result;
 
-            offset_word = word % x.period;
-            if (offset_word == 0) begin
-                x.period_index = word / x.period;
-                x.period_base  = word;
+            // the group count restarts at every AM word, at the spacing
+            // that the lanes take from it
+            if (is_shadow)
+                am = (word == x.period_base + x.period);
+            if (am) begin
+                x.period_index++;
+                x.period_base = word;
+                if (!is_shadow)
+                    x.period = am_period;
             end
+            offset_word = word - x.period_base;
 
-            if (x.start_pending && word == x.start_word) begin
+            if (x.start_pending && am && word >= x.start_word) begin
                 x.start_pending = 0;
                 begin_run(x);
             end
@@ -888,7 +931,7 @@ package einj_model;
             if (x.active) begin
                 lanes_per_way = LANES / x.way_count;
                 groups        = (x.period * 32) / (340 * x.way_count);
-                if ((x.period * 32) % (340 * x.way_count) != 0)
+                if ((x.period * 32) % (340 * x.way_count) != 0 && !allow_cut_groups)
                     problem($sformatf("AM_PERIOD %0d is not a whole number of codeword groups", x.period));
                 group = (32 * offset_word + 340 * x.way_count - 1) / (340 * x.way_count);
                 if (group < groups && 340 * x.way_count * group <= 32 * offset_word + 31 &&
@@ -898,13 +941,13 @@ package einj_model;
                         next_codeword(x, w, list);
                         foreach (list[i]) begin
                             item = list[i];
-                            if (item.position >= SYMBOLS)
-                                continue;
                             item.way       = w;
                             item.lane      = x.way_count * (item.position % lanes_per_way) + w;
                             item.bit_start = 340 * x.way_count * group + 10 * (item.position / lanes_per_way);
                             due_offset     = item.bit_start / 32 - int'(offset_word);
                             x.bucket[(word + due_offset) % RING_SLOTS].push_back(item);
+                            if (!is_shadow)
+                                planned_events++;
                         end
                     end
                 end
@@ -918,7 +961,6 @@ package einj_model;
             x.bucket[word % RING_SLOTS].delete();
 
             if (due.size() > num_slots) begin
-                crowded_words++;
                 if (!allow_crowded)
                     problem($sformatf("word %0d has %0d due events, more than the slots", word, due.size()));
             end
@@ -1018,7 +1060,7 @@ package einj_model;
             if (x.state == BLOCK_ALIGNING)
                 x.state = BLOCK_ALIGNED;
             plain = east;
-            east  = inject(x, word, east, is_shadow);
+            east  = inject(x, word, east, is_shadow, all_am);
             return 1;
         endfunction
 
@@ -1122,7 +1164,6 @@ package einj_model;
             end
             if (in_reset) begin
                 in_reset      = 0;
-                release_cycle = now;
                 for (int l = 0; l < LANES; l++) begin
                     lock[l].quiet_from = now - 4;
                     lock[l].quiet_to   = now + RESET_AFTER + 4;
@@ -1162,11 +1203,11 @@ package einj_model;
             if (state != BLOCK_UNLOCKED && !all_locked) begin
                 if (current.state == BLOCK_ALIGNED) begin
                     shadow       = current;
-                    shadow_until = now + DECISION_AFTER;
+                    shadow_until = now + CHANGE_LIMIT - LATENCY;
                     counts_unsure();
-                    open_window(OLD_SHADOW, 1, now + LATENCY - DECISION_BEFORE, now + LATENCY + DECISION_AFTER);
+                    open_window(OLD_SHADOW, 1, now + LATENCY - DECISION_BEFORE, now + CHANGE_LIMIT);
                 end else
-                    open_window(OLD_ZERO, 1, now + LATENCY - DECISION_BEFORE, now + LATENCY + DECISION_AFTER);
+                    open_window(OLD_ZERO, 1, now + LATENCY, now + CHANGE_LIMIT);
                 state   = BLOCK_UNLOCKED;
                 current = null;
                 notes.push_back("model: alignment lost");
@@ -1178,7 +1219,7 @@ package einj_model;
             if (state == BLOCK_UNLOCKED && all_locked) begin
                 if (distinct) begin
                     state = BLOCK_ALIGNING;
-                    open_window(OLD_PASS, 0, now + LATENCY - DECISION_BEFORE, now + LATENCY + DECISION_AFTER);
+                    open_window(OLD_PASS, 0, now + LATENCY, now + CHANGE_LIMIT);
                     start_context();
                     notes.push_back("model: all lanes locked, aligning");
                 end else if (!lane_id_clash) begin
@@ -1187,7 +1228,7 @@ package einj_model;
                     error_lane_id = 1;
                 end
             end
-            if (current != null && current.state == BLOCK_ALIGNING && now <= current.enter_cycle + DECISION_AFTER)
+            if (current != null && current.state == BLOCK_ALIGNING && now <= current.enter_cycle + CHANGE_LIMIT - LATENCY)
                 check_quiet("the start of aligning");
 
             // ---------------- deskew and release ----------------
@@ -1208,13 +1249,13 @@ package einj_model;
                     error_skew = 1;
                     if (current.state == BLOCK_ALIGNED) begin
                         shadow          = current;
-                        shadow_until    = now + DECISION_AFTER;
+                        shadow_until    = now + CHANGE_LIMIT - LATENCY;
                         shadow_fresh    = 1;
                         shadow_released = released;
                         shadow_east     = east;
                         shadow_plain    = plain;
                         counts_unsure();
-                        open_window(OLD_SHADOW, 0, now + LATENCY - DECISION_BEFORE, now + LATENCY + DECISION_AFTER);
+                        open_window(OLD_SHADOW, 0, now + LATENCY - DECISION_BEFORE, now + CHANGE_LIMIT);
                     end
                     released = 0;
                     state    = BLOCK_ALIGNING;
@@ -1243,7 +1284,7 @@ package einj_model;
                 e.bare_data    = plain;
                 e.word         = word;
                 e.source_cycle = now;
-                words_released++;
+                e.loose        = loose;
             end
 
             if (now + LATENCY >= window_low && now + LATENCY <= window_high) begin

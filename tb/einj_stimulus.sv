@@ -46,6 +46,8 @@ package einj_stimulus;
         int          pcs_lane;
         int          offset;
         int          period;
+        int          earlier_period;
+        longint      period_base;
         longint      word_index;
         int          cadence;
         int          phase;
@@ -53,6 +55,7 @@ package einj_stimulus;
         bit          stall;
         int          hold;
         bit          break_markers;
+        int          miss_markers;
         bit          running;
         logic [119:0] marker;
         einj_random  random;
@@ -61,6 +64,8 @@ package einj_stimulus;
             this.pcs_lane = pcs_lane;
             this.offset   = offset;
             period        = MIN_AM_PERIOD;
+            earlier_period = MIN_AM_PERIOD;
+            period_base   = 0;
             word_index    = 0;
             cadence       = 0;
             phase         = 0;
@@ -68,6 +73,7 @@ package einj_stimulus;
             stall         = 0;
             hold          = 0;
             break_markers = 0;
+            miss_markers  = 0;
             running       = 0;
             marker        = marker_bits(pcs_lane);
             random        = new(seed);
@@ -78,21 +84,41 @@ package einj_stimulus;
             marker   = marker_bits(pcs);
         endfunction
 
+        // Markers lie every period words from word period_base on, and every
+        // earlier_period words before it.
+        function longint spacing(longint index);
+            return index >= period_base ? period : earlier_period;
+        endfunction
+
+        function longint marker_position(longint index);
+            longint position = (index - period_base) % spacing(index);
+            return position < 0 ? position + spacing(index) : position;
+        endfunction
+
+        // the spacing changes after the next marker word
+        function void change_period(int new_period);
+            period_base    = word_index + words_to_marker();
+            earlier_period = period;
+            period         = new_period;
+        endfunction
+
         // stream bit q of the lane lies at marker bit (q - offset) mod 32P
         function logic [31:0] build(longint index);
             logic [31:0] value;
             longint      span;
             longint      relative;
             value    = random.word();
-            span     = 32 * longint'(period);
-            relative = (32 * index - offset) % span;
+            span     = 32 * spacing(index);
+            relative = (32 * (index - period_base) - offset) % span;
             if (relative < 0)
                 relative += span;
             for (int j = 0; j < 32; j++) begin
                 if (relative < 120) begin
                     value[j] = marker[relative];
-                    if (break_markers && relative == 0)
+                    if ((break_markers || miss_markers > 0) && relative == 0)
                         value[j] = ~value[j];
+                    if (miss_markers > 0 && relative == 0)
+                        miss_markers--;
                 end
                 relative++;
                 if (relative == span)
@@ -103,12 +129,12 @@ package einj_stimulus;
 
         // words until the next marker word, counted from the next word sent
         function longint words_to_marker();
-            longint position = word_index % period;
-            return position == 0 ? 0 : period - position;
+            longint position = marker_position(word_index);
+            return position == 0 ? 0 : spacing(word_index) - position;
         endfunction
 
         function longint words_since_marker();
-            return word_index % period;
+            return marker_position(word_index);
         endfunction
 
         function void next(output bit valid, output logic [31:0] data);
@@ -151,6 +177,7 @@ package einj_stimulus;
         bit          cut;
         bit          custom;
         bit          deferred;
+        bit          reported;
         longint      request_core_cycle;
         logic [7:0]  expect_status;
         logic [31:0] expect_data;
@@ -173,6 +200,7 @@ package einj_stimulus;
             cut            = 0;
             custom         = 0;
             deferred       = 0;
+            reported       = 0;
             expect_status  = STATUS_NONE;
             expect_data    = '0;
             expect_exact   = 0;

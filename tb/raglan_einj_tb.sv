@@ -49,10 +49,17 @@ module raglan_einj_tb;
         .scan_out       (scan_out)
     );
 
+    // core_paused stops the core clock low, to let ring requests time out
+    bit           core_paused    = 1'b0;
+
     initial begin
         if (!$value$plusargs("period_ns=%f", core_period_ns))
             core_period_ns = 1.0;
-        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+        forever begin
+            #(core_period_ns / 2.0);
+            if (!core_paused || core_clk)
+                core_clk = ~core_clk;
+        end
     end
 
     // the ring clock runs on its own phase so that no edge meets a core edge
@@ -104,6 +111,8 @@ module raglan_einj_tb;
     bit             core_low_at_ring [256];
     bit             ring_low_at_ring [256];
     longint         ring_release_cycle;
+    int             edges_after_ring;
+    int             edges_after_core;
     int             handshakes;
     int             next_row;
 
@@ -152,8 +161,12 @@ module raglan_einj_tb;
         bit      new_match;
         bit      old_match;
         bit      bare_match;
+
+        // flops start from any value until the first reset has acted
+        if (core_cycle <= 4)
+            return;
         e = model.expected(core_cycle);
-        new_match  = (out_valid === e.valid) && (out_data === e.data);
+        new_match  = (out_valid === e.valid) && (out_data === e.data || e.loose);
         old_match  = (out_valid === e.old_valid) && (out_data === e.old_data);
         bare_match = e.bare && (out_valid === 16'hFFFF) && (out_data === e.bare_data);
 
@@ -186,6 +199,13 @@ module raglan_einj_tb;
             fail($sformatf("east pins went back to the old state:%s", lane_differences(e.data, e.valid)));
         if (scan_out !== 16'h0000)
             fail($sformatf("scan_out %04h while test_mode is low", scan_out));
+        if ($isunknown(out_valid))
+            fail($sformatf("out_valid %04h is unknown", out_valid));
+        for (int l = 0; l < LANES; l++)
+            if (out_valid[l] !== 1'b1 && out_data[32*l +: 32] !== 32'h0) begin
+                fail($sformatf("east lane %0d data %08h while not valid", l, out_data[32*l +: 32]));
+                break;
+            end
 
         if (e.word >= 0 && new_match) begin
             words_checked++;
@@ -355,10 +375,6 @@ module raglan_einj_tb;
         end
         if (status == STATUS_OK && !f.write)
             check_read_data(f, from_cycle, to_cycle);
-        if ((status == STATUS_OK && f.write) || status == STATUS_REFUSED)
-            if (f.seen_data() !== f.data)
-                fail($sformatf("frame %0d to %04h status %02h changed its data bytes to %08h from %08h",
-                               f.id, f.address, status, f.seen_data(), f.data));
     endfunction
 
     function automatic void ring_check_output();
@@ -367,6 +383,13 @@ module raglan_einj_tb;
         int         index;
         bit         want_valid;
         s = ring_cycle - RING_DELAY;
+        if (ring_cycle <= 3)
+            return;
+
+        if (ring_out_valid !== 1'b1 && ring_out_data !== 8'h00) begin
+            fail($sformatf("ring output valid %b data %02h", ring_out_valid, ring_out_data));
+            return;
+        end
 
         // ring reset: output low from two cycles after the reset is seen
         if (ring_low_at_ring[ring_cycle % 256] && ring_low_at_ring[(ring_cycle - 1) % 256] &&
@@ -375,18 +398,21 @@ module raglan_einj_tb;
                 fail($sformatf("ring output valid %b data %02h during ring reset", ring_out_valid, ring_out_data));
             return;
         end
-        // nothing to forward, though part of a frame cut by a ring reset may leave
+        // nothing to forward
         if (s < 0 || !sent_valid[s % 256]) begin
-            if ((ring_out_valid !== 1'b0 || ring_out_data !== 8'h00) &&
-                !(ring_out_valid === 1'b1 && recent_ring_reset()))
+            if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
                 fail($sformatf("ring output valid %b data %02h where nothing was forwarded",
                                ring_out_valid, ring_out_data));
             return;
         end
 
+        // a frame cut by a ring reset may leave only until the reset has
+        // cleared the output, and never whole
         f     = sent_frame[s % 256];
         index = sent_index[s % 256];
         if (f.cut) begin
+            if (ring_out_valid === 1'b1 && !recent_ring_fall())
+                fail($sformatf("frame %0d cut by a ring reset: byte %0d left after the reset", f.id, index));
             if (ring_out_valid === 1'b1) begin
                 f.seen[index]       = ring_out_data;
                 f.seen_valid[index] = 1;
@@ -398,6 +424,9 @@ module raglan_einj_tb;
         end
         want_valid = f.forward;
         if (ring_out_valid !== want_valid) begin
+            if (f.reported)
+                return;
+            f.reported = 1;
             fail($sformatf("frame %0d (%0d bytes, byte 0 %02h, address %04h, in at ring cycle %0d, %0d cycles after the last ring reset) byte %0d: ring output valid %b, expected %b (delay %0d)",
                            f.id, f.bytes.size(), f.bytes[0], f.address, f.start, f.start - ring_release_cycle,
                            index, ring_out_valid, want_valid, RING_DELAY));
@@ -415,15 +444,21 @@ module raglan_einj_tb;
                            f.id, index, ring_out_data, f.bytes[index]));
         if (index == 7) begin
             f.done = 1;
+            if (f.own && f.seen_valid[3] && f.seen_valid[4] && f.seen_valid[5] && f.seen_valid[6] &&
+                (f.seen[7] inside {STATUS_BAD_ADDRESS, STATUS_REFUSED, STATUS_IN_RESET, STATUS_TIMEOUT} ||
+                 (f.seen[7] == STATUS_OK && f.write)) &&
+                f.seen_data() !== {f.bytes[3], f.bytes[4], f.bytes[5], f.bytes[6]})
+                fail($sformatf("frame %0d to %04h status %02h changed its data bytes to %08h from %08h",
+                               f.id, f.address, f.seen[7], f.seen_data(),
+                               {f.bytes[3], f.bytes[4], f.bytes[5], f.bytes[6]}));
             check_response(f);
         end
     endfunction
 
-    function automatic bit recent_ring_reset();
-        for (longint t = ring_cycle - 30; t <= ring_cycle; t++)
-            if (t >= 0 && ring_low_at_ring[t % 256])
-                return 1;
-        return 0;
+    // ring_rst_n is low, and fell less than three ring cycles ago because
+    // the output is already checked low after that
+    function automatic bit recent_ring_fall();
+        return ring_low_at_ring[ring_cycle % 256];
     endfunction
 
     function automatic void ring_tick();
@@ -494,6 +529,24 @@ module raglan_einj_tb;
         -> ring_done;
     end
 
+    // ring_clk rising edges since each reset pin rose
+    always @(posedge ring_clk) begin
+        edges_after_ring = ring_rst_n ? edges_after_ring + 1 : 0;
+        edges_after_core = core_rst_n ? edges_after_core + 1 : 0;
+    end
+
+    // First ring cycle in which a frame may start after the resets: its
+    // first byte must be sampled at the fourth edge after ring_rst_n rose
+    // and at the second after core_rst_n rose. Called just after a ring cycle.
+    function automatic longint first_frame_cycle();
+        int ahead = 1;
+        if (3 - edges_after_ring > ahead)
+            ahead = 3 - edges_after_ring;
+        if (1 - edges_after_core > ahead)
+            ahead = 1 - edges_after_core;
+        return ring_cycle + ahead;
+    endfunction
+
     // ========================================================================
     // Waiting
     // ========================================================================
@@ -556,7 +609,7 @@ module raglan_einj_tb;
                 return;
             end
         end
-        if (f.own && f.forward && !f.cut && !f.done)
+        if (f.own && f.forward && !f.cut && !f.done && !f.reported)
             fail($sformatf("frame %0d to %04h did not come back", f.id, f.address));
     endtask
 
@@ -586,6 +639,24 @@ module raglan_einj_tb;
         reg_read(address, value);
         if (value !== want)
             fail($sformatf("register %04h reads %08h, expected %08h", address, value, want));
+    endtask
+
+    // every table row and entry written so far, as many as asked
+    task automatic read_tables(int most);
+        logic [31:0] value;
+        int          count = 0;
+        for (int r = 0; r < 256; r++)
+            for (int b = 0; b < 4; b++)
+                if (model.pattern_known[b][r] && count < most) begin
+                    reg_read(16'(REG_PATTERN + 512 * b + 2 * r), value);
+                    reg_read(16'(REG_PATTERN + 512 * b + 2 * r + 1), value);
+                    count++;
+                end
+        for (int e = 0; e < 256; e++)
+            if (model.schedule_known[e] && count < most) begin
+                reg_read(16'(REG_SCHEDULE + e), value);
+                count++;
+            end
     endtask
 
     task automatic read_all_registers();
@@ -747,18 +818,18 @@ module raglan_einj_tb;
     function automatic bit markers_clear(int ahead, int margin);
         longint index;
         longint position;
-        longint period_index;
-        period_index = -1;
+        longint marker_word;
+        marker_word = -1;
         for (int l = 0; l < LANES; l++) begin
             if (source[l] == null)
                 continue;
             index    = source[l].word_index + (source[l].running ? ahead : 0);
-            position = index % source[l].period;
-            if (position < margin || source[l].period - position < margin)
+            position = source[l].marker_position(index);
+            if (position < margin || source[l].spacing(index) - position < margin)
                 return 0;
-            if (period_index >= 0 && index / source[l].period != period_index)
+            if (marker_word >= 0 && index - position != marker_word)
                 return 0;
-            period_index = index / source[l].period;
+            marker_word = index - position;
         end
         return 1;
     endfunction
@@ -886,7 +957,7 @@ module raglan_einj_tb;
             fail($sformatf("APPLIED %0d, expected at least %0d", applied, applied_low));
         if (over_want >= 0 && over != over_want)
             fail($sformatf("OVER_SLOTS %0d, expected %0d", over, over_want));
-        if (late != late_want)
+        if (late_want >= 0 && late != late_want)
             fail($sformatf("LATE %0d, expected %0d", late, late_want));
     endtask
 
@@ -1078,6 +1149,72 @@ module raglan_einj_tb;
                                latency_min, latency_max, targets[t]));
         end
         check_counters(1, 0, 0);
+
+        // two missing markers in a row on every lane keep lock, also
+        // twice with one marker between
+        for (int round = 0; round < 2; round++) begin
+            for (int l = 0; l < LANES; l++)
+                source[l].miss_markers = 2;
+            wait_core(4 * MIN_AM_PERIOD);
+            reg_expect(REG_LOCK, 32'h0000_FFFF);
+            reg_expect(REG_STATUS, 32'h7);
+        end
+        check_counters(1, 0, 0);
+
+        lane_map_rounds(32);
+    endtask
+
+    // Every west lane takes every lane number, every AM offset and a spread
+    // of leads, each after a core reset, while one way's codewords carry an
+    // error on every lane symbol.
+    task automatic lane_map_rounds(int rounds);
+        int          dense_two;
+        int          dense_four;
+        int          last;
+        int          lead;
+        int          way;
+        longint      base;
+        logic [31:0] start;
+        logic [31:0] value;
+
+        load_dense(0, dense_two);
+        load_dense(1, dense_four);
+        load_schedule(100, dense_two, 0, 0, 100);
+        load_schedule(101, dense_four, 0, 0, 101);
+        load_schedule(102, 0, 1, 0, 102);
+        for (int r = 0; r < rounds; r++) begin
+            // lanes stopped and placed clear of their markers
+            run_lanes(0);
+            wait_core(40);
+            base = 0;
+            for (int l = 0; l < LANES; l++)
+                if (source[l].word_index > base)
+                    base = source[l].word_index;
+            base = (base / MIN_AM_PERIOD + 1) * MIN_AM_PERIOD + 40;
+            last = r % LANES;
+            for (int l = 0; l < LANES; l++) begin
+                lead = (l == last) ? 0 : 3 + (5 * l + 3 * r) % 38;
+                source[l].set_lane((l + r) % LANES);
+                source[l].offset       = (5 * l + 11 * r) % 32;
+                source[l].word_index   = base + lead;
+                source[l].miss_markers = 0;
+            end
+            core_reset_pulse();
+
+            // two-way with way 0 or 1 dense, or four-way with one way dense
+            way = (r % 4 < 2) ? r % 4 : ((r / 4) + 2 * (r % 4 - 2)) % 4;
+            start = 32'h6666_6666;
+            start[8*way +: 8] = (r % 4 < 2) ? 8'd100 : 8'd101;
+            reg_write(REG_SCHED_START, start);
+            reg_write(REG_CTRL, (r % 4 < 2) ? 32'h1 : 32'h3);
+            run_lanes(1);
+            wait_state(BLOCK_ALIGNED, 6000, "alignment after a new lane map");
+            wait_active(2000);
+            wait_core(120);
+            reg_read(16'(REG_LANE_ID + r % 2), value);
+            reg_read(16'(REG_AM_OFFSET + r % 4), value);
+        end
+        check_counters(1, 0, 0);
     endtask
 
     // ========================================================================
@@ -1096,6 +1233,16 @@ module raglan_einj_tb;
         logic [9:0] values [$];
         random_values(positions.size(), values);
         add_pattern(positions, values, row);
+    endtask
+
+    // one event on every lane symbol of a codeword, so that every word
+    // has three or four due events of the way
+    task automatic load_dense(bit four, output int row);
+        int positions [$];
+        int lanes = four ? 4 : 8;
+        for (int s = 0; s < SYMBOLS / lanes; s++)
+            positions.push_back(lanes * s + s % lanes);
+        load_list(positions, row);
     endtask
 
     task automatic clear_counters();
@@ -1123,6 +1270,18 @@ module raglan_einj_tb;
         int          burst;
         int          four_way_word;
         int          sparse;
+        int          invalid_middle;
+        int          invalid_only;
+        int          invalid_last;
+        int          same_symbol;
+        int          order_end;
+        int          order_start;
+        longint      planned;
+        logic [31:0] applied;
+        logic [31:0] dropped;
+        logic [31:0] late;
+        logic [7:0]  status;
+        logic [9:0]  values [$];
 
         random_offsets(offsets);
         random_leads(30, leads);
@@ -1187,6 +1346,105 @@ module raglan_einj_tb;
         wait_core(2 * MIN_AM_PERIOD);
         check_counters(1, 0, 0);
         note("four-way pooled slots and group boundaries done");
+
+        // chains of entries of one codeword each, most without errors
+        stop_injection();
+        clear_counters();
+        load_schedule(16, 0, 1, 1, 17);
+        load_schedule(17, 0, 1, 1, 18);
+        load_schedule(18, sparse, 0, 1, 19);
+        load_schedule(19, 0, 1, 1, 16);
+        load_schedule(20, 0, 1, 1, 21);
+        load_schedule(21, boundary, 0, 1, 20);
+        reg_write(REG_SCHED_START, 32'h1511_1410);
+        write_ctrl_quiet(32'h0000_0003);
+        wait_active(2000);
+        wait_core(2 * MIN_AM_PERIOD);
+        check_counters(1, 0, 0);
+        note("four-way chains of single codewords done");
+
+        // An invalid position ends its pattern, also across a row set, and
+        // two events on one symbol both take effect. Way 1 has only an
+        // invalid event.
+        stop_injection();
+        clear_counters();
+        load_list('{5, 100, 700, 710, 720, 800}, invalid_middle);
+        load_list('{1000}, invalid_only);
+        values = '{10'h001, 10'h0F0, 10'h155, 10'h2AA, 10'h3C3, 10'h00F};
+        add_pattern('{40, 40, 41, 300, 300, 301}, values, same_symbol);
+        load_list('{11, 37, 600}, invalid_last);
+        load_schedule(12, invalid_middle, 0, 1, 13);
+        load_schedule(13, same_symbol, 0, 2, 15);
+        load_schedule(14, invalid_only, 0, 0, 14);
+        load_schedule(15, invalid_last, 0, 1, 12);
+        reg_write(REG_SCHED_START, 32'h0000_0E0C);
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(2 * MIN_AM_PERIOD);
+        check_counters(1, 0, 0);
+        note("invalid positions and events on one symbol done");
+
+        // Overload: both ways carry an error on every lane symbol, twice the
+        // slots and twice the row sets that one read a cycle gives. Some
+        // events must then be late, and none is counted twice.
+        stop_injection();
+        clear_counters();
+        load_dense(0, order_end);
+        load_schedule(27, order_end, 0, 0, 27);
+        reg_write(REG_SCHED_START, 32'h0000_1B1B);
+        model.allow_crowded  = 1;
+        model.loose          = 1;
+        model.counts_open    = 1;
+        planned              = model.planned_events;
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(2 * MIN_AM_PERIOD);
+        stop_injection();
+        planned = model.planned_events - planned;
+        wait_core(40);
+        model.loose         = 0;
+        model.allow_crowded = 0;
+        read_again(REG_APPLIED, applied, status);
+        read_again(REG_OVER_SLOTS, dropped, status);
+        read_again(REG_LATE, late, status);
+        note($sformatf("overload: %0d events planned, APPLIED %0d OVER_SLOTS %0d LATE %0d",
+                       planned, applied, dropped, late));
+        if (late == 0 || applied == 0 || longint'(applied) + dropped + late > planned)
+            fail($sformatf("overload of %0d events: APPLIED %0d OVER_SLOTS %0d LATE %0d", planned, applied, dropped, late));
+        clear_counters();
+        model.applied       = 0;
+        model.applied_extra = 0;
+        model.applied_short = 0;
+        model.over_slots    = 0;
+        model.over_extra    = 0;
+        model.over_short    = 0;
+        model.late          = 0;
+        model.counts_open   = 0;
+        check_counters(0, 0, 0);
+
+        // Within a way the end of codeword 1 comes before the start of
+        // codeword 2 in word 42, so the slots go to positions 540 to 543.
+        stop_injection();
+        clear_counters();
+        load_span(540, 543, order_end);
+        load_span(0, 7, order_start);
+        load_schedule(22, 0, 1, 1, 23);
+        load_schedule(23, order_end, 0, 1, 24);
+        load_schedule(24, order_start, 0, 1, 25);
+        load_schedule(25, 0, 1, 9, 22);
+        load_schedule(26, 0, 1, 0, 26);
+        reg_write(REG_SCHED_START, 32'h0000_1A16);
+        model.allow_crowded = 1;
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(2 * MIN_AM_PERIOD);
+        stop_injection();
+        model.allow_crowded = 0;
+        over = model.over_slots;
+        if (ns < 12 && (over == 0 || over % (12 - ns) != 0))
+            fail($sformatf("bench: words across the codeword boundary dropped %0d events in the model", over));
+        check_counters(1, over, 0);
+        note($sformatf("stream order within a way: %0d events over the slots", over));
     endtask
 
     // ========================================================================
@@ -1238,6 +1496,57 @@ module raglan_einj_tb;
         wait_core(2 * 340);
         check_counters(1, 0, 0);
         read_all_registers();
+
+        // AM spacing changed to 255 while locked and injecting: every lane
+        // takes it from its next expected marker, so alignment holds
+        wait_markers_clear(0, 40);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_AM_PERIOD, MIN_AM_PERIOD);
+        for (int l = 0; l < LANES; l++)
+            source[l].change_period(MIN_AM_PERIOD);
+        wait_core(4);
+        stall_all(0);
+        wait_core(4 * MIN_AM_PERIOD);
+        reg_expect(REG_STATUS, 32'h7);
+        reg_expect(REG_ERRORS, 32'h0);
+        check_counters(1, 0, 0);
+
+        // An AM spacing of 256 words cuts the last group of every period
+        // short. Events at positions 32 and above never fall in the cut
+        // group or in the AM word that cuts it.
+        stop_injection();
+        clear_counters();
+        random_values(7, values);
+        add_pattern('{32, 47, 160, 301, 302, 488, 543}, values, row_zero);
+        random_positions(6, positions);
+        while (positions[0] < 32)
+            void'(positions.pop_front());
+        random_values(positions.size(), values);
+        add_pattern(positions, values, row_one);
+        load_schedule(3, row_zero, 0, 0, 3);
+        load_schedule(4, row_one, 0, 0, 4);
+        reg_write(REG_SCHED_START, 32'h0403_0403);
+        model.allow_cut_groups = 1;
+        wait_markers_clear(0, 40);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_AM_PERIOD, MIN_AM_PERIOD + 1);
+        for (int l = 0; l < LANES; l++)
+            source[l].change_period(MIN_AM_PERIOD + 1);
+        reg_write(REG_CTRL, 32'h0000_0001);
+        wait_core(4);
+        stall_all(0);
+        wait_core(3 * MIN_AM_PERIOD);
+        check_counters(1, 0, -1);
+        while (!(model.current.released - model.current.period_base inside {[5:200]}))
+            @(core_done);
+        stop_injection();
+        write_ctrl_quiet(32'h0000_0003);
+        wait_core(3 * MIN_AM_PERIOD);
+        check_counters(1, 0, -1);
+        reg_expect(REG_STATUS, 32'h7);
+        reg_expect(REG_ERRORS, 32'h0);
     endtask
 
     // ========================================================================
@@ -1252,6 +1561,9 @@ module raglan_einj_tb;
         logic [9:0]  values [$];
         logic [31:0] value;
         longint      target;
+        longint      end_word;
+        longint      start_word;
+        int          row_dense;
         int          row_carry;
         int          row_other;
 
@@ -1322,6 +1634,72 @@ module raglan_einj_tb;
         stall_all(0);
         wait_core(2 * MIN_AM_PERIOD);
         check_counters(1, 0, 0);
+
+        // BUSY and the table refusal last until the second word released
+        // after the stopping group's last word
+        target = (model.current.released / MIN_AM_PERIOD + 1) * MIN_AM_PERIOD + 100;
+        while (model.current.released != target)
+            @(core_done);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_CTRL, 32'h0);
+        end_word = model.current.stop_end_word;
+        note($sformatf("stop from word %0d ends at word %0d", target, end_word));
+        stall_all(0);
+        while (model.current.released != end_word)
+            @(core_done);
+        stall_all(1);
+        wait_core(16);
+        reg_read(REG_STATUS, value);
+        if ((value & 32'hD) != 32'h5)
+            fail($sformatf("STATUS %08h after the first word released after the stopping group, expected BUSY", value));
+        reg_read(REG_SCHEDULE + 16'd200, value);
+        stall_all(0);
+        @(core_done);
+        stall_all(1);
+        wait_core(16);
+        reg_expect(REG_STATUS, 32'h1);
+        reg_expect(REG_SCHEDULE + 16'd200, 32'h1234_5678);
+        stall_all(0);
+
+        // ENABLE cleared before the start word: nothing is injected and
+        // BUSY clears at once
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_CTRL, 32'h1);
+        reg_write(REG_CTRL, 32'h0);
+        reg_expect(REG_STATUS, 32'h1);
+        reg_write(REG_CTRL, 32'h1);
+        start_word = ((model.current.start_word + MIN_AM_PERIOD - 1) / MIN_AM_PERIOD) * MIN_AM_PERIOD;
+        stall_all(0);
+        while (model.current.released != start_word - 4)
+            @(core_done);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_CTRL, 32'h0);
+        reg_expect(REG_STATUS, 32'h1);
+        stall_all(0);
+        wait_core(2 * MIN_AM_PERIOD);
+        check_counters(1, 0, 0);
+
+        // loss of lock while every word carries events; nothing is applied
+        // after the relock until injection starts again
+        load_dense(0, row_dense);
+        load_schedule(5, 0, 1, 0, 5);
+        load_schedule(6, row_dense, 0, 0, 6);
+        reg_write(REG_SCHED_START, 32'h0000_0506);
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(100);
+        while (source[last].words_since_marker() != 100)
+            @(core_done);
+        source[last].break_markers = 1;
+        wait_state(BLOCK_UNLOCKED, 4000, "loss of lock with dense events");
+        source[last].break_markers = 0;
+        wait_state(BLOCK_ALIGNED, 4000, "relock with dense events");
+        wait_active(2000);
+        wait_core(MIN_AM_PERIOD);
+        check_counters(1, 0, 0);
     endtask
 
     // ========================================================================
@@ -1350,19 +1728,50 @@ module raglan_einj_tb;
             ring_rst_n = 1'b1;
     endtask
 
-    // first frame after a release: one ring cycle after the reset pin rose
+    // first frame after a release, in the first ring cycle that the node
+    // takes after the reset pins rose
     task automatic first_read(logic [15:0] address, output logic [31:0] value, output logic [7:0] status);
         ring_frame f;
         f = new_frame(COMMAND_READ, ring_node_id, address, random.word());
         f.custom     = 1;
-        f.not_before = ring_cycle + 1;
+        f.not_before = first_frame_cycle();
         send_frame(f);
         finish_frame(f);
         value  = f.seen_data();
         status = f.seen[7];
         if (f.start != f.not_before)
-            note($sformatf("first frame after the reset started at ring cycle %0d, %0d cycles after release",
-                           f.start, f.start - f.not_before + 1));
+            note($sformatf("first frame after the reset started at ring cycle %0d, %0d cycles after the first it may",
+                           f.start, f.start - f.not_before));
+        if (status == STATUS_OK)
+            handshakes++;
+    endtask
+
+    // A frame that starts this many cycles before the first that the node
+    // takes after a ring reset reaches it short, so it is neither performed
+    // nor forwarded.
+    task automatic early_write(int early, logic [15:0] address, logic [31:0] data);
+        ring_frame f;
+        f = new_frame(COMMAND_WRITE, ring_node_id, address, data);
+        f.custom     = 1;
+        f.own        = 0;
+        f.forward    = 0;
+        f.not_before = first_frame_cycle() - early;
+        send_frame(f);
+        finish_frame(f);
+        if (f.start != f.not_before)
+            fail($sformatf("bench: early frame started at ring cycle %0d, wanted %0d", f.start, f.not_before));
+    endtask
+
+    // after a failed first access, a later read still shows whether the
+    // interrupted access was performed
+    task automatic read_again(logic [15:0] address, output logic [31:0] value, output logic [7:0] status);
+        ring_frame f;
+        f = new_frame(COMMAND_READ, ring_node_id, address, random.word());
+        f.custom = 1;
+        send_frame(f);
+        finish_frame(f);
+        value  = f.seen_data();
+        status = f.seen[7];
         if (status == STATUS_OK)
             handshakes++;
     endtask
@@ -1396,6 +1805,7 @@ module raglan_einj_tb;
         if (status != STATUS_OK || value != 32'h0)
             fail($sformatf("first access after the core reset: status %02h CTRL %08h, expected OK and 0", status, value));
         read_all_registers();
+        read_tables(40);
         wait_state(BLOCK_ALIGNED, 6000, "relock after the core reset");
 
         // lanes idle and no frames: lock, out_valid and registers still reset
@@ -1421,8 +1831,10 @@ module raglan_einj_tb;
                 wait_markers_clear(10 * (j + 8), 30);
                 reset_in_access(1, j, written, f);
                 first_read(REG_SCHED_START, value, status);
-                if (status != STATUS_OK)
+                if (status != STATUS_OK) begin
                     fail($sformatf("core reset at access cycle %0d: first read status %02h", j, status));
+                    read_again(REG_SCHED_START, value, status);
+                end
                 if (!((f.seen[7] == STATUS_IN_RESET && value == 0) ||
                       (f.seen[7] == STATUS_OK && value == 0 && j >= 9) ||
                       (f.seen[7] == STATUS_OK && value == written && j <= 4)) ||
@@ -1436,7 +1848,13 @@ module raglan_einj_tb;
             end
         note("core reset sweep done");
 
-        // pattern staging register returns to zero
+        // pattern staging register returns to zero; rows at both ends of
+        // every bank and the last schedule entry keep their contents
+        for (int b = 0; b < 4; b++) begin
+            reg_write(16'(REG_PATTERN + 512 * b + 2 * 255), random.word());
+            reg_write(16'(REG_PATTERN + 512 * b + 2 * 255 + 1), random.word());
+        end
+        reg_write(REG_SCHEDULE + 16'd255, random.word());
         reg_write(REG_PATTERN + 16'd400, 32'hDEAD_BEEF);
         wait_markers_clear(55, 30);
         core_reset_pulse();
@@ -1444,6 +1862,7 @@ module raglan_einj_tb;
         reg_write(REG_PATTERN + 16'd401, 32'h0000_1234);
         reg_expect(REG_PATTERN + 16'd400, 32'h0);
         reg_expect(REG_PATTERN + 16'd401, 32'h0000_1234);
+        read_tables(60);
 
         // both resets together from random starts, one with a frame in flight
         for (int trial = 0; trial < 3; trial++) begin
@@ -1503,9 +1922,15 @@ module raglan_einj_tb;
                 previous  = model.sched_start;
                 written = random.word();
                 reset_in_access(0, j, written, f);
-                first_read(REG_SCHED_START, value, status);
-                if (status != STATUS_OK)
+                if (j >= 4 && j % 3 != 0) begin
+                    early_write(j % 3, REG_SCHED_START, random.word());
+                    read_again(REG_SCHED_START, value, status);
+                end else
+                    first_read(REG_SCHED_START, value, status);
+                if (status != STATUS_OK) begin
                     fail($sformatf("ring reset at access cycle %0d: first read status %02h", j, status));
+                    read_again(REG_SCHED_START, value, status);
+                end
                 if (!((value == previous && j <= 13) || (value == written && j >= 9)))
                     fail($sformatf("ring reset at access cycle %0d (%s count): SCHED_START %08h, previous %08h, written %08h",
                                    j, parity ? "odd" : "even", value, previous, written));
@@ -1516,6 +1941,7 @@ module raglan_einj_tb;
         note("ring reset sweep done");
 
         // injection keeps running through ring resets
+        reg_write(REG_SCHED_START, 32'h0000_0200);
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
         wait_core(200);
@@ -1527,6 +1953,159 @@ module raglan_einj_tb;
             fail($sformatf("after ring resets STATUS %08h status %02h, expected 7 and OK", value, status));
         read_all_registers();
         check_counters(1, 0, 0);
+    endtask
+
+    // ========================================================================
+    // races: a counter clear and an ERRORS write swept over the cycle of
+    // the increment or the error that they meet
+    // ========================================================================
+    // first word from the next release on with a due event, or -1
+    function automatic longint next_event_word(int span);
+        for (longint w = model.current.released; w < model.current.released + span; w++)
+            if (model.current.bucket[w % RING_SLOTS].size() > 0)
+                return w;
+        return -1;
+    endfunction
+
+    // A write whose request the ring side raises in the frame's ninth
+    // cycle. The reference is the core cycle of that ring cycle, and the
+    // model is not told of the write.
+    task automatic timed_write(logic [15:0] address, logic [31:0] data, output ring_frame f,
+                               output longint reference);
+        f = new_frame(COMMAND_WRITE, ring_node_id, address, data);
+        f.custom     = 1;
+        f.not_before = ring_cycle + 2;
+        send_frame(f);
+        while (f.start < 0)
+            @(ring_done);
+        reference = core_at_ring[f.start % 256] + 90;
+    endtask
+
+    // Values read after each point of a sweep go from 0 to 1 exactly once.
+    function automatic void sweep_step(string what, int k, logic [31:0] value, ref int first_one);
+        if (value > 1)
+            fail($sformatf("%s at offset %0d: %0d, expected 0 or 1", what, k, value));
+        else if (value == 1 && first_one == 1000)
+            first_one = k;
+        else if (value == 0 && first_one != 1000)
+            fail($sformatf("%s at offset %0d: 0 after 1 at offset %0d", what, k, first_one));
+    endfunction
+
+    // APPLIED write against the increment of a single event
+    task automatic counter_clear_sweep(int low, int high);
+        ring_frame   f;
+        longint      reference;
+        longint      word;
+        longint      ahead;
+        longint      target;
+        logic [31:0] value;
+        logic [7:0]  status;
+        int          first_one = 1000;
+
+        for (int k = low; k <= high; k++) begin
+            // some events counted, so that a lost clear shows
+            target = model.current.released + 70;
+            while (model.current.released < target)
+                @(core_done);
+            do begin
+                @(core_done);
+                word = next_event_word(40);
+            end while (word < 0 || word - model.current.released < 6);
+            stall_all(1);
+            ahead = word - model.current.released;
+            wait_core(8);
+
+            timed_write(REG_APPLIED, 32'h0, f, reference);
+            while (core_cycle < reference + k - ahead - 1)
+                @(core_done);
+            stall_all(0);
+            while (model.current.released <= word + 2)
+                @(core_done);
+            stall_all(1);
+            finish_frame(f);
+            wait_core(16);
+            read_again(REG_APPLIED, value, status);
+            stall_all(0);
+            model.applied       = value;
+            model.applied_extra = 0;
+            model.applied_short = 0;
+            sweep_step("APPLIED cleared as an event is applied", k, value, first_one);
+        end
+        if (first_one == 1000 || first_one == low)
+            fail($sformatf("APPLIED sweep from %0d to %0d did not cross the clear", low, high));
+        note($sformatf("APPLIED keeps the event released %0d cycles after the clear's reference cycle", first_one));
+    endtask
+
+    // ERRORS write of SKEW against a skew error
+    task automatic errors_write_sweep(int low, int high);
+        ring_frame   f;
+        longint      reference;
+        int          leader;
+        int          lead;
+        logic [31:0] value;
+        logic [7:0]  status;
+        int          first_one = 1000;
+
+        for (int k = low; k <= high; k++) begin
+            // one lane exactly 124 words ahead of the last
+            leader = leading_lane();
+            lead   = model.current.lead();
+            hold_others(leader, LEAD_LIMIT - lead);
+            wait_core(LEAD_LIMIT - lead + 8);
+            if (model.current.lead() != LEAD_LIMIT)
+                fail($sformatf("bench could not set a lead of %0d (model %0d)", LEAD_LIMIT, model.current.lead()));
+
+            // the 125th word of lead about 165 words after the leader's marker
+            while (source[leader].words_since_marker() != 60 - k)
+                @(core_done);
+            timed_write(REG_ERRORS, 32'h1, f, reference);
+            while (core_cycle < reference + k - 1)
+                @(core_done);
+            hold_others(leader, 1);
+            wait_core(2);
+            if (!model.error_skew)
+                fail("bench could not reach a lead of 125 words");
+            source[leader].hold += LEAD_LIMIT - 20;
+            finish_frame(f);
+            wait_state(BLOCK_ALIGNED, 4000, "realignment after the skew error");
+            wait_core(40);
+            read_again(REG_ERRORS, value, status);
+            model.error_skew = value[0];
+            sweep_step("ERRORS.SKEW written as the error is detected", k, value, first_one);
+            if (value[0])
+                reg_write(REG_ERRORS, 32'h1);
+        end
+        if (first_one == 1000 || first_one == low)
+            fail($sformatf("ERRORS sweep from %0d to %0d did not cross the write", low, high));
+        note($sformatf("SKEW stays set for an error decided %0d cycles after the write's reference cycle", first_one));
+    endtask
+
+    task automatic test_races();
+        int offsets [LANES];
+        int leads [LANES];
+        int row;
+
+        random_offsets(offsets);
+        random_leads(20, leads);
+        start_run(2, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        // one event in every way 0 codeword, 15 words into its group
+        load_list('{400}, row);
+        load_schedule(0, row, 0, 0, 0);
+        load_schedule(1, 0, 1, 0, 1);
+        reg_write(REG_SCHED_START, 32'h0000_0100);
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(100);
+
+        counter_clear_sweep(-24, 8);
+        errors_write_sweep(-16, 8);
+        wait_active(2000);
+        wait_core(300);
+        check_counters(1, 0, 0);
+        read_all_registers();
     endtask
 
     // ========================================================================
@@ -1542,6 +2121,43 @@ module raglan_einj_tb;
         f.forward = (length == 8);
         f.own     = f.forward && node == ring_node_id;
         send_frame(f);
+    endtask
+
+    // With the core clock stopped from before the request is raised, the
+    // write times out, the next frame for this node finds the request still
+    // open and times out unperformed, and the write is performed once the
+    // clock runs again.
+    task automatic timeout_check();
+        ring_frame   write_frame;
+        ring_frame   read_frame;
+        logic [31:0] written;
+        logic [31:0] value;
+        logic [7:0]  status;
+        written = random.word();
+        write_frame = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, written);
+        write_frame.custom     = 1;
+        write_frame.not_before = ring_cycle + 2;
+        send_frame(write_frame);
+        while (write_frame.start < 0 || ring_cycle < write_frame.start + 6)
+            @(ring_done);
+        core_paused = 1'b1;
+        read_frame = new_frame(COMMAND_READ, ring_node_id, REG_SCHED_START, random.word());
+        read_frame.custom = 1;
+        send_frame(read_frame);
+        while (read_frame.start < 0 || ring_cycle < read_frame.start + 16)
+            @(ring_done);
+        core_paused = 1'b0;
+        finish_frame(write_frame);
+        finish_frame(read_frame);
+        if (write_frame.seen[7] != STATUS_TIMEOUT || read_frame.seen[7] != STATUS_TIMEOUT)
+            fail($sformatf("core clock stopped: write status %02h, read status %02h, expected TIMEOUT for both",
+                           write_frame.seen[7], read_frame.seen[7]));
+        wait_ring(2);
+        read_again(REG_SCHED_START, value, status);
+        if (status != STATUS_OK || value != written)
+            fail($sformatf("after the core clock ran again: status %02h SCHED_START %08h, expected OK and %08h",
+                           status, value, written));
+        model.sched_start = written;
     endtask
 
     task automatic test_registers();
@@ -1586,6 +2202,13 @@ module raglan_einj_tb;
         reg_expect(REG_AM_PERIOD, 255);
         reg_write(REG_AM_PERIOD, 510);
         reg_expect(REG_AM_PERIOD, 510);
+        reg_write(REG_AM_PERIOD, 32'h0010_0000);
+        reg_write(REG_AM_PERIOD, 32'hFFF0_00FE);
+        reg_expect(REG_AM_PERIOD, 510);
+        reg_write(REG_AM_PERIOD, 32'h8010_0155);
+        reg_expect(REG_AM_PERIOD, 32'h0000_0155);
+        reg_write(REG_AM_PERIOD, 32'h000F_FFFF);
+        reg_expect(REG_AM_PERIOD, 32'h000F_FFFF);
         reg_write(REG_AM_PERIOD, 255);
         reg_write(REG_SCHED_START, 32'hA5C3_3C5A);
         reg_expect(REG_SCHED_START, 32'hA5C3_3C5A);
@@ -1666,6 +2289,8 @@ module raglan_einj_tb;
         send_frame(new_frame(4'hF, ring_node_id, REG_SCHED_START, 32'h0));
         reg_expect(REG_CTRL, 32'h0);
         reg_expect(REG_SCHED_START, 32'h1357_9BDF);
+        timeout_check();
+        read_all_registers();
 
         // duplicate lane numbers: locked but not aligned, LANE_ID error
         a = last_lane();
@@ -1756,6 +2381,7 @@ module raglan_einj_tb;
             "core_reset": test_core_reset();
             "ring_reset": test_ring_reset();
             "registers":  test_registers();
+            "races":      test_races();
             default:      fail($sformatf("no run named %s", test_name));
         endcase
 

@@ -1,0 +1,242 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, with the macros hung on them afterwards
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+
+set tree_buffer   BUFx12f_ASAP7_75t_L
+set root_buffer   BUFx16f_ASAP7_75t_L
+set port_buffer   BUFx16f_ASAP7_75t_L
+set cluster_size  20
+set cluster_reach 25
+
+set ::clock_tree_built 0
+read_backend_stage 3_4_place func
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_dont_use $dont_use
+
+# ============================================================================
+# Macro clock pins off the tree
+# ============================================================================
+
+# The tree builder would give the 13 macros a tree of their own, balanced
+# apart from the registers. Their clock pins are taken off the net here and
+# joined to the register tree's leaves once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+repair_clock_inverters
+# Leaf clusters are kept small because long leaf wires set most of the
+# spread between registers, the lane input registers' most of all.
+clock_tree_synthesis \
+    -buf_list                     $tree_buffer \
+    -root_buf                     $root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size         $cluster_size \
+    -sink_clustering_max_diameter $cluster_reach \
+    -apply_ndr                    none \
+    -repair_clock_nets
+
+# The SDC drives each clock port with a small buffer, which would otherwise
+# drive the wire to the tree's root across half the block. A strong buffer
+# at each clock pin takes that wire.
+foreach port {core_clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set y [expr {$y < 1.0 ? 2.5 : $y - 2.5}]
+    set driven [[$bterm getNet] getITerms]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer \
+        -buffer_name clock_port_$port -net_name ${port}_root -location [list $x $y]
+    [[lindex $driven 0] getNet] setSigType CLOCK
+}
+
+# ============================================================================
+# Macro clock pins on the register tree
+# ============================================================================
+
+# A leaf is a tree buffer's output net that reaches scan flops and is not
+# behind a clock gate. Each macro takes the leaf whose buffer is nearest its
+# clock pin, so it is clocked with the registers around it.
+proc ungated {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        switch -glob [[$inst getMaster] getName] {
+            BUF*    { set net [[$inst findITerm A] getNet] }
+            default { return 0 }
+        }
+    }
+    return 0
+}
+
+proc leaf_nets {root_name} {
+    global block
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                incr flops
+            }
+        }
+        if {$flops == 0 || ![ungated $net]} continue
+        if {[clock_root $net] ne $root_name} continue
+        lassign [$inst getLocation] x y
+        lappend leaves [list $net $x $y]
+    }
+    return $leaves
+}
+
+set leaves [dict create]
+foreach entry $macro_clocks {
+    lassign $entry iterm root_name
+    if {![dict exists $leaves $root_name]} {
+        dict set leaves $root_name [leaf_nets $root_name]
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 1e30
+    foreach leaf [dict get $leaves $root_name] {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no register leaf of $root_name for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "%-50s %-5s on %-30s %6.1f um from its buffer" [[$iterm getInst] getName] \
+              [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# ============================================================================
+# Gated branches level with the free tree
+# ============================================================================
+
+# The tree builder leaves the registers behind the clock gates about 30 ps
+# ahead of the free tree, which widens the spread, pulls the mean away from
+# the port registers and costs hold buffers at the macros. Buffers ahead of
+# each gate's clock pin take up the difference, one a pass.
+set balance_buffer BUFx4f_ASAP7_75t_L
+set balance_passes 4
+set balance_step   8e-12
+
+proc sta_name {odb_name} {
+    return [string map {\\[ [ \\] ]} $odb_name]
+}
+
+# Register clock pins reached from a clock gate's output through buffers.
+proc gated_pins {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master]} {
+                    lappend found [sta_name [$inst getName]]/CLK
+                } elseif {[string match BUF* $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst [gated_pins $inst]
+    }
+}
+
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set arrival [dict create]
+    dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        dict set arrival [get_full_name $pin] [dict get $by_corner slow]
+    }
+    set free $arrival
+    foreach {gate pins} $gates {
+        foreach pin $pins {
+            dict unset free $pin
+        }
+    }
+    set free_mean [expr {[tcl::mathop::+ {*}[dict values $free]] / [dict size $free]}]
+    set added 0
+    foreach {gate pins} $gates {
+        set times {}
+        foreach pin $pins {
+            if {[dict exists $arrival $pin]} {
+                lappend times [dict get $arrival $pin]
+            }
+        }
+        if {![llength $times]} {
+            error "no register arrivals behind [$gate getName]"
+        }
+        set gap [expr {$free_mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {$gap < $balance_step} continue
+        set clock_pin [$gate findITerm CLK]
+        lassign [$gate getLocation] x y
+        insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list [$gate getName]/CLK] \
+            -buffer_cell $balance_buffer -buffer_name clock_balance_${pass}_$added \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        [$clock_pin getNet] setSigType CLOCK
+        incr added
+    }
+    puts [format "balance pass %d: free registers at %.1f ps, %d gates delayed" $pass [expr {$free_mean * 1e12}] $added]
+    if {!$added} break
+}
+
+# ============================================================================
+# Legal placement and figures
+# ============================================================================
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+report_stage 4_1_cts
+
+save_stage 4_1_cts

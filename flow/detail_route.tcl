@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl : detailed routing on the global routes
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+
+set bottom_layer  M2
+set top_layer     M7
+set end_iteration 64
+
+read_corner_views
+read_db $build/5_1_grt.odb
+if {![grt::have_routes]} {
+    error "5_1_grt holds no global routes"
+}
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+    -output_drc            $report_dir/drc_5_2.rpt \
+    -output_maze           $report_dir/maze_5_2.log \
+    -bottom_routing_layer  $bottom_layer \
+    -top_routing_layer     $top_layer \
+    -droute_end_iter       $end_iteration \
+    -drc_report_iter_step  8 \
+    -verbose               1
+
+# ============================================================================
+# Antennas and checks
+# ============================================================================
+
+# The kit's technology LEF states no antenna rules, so the check is kept for
+# the record and repair has nothing to act on.
+set antenna_nets [check_antennas -report_file $report_dir/antennas_5_2.txt]
+puts "antenna violations: $antenna_nets"
+
+if {![design_is_routed -verbose]} {
+    save_stage 5_2_route_failed
+    error "nets are left unrouted"
+}
+report_design_area
+
+save_stage 5_2_route

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : last slew, setup and hold fixes on the routed block
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+
+set hold_margin 10
+set tns_share   100
+
+# Parasitics come from an extraction of the routed database in a session
+# of its own, since extraction drops the router's patches.
+set ::clock_tree_built 1
+read_backend_stage 5_2_route func spef:$build/5_2_route_CORNER.spef
+set_dont_use $dont_use
+set block [ord::get_db_block]
+report_stage 5_3_eco_before
+
+# Each net's pins, with their cells' masters and places.
+proc net_signatures {} {
+    global block
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                              [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# ============================================================================
+# Repair on extracted parasitics
+# ============================================================================
+
+set before  [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -repair_tns $tns_share -verbose
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $delay_cells
+
+# Only new and resized cells move in legalisation.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# ============================================================================
+# Reroute what changed
+# ============================================================================
+
+set changed 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+puts "nets rerouted by the ECO: $changed"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_5_3.rpt
+if {$changed} {
+    detailed_route \
+        -output_drc           $report_dir/drc_5_3.rpt \
+        -bottom_routing_layer M2 \
+        -top_routing_layer    M7 \
+        -verbose              1
+}
+if {![design_is_routed]} {
+    save_stage 5_3_eco_failed
+    error "nets are left unrouted after the ECO"
+}
+
+save_stage 5_3_eco

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# repair.tcl : timing repair on the built tree, one mode a run
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+
+set mode          [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set setup_margin  0
+set hold_margin   15
+set tns_share     30
+set slew_margin   10
+set cap_margin    10
+
+# Scan shift paths (QN to SI) are timed in the shift mode alone, so a
+# second run repairs their hold on the functional result.
+switch $mode {
+    func    { set input 4_1_cts;         set output 4_2_repair_func }
+    shift   { set input 4_2_repair_func; set output 4_2_repair }
+    default { error "unknown mode $mode" }
+}
+
+# The SDC is read after the tree, so port budgets count from the registers'
+# mean clock arrival.
+set ::clock_tree_built 1
+read_backend_stage $input $mode
+set_dont_use $dont_use
+report_stage ${output}_before
+
+# ============================================================================
+# Electrical and setup repair
+# ============================================================================
+
+# Both SDCs hold scan_en by case analysis, which hides its fanout of over
+# 13,000 SE pins from repair. The shift run frees it, so that the enable is
+# buffered and its paths, and the shift paths behind the clock gates, are
+# timed at 100 MHz.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+
+    # scan_en is timed on core_clk. It is held steady while either clock
+    # shifts, so its paths into the ring_clk chain are no crossing.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -verbose
+}
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# The delay cells give hold repair more delay per cell than buffers do.
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $delay_cells
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage $output
+
+save_stage $output
