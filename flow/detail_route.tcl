@@ -4,8 +4,8 @@
 
 source flow/corners.tcl
 
-set bottom_layer  M2
-set top_layer     M7
+set signal_layers M2-M7
+set clock_layers  M4-M7
 set end_iteration 64
 
 read_corner_views
@@ -18,11 +18,10 @@ if {![grt::have_routes]} {
 # Detailed route
 # ============================================================================
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
     -output_drc            $report_dir/drc_5_2.rpt \
     -output_maze           $report_dir/maze_5_2.log \
-    -bottom_routing_layer  $bottom_layer \
-    -top_routing_layer     $top_layer \
     -droute_end_iter       $end_iteration \
     -drc_report_iter_step  8 \
     -verbose               1

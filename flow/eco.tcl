@@ -82,10 +82,9 @@ dict for {name pins} [net_signatures] {
 puts "nets rerouted by the ECO: $changed"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_5_3.rpt
 if {$changed} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route \
         -output_drc           $report_dir/drc_5_3.rpt \
-        -bottom_routing_layer M2 \
-        -top_routing_layer    M7 \
         -verbose              1
 }
 if {![design_is_routed]} {

@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# slvt_share.tcl : every LVT cell swapped to SLVT, over the share
+# ----------------------------------------------------------------------------
+
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+        set master [$db findMaster $twin]
+        if {$master ne "NULL"} {
+            $inst swapMaster $master
+        }
+    }
+}
