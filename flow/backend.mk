@@ -8,7 +8,7 @@ CELL_GDS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fla
 BACKEND_TCL := flow/corners.tcl flow/setup.tcl
 DESIGN      := raglan_einj
 
-.PHONY: cts repair grt route eco final gds handoff checks check-faults layout-picture \
+.PHONY: cts repair grt route eco final gds handoff timing-report checks check-faults layout-picture \
         check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
         check-clock-slew
 
@@ -107,6 +107,12 @@ $(HANDOFF)/$(DESIGN)_ss.lib: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ss.spef
 
 $(HANDOFF)/$(DESIGN)_ff.lib: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ff.spef
 	$(call HANDOFF_VIEW,VIEW=lib CORNER=fast,lib_ff)
+
+# Final timing of each mode at both corners, on the hand-off parasitics.
+timing-report: $(FLOW_BUILD)/reports/6_final_func.txt $(FLOW_BUILD)/reports/6_final_shift.txt
+
+$(FLOW_BUILD)/reports/6_final_%.txt: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ss.spef constraints/%.sdc
+	$(call HANDOFF_VIEW,VIEW=timing MODE=$*,timing_$*)
 
 # ============================================================================
 # Own checks

@@ -9,8 +9,6 @@ set clock_layer  M5
 set report_dir   $build/reports
 set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set delay_cells  {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 file mkdir $report_dir
 
 # ============================================================================
@@ -123,7 +121,6 @@ proc clock_arrivals {} {
 }
 
 proc design_figures {} {
-    global fill_masters
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set cells 0
@@ -139,7 +136,7 @@ proc design_figures {} {
             set macro_area [expr {$macro_area + $area}]
         } elseif {[string match TAPCELL* $name]} {
             set tap_area [expr {$tap_area + $area}]
-        } elseif {$name ni $fill_masters} {
+        } elseif {![string match FILLER* $name] && ![string match DECAP* $name]} {
             incr cells
             set cell_area [expr {$cell_area + $area}]
             if {[string match *_ASAP7_75t_SL $name]} {

@@ -72,8 +72,9 @@ foreach port {core_clk ring_clk} {
 # ============================================================================
 
 # A leaf is a tree buffer's output net that reaches scan flops and is not
-# behind a clock gate. Each macro takes the leaf whose buffer is nearest its
-# clock pin, so it is clocked with the registers around it.
+# behind a clock gate. Each macro gets a buffer of its own, driven from the
+# same net as the leaf buffer nearest its clock pin, so it is clocked with
+# the registers around it without loading their leaf.
 proc ungated {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} {
@@ -92,7 +93,7 @@ proc ungated {net} {
     return 0
 }
 
-proc leaf_nets {root_name} {
+proc leaf_buffers {root_name} {
     global block
     set leaves {}
     foreach net [$block getNets] {
@@ -110,36 +111,59 @@ proc leaf_nets {root_name} {
         if {$flops == 0 || ![ungated $net]} continue
         if {[clock_root $net] ne $root_name} continue
         lassign [$inst getLocation] x y
-        lappend leaves [list $net $x $y]
+        lappend leaves [list $inst $x $y]
     }
     return $leaves
 }
 
-set leaves [dict create]
+# Clock pins by macro
+set by_macro [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm root_name
+    dict lappend by_macro [[$iterm getInst] getName] $iterm
+    dict set macro_root [[$iterm getInst] getName] $root_name
+}
+
+set leaves [dict create]
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+set index 0
+dict for {macro_name iterms} $by_macro {
+    set root_name [dict get $macro_root $macro_name]
     if {![dict exists $leaves $root_name]} {
-        dict set leaves $root_name [leaf_nets $root_name]
+        dict set leaves $root_name [leaf_buffers $root_name]
     }
-    set pin_box [$iterm getBBox]
+    set pin_box [[lindex $iterms 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     set best_distance 1e30
     foreach leaf [dict get $leaves $root_name] {
-        lassign $leaf net x y
+        lassign $leaf inst x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $inst
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "no register leaf of $root_name for [[$iterm getInst] getName]"
+        error "no register leaf of $root_name for $macro_name"
     }
-    $iterm connect $best
-    puts [format "%-50s %-5s on %-30s %6.1f um from its buffer" [[$iterm getInst] getName] \
-              [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+
+    # The buffer sits at the leaf buffer, and legalisation moves it.
+    set buffer [odb::dbInst_create $block $tree_master macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    lassign [$best getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%-50s beside %-32s %6.1f um from its clock pin" $macro_name [$best getName] \
+              [expr {double($best_distance) / $dbu}]]
+    incr index
 }
 
 # ============================================================================
@@ -226,6 +250,67 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     puts [format "balance pass %d: free registers at %.1f ps, %d gates delayed" $pass [expr {$free_mean * 1e12}] $added]
     if {!$added} break
 }
+
+# ============================================================================
+# Port registers near the mean
+# ============================================================================
+
+# Sign-off holds the registers on port paths within 30 ps of the mean clock
+# arrival. Those further than the window ahead of it are delayed together,
+# by one buffer ahead of their clock pins on each leaf.
+set port_window 12e-12
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+
+proc clock_pin_of {pin} {
+    return [lindex [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"] 0]
+}
+
+set data_inputs [lmap port [all_inputs] {
+    expr {[get_full_name $port] in {core_clk ring_clk scan_en test_mode} ? [continue] : $port}
+}]
+set port_pins [dict create]
+foreach path [find_timing_paths -from $data_inputs -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set clock_pin [clock_pin_of [get_property $path endpoint]]
+    if {$clock_pin ne ""} {
+        dict set port_pins [get_full_name $clock_pin] 1
+    }
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+        set clock_pin [clock_pin_of $start]
+        if {$clock_pin ne ""} {
+            dict set port_pins [get_full_name $clock_pin] 1
+        }
+    }
+}
+
+estimate_parasitics -placement
+set arrival [dict create]
+dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set arrival [get_full_name $pin] [dict get $by_corner slow]
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+set early [dict create]
+dict for {name flag} $port_pins {
+    if {[dict exists $arrival $name] && [dict get $arrival $name] < $mean - $port_window} {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] [string map {[ \\[ ] \\]} $name]
+    }
+}
+set delayed 0
+dict for {net_name pins} $early {
+    insert_buffer -net [string map {[ \\[ ] \\]} $net_name] -load_pins $pins \
+        -buffer_cell $port_buffer_cell -buffer_name port_skew_$delayed
+    set new_net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+    [$block findNet [string map {[ \\[ ] \\]} $new_net]] setSigType CLOCK
+    incr delayed
+}
+puts [format "port registers: %d, mean arrival %.1f ps, %d early ones on %d leaves delayed" \
+          [dict size $port_pins] [expr {$mean * 1e12}] \
+          [tcl::mathop::+ 0 {*}[lmap pins [dict values $early] {llength $pins}]] $delayed]
 
 # ============================================================================
 # Legal placement and figures

@@ -4,13 +4,17 @@
 
 source flow/corners.tcl
 
-# Plain fillers only. Decap cells placed after routing can break spacing to
-# the wires that pass over them.
-set fillers   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set physical  {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, in every threshold flavour, since a gap takes the
+# flavour of its neighbours. Decap cells placed after routing can break
+# spacing to the wires that pass over them.
+set fillers {}
+foreach flavour $flavours {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set physical [concat TAPCELL_ASAP7_75t_L $fillers]
 
 read_corner_views
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # ============================================================================
 # Fill and supplies

@@ -45,6 +45,14 @@ switch $view {
         write_timing_model -library_name ${design}_$tag $handoff/${design}_$tag.lib
     }
 
+    timing {
+        # Final figures of one mode at both corners on the extracted wires.
+        set mode $::env(MODE)
+        set ::clock_tree_built 1
+        read_backend_stage $database $mode spef:$handoff/${stem}_CORNER.spef
+        report_stage 6_final_$mode
+    }
+
     default {
         error "unknown view $view"
     }

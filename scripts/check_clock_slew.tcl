@@ -58,8 +58,15 @@ foreach port {core_clk ring_clk} {
 set worst 0.0
 set worst_pin ""
 set over 0
+set bands [dict create 0 0 40 0 60 0 80 0 100 0]
 dict for {pin_name pin} $pins {
     set slew [get_property $pin slew_max]
+    foreach band [lreverse [dict keys $bands]] {
+        if {$slew >= $band} {
+            dict incr bands $band
+            break
+        }
+    }
     if {$slew > $worst} {
         set worst $slew
         set worst_pin $pin_name
@@ -72,6 +79,7 @@ dict for {pin_name pin} $pins {
 }
 note [format "%s mode, %s corner: %d clock-tree pins, worst slew %.1f ps at %s" \
           $mode $corner [dict size $pins] $worst $worst_pin]
+note "pins by slew (ps): [join [lmap {band count} $bands {format "%d.. %d" $band $count}] {, }]"
 if {$limit eq ""} {
     note "constraints/$mode.sdc sets no clock-path max transition, so no pin is held to a limit"
 } else {

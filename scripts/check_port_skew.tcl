@@ -18,6 +18,17 @@ set ::clock_tree_built 1
 read_backend_stage $check_database $mode $parasitics $corner
 apply_check_edit
 
+# OpenSTA passes no clock edge through a clock gate whose enable is held at
+# 1, which would leave the gated registers out of the shift mode's mean. The
+# test controls are freed here, and their own paths are left out below.
+set test_controls [get_ports {scan_en test_mode}]
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+set inputs [lmap port [all_inputs] {
+    expr {[lsearch -exact [get_full_name $test_controls] [get_full_name $port]] < 0 ? $port : [continue]}
+}]
+
 # Clock pin of the register that a data pin belongs to.
 proc register_clock_pin {pin} {
     set clock_pins [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"]
@@ -26,7 +37,7 @@ proc register_clock_pin {pin} {
 
 # Register clock pins at the far end of every constrained port path.
 set registers [dict create]
-foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 \
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set clock_pin [register_clock_pin [get_property $path endpoint]]
     if {$clock_pin ne ""} {

@@ -7,32 +7,51 @@ import argparse
 import pathlib
 import sys
 
+import klayout.db as db
 import klayout.lay as lay
 
-# Cell interiors and the lowest layers hide the floorplan at this size, so
-# the picture shows the macros, M2 to M7 and the vias between them.
-SHOWN = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 100}
+# Routing layers from M2 up, lightest at the bottom, with the die outline.
+# Cell interiors are left out, since at this size they only grey the core.
+LAYERS = [
+    ("M2", 20, 0xc8d8ec), ("M3", 30, 0x9dbbe0), ("M4", 40, 0x6f9bd1),
+    ("M5", 50, 0x4f7fc0), ("M6", 60, 0xd9823b), ("M7", 70, 0xb03a2e),
+]
+DIE_AREA = 235
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--lyp", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--width", type=int, default=560)
+    parser.add_argument("--lyp", help="not used; colours are set here")
     arguments = parser.parse_args()
 
     view = lay.LayoutView()
-    view.load_layout(arguments.gds)
-    view.load_layer_props(arguments.lyp)
+    index = view.load_layout(arguments.gds)
+    layout = view.cellview(index).layout()
     view.max_hier()
-    for layer in view.each_layer():
-        layer.visible = layer.source_layer in SHOWN
+    view.clear_layers()
+    for name, number, colour in LAYERS:
+        properties = lay.LayerProperties()
+        properties.source = f"{number}/0@1"
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0
+        properties.name = name
+        view.insert_layer(view.end_layers(), properties)
+    outline = lay.LayerProperties()
+    outline.source = f"{DIE_AREA}/0@1"
+    outline.frame_color = 0x000000
+    outline.dither_pattern = 1
+    view.insert_layer(view.end_layers(), outline)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    view.zoom_fit()
-    box = view.box()
-    height = round(arguments.width * box.height() / box.width())
+    view.set_config("text-visible", "false")
+
+    die = layout.top_cell().dbbox_per_layer(layout.layer(DIE_AREA, 0))
+    view.zoom_box(die.enlarged(1.0, 1.0))
+    height = round(arguments.width * (die.height() + 2.0) / (die.width() + 2.0))
     output = pathlib.Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)
     view.save_image(str(output), arguments.width, height)
