@@ -18,10 +18,16 @@ module codeword_tracker (
     output logic [3:0]      start_offset,
     output logic [1:0]      cut_tag,
 
+    // the starts and cut codeword again, one copy for each queue bank
+    output logic [3:0][2:0][1:0] bank_tag,
+    output logic [3:0][2:0][7:0] bank_symbol,
+    output logic [3:0][1:0]      bank_cut_tag,
+
     // codeword of the next start after this cycle
     output logic [1:0]      next_tag
 );
 
+    logic            four_way_q;
     logic [2:0][1:0] tag;
     logic [2:0][7:0] symbol;
     logic [2:0][3:0] offset;
@@ -39,6 +45,12 @@ module codeword_tracker (
     logic [1:0]      am_tag;
     logic            at_boundary;
     logic            group_unstarted;
+    logic [3:0]      bank_unstarted;
+
+    // Static configuration, copied beside its loads
+    always_ff @(posedge core_clk) begin
+        four_way_q <= four_way;
+    end
 
     // ========================================================================
     // One word of symbols
@@ -47,7 +59,7 @@ module codeword_tracker (
     // A word starts four symbols when its first one is at bit 0 or 1, else
     // three. The last word's next start is stepped on, wrapping at 34W
     // symbols into the next group.
-    assign group_symbols = four_way ? 8'd136 : 8'd68;
+    assign group_symbols = four_way_q ? 8'd136 : 8'd68;
     assign four_starts   = (offset[2] <= 4'd1);
     assign step_sum      = {1'b0, symbol[2]} + (four_starts ? 9'd4 : 9'd3);
 
@@ -112,6 +124,25 @@ module codeword_tracker (
             at_boundary     <= (symbol_d[0] == 8'd0) & (offset_d[0] == 4'd0);
             group_unstarted <= (symbol_d[0] == 8'd0);
         end
+    end
+
+    // Every stored event is compared with the starts, so each queue bank
+    // gets copies of its own, placed beside it and kept apart in synthesis,
+    // to keep the fanout off the marking path.
+    for (genvar b = 0; b < 4; b++) begin : g_bank_copy
+        (* keep *) always_ff @(posedge core_clk) begin
+            if (core_rst) begin
+                bank_tag[b]       <= '0;
+                bank_symbol[b]    <= {8'd7, 8'd4, 8'd0};
+                bank_unstarted[b] <= 1'b1;
+            end else begin
+                bank_tag[b]       <= tag_d;
+                bank_symbol[b]    <= symbol_d;
+                bank_unstarted[b] <= (symbol_d[0] == 8'd0);
+            end
+        end
+
+        assign bank_cut_tag[b] = bank_unstarted[b] ? bank_tag[b][0] : (bank_tag[b][0] + 2'd1);
     end
 
     // ========================================================================

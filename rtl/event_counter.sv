@@ -11,17 +11,46 @@ module event_counter #(
     output logic [31:0]          count
 );
 
-    logic [32:0] sum;
+    logic [8:0]  low_sum;
+    logic [23:0] high_count;
+    logic [23:0] high_carry;
+    logic        high_full;
 
-    assign sum = {1'b0, count} + 33'(step);
+    // The step is added to the low byte only, and its carry enters the
+    // upper bits as an increment, whose carries are prefix ANDs of
+    // registered bits.
+    assign low_sum    = {1'b0, count[7:0]} + 9'(step);
+    assign high_count = count[31:8];
+
+    // Prefix AND of the upper bits in five doubling levels, written out so
+    // that synthesis keeps it logarithmic rather than a ripple chain.
+    always_comb begin
+        logic [23:0] prefix;
+        prefix = high_count;
+        for (int level = 0; level < 5; level++) begin
+            logic [23:0] next;
+            next = prefix;
+            for (int i = 0; i < 24; i++) begin
+                if (i >= (1 << level)) begin
+                    next[i] = prefix[i] & prefix[i - (1 << level)];
+                end
+            end
+            prefix = next;
+        end
+        high_carry = {prefix[22:0], 1'b1};
+    end
+
+    assign high_full = &high_count;
 
     always_ff @(posedge core_clk) begin
         if (core_rst || clear) begin
             count <= '0;
-        end else if (sum[32]) begin
+        end else if (low_sum[8] && high_full) begin
             count <= '1;
+        end else if (low_sum[8]) begin
+            count <= {high_count ^ high_carry, low_sum[7:0]};
         end else begin
-            count <= sum[31:0];
+            count <= {high_count, low_sum[7:0]};
         end
     end
 

@@ -44,12 +44,14 @@ module event_engine #(
 );
 
     localparam int NS         = NUM_SLOTS;
-    localparam int PTR_BITS   = $clog2(8 * NS);
-    localparam int OCC_BITS   = $clog2(4 * NS + 1);
-    localparam int BANK_BITS  = $clog2(2 * NS + 1);
+    localparam int BANK_ROWS  = (NS > 4) ? 2 : 4;
+    localparam int BANK_SIZE  = BANK_ROWS * NS;
+    localparam int PTR_BITS   = $clog2(4 * BANK_SIZE);
+    localparam int OCC_BITS   = $clog2(2 * BANK_SIZE + 1);
+    localparam int PLACE_BITS = $clog2(2 * BANK_SIZE);
     localparam int COL_BITS   = (NS > 1) ? $clog2(NS) : 1;
     localparam int SLOT_BITS  = $clog2(NS + 1);
-    localparam int TOTAL_BITS = $clog2(8 * NS + 1);
+    localparam int TOTAL_BITS = $clog2(4 * BANK_SIZE + NS + 1);
 
     typedef enum logic [2:0] {
         IDLE,
@@ -81,6 +83,9 @@ module event_engine #(
     logic                          stop_held;
     logic [3:0]                    start_offset;
     logic [1:0]                    next_tag;
+    logic [3:0][2:0][1:0]          bank_tag;
+    logic [3:0][2:0][7:0]          bank_symbol;
+    logic [3:0][1:0]               bank_cut_tag;
 
     logic                          arrive_valid;
     logic [1:0]                    arrive_way;
@@ -104,13 +109,20 @@ module event_engine #(
     logic [3:0][PTR_BITS-1:0]      tail;
     logic [3:0][OCC_BITS-1:0]      occupancy;
     logic [3:0][OCC_BITS-1:0]      occupancy_after;
-    logic [8*NS-1:0][14:0]         entry_data;
-    logic [3:0][BANK_BITS-1:0]     mark_stale;
-    logic [3:0][BANK_BITS-1:0]     mark_due;
-    logic [3:0][BANK_BITS-1:0]     mark_remove;
+    logic                          remain_go;
+    logic [3:0][OCC_BITS-1:0]      remain;
+    logic [4*BANK_SIZE-1:0][14:0]  entry_data;
+    logic [3:0][2:0][PLACE_BITS-1:0] mark_bound;
+    logic [3:0][2:0]               mark_found;
+    logic [3:0][2:0]               mark_full;
+    logic [3:0][NS-1:0]            mark_level;
     logic [3:0][PTR_BITS-1:0]      mark_head;
-    logic [3:0][PTR_BITS-1:0]      mark_place;
-    logic [3:0][COL_BITS-1:0]      mark_column;
+    logic [3:0][PLACE_BITS-1:0]    mark_place;
+    logic [3:0][PLACE_BITS-1:0]    mark_tail;
+    logic [3:0]                    mark_empty;
+    logic [SLOT_BITS-1:0]          arrive_kept;
+    logic [SLOT_BITS-1:0]          arrive_taken;
+    logic                          arrive_short;
     logic                          mark_written;
     logic [1:0]                    mark_way;
     logic [SLOT_BITS-1:0]          mark_written_stale;
@@ -120,6 +132,7 @@ module event_engine #(
     logic [1:0]                    land_way;
     logic [PTR_BITS-1:0]           land_tail;
     logic [SLOT_BITS-1:0]          land_written;
+    logic [SLOT_BITS-1:0]          land_kept;
     logic [NS-1:0][14:0]           land_data;
     logic [SLOT_BITS-1:0]          land_late;
     logic [SLOT_BITS-1:0]          land_remove;
@@ -235,11 +248,15 @@ module event_engine #(
         .start_symbol (start_symbol),
         .start_offset (start_offset),
         .cut_tag      (cut_tag),
+        .bank_tag     (bank_tag),
+        .bank_symbol  (bank_symbol),
+        .bank_cut_tag (bank_cut_tag),
         .next_tag     (next_tag)
     );
 
     event_fill #(
-        .NUM_SLOTS (NS)
+        .NUM_SLOTS (NS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_fill (
         .core_clk        (core_clk),
         .core_rst        (core_rst),
@@ -256,6 +273,9 @@ module event_engine #(
         .arrive_tag      (arrive_tag),
         .arrive_events   (arrive_events),
         .arrive_keep     (arrive_keep),
+        .arrive_kept     (arrive_kept),
+        .arrive_taken    (arrive_taken),
+        .arrive_short    (arrive_short),
         .pattern_enable  (pattern_enable),
         .pattern_write   (pattern_write),
         .pattern_row     (pattern_row),
@@ -307,7 +327,8 @@ module event_engine #(
     );
 
     event_queue #(
-        .NUM_SLOTS (NS)
+        .NUM_SLOTS (NS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_queue (
         .core_clk            (core_clk),
         .queue_clk           (queue_clk),
@@ -319,11 +340,20 @@ module event_engine #(
         .arrive_tag          (arrive_tag),
         .arrive_events       (arrive_events),
         .arrive_keep         (arrive_keep),
+        .arrive_kept         (arrive_kept),
+        .arrive_taken        (arrive_taken),
+        .arrive_short        (arrive_short),
+        .remain_go           (remain_go),
+        .remain              (remain),
+        .occupancy_after     (occupancy_after),
         .start_tag           (start_tag),
         .start_symbol        (start_symbol),
         .step                (track_step),
         .cut                 (am_cut),
         .cut_tag             (cut_tag),
+        .bank_tag            (bank_tag),
+        .bank_symbol         (bank_symbol),
+        .bank_cut_tag        (bank_cut_tag),
         .stop_now            (stop_now),
         .stop_tag_now        (stop_tag_now),
         .stop_next           (stop_next),
@@ -335,12 +365,14 @@ module event_engine #(
         .tail                (tail),
         .occupancy           (occupancy),
         .entry_data          (entry_data),
-        .mark_stale          (mark_stale),
-        .mark_due            (mark_due),
-        .mark_remove         (mark_remove),
+        .mark_bound          (mark_bound),
+        .mark_found          (mark_found),
+        .mark_full           (mark_full),
+        .mark_level          (mark_level),
         .mark_head           (mark_head),
         .mark_place          (mark_place),
-        .mark_column         (mark_column),
+        .mark_tail           (mark_tail),
+        .mark_empty          (mark_empty),
         .mark_written        (mark_written),
         .mark_way            (mark_way),
         .mark_written_stale  (mark_written_stale),
@@ -350,6 +382,7 @@ module event_engine #(
         .land_way            (land_way),
         .land_tail           (land_tail),
         .land_written        (land_written),
+        .land_kept           (land_kept),
         .land_data           (land_data),
         .land_late           (land_late),
         .land_remove         (land_remove),
@@ -357,7 +390,8 @@ module event_engine #(
     );
 
     slot_select #(
-        .NUM_SLOTS (NS)
+        .NUM_SLOTS (NS),
+        .BANK_ROWS (BANK_ROWS)
     ) u_select (
         .core_clk            (core_clk),
         .core_rst            (core_rst),
@@ -368,12 +402,14 @@ module event_engine #(
         .word_symbol         (start_symbol[0][1:0]),
         .arrive_valid        (arrive_valid),
         .arrive_way          (arrive_way),
-        .mark_stale          (mark_stale),
-        .mark_due            (mark_due),
-        .mark_remove         (mark_remove),
+        .mark_bound          (mark_bound),
+        .mark_found          (mark_found),
+        .mark_full           (mark_full),
+        .mark_level          (mark_level),
         .mark_head           (mark_head),
         .mark_place          (mark_place),
-        .mark_column         (mark_column),
+        .mark_tail           (mark_tail),
+        .mark_empty          (mark_empty),
         .mark_written        (mark_written),
         .mark_way            (mark_way),
         .mark_written_stale  (mark_written_stale),
@@ -385,7 +421,7 @@ module event_engine #(
         .land_valid          (land_valid),
         .land_way            (land_way),
         .land_tail           (land_tail),
-        .land_written        (land_written),
+        .land_kept           (land_kept),
         .land_data           (land_data),
         .land_late           (land_late),
         .land_remove         (land_remove),
@@ -394,6 +430,8 @@ module event_engine #(
         .head_load           (head_load),
         .head_value          (head_value),
         .occupancy_after     (occupancy_after),
+        .remain_go           (remain_go),
+        .remain              (remain),
         .chosen_valid        (chosen_valid),
         .chosen_applied      (chosen_applied),
         .chosen_over         (chosen_over),

@@ -2,56 +2,64 @@
 // event_fill.sv : schedule following and row set reads per way
 // ----------------------------------------------------------------------------
 module event_fill #(
-    parameter int NUM_SLOTS = 8
+    parameter int NUM_SLOTS = 8,
+    parameter int BANK_ROWS = 2
 ) (
-    input  logic                                  core_clk,
-    input  logic                                  core_rst,
-    input  logic                                  four_way,
-    input  logic                                  fill_reset,
-    input  logic                                  fill_enable,
-    input  logic [31:0]                           sched_start,
+    input  logic                                            core_clk,
+    input  logic                                            core_rst,
+    input  logic                                            four_way,
+    input  logic                                            fill_reset,
+    input  logic                                            fill_enable,
+    input  logic [31:0]                                     sched_start,
 
     // codeword of the next word's first symbol, and the stopping group
-    input  logic [1:0]                            current_tag,
-    input  logic                                  stop_held,
-    input  logic [1:0]                            stop_tag,
+    input  logic [1:0]                                      current_tag,
+    input  logic                                            stop_held,
+    input  logic [1:0]                                      stop_tag,
 
     // events queued per way once this cycle's word is removed
-    input  logic [3:0][$clog2(4*NUM_SLOTS+1)-1:0] occupancy_after,
+    input  logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS+1)-1:0] occupancy_after,
 
     // row set to the queues
-    output logic                                  arrive_valid,
-    output logic [1:0]                            arrive_way,
-    output logic [1:0]                            arrive_tag,
-    output logic [21*NUM_SLOTS-1:0]               arrive_events,
-    output logic [NUM_SLOTS-1:0]                  arrive_keep,
+    output logic                                            arrive_valid,
+    output logic [1:0]                                      arrive_way,
+    output logic [1:0]                                      arrive_tag,
+    output logic [21*NUM_SLOTS-1:0]                         arrive_events,
+    output logic [NUM_SLOTS-1:0]                            arrive_keep,
+    output logic [$clog2(NUM_SLOTS+1)-1:0]                  arrive_kept,
+    input  logic [$clog2(NUM_SLOTS+1)-1:0]                  arrive_taken,
+    input  logic                                            arrive_short,
 
     // pattern banks
-    output logic [3:0]                            pattern_enable,
-    output logic                                  pattern_write,
-    output logic [7:0]                            pattern_row,
-    output logic [63:0]                           pattern_wdata,
-    input  logic [3:0][63:0]                      pattern_rdata,
+    output logic [3:0]                                      pattern_enable,
+    output logic                                            pattern_write,
+    output logic [7:0]                                      pattern_row,
+    output logic [63:0]                                     pattern_wdata,
+    input  logic [3:0][63:0]                                pattern_rdata,
 
     // schedule table
-    output logic                                  schedule_enable,
-    output logic                                  schedule_write,
-    output logic [7:0]                            schedule_row,
-    output logic [31:0]                           schedule_wdata,
-    input  logic [31:0]                           schedule_rdata,
+    output logic                                            schedule_enable,
+    output logic                                            schedule_write,
+    output logic [7:0]                                      schedule_row,
+    output logic [31:0]                                     schedule_wdata,
+    input  logic [31:0]                                     schedule_rdata,
 
     // table port
-    input  logic                                  table_request,
-    input  logic                                  table_write,
-    input  logic [2:0]                            table_select,
-    input  logic [7:0]                            table_row,
-    input  logic [63:0]                           table_wdata,
-    output logic                                  table_done,
-    output logic [63:0]                           table_rdata
+    input  logic                                            table_request,
+    input  logic                                            table_write,
+    input  logic [2:0]                                      table_select,
+    input  logic [7:0]                                      table_row,
+    input  logic [63:0]                                     table_wdata,
+    output logic                                            table_done,
+    output logic [63:0]                                     table_rdata
 );
 
-    localparam int NS       = NUM_SLOTS;
-    localparam int CNT_BITS = $clog2(5 * NS + 1);
+    localparam int NS        = NUM_SLOTS;
+    localparam int BANK_SIZE = BANK_ROWS * NS;
+    localparam int OCC_BITS  = $clog2(2 * BANK_SIZE + 1);
+    localparam int SLOT_BITS = $clog2(NS + 1);
+    localparam int SKIP_BITS = (NS > 1) ? $clog2(NS) : 1;
+    localparam int CNT_BITS  = $clog2(2 * BANK_SIZE + 4 * NS + 1);
 
     // schedule entry fields
     localparam int PATTERN_LSB = 0;
@@ -59,6 +67,8 @@ module event_fill #(
     localparam int COUNT_LSB   = 9;
     localparam int NEXT_LSB    = 24;
 
+    logic                    four_way_q;
+    logic [31:0]             sched_start_q;
     logic [3:0]              way_active;
 
     logic [3:0]              entry_valid;
@@ -73,7 +83,18 @@ module event_fill #(
     logic [3:0]              fill_open;
     logic [1:0]              fill_tag        [4];
     logic [7:0]              fill_row        [4];
+    logic [SKIP_BITS-1:0]    fill_skip       [4];
 
+    logic [1:0][3:0]         step_valid;
+    logic [1:0][3:0]         step_ahead_ok;
+    logic [1:0][3:0]         step_open;
+    logic [31:0]             step_entry      [2][4];
+    logic [11:0]             step_left       [2][4];
+    logic [31:0]             step_ahead      [2][4];
+    logic [7:0]              step_address    [2][4];
+    logic [1:0]              step_tag        [2][4];
+    logic [7:0]              step_row        [2][4];
+    logic [SKIP_BITS-1:0]    step_skip       [2][4];
     logic [3:0]              entry_valid_d;
     logic [31:0]             entry_d         [4];
     logic [11:0]             entry_left_d    [4];
@@ -83,24 +104,61 @@ module event_fill #(
     logic [3:0]              fill_open_d;
     logic [1:0]              fill_tag_d      [4];
     logic [7:0]              fill_row_d      [4];
+    logic [SKIP_BITS-1:0]    fill_skip_d     [4];
 
-    logic [63:0]             bank_data       [4];
+    logic                    port_valid;
+    logic [1:0]              port_way;
+    logic [1:0]              port_tag;
+    logic [7:0]              port_row;
+    logic [SKIP_BITS-1:0]    port_skip;
+    logic                    bank_valid;
+    logic [1:0]              bank_way;
+    logic [1:0]              bank_tag;
+    logic [7:0]              bank_row;
+    logic [SKIP_BITS-1:0]    bank_skip;
+    logic [7:0]              arrive_row;
+    logic [SKIP_BITS-1:0]    arrive_skip;
+
     logic [20:0]             event_word      [NS];
     logic [NS-1:0]           event_invalid;
     logic [NS-1:0]           event_end;
-    logic                    arrive_end;
+    logic [NS-1:0]           event_keep;
     logic                    ended;
+    logic [20:0]             fresh_word      [NS];
+    logic [NS-1:0]           fresh_keep;
+    logic [SLOT_BITS-1:0]    fresh_kept;
+    logic                    arrive_end;
 
+    logic [CNT_BITS-1:0]     way_depth;
+    logic                    overflow;
+    logic                    end_seen;
+    logic                    cutting;
+    logic [3:0]              end_way;
+    logic [3:0]              rewind_way;
+    logic                    rewound;
+    logic [1:0]              rewound_way;
+    logic                    port_kill;
+    logic                    bank_kill;
+
+    logic [3:0]              allowed;
+    logic [3:0]              behind;
+    logic [3:0]              starting;
+    logic [3:0]              chain_seen;
     logic [3:0]              want;
+    logic [7:0]              want_row        [4];
+    logic [1:0]              want_tag        [4];
+    logic [SKIP_BITS-1:0]    want_skip       [4];
+
     logic [CNT_BITS-1:0]     way_count       [4];
+    logic [CNT_BITS-1:0]     way_count_d     [4];
+    logic [CNT_BITS-1:0]     way_limit;
     logic [3:0]              eligible;
     logic [3:0]              chosen;
     logic                    issue;
-    logic                    overrun;
     logic [1:0]              issue_way;
-    logic                    read_valid;
-    logic [1:0]              read_way;
-    logic [1:0]              read_tag;
+    logic [1:0]              issue_tag;
+    logic [7:0]              issue_row;
+    logic [SKIP_BITS-1:0]    issue_skip;
 
     logic [3:0]              schedule_need;
     logic                    schedule_issue;
@@ -109,13 +167,55 @@ module event_fill #(
 
     logic                    table_pattern;
     logic                    table_schedule;
-    logic                    table_reading;
+    logic                    table_port;
+    logic                    table_bank;
     logic [2:0]              table_source;
+
+    // Static configuration, copied beside its loads. Both registers change
+    // only while injection is idle.
+    always_ff @(posedge core_clk) begin
+        four_way_q    <= four_way;
+        sched_start_q <= sched_start;
+    end
 
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            way_active[w] = four_way | (w < 2);
+            way_active[w] = four_way_q | (w < 2);
         end
+    end
+
+    // ========================================================================
+    // Read pipeline
+    // ========================================================================
+
+    // A row set chosen in cycle x sits in the bank port registers in x + 1,
+    // leaves the banks in x + 2 and is registered here as the arriving row
+    // set for x + 3. Its way, codeword, row and skip count travel alongside.
+    always_ff @(posedge core_clk) begin
+        if (core_rst || fill_reset) begin
+            port_valid   <= 1'b0;
+            bank_valid   <= 1'b0;
+            arrive_valid <= 1'b0;
+        end else begin
+            port_valid   <= issue;
+            bank_valid   <= port_valid & ~port_kill;
+            arrive_valid <= bank_valid & ~bank_kill;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        port_way    <= issue_way;
+        port_tag    <= issue_tag;
+        port_row    <= issue_row;
+        port_skip   <= issue_skip;
+        bank_way    <= port_way;
+        bank_tag    <= port_tag;
+        bank_row    <= port_row;
+        bank_skip   <= port_skip;
+        arrive_way  <= bank_way;
+        arrive_tag  <= bank_tag;
+        arrive_row  <= bank_row;
+        arrive_skip <= bank_skip;
     end
 
     // ========================================================================
@@ -124,13 +224,12 @@ module event_fill #(
 
     // Event i of a row set is in bank i mod 4, slot i div 4. The row set
     // ends at the event with LAST set or before the first invalid position,
-    // and the pattern ends with it.
+    // and the pattern ends with it. A row read again after it did not fit
+    // skips the events already queued, so the rest is moved down to event
+    // 0. Only this sits between the bank outputs and the arriving register.
     always_comb begin
-        for (int b = 0; b < 4; b++) begin
-            bank_data[b] = pattern_rdata[b];
-        end
         for (int i = 0; i < NS; i++) begin
-            event_word[i]    = bank_data[i % 4][21*(i/4) +: 21];
+            event_word[i]    = pattern_rdata[i % 4][21*(i/4) +: 21];
             event_invalid[i] = (event_word[i][9:0] >= 10'd544);
             event_end[i]     = event_word[i][20] | event_invalid[i];
         end
@@ -139,16 +238,75 @@ module event_fill #(
     always_comb begin
         ended = 1'b0;
         for (int i = 0; i < NS; i++) begin
-            arrive_keep[i]            = ~event_invalid[i] & ~ended;
-            ended                     = ended | event_end[i];
-            arrive_events[21*i +: 21] = event_word[i];
+            event_keep[i] = ~event_invalid[i] & ~ended;
+            ended         = ended | event_end[i];
         end
     end
 
-    assign arrive_end   = |event_end;
-    assign arrive_valid = read_valid;
-    assign arrive_way   = read_way;
-    assign arrive_tag   = read_tag;
+    always_comb begin
+        fresh_kept = '0;
+        for (int i = 0; i < NS; i++) begin
+            fresh_word[i] = '0;
+            fresh_keep[i] = 1'b0;
+            for (int k = 0; k < NS; k++) begin
+                if ((i + k < NS) && (bank_skip == SKIP_BITS'(k))) begin
+                    fresh_word[i] = event_word[i + k];
+                    fresh_keep[i] = event_keep[i + k];
+                end
+            end
+            fresh_kept = fresh_kept + SLOT_BITS'(fresh_keep[i]);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int i = 0; i < NS; i++) begin
+            arrive_events[21*i +: 21] <= fresh_word[i];
+        end
+        arrive_keep  <= fresh_keep;
+        arrive_kept  <= fresh_kept;
+        arrive_end   <= |event_end;
+    end
+
+    // ========================================================================
+    // Row sets that do not fit
+    // ========================================================================
+
+    // Reads are chosen without waiting for room (see the choice below). A
+    // row set that does not fit beside the events left after this cycle's
+    // removal is written only as far as it fits before that removal, and
+    // the way reads the row again for the rest, skipping the events
+    // written.
+    assign overflow = arrive_short;
+
+    // Reads behind one that ends a pattern, or behind one that did not fit,
+    // were issued before this was known and are dropped on their way in.
+    // The choice in this cycle sees a pattern end but not the overflow,
+    // which keeps the queue count off its path. A read that it issues for
+    // a way that rewinds is dropped in the next cycle.
+    assign end_seen  = arrive_valid & arrive_end;
+    assign cutting   = end_seen | overflow;
+    assign port_kill = (cutting & (port_way == arrive_way) & (port_tag == arrive_tag))
+                     | (rewound & (port_way == rewound_way));
+    assign bank_kill = cutting & (bank_way == arrive_way) & (bank_tag == arrive_tag);
+
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            end_way[w]    = end_seen & (arrive_way == 2'(w)) & (arrive_tag == fill_tag[w]);
+            rewind_way[w] = overflow & (arrive_way == 2'(w)) & (arrive_tag == fill_tag[w]) & fill_open[w];
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || fill_reset) begin
+            rewound <= 1'b0;
+        end else begin
+            rewound <= |rewind_way;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        rewound_way <= arrive_way;
+    end
 
     // ========================================================================
     // Codeword steps per way
@@ -157,85 +315,148 @@ module event_fill #(
     // A way reads the codeword of the next word's first symbol or the one
     // after it. A codeword that falls behind the tracker is dropped
     // unread, and while stopping nothing after the stopping group is read.
+    // A way can read in the cycle in which its codeword starts, and in the
+    // cycle in which the previous pattern's end arrives when the entry that
+    // follows is already in place. Its first row then comes straight from
+    // the entry.
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            logic [1:0] relative;
-            relative = fill_tag[w] - current_tag;
-            want[w]  = way_active[w] & fill_open[w]
-                     & ((relative == 2'd0) | (relative == 2'd1))
-                     & ~(stop_held & (fill_tag[w] != stop_tag));
+            logic [1:0]  relative;
+            logic [1:0]  relative_next;
+            logic        last_count;
+            logic        next_valid;
+            logic [31:0] next_entry;
+
+            relative      = fill_tag[w] - current_tag;
+            relative_next = relative + 2'd1;
+            allowed[w]    = ((relative == 2'd0) | (relative == 2'd1)) & ~(stop_held & (fill_tag[w] != stop_tag));
+            behind[w]     = (relative == 2'd3);
+
+            last_count = (entry[w][COUNT_LSB +: 12] != 12'd0) & (entry_left[w] == 12'd1);
+            next_valid = last_count ? ahead_valid[w] : entry_valid[w];
+            next_entry = last_count ? ahead[w] : entry[w];
+
+            starting[w]   = way_active[w] & ~fill_open[w] & entry_valid[w] & allowed[w]
+                          & ~entry[w][NONE_BIT] & ~behind[w];
+            chain_seen[w] = way_active[w] & end_way[w] & next_valid & ~next_entry[NONE_BIT]
+                          & ((relative_next == 2'd0) | (relative_next == 2'd1))
+                          & ~(stop_held & ((fill_tag[w] + 2'd1) != stop_tag));
+
+            want[w] = (way_active[w] & fill_open[w] & allowed[w] & ~end_way[w]) | starting[w] | chain_seen[w];
+            if (chain_seen[w]) begin
+                want_row[w]  = next_entry[PATTERN_LSB +: 8];
+                want_tag[w]  = fill_tag[w] + 2'd1;
+                want_skip[w] = '0;
+            end else if (fill_open[w]) begin
+                want_row[w]  = fill_row[w];
+                want_tag[w]  = fill_tag[w];
+                want_skip[w] = fill_skip[w];
+            end else begin
+                want_row[w]  = entry[w][PATTERN_LSB +: 8];
+                want_tag[w]  = fill_tag[w];
+                want_skip[w] = '0;
+            end
+        end
+    end
+
+    // The next state of a way is worked out both for a row set that was
+    // written whole and for one that did not fit, and the queue's late
+    // overflow test only picks between them.
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            for (int fit = 0; fit < 2; fit++) begin
+                logic ending;
+                logic rewind;
+                logic chain;
+                logic closing;
+                logic skipping;
+                logic consume;
+                logic issued;
+
+                ending = (fit == 1) ? end_way[w] : 1'b0;
+                rewind = (fit == 1) ? 1'b0 : rewind_way[w];
+                chain  = (fit == 1) ? chain_seen[w] : 1'b0;
+
+                step_valid[fit][w]   = entry_valid[w];
+                step_ahead_ok[fit][w] = ahead_valid[w];
+                step_open[fit][w]    = fill_open[w];
+                step_entry[fit][w]   = entry[w];
+                step_left[fit][w]    = entry_left[w];
+                step_ahead[fit][w]   = ahead[w];
+                step_address[fit][w] = entry_address[w];
+                step_tag[fit][w]     = fill_tag[w];
+                step_row[fit][w]     = fill_row[w];
+                step_skip[fit][w]    = fill_skip[w];
+
+                closing  = fill_open[w] & (behind[w] | ending);
+                skipping = ~fill_open[w] & entry_valid[w] & (behind[w] | (allowed[w] & entry[w][NONE_BIT]));
+                consume  = way_active[w] & (closing | skipping);
+                issued   = issue & (issue_way == 2'(w));
+
+                // A rewind wins over a read chosen in the same cycle, which
+                // is dropped in the next one.
+                if (rewind && !closing) begin
+                    step_row[fit][w]  = arrive_row;
+                    step_skip[fit][w] = arrive_skip + SKIP_BITS'(arrive_taken);
+                end else if (issued && (fill_open[w] || starting[w] || chain)) begin
+                    step_row[fit][w]  = want_row[w] + 8'd1;
+                    step_skip[fit][w] = '0;
+                end else if (starting[w] || chain) begin
+                    step_row[fit][w]  = want_row[w];
+                    step_skip[fit][w] = '0;
+                end
+
+                if (consume) begin
+                    step_open[fit][w] = 1'b0;
+                    step_tag[fit][w]  = fill_tag[w] + 2'd1;
+                    if (entry[w][COUNT_LSB +: 12] != 12'd0) begin
+                        if (entry_left[w] == 12'd1) begin
+                            if (ahead_valid[w]) begin
+                                step_entry[fit][w]    = ahead[w];
+                                step_left[fit][w]     = ahead[w][COUNT_LSB +: 12];
+                                step_ahead_ok[fit][w] = 1'b0;
+                            end else begin
+                                step_valid[fit][w]   = 1'b0;
+                                step_address[fit][w] = entry[w][NEXT_LSB +: 8];
+                            end
+                        end else begin
+                            step_left[fit][w] = entry_left[w] - 12'd1;
+                        end
+                    end
+                end
+
+                if (schedule_busy && (schedule_way == 2'(w))) begin
+                    if (!step_valid[fit][w]) begin
+                        step_valid[fit][w] = 1'b1;
+                        step_entry[fit][w] = schedule_rdata;
+                        step_left[fit][w]  = schedule_rdata[COUNT_LSB +: 12];
+                    end else begin
+                        step_ahead_ok[fit][w] = 1'b1;
+                        step_ahead[fit][w]    = schedule_rdata;
+                    end
+                end
+
+                if (starting[w] || chain) begin
+                    step_open[fit][w] = 1'b1;
+                end
+            end
         end
     end
 
     always_comb begin
-        entry_valid_d = entry_valid;
-        ahead_valid_d = ahead_valid;
-        fill_open_d   = fill_open;
         for (int w = 0; w < 4; w++) begin
-            logic [1:0] relative;
-            logic       allowed;
-            logic       behind;
-            logic       closing;
-            logic       skipping;
-            logic       consume;
-
-            entry_d[w]         = entry[w];
-            entry_left_d[w]    = entry_left[w];
-            ahead_d[w]         = ahead[w];
-            entry_address_d[w] = entry_address[w];
-            fill_tag_d[w]      = fill_tag[w];
-            fill_row_d[w]      = fill_row[w];
-
-            relative = fill_tag[w] - current_tag;
-            allowed  = ((relative == 2'd0) | (relative == 2'd1)) & ~(stop_held & (fill_tag[w] != stop_tag));
-            behind   = (relative == 2'd3);
-
-            closing  = fill_open[w]
-                     & (behind | (read_valid & arrive_end & (read_way == 2'(w)) & (read_tag == fill_tag[w])));
-            skipping = ~fill_open[w] & entry_valid[w] & (behind | (allowed & entry[w][NONE_BIT]));
-            consume  = way_active[w] & (closing | skipping);
-
-            if (issue && (issue_way == 2'(w))) begin
-                fill_row_d[w] = fill_row[w] + 8'd1;
-            end
-
-            if (consume) begin
-                fill_open_d[w] = 1'b0;
-                fill_tag_d[w]  = fill_tag[w] + 2'd1;
-                if (entry[w][COUNT_LSB +: 12] != 12'd0) begin
-                    if (entry_left[w] == 12'd1) begin
-                        if (ahead_valid[w]) begin
-                            entry_d[w]       = ahead[w];
-                            entry_left_d[w]  = ahead[w][COUNT_LSB +: 12];
-                            ahead_valid_d[w] = 1'b0;
-                        end else begin
-                            entry_valid_d[w]   = 1'b0;
-                            entry_address_d[w] = entry[w][NEXT_LSB +: 8];
-                        end
-                    end else begin
-                        entry_left_d[w] = entry_left[w] - 12'd1;
-                    end
-                end
-            end
-
-            if (schedule_busy && (schedule_way == 2'(w))) begin
-                if (!entry_valid_d[w]) begin
-                    entry_valid_d[w] = 1'b1;
-                    entry_d[w]       = schedule_rdata;
-                    entry_left_d[w]  = schedule_rdata[COUNT_LSB +: 12];
-                end else begin
-                    ahead_valid_d[w] = 1'b1;
-                    ahead_d[w]       = schedule_rdata;
-                end
-            end
-
-            // A codeword starts once the previous one is closed and its
-            // entry is in place. Closing and starting in one cycle would put
-            // the bank outputs in front of the schedule entry switch.
-            if (way_active[w] && !fill_open[w] && entry_valid[w] && !skipping && allowed && !entry[w][NONE_BIT]) begin
-                fill_open_d[w] = 1'b1;
-                fill_row_d[w]  = entry[w][PATTERN_LSB +: 8];
-            end
+            int pick;
+            pick = (overflow && (arrive_way == 2'(w))) ? 0 : 1;
+            entry_valid_d[w]   = step_valid[pick][w];
+            ahead_valid_d[w]   = step_ahead_ok[pick][w];
+            fill_open_d[w]     = step_open[pick][w];
+            entry_d[w]         = step_entry[pick][w];
+            entry_left_d[w]    = step_left[pick][w];
+            ahead_d[w]         = step_ahead[pick][w];
+            entry_address_d[w] = step_address[pick][w];
+            fill_tag_d[w]      = step_tag[pick][w];
+            fill_row_d[w]      = step_row[pick][w];
+            fill_skip_d[w]     = step_skip[pick][w];
         end
     end
 
@@ -246,7 +467,7 @@ module event_fill #(
             fill_open   <= '0;
             for (int w = 0; w < 4; w++) begin
                 fill_tag[w]      <= '0;
-                entry_address[w] <= sched_start[8*w +: 8];
+                entry_address[w] <= sched_start_q[8*w +: 8];
             end
         end else begin
             entry_valid <= entry_valid_d;
@@ -265,6 +486,7 @@ module event_fill #(
             entry_left[w] <= entry_left_d[w];
             ahead[w]      <= ahead_d[w];
             fill_row[w]   <= fill_row_d[w];
+            fill_skip[w]  <= fill_skip_d[w];
         end
     end
 
@@ -273,14 +495,17 @@ module event_fill #(
     // ========================================================================
 
     // One row set a cycle goes to the way with the fewest events queued or
-    // in flight, lowest way first, among the ways with room for NUM_SLOTS
-    // more. A read in flight holds NUM_SLOTS places until it lands.
+    // in flight, lowest way first. A way is left out once its queue and its
+    // reads in flight, at NUM_SLOTS each, exceed its depth by more than one
+    // row set. Reads overlap the removal of four words, and a row set that
+    // then does not fit is read again. The counts are registered, so the
+    // choice in cycle x sees the queues after the removal of x - 1.
+    assign way_depth = four_way_q ? CNT_BITS'(BANK_SIZE) : CNT_BITS'(2 * BANK_SIZE);
+    assign way_limit = way_depth + CNT_BITS'(NS);
+
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            way_count[w] = CNT_BITS'(occupancy_after[w])
-                         + ((read_valid && (read_way == 2'(w))) ? CNT_BITS'(NS) : '0);
-            eligible[w]  = fill_enable & want[w]
-                         & (way_count[w] <= (four_way ? CNT_BITS'(NS) : CNT_BITS'(3*NS)));
+            eligible[w] = fill_enable & want[w] & (way_count[w] <= way_limit);
         end
     end
 
@@ -298,30 +523,46 @@ module event_fill #(
     end
 
     always_comb begin
-        issue     = |chosen;
-        issue_way = '0;
+        issue      = |chosen;
+        issue_way  = '0;
+        issue_tag  = '0;
+        issue_row  = '0;
+        issue_skip = '0;
         for (int w = 0; w < 4; w++) begin
-            if (chosen[w]) begin
-                issue_way = 2'(w);
+            issue_way  = issue_way | (chosen[w] ? 2'(w) : 2'd0);
+            issue_tag  = issue_tag | (chosen[w] ? want_tag[w] : 2'd0);
+            issue_row  = issue_row | (chosen[w] ? want_row[w] : 8'd0);
+            issue_skip = issue_skip | (chosen[w] ? want_skip[w] : '0);
+        end
+    end
+
+    // Events of a way: queued after this cycle's removal, written now, and
+    // NUM_SLOTS for every read still on its way, the new one included. A
+    // row set that does not fit fills its way.
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            logic [2:0] reads;
+            reads = 3'(bank_valid & ~bank_kill & (bank_way == 2'(w)))
+                  + 3'(port_valid & ~port_kill & (port_way == 2'(w)))
+                  + 3'(chosen[w]);
+            if (overflow && (arrive_way == 2'(w))) begin
+                way_count_d[w] = way_depth + CNT_BITS'(reads) * CNT_BITS'(NS);
+            end else begin
+                way_count_d[w] = CNT_BITS'(occupancy_after[w])
+                               + ((arrive_valid && (arrive_way == 2'(w))) ? CNT_BITS'(arrive_kept) : '0)
+                               + CNT_BITS'(reads) * CNT_BITS'(NS);
             end
         end
     end
 
-    // A read issued in the cycle in which its way's pattern is seen to end
-    // was one row too far and is dropped.
-    assign overrun = read_valid & arrive_end & (read_way == issue_way) & (read_tag == fill_tag[issue_way]);
-
     always_ff @(posedge core_clk) begin
-        if (core_rst || fill_reset) begin
-            read_valid <= 1'b0;
-        end else begin
-            read_valid <= issue & ~overrun;
+        for (int w = 0; w < 4; w++) begin
+            if (core_rst || fill_reset) begin
+                way_count[w] <= '0;
+            end else begin
+                way_count[w] <= way_count_d[w];
+            end
         end
-    end
-
-    always_ff @(posedge core_clk) begin
-        read_way <= issue_way;
-        read_tag <= fill_tag[issue_way];
     end
 
     // ========================================================================
@@ -367,7 +608,8 @@ module event_fill #(
     // ========================================================================
 
     // Table accesses come only while injection is idle, so they never meet
-    // a fill read.
+    // a fill read. A pattern bank answers one cycle later than the schedule
+    // table, whose output then holds, so both are taken at the same time.
     assign table_pattern  = table_request & ~table_select[2];
     assign table_schedule = table_request & table_select[2];
 
@@ -378,7 +620,7 @@ module event_fill #(
     end
 
     assign pattern_write   = table_pattern & table_write;
-    assign pattern_row     = table_pattern ? table_row : fill_row[issue_way];
+    assign pattern_row     = table_pattern ? table_row : issue_row;
     assign pattern_wdata   = table_wdata;
 
     assign schedule_enable = table_schedule | schedule_issue;
@@ -388,11 +630,13 @@ module event_fill #(
 
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
-            table_reading <= 1'b0;
-            table_done    <= 1'b0;
+            table_port <= 1'b0;
+            table_bank <= 1'b0;
+            table_done <= 1'b0;
         end else begin
-            table_reading <= table_request;
-            table_done    <= table_reading;
+            table_port <= table_request;
+            table_bank <= table_port;
+            table_done <= table_bank;
         end
     end
 
@@ -400,7 +644,7 @@ module event_fill #(
         if (table_request) begin
             table_source <= table_select;
         end
-        if (table_reading) begin
+        if (table_bank) begin
             table_rdata <= table_source[2] ? {32'd0, schedule_rdata} : pattern_rdata[table_source[1:0]];
         end
     end

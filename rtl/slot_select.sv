@@ -2,7 +2,8 @@
 // slot_select.sv : pooled slot choice for the word in stage 4
 // ----------------------------------------------------------------------------
 module slot_select #(
-    parameter int NUM_SLOTS = 8
+    parameter int NUM_SLOTS = 8,
+    parameter int BANK_ROWS = 2
 ) (
     input  logic                                  core_clk,
     input  logic                                  core_rst,
@@ -19,28 +20,30 @@ module slot_select #(
     input  logic [1:0]                            arrive_way,
 
     // due marking from the queues
-    input  logic [3:0][$clog2(2*NUM_SLOTS+1)-1:0] mark_stale,
-    input  logic [3:0][$clog2(2*NUM_SLOTS+1)-1:0] mark_due,
-    input  logic [3:0][$clog2(2*NUM_SLOTS+1)-1:0] mark_remove,
-    input  logic [3:0][$clog2(8*NUM_SLOTS)-1:0]   mark_head,
-    input  logic [3:0][$clog2(8*NUM_SLOTS)-1:0]   mark_place,
-    input  logic [3:0][((NUM_SLOTS > 1) ? $clog2(NUM_SLOTS) : 1)-1:0] mark_column,
-    input  logic                                  mark_written,
-    input  logic [1:0]                            mark_way,
-    input  logic [$clog2(NUM_SLOTS+1)-1:0]        mark_written_stale,
-    input  logic [$clog2(NUM_SLOTS+1)-1:0]        mark_written_due,
-    input  logic [$clog2(NUM_SLOTS+1)-1:0]        mark_written_remove,
+    input  logic [3:0][2:0][$clog2(2*BANK_ROWS*NUM_SLOTS)-1:0] mark_bound,
+    input  logic [3:0][2:0]                                   mark_found,
+    input  logic [3:0][2:0]                                   mark_full,
+    input  logic [3:0][NUM_SLOTS-1:0]                         mark_level,
+    input  logic [3:0][$clog2(4*BANK_ROWS*NUM_SLOTS)-1:0]     mark_head,
+    input  logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS)-1:0]     mark_place,
+    input  logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS)-1:0]     mark_tail,
+    input  logic [3:0]                                        mark_empty,
+    input  logic                                              mark_written,
+    input  logic [1:0]                                        mark_way,
+    input  logic [$clog2(NUM_SLOTS+1)-1:0]                    mark_written_stale,
+    input  logic [$clog2(NUM_SLOTS+1)-1:0]                    mark_written_due,
+    input  logic [$clog2(NUM_SLOTS+1)-1:0]                    mark_written_remove,
 
     // queues
-    input  logic [3:0][$clog2(8*NUM_SLOTS)-1:0]   tail,
-    input  logic [3:0][$clog2(4*NUM_SLOTS+1)-1:0] occupancy,
-    input  logic [8*NUM_SLOTS-1:0][14:0]          entry_data,
+    input  logic [3:0][$clog2(4*BANK_ROWS*NUM_SLOTS)-1:0]   tail,
+    input  logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS+1)-1:0] occupancy,
+    input  logic [4*BANK_ROWS*NUM_SLOTS-1:0][14:0] entry_data,
 
     // landing register
     input  logic                                  land_valid,
     input  logic [1:0]                            land_way,
-    input  logic [$clog2(8*NUM_SLOTS)-1:0]        land_tail,
-    input  logic [$clog2(NUM_SLOTS+1)-1:0]        land_written,
+    input  logic [$clog2(4*BANK_ROWS*NUM_SLOTS)-1:0]        land_tail,
+    input  logic [$clog2(NUM_SLOTS+1)-1:0]        land_kept,
     input  logic [NUM_SLOTS-1:0][14:0]            land_data,
     input  logic [$clog2(NUM_SLOTS+1)-1:0]        land_late,
     input  logic [$clog2(NUM_SLOTS+1)-1:0]        land_remove,
@@ -49,13 +52,15 @@ module slot_select #(
     // queue updates
     output logic                                  choosing,
     output logic [3:0]                            head_load,
-    output logic [3:0][$clog2(8*NUM_SLOTS)-1:0]   head_value,
-    output logic [3:0][$clog2(4*NUM_SLOTS+1)-1:0] occupancy_after,
+    output logic [3:0][$clog2(4*BANK_ROWS*NUM_SLOTS)-1:0]   head_value,
+    output logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS+1)-1:0] occupancy_after,
+    output logic                                  remain_go,
+    output logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS+1)-1:0] remain,
 
     // counts for the word just chosen
     output logic                                  chosen_valid,
     output logic [$clog2(NUM_SLOTS+1)-1:0]        chosen_applied,
-    output logic [$clog2(8*NUM_SLOTS+1)-1:0]      chosen_over,
+    output logic [$clog2(4*BANK_ROWS*NUM_SLOTS+NUM_SLOTS+1)-1:0]      chosen_over,
 
     // stage 5 slots
     output logic [NUM_SLOTS-1:0]                  slot_valid,
@@ -66,21 +71,24 @@ module slot_select #(
 );
 
     localparam int NS          = NUM_SLOTS;
-    localparam int PTR_BITS    = $clog2(8 * NS);
-    localparam int OCC_BITS    = $clog2(4 * NS + 1);
+    localparam int BANK_SIZE   = BANK_ROWS * NS;
+    localparam int PTR_BITS    = $clog2(4 * BANK_SIZE);
+    localparam int PLACE_BITS  = $clog2(2 * BANK_SIZE);
+    localparam int OCC_BITS    = $clog2(2 * BANK_SIZE + 1);
+    localparam int ROW_BITS    = $clog2(2 * BANK_ROWS);
     localparam int SLOT_BITS   = $clog2(NS + 1);
-    localparam int TOTAL_BITS  = $clog2(8 * NS + 1);
+    localparam int TOTAL_BITS  = $clog2(4 * BANK_SIZE + NS + 1);
     localparam int COL_BITS    = (NS > 1) ? $clog2(NS) : 1;
 
+    logic                                 four_way_q;
     logic [PTR_BITS-1:0]                  way_size;
     logic [PTR_BITS-1:0]                  ring_size;
-    logic [1:0]                           row_mask;
+    logic [ROW_BITS-1:0]                  row_mask;
     logic [3:0]                           way_active;
 
-    logic [OCC_BITS-1:0]                  way_stale [4];
     logic [OCC_BITS-1:0]                  way_due [4];
     logic [OCC_BITS-1:0]                  way_remove [4];
-    logic [PTR_BITS-1:0]                  first_place [4];
+    logic [PLACE_BITS-1:0]                first_place [4];
     logic [PTR_BITS-1:0]                  remove_end [4];
     logic [NS-1:0]                        due_level [4];
     logic [NS-1:0]                        run_level [5][5];
@@ -92,11 +100,10 @@ module slot_select #(
     logic [COL_BITS-1:0]                  first_column [4];
     logic [SLOT_BITS-1:0]                 early_count;
     logic [3:0]                           way_select [NS];
-    logic [TOTAL_BITS-1:0]                due_total;
 
     logic                                 plan_go;
     logic [COL_BITS-1:0]                  plan_column [4];
-    logic [1:0]                           plan_row [4];
+    logic [ROW_BITS-1:0]                  plan_row [4];
     logic [COL_BITS-1:0]                  plan_turn [4];
     logic [3:0]                           plan_late;
     logic [3:0]                           plan_select [NS];
@@ -104,7 +111,7 @@ module slot_select #(
     logic [SLOT_BITS-1:0]                 plan_early;
     logic [PTR_BITS-1:0]                  plan_end [4];
     logic [OCC_BITS-1:0]                  plan_remain [4];
-    logic [TOTAL_BITS-1:0]                plan_total;
+    logic [OCC_BITS-1:0]                  plan_due [4];
     logic [3:0]                           plan_offset;
     logic [1:0]                           plan_symbol;
 
@@ -142,6 +149,17 @@ module slot_select #(
         return (a >= b) ? (a - b) : (a + size - b);
     endfunction
 
+    // Places within a way's ring
+    function automatic logic [OCC_BITS-1:0] place_distance(logic [PLACE_BITS-1:0] from, logic [PLACE_BITS-1:0] to);
+        return (to >= from) ? OCC_BITS'(to - from) : OCC_BITS'(OCC_BITS'(to) + OCC_BITS'(way_size) - OCC_BITS'(from));
+    endfunction
+
+    function automatic logic [PLACE_BITS-1:0] place_add(logic [PLACE_BITS-1:0] a, logic [PLACE_BITS-1:0] b);
+        logic [PLACE_BITS:0] sum;
+        sum = {1'b0, a} + {1'b0, b};
+        return (sum >= (PLACE_BITS+1)'(way_size)) ? PLACE_BITS'(sum - (PLACE_BITS+1)'(way_size)) : PLACE_BITS'(sum);
+    endfunction
+
     function automatic logic [COL_BITS-1:0] column_add(logic [COL_BITS-1:0] a, logic [COL_BITS-1:0] b);
         logic [COL_BITS:0] sum;
         sum = {1'b0, a} + {1'b0, b};
@@ -166,13 +184,18 @@ module slot_select #(
         return (a >= b) ? (a - b) : COL_BITS'((COL_BITS+1)'(a) + (COL_BITS+1)'(NS) - (COL_BITS+1)'(b));
     endfunction
 
-    assign way_size  = four_way ? PTR_BITS'(2*NS) : PTR_BITS'(4*NS);
-    assign ring_size = four_way ? PTR_BITS'(4*NS) : PTR_BITS'(8*NS);
-    assign row_mask  = four_way ? 2'b01 : 2'b11;
+    // Static configuration, copied beside its loads
+    always_ff @(posedge core_clk) begin
+        four_way_q <= four_way;
+    end
+
+    assign way_size  = four_way_q ? PTR_BITS'(BANK_SIZE) : PTR_BITS'(2*BANK_SIZE);
+    assign ring_size = four_way_q ? PTR_BITS'(2*BANK_SIZE) : PTR_BITS'(4*BANK_SIZE);
+    assign row_mask  = four_way_q ? ROW_BITS'(BANK_ROWS-1) : ROW_BITS'(2*BANK_ROWS-1);
 
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            way_active[w] = four_way | (w < 2);
+            way_active[w] = four_way_q | (w < 2);
         end
     end
 
@@ -180,43 +203,44 @@ module slot_select #(
     // Plan, in stage 3
     // ========================================================================
 
-    // Per way, from the due marking: the first due event is the head seen by
-    // the marking plus the stale events, the due ones follow it, and the
-    // removal ends after the last one below the next word's start. The head
-    // comes as a ring pointer, as its place in the way and as its column,
-    // so that the column of the first due event needs no division.
-    // A way owns one bank at four-way and two at two-way.
+    // Per way, from the due marking: the first due event ends the stale
+    // run, the removal ends where the removed run does, and the due count
+    // comes as a thermometer. The row set written during the marking
+    // follows every queued event, so it extends a run that reaches the
+    // tail. Exact counts are needed only for the head and the counters.
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            if (four_way) begin
-                way_stale[w]  = OCC_BITS'(mark_stale[w]);
-                way_due[w]    = OCC_BITS'(mark_due[w]);
-                way_remove[w] = OCC_BITS'(mark_remove[w]);
-            end else if (w < 2) begin
-                way_stale[w]  = OCC_BITS'(mark_stale[2*w]) + OCC_BITS'(mark_stale[2*w+1]);
-                way_due[w]    = OCC_BITS'(mark_due[2*w]) + OCC_BITS'(mark_due[2*w+1]);
-                way_remove[w] = OCC_BITS'(mark_remove[2*w]) + OCC_BITS'(mark_remove[2*w+1]);
-            end else begin
-                way_stale[w]  = '0;
-                way_due[w]    = '0;
-                way_remove[w] = '0;
+            logic                  written;
+            logic [2:0]            reach;
+            logic [OCC_BITS-1:0]   length [3];
+            logic [PLACE_BITS-1:0] stale_end;
+            logic [NS-1:0]         written_level;
+
+            written = mark_written & (mark_way == 2'(w));
+            for (int r = 0; r < 3; r++) begin
+                reach[r]  = mark_found[w][r] ? (mark_bound[w][r] == mark_tail[w]) : (mark_full[w][r] | mark_empty[w]);
+                length[r] = mark_found[w][r] ? place_distance(mark_place[w], mark_bound[w][r])
+                                             : (mark_full[w][r] ? OCC_BITS'(way_size) : '0);
             end
-            if (mark_written && (mark_way == 2'(w))) begin
-                way_stale[w]  = way_stale[w] + OCC_BITS'(mark_written_stale);
-                way_due[w]    = way_due[w] + OCC_BITS'(mark_written_due);
-                way_remove[w] = way_remove[w] + OCC_BITS'(mark_written_remove);
+
+            stale_end      = mark_found[w][0] ? mark_bound[w][0] : mark_place[w];
+            first_place[w] = (reach[0] & written) ? place_add(mark_tail[w], PLACE_BITS'(mark_written_stale)) : stale_end;
+
+            for (int k = 0; k < NS; k++) begin
+                written_level[k] = (mark_written_due > SLOT_BITS'(k));
             end
+            due_level[w] = (reach[2] & written) ? level_add(mark_level[w], written_level) : mark_level[w];
+
+            way_remove[w] = length[1] + ((reach[1] & written) ? OCC_BITS'(mark_written_remove) : '0);
+            way_due[w]    = ((length[2] > length[0]) ? (length[2] - length[0]) : '0)
+                          + ((reach[2] & written) ? OCC_BITS'(mark_written_due) : '0);
         end
     end
 
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            first_place[w]  = ring_add(mark_place[w], PTR_BITS'(way_stale[w]), way_size);
             remove_end[w]   = ring_add(mark_head[w], PTR_BITS'(way_remove[w]), ring_size);
-            first_column[w] = column_add(mark_column[w], COL_BITS'(way_stale[w] % OCC_BITS'(NS)));
-            for (int k = 0; k < NS; k++) begin
-                due_level[w][k] = (way_due[w] > OCC_BITS'(k));
-            end
+            first_column[w] = COL_BITS'(first_place[w] % PLACE_BITS'(NS));
         end
     end
 
@@ -297,28 +321,21 @@ module slot_select #(
         end
     end
 
-    always_comb begin
-        due_total = '0;
-        for (int w = 0; w < 4; w++) begin
-            due_total = due_total + TOTAL_BITS'(way_due[w]);
-        end
-    end
-
     always_ff @(posedge core_clk) begin
         for (int w = 0; w < 4; w++) begin
-            plan_row[w]    <= 2'(first_place[w] / PTR_BITS'(NS));
+            plan_row[w]    <= ROW_BITS'(first_place[w] / PLACE_BITS'(NS));
             plan_column[w] <= first_column[w];
             plan_late[w]   <= way_late[w];
             plan_end[w]    <= remove_end[w];
             plan_remain[w] <= OCC_BITS'(ring_sub(tail[w], remove_end[w], ring_size));
             plan_turn[w]   <= plan_turn_d[w];
+            plan_due[w]    <= way_due[w];
         end
         for (int k = 0; k < NS; k++) begin
             plan_select[k]    <= way_select[k];
             plan_late_slot[k] <= |(way_select[k] & way_late);
         end
         plan_early  <= early_count;
-        plan_total  <= due_total;
         plan_offset <= word_offset;
         plan_symbol <= word_symbol;
     end
@@ -340,12 +357,12 @@ module slot_select #(
     always_comb begin
         for (int w = 0; w < 4; w++) begin
             for (int c = 0; c < NS; c++) begin
-                logic [1:0] row;
-                row = (COL_BITS'(c) >= plan_column[w]) ? plan_row[w] : ((plan_row[w] + 2'd1) & row_mask);
-                if (four_way) begin
-                    column[w][c] = entry_data[2*NS*w + NS*int'(row[0]) + c];
+                logic [ROW_BITS-1:0] row;
+                row = (COL_BITS'(c) >= plan_column[w]) ? plan_row[w] : ((plan_row[w] + ROW_BITS'(1)) & row_mask);
+                if (four_way_q) begin
+                    column[w][c] = entry_data[BANK_SIZE*w + NS*(int'(row) % BANK_ROWS) + c];
                 end else if (w < 2) begin
-                    column[w][c] = entry_data[4*NS*w + NS*int'(row) + c];
+                    column[w][c] = entry_data[2*BANK_SIZE*w + NS*int'(row) + c];
                 end else begin
                     column[w][c] = '0;
                 end
@@ -409,12 +426,11 @@ module slot_select #(
     always_ff @(posedge core_clk) begin
         for (int k = 0; k < NS; k++) begin
             slot_value[10*k +: 10] <= choice_data[k][14:5];
-            if (four_way) begin
-                slot_lane[4*k +: 4]   <= {choice_data[k][1:0], choice_way[k]};
-                slot_symbol[2*k +: 2] <= choice_data[k][3:2] - plan_symbol;
+            slot_symbol[2*k +: 2] <= choice_data[k][4:3] - plan_symbol;
+            if (four_way_q) begin
+                slot_lane[4*k +: 4] <= {choice_data[k][1:0], choice_way[k]};
             end else begin
-                slot_lane[4*k +: 4]   <= {choice_data[k][2:0], choice_way[k][0]};
-                slot_symbol[2*k +: 2] <= choice_data[k][4:3] - plan_symbol;
+                slot_lane[4*k +: 4] <= {choice_data[k][2:0], choice_way[k][0]};
             end
         end
         slot_offset <= plan_offset;
@@ -445,7 +461,7 @@ module slot_select #(
             if (!plan_go) begin
                 occupancy_after[w] = occupancy[w];
             end else if (land_valid && (land_way == 2'(w))) begin
-                occupancy_after[w] = plan_remain[w] + OCC_BITS'(land_written) - OCC_BITS'(land_remove_count);
+                occupancy_after[w] = plan_remain[w] + OCC_BITS'(land_kept);
             end else begin
                 occupancy_after[w] = plan_remain[w];
             end
@@ -453,7 +469,18 @@ module slot_select #(
     end
 
     assign choosing   = plan_go;
-    assign word_total = plan_total + TOTAL_BITS'(land_due_count);
+    assign remain_go  = plan_go;
+
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            remain[w] = plan_remain[w];
+        end
+    end
+    // The word's due events are summed over the ways only here, as they are
+    // needed just for the counters.
+    assign word_total = (TOTAL_BITS'(plan_due[0]) + TOTAL_BITS'(plan_due[1]))
+                      + (TOTAL_BITS'(plan_due[2]) + TOTAL_BITS'(plan_due[3]))
+                      + TOTAL_BITS'(land_due_count);
 
     always_ff @(posedge core_clk) begin
         if (core_rst || !aligned) begin

@@ -36,14 +36,14 @@ module symbol_steer
 
     logic [511:0]                        s6_data;
     logic [15:0]                         s6_valid;
-    logic                                s6_aligned;
     logic [SPREAD_BITS-1:0]              s6_spread   [NUM_LANES];
-    logic [3:0]                          s6_offset;
-    logic [5:0]                          lane_shift  [NUM_LANES];
+    logic [5:0]                          s6_shift    [NUM_LANES];
+    logic [NUM_LANES-1:0]                s6_apply;
+    logic [NUM_LANES-1:0]                s6_clear;
     logic [MASK_BITS-1:0]                lane_mask   [NUM_LANES];
 
     logic [CARRY_BITS-1:0]               carry       [NUM_LANES];
-    logic                                apply;
+    logic [CARRY_BITS-1:0]               carry_now   [NUM_LANES];
     logic [LANE_BITS-1:0]                lane_flip   [NUM_LANES];
     logic [511:0]                        s7_data;
     logic [15:0]                         s7_valid;
@@ -58,7 +58,7 @@ module symbol_steer
     always_comb begin
         for (int k = 0; k < NUM_SLOTS; k++) begin
             for (int n = 0; n < NUM_LANES; n++) begin
-                slot_hit[k][n] = slot_valid[k] & s5_aligned & aligned & (slot_lane[4*k +: 4] == 4'(n));
+                slot_hit[k][n] = slot_valid[k] & (slot_lane[4*k +: 4] == 4'(n));
             end
             for (int j = 0; j < 4; j++) begin
                 slot_spread[k][SYMBOL_BITS*j +: SYMBOL_BITS] = (slot_symbol[2*k +: 2] == 2'(j))
@@ -77,21 +77,34 @@ module symbol_steer
         end
     end
 
+    // The shift of stage 7 is summed here, per lane, from the word's first
+    // symbol offset (0 to 9) and the lane's AM offset (0 to 31).
     always_ff @(posedge core_clk) begin
-        s6_data   <= s5_data;
-        s6_offset <= slot_offset;
+        s6_data <= s5_data;
         for (int n = 0; n < NUM_LANES; n++) begin
             s6_spread[n] <= lane_spread[n];
+            s6_shift[n]  <= {2'b00, slot_offset} + {1'b0, pcs_am_offset[5*n +: 5]};
         end
     end
 
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
-            s6_valid   <= '0;
-            s6_aligned <= 1'b0;
+            s6_valid <= '0;
         end else begin
-            s6_valid   <= s5_valid;
-            s6_aligned <= s5_aligned;
+            s6_valid <= s5_valid;
+        end
+    end
+
+    // Each lane keeps its own copy of whether its word is applied and
+    // whether its carry is void, so that the reset and alignment state
+    // reach the 72 flops of a lane from a flop beside them. The copies are
+    // kept apart in synthesis for that reason. A carry made void here reads
+    // as zero in the next cycle, which is when the reset or loss of
+    // alignment of this cycle would have cleared it.
+    for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane_state
+        (* keep *) always_ff @(posedge core_clk) begin
+            s6_apply[n] <= ~core_rst & s5_aligned & aligned;
+            s6_clear[n] <= core_rst | ~aligned;
         end
     end
 
@@ -99,42 +112,32 @@ module symbol_steer
     // Stage 7: XOR and carry
     // ========================================================================
 
-    // The word's first symbol offset (0 to 9) and the lane's AM offset (0 to
-    // 31) move the field to bit 0 to 40 of a 72-bit mask. The shift is done
+    // The field moves to bit 0 to 40 of a 72-bit mask. The shift is done
     // here rather than in stage 6 so that stage 6 holds 40 bits a lane.
     always_comb begin
         for (int n = 0; n < NUM_LANES; n++) begin
-            lane_shift[n] = {2'b00, s6_offset} + {1'b0, pcs_am_offset[5*n +: 5]};
-            lane_mask[n]  = {{(MASK_BITS-SPREAD_BITS){1'b0}}, s6_spread[n]} << lane_shift[n];
+            lane_mask[n] = {{(MASK_BITS-SPREAD_BITS){1'b0}}, s6_spread[n]} << s6_shift[n];
+            carry_now[n] = s6_clear[n] ? '0 : carry[n];
         end
     end
 
     // The carry holds bits 32 to 71 of earlier masks. It moves only with a
-    // released word, waits through gaps while aligned, and is cleared as
-    // soon as the block is not aligned.
-    assign apply = s6_aligned & aligned;
-
+    // released word, waits through gaps while aligned, and is void as soon
+    // as the block is not aligned.
     always_comb begin
         for (int n = 0; n < NUM_LANES; n++) begin
-            lane_flip[n] = apply ? (lane_mask[n][LANE_BITS-1:0] ^ carry[n][LANE_BITS-1:0]) : '0;
+            lane_flip[n] = (s6_apply[n] & aligned) ? (lane_mask[n][LANE_BITS-1:0] ^ carry_now[n][LANE_BITS-1:0]) : '0;
         end
     end
 
     always_ff @(posedge core_clk) begin
         for (int n = 0; n < NUM_LANES; n++) begin
             s7_data[LANE_BITS*n +: LANE_BITS] <= s6_data[LANE_BITS*n +: LANE_BITS] ^ lane_flip[n];
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        if (core_rst || !aligned) begin
-            for (int n = 0; n < NUM_LANES; n++) begin
-                carry[n] <= '0;
-            end
-        end else if (s6_aligned) begin
-            for (int n = 0; n < NUM_LANES; n++) begin
+            if (s6_apply[n]) begin
                 carry[n] <= lane_mask[n][MASK_BITS-1:LANE_BITS]
-                          ^ {{LANE_BITS{1'b0}}, carry[n][CARRY_BITS-1:LANE_BITS]};
+                          ^ {{LANE_BITS{1'b0}}, carry_now[n][CARRY_BITS-1:LANE_BITS]};
+            end else begin
+                carry[n] <= carry_now[n];
             end
         end
     end

@@ -5,6 +5,10 @@
 include = ["signoff/raglan_einj.limits.toml", "signoff/raglan_einj.feed.toml"]
 design  = "design.json"
 
+# The flow's build folder; a trial run on another folder sets it with -D.
+[vars]
+flow = "build/flow"
+
 # ============================================================================
 # Modes
 # ============================================================================
@@ -22,9 +26,9 @@ sdc  = ["constraints/shift.sdc"]
 # ============================================================================
 
 [files]
-synth = "build/flow/1_2_yosys.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_2_yosys.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # The seven-metal technology LEF that the set-up script writes. The cell
 # LEFs, GDS and Liberty are the kit's.

@@ -18,6 +18,7 @@ package einj_model;
     localparam int HISTORY         = 64;
     localparam int RING_SLOTS      = 128;
     localparam int RING_DELAY      = 12;
+    localparam int LOOSE_EVENTS    = 4096;
 
     // Lock, loss, skew and reset decisions have no stated cycle at the pins.
     // A change of state reaches the east pins within CHANGE_LIMIT cycles of
@@ -414,11 +415,19 @@ package einj_model;
         string        notes [$];
         bit           allow_crowded;
         bit           allow_cut_groups;
-        // overload: which events a released word carries and the counts
-        // are not predicted
+        // Overload: which due events a released word carries and the counts
+        // are not predicted. Each bit that a due event can flip is owned by
+        // it, and the pins must show every event whole or not at all.
         bit           loose;
         bit           counts_open;
         longint       planned_events;
+        int           loose_owner [RING_SLOTS][512];
+        bit           loose_value [RING_SLOTS][512];
+        int           loose_count [RING_SLOTS];
+        byte          loose_state [LOOSE_EVENTS];
+        longint       loose_word [LOOSE_EVENTS];
+        int           loose_next;
+        longint       loose_applied;
         longint       trace_from;
         longint       trace_to;
 
@@ -452,6 +461,7 @@ package einj_model;
             loose          = 0;
             counts_open    = 0;
             planned_events = 0;
+            loose_reset();
             trace_from    = -1;
             trace_to      = -1;
             in_reset      = 0;
@@ -493,6 +503,58 @@ package einj_model;
             state   = BLOCK_UNLOCKED;
             current = null;
             shadow  = null;
+        endfunction
+
+        function void loose_begin();
+            loose_reset();
+            loose = 1;
+        endfunction
+
+        function void loose_reset();
+            loose_next    = 0;
+            loose_applied = 0;
+            for (int s = 0; s < RING_SLOTS; s++) begin
+                loose_count[s] = 0;
+                for (int k = 0; k < 512; k++) begin
+                    loose_owner[s][k] = -1;
+                    loose_value[s][k] = 0;
+                end
+            end
+        endfunction
+
+        // flips seen at the pins in a released word, against the due events
+        // that own its bits
+        function string loose_check(longint word, logic [511:0] flips);
+            int    slot = int'(word % RING_SLOTS);
+            int    id;
+            string text = "";
+            for (int k = 0; k < 512; k++) begin
+                id = loose_owner[slot][k];
+                if (id < 0 || !loose_value[slot][k]) begin
+                    if (flips[k] && text == "")
+                        text = $sformatf("lane %0d bit %0d flipped where no due event has a one", k / 32, k % 32);
+                    continue;
+                end
+                case (loose_state[id % LOOSE_EVENTS])
+                    0: begin
+                        loose_state[id % LOOSE_EVENTS] = flips[k] ? 1 : 2;
+                        if (flips[k]) begin
+                            loose_applied++;
+                            loose_count[loose_word[id % LOOSE_EVENTS] % RING_SLOTS]++;
+                            if (loose_count[loose_word[id % LOOSE_EVENTS] % RING_SLOTS] > num_slots && text == "")
+                                text = $sformatf("more than %0d events of word %0d applied", num_slots,
+                                                 loose_word[id % LOOSE_EVENTS]);
+                        end
+                    end
+                    1: if (!flips[k] && text == "")
+                        text = $sformatf("lane %0d bit %0d: an event of word %0d applied in part", k / 32, k % 32,
+                                         loose_word[id % LOOSE_EVENTS]);
+                    default: if (flips[k] && text == "")
+                        text = $sformatf("lane %0d bit %0d: an event of word %0d applied in part", k / 32, k % 32,
+                                         loose_word[id % LOOSE_EVENTS]);
+                endcase
+            end
+            return text;
         endfunction
 
         function void problem(string text);
@@ -963,6 +1025,26 @@ package einj_model;
             if (due.size() > num_slots) begin
                 if (!allow_crowded)
                     problem($sformatf("word %0d has %0d due events, more than the slots", word, due.size()));
+            end
+
+            if (loose && !is_shadow) begin
+                for (int k = 0; k < 512; k++)
+                    loose_owner[(word + 2) % RING_SLOTS][k] = -1;
+                loose_count[word % RING_SLOTS] = 0;
+                foreach (due[i]) begin
+                    loose_state[loose_next % LOOSE_EVENTS] = 0;
+                    loose_word[loose_next % LOOSE_EVENTS]  = word;
+                    start_bit = due[i].bit_start % 32 + x.pcs_offset[due[i].lane];
+                    for (int b = 0; b < 10; b++) begin
+                        position = start_bit + b;
+                        slot     = int'((word + position / 32) % RING_SLOTS);
+                        if (loose_owner[slot][32 * due[i].lane + position % 32] >= 0)
+                            problem($sformatf("word %0d: two due events on one bit", word));
+                        loose_owner[slot][32 * due[i].lane + position % 32] = loose_next;
+                        loose_value[slot][32 * due[i].lane + position % 32] = due[i].value[b];
+                    end
+                    loose_next++;
+                end
             end
 
             taken = 0;

@@ -207,6 +207,12 @@ module raglan_einj_tb;
                 break;
             end
 
+        if (e.loose && e.word >= 0 && out_valid === 16'hFFFF) begin
+            string text = model.loose_check(e.word, out_data ^ e.bare_data);
+            if (text != "")
+                fail($sformatf("released word %0d in overload: %s", e.word, text));
+        end
+
         if (e.word >= 0 && new_match) begin
             words_checked++;
             last_released_word = e.word;
@@ -601,10 +607,11 @@ module raglan_einj_tb;
 
     task automatic finish_frame(ring_frame f);
         int waited = 0;
+        int limit  = 2000 + 10 * tx_queue.size();
         while (!f.done && !(f.sent && f.start + 24 < ring_cycle)) begin
             @(ring_done);
             waited++;
-            if (waited > 2000) begin
+            if (waited > limit) begin
                 fail($sformatf("frame %0d to %04h never left the node", f.id, f.address));
                 return;
             end
@@ -686,6 +693,7 @@ module raglan_einj_tb;
         int          bank;
         int          slot;
         int          key;
+        ring_frame   last;
         for (int e = 0; e < positions.size(); e++) begin
             row  = (first_row + e / model.num_slots) % 256;
             bank = e % 4;
@@ -695,10 +703,17 @@ module raglan_einj_tb;
                 rows[key] = '0;
             rows[key][21*slot +: 21] = event_field(positions[e], values[e], e == positions.size() - 1);
         end
+        // frames back to back, nine ring cycles apart
         foreach (rows[k]) begin
-            reg_write(16'(REG_PATTERN + 512 * (k % 4) + 2 * (k / 4)), rows[k][31:0]);
-            reg_write(16'(REG_PATTERN + 512 * (k % 4) + 2 * (k / 4) + 1), rows[k][63:32]);
+            last = new_frame(COMMAND_WRITE, ring_node_id, 16'(REG_PATTERN + 512 * (k % 4) + 2 * (k / 4)),
+                             rows[k][31:0]);
+            send_frame(last);
+            last = new_frame(COMMAND_WRITE, ring_node_id, 16'(REG_PATTERN + 512 * (k % 4) + 2 * (k / 4) + 1),
+                             rows[k][63:32]);
+            send_frame(last);
         end
+        if (last != null)
+            finish_frame(last);
     endtask
 
     // patterns take whole row sets, as many as their events need
@@ -1177,6 +1192,7 @@ module raglan_einj_tb;
         logic [31:0] start;
         logic [31:0] value;
 
+        stop_injection();
         load_dense(0, dense_two);
         load_dense(1, dense_four);
         load_schedule(100, dense_two, 0, 0, 100);
@@ -1393,7 +1409,7 @@ module raglan_einj_tb;
         load_schedule(27, order_end, 0, 0, 27);
         reg_write(REG_SCHED_START, 32'h0000_1B1B);
         model.allow_crowded  = 1;
-        model.loose          = 1;
+        model.loose_begin();
         model.counts_open    = 1;
         planned              = model.planned_events;
         write_ctrl_quiet(32'h0000_0001);
@@ -1411,6 +1427,8 @@ module raglan_einj_tb;
                        planned, applied, dropped, late));
         if (late == 0 || applied == 0 || longint'(applied) + dropped + late > planned)
             fail($sformatf("overload of %0d events: APPLIED %0d OVER_SLOTS %0d LATE %0d", planned, applied, dropped, late));
+        if (applied != model.loose_applied)
+            fail($sformatf("overload: APPLIED %0d, but %0d events seen whole at the east pins", applied, model.loose_applied));
         clear_counters();
         model.applied       = 0;
         model.applied_extra = 0;
