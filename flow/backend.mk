@@ -10,7 +10,7 @@ DESIGN      := raglan_einj
 
 .PHONY: cts repair grt route eco final gds handoff timing-report checks check-faults layout-picture \
         check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
-        check-clock-slew
+        check-clock-slew check-reset-state
 
 # ============================================================================
 # Clock tree and repair
@@ -43,14 +43,18 @@ $(FLOW_BUILD)/5_1_grt.odb: flow/global_route.tcl $(BACKEND_TCL) $(FLOW_BUILD)/4_
 $(FLOW_BUILD)/5_2_route.odb: flow/detail_route.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_1_grt.odb
 	$(call STAGE,detail_route)
 
-# The ECO times the routed block on its own extraction.
-$(FLOW_BUILD)/5_2_route_ss.spef: flow/handoff.tcl $(FLOW_BUILD)/5_2_route.odb
-	cd $(ROOT) && VIEW=spef HANDOFF_DATABASE=$(FLOW_BUILD)/5_2_route.odb HANDOFF_DIR=$(FLOW_BUILD) \
-	    HANDOFF_STEM=5_2_route PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
-	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_spef.log
+# Each ECO round times the routed block on its own extraction.
+.PRECIOUS: $(FLOW_BUILD)/%_ss.spef
+$(FLOW_BUILD)/%_ss.spef: flow/handoff.tcl $(FLOW_BUILD)/%.odb
+	cd $(ROOT) && VIEW=spef HANDOFF_DATABASE=$(FLOW_BUILD)/$*.odb HANDOFF_DIR=$(FLOW_BUILD) \
+	    HANDOFF_STEM=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/spef_$*.log
 
-$(FLOW_BUILD)/5_3_eco.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_2_route_ss.spef
-	$(call STAGE,eco)
+$(FLOW_BUILD)/5_3_eco_func.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_2_route_ss.spef
+	$(call STAGE,eco,func)
+
+$(FLOW_BUILD)/5_3_eco.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_3_eco_func_ss.spef constraints/shift.sdc
+	$(call STAGE,eco,shift)
 
 # ============================================================================
 # Final database, DEF, netlist and stream
@@ -124,12 +128,17 @@ CHECK_TCL = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) 
 # Each check writes build/checks/NAME.txt and fails on a miss. make -k runs
 # them all.
 checks: check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
-        check-clock-slew
+        check-clock-slew check-reset-state
 
 check-scan: $(FLOW_BUILD)/6_final.v
 	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
 	    --netlist $< --chains $(FLOW_BUILD)/scan_chains.txt --models rtl/models/*.v \
 	    --report $(CHECKS)/scan_shift.txt --work $(CHECKS)/scan_shift
+
+check-reset-state: $(FLOW_BUILD)/6_final.v
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_reset_state.py \
+	    --netlist $< --models rtl/models/*.v \
+	    --report $(CHECKS)/reset_state.txt --work $(CHECKS)/reset_state
 
 check-layers: $(FLOW_BUILD)/6_final.gds
 	cd $(ROOT) && $(PYTHON_EXE) scripts/check_layers.py --gds $< --report $(CHECKS)/layers.txt
@@ -163,6 +172,11 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
 	    --netlist $(CASES)/scan_chain_cut.v --chains $(FLOW_BUILD)/scan_chains.txt \
 	    --models rtl/models/*.v --report $(CASES)/scan_shift.txt --work $(CASES)/scan_shift)
+	cd $(ROOT) && python3 tests/cases/ring_valid_unreset.py $(FLOW_BUILD)/6_final.v $(CASES)/ring_valid_unreset.v
+	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_reset_state.py \
+	    --netlist $(CASES)/ring_valid_unreset.v --models rtl/models/*.v \
+	    --report $(CASES)/reset_state.txt --work $(CASES)/reset_state)
+	grep -q '^ring_out_valid .*FAIL' $(CASES)/reset_state.txt
 	cd $(ROOT) && $(PYTHON_EXE) tests/cases/layer_above_m7.py $(CASES)/layer_above_m7.gds
 	! (cd $(ROOT) && $(PYTHON_EXE) scripts/check_layers.py --gds $(CASES)/layer_above_m7.gds \
 	    --report $(CASES)/layers.txt)

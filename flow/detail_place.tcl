@@ -31,6 +31,14 @@ foreach port $held_ports {
 
 repair_design
 
+# ============================================================================
+# Setup repair
+# ============================================================================
+
+# Placement-stage optimization on ideal clocks, so that the tree starts from
+# a placement within a few percent of the period.
+repair_timing -setup -setup_margin 0 -repair_tns 30 -verbose
+
 # New buffers join the supply nets before placement is checked.
 global_connect
 

@@ -4,16 +4,28 @@
 
 source flow/corners.tcl
 
-set hold_margin 10
-set tns_share   100
+set mode         [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set hold_margin  10
+set tns_share    100
+set slew_margin  10
+set cap_margin   10
+
+# The functional round repairs slew, setup and hold. The shift round then
+# repairs the hold of the scan paths, which only the shift SDC times, on a
+# fresh extraction of the functional result.
+switch $mode {
+    func    { set input 5_2_route;    set output 5_3_eco_func }
+    shift   { set input 5_3_eco_func; set output 5_3_eco }
+    default { error "unknown mode $mode" }
+}
 
 # Parasitics come from an extraction of the routed database in a session
 # of its own, since extraction drops the router's patches.
 set ::clock_tree_built 1
-read_backend_stage 5_2_route func spef:$build/5_2_route_CORNER.spef
+read_backend_stage $input $mode spef:$build/${input}_CORNER.spef
 set_dont_use $dont_use
 set block [ord::get_db_block]
-report_stage 5_3_eco_before
+report_stage ${output}_before
 
 # Each net's pins, with their cells' masters and places.
 proc net_signatures {} {
@@ -43,8 +55,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-repair_design -verbose
-repair_timing -setup -repair_tns $tns_share -verbose
+if {$mode eq "func"} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+    repair_timing -setup -repair_tns $tns_share -verbose
+}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $delay_cells
@@ -80,16 +94,16 @@ dict for {name pins} [net_signatures] {
     incr changed
 }
 puts "nets rerouted by the ECO: $changed"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_5_3.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_${output}.rpt
 if {$changed} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route \
-        -output_drc           $report_dir/drc_5_3.rpt \
+        -output_drc           $report_dir/drc_${output}.rpt \
         -verbose              1
 }
 if {![design_is_routed]} {
-    save_stage 5_3_eco_failed
+    save_stage ${output}_failed
     error "nets are left unrouted after the ECO"
 }
 
-save_stage 5_3_eco
+save_stage $output

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_reset_state.py : four-state outputs after reset on the netlist
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+from check_scan_shift import FLAVOURS, cell_models
+
+CORE_PERIOD_NS = 1.0
+RING_PERIOD_NS = 10.0
+# Both resets are held for the specification's minimum and no longer.
+RESET_NS = 50.0
+CYCLES = 400
+TIMEOUT_S = 1800
+
+# Every output is checked. out_data is zero while not valid, so no bit of it
+# may be unknown either. scan_out must also be low in functional mode.
+GROUPS = (
+    ("out_valid", 16, False),
+    ("out_data", 512, False),
+    ("ring_out_valid", 1, False),
+    ("ring_out_data", 8, False),
+    ("scan_out", 16, True),
+)
+
+
+def testbench(cycles):
+    checks = ""
+    for name, width, low in GROUPS:
+        checks += f"""
+            if (^{name} === 1'bx) begin
+                if (unknown_{name} == 0) begin
+                    for (bit_index = {width - 1}; bit_index >= 0; bit_index = bit_index - 1)
+                        if ({name}[bit_index] !== 1'b0 && {name}[bit_index] !== 1'b1)
+                            first_bit_{name} = bit_index;
+                    first_time_{name} = $realtime;
+                end
+                unknown_{name} = unknown_{name} + 1;
+            end"""
+        if low:
+            checks += f"""
+            else if ({name} !== {width}'b0) begin
+                if (high_{name} == 0)
+                    first_time_{name} = $realtime;
+                high_{name} = high_{name} + 1;
+            end"""
+    counters = "".join(f"    integer unknown_{name} = 0, high_{name} = 0, first_bit_{name} = -1;\n"
+                       f"    realtime first_time_{name} = 0;\n" for name, _, _ in GROUPS)
+    reports = "".join(f'        $display("GROUP {name} width {width} samples %0d unknown %0d high %0d '
+                      f'first_bit %0d first_ns %0.2f", samples, unknown_{name}, high_{name}, '
+                      f'first_bit_{name}, first_time_{name});\n' for name, width, _ in GROUPS)
+    return f"""`timescale 1ns/10ps
+module reset_state_tb;
+    reg core_clk = 1'b0;
+    reg ring_clk = 1'b0;
+    reg core_rst_n = 1'b0;
+    reg ring_rst_n = 1'b0;
+    wire [511:0] out_data;
+    wire [15:0] out_valid;
+    wire [7:0] ring_out_data;
+    wire [0:0] ring_out_valid;
+    wire [15:0] scan_out;
+    integer samples = 0, cycle, bit_index;
+{counters}
+    // Neither clock has an edge at the reset release, so sampling is race free
+    initial begin
+        #{CORE_PERIOD_NS / 4};
+        forever #{CORE_PERIOD_NS / 2} core_clk = ~core_clk;
+    end
+
+    initial begin
+        #{CORE_PERIOD_NS / 10};
+        forever #{RING_PERIOD_NS / 2} ring_clk = ~ring_clk;
+    end
+
+    raglan_einj dut (
+        .core_clk(core_clk), .ring_clk(ring_clk), .core_rst_n(core_rst_n), .ring_rst_n(ring_rst_n),
+        .scan_en(1'b0), .test_mode(1'b0), .scan_in(16'b0), .scan_out(scan_out),
+        .in_data(512'b0), .in_valid(16'b0), .out_data(out_data), .out_valid(out_valid),
+        .ring_in_data(8'b0), .ring_in_valid(1'b0), .ring_node_id(3'b0),
+        .ring_out_data(ring_out_data), .ring_out_valid(ring_out_valid));
+
+    initial begin
+        #{RESET_NS};
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        $display("RELEASE %0.2f", $realtime);
+        for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
+            @(negedge core_clk);
+            samples = samples + 1;{checks}
+        end
+{reports}        $finish;
+    end
+endmodule
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--cycles", type=int, default=CYCLES)
+    arguments = parser.parse_args()
+
+    work = pathlib.Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    report = pathlib.Path(arguments.report)
+    report.parent.mkdir(parents=True, exist_ok=True)
+    lines = [f"netlist {arguments.netlist}",
+             f"core_clk {CORE_PERIOD_NS} ns, ring_clk {RING_PERIOD_NS} ns, both resets low for {RESET_NS} ns "
+             f"from time 0, then {arguments.cycles} core cycles sampled at the falling edge",
+             "scan_en, test_mode and every data input held low"]
+    verdict = "FAIL"
+    try:
+        if "PLATFORM_DIR" not in os.environ:
+            raise RuntimeError("PLATFORM_DIR is not set")
+        stdcell = pathlib.Path(os.environ["PLATFORM_DIR"]) / "verilog" / "stdcell"
+        netlist = pathlib.Path(arguments.netlist).resolve()
+        if not netlist.is_file():
+            raise RuntimeError(f"no netlist at {netlist}")
+        for flavour in FLAVOURS:
+            (work / f"cells_{flavour}.v").write_text(cell_models(stdcell, flavour))
+        gate = pathlib.Path(__file__).with_name("icg_model.v").read_text()
+        (work / "icg.v").write_text(gate + gate.replace("_ASAP7_75t_R ", "_ASAP7_75t_L ")
+                                    + gate.replace("_ASAP7_75t_R ", "_ASAP7_75t_SL "))
+        (work / "reset_state_tb.v").write_text(testbench(arguments.cycles))
+
+        sources = [f"cells_{flavour}.v" for flavour in FLAVOURS] + ["icg.v", "reset_state_tb.v"]
+        sources += [str(pathlib.Path(path).resolve()) for path in arguments.models]
+        sources.append(str(netlist))
+        subprocess.run(["iverilog", "-g2012", "-o", "reset_state.vvp", "-s", "reset_state_tb", *sources],
+                       cwd=work, check=True, timeout=TIMEOUT_S, capture_output=True, text=True)
+        run = subprocess.run(["vvp", "-n", "reset_state.vvp"], cwd=work, check=True, timeout=TIMEOUT_S,
+                             capture_output=True, text=True)
+        (work / "reset_state.log").write_text(run.stdout + run.stderr)
+
+        results = re.findall(r"GROUP (\w+) width (\d+) samples (\d+) unknown (\d+) high (\d+) "
+                             r"first_bit (-?\d+) first_ns ([\d.]+)", run.stdout)
+        if len(results) != len(GROUPS):
+            raise RuntimeError(f"simulation reported {len(results)} of {len(GROUPS)} output groups")
+        failed = 0
+        for name, width, samples, unknown, high, first_bit, first_ns in results:
+            if int(samples) != arguments.cycles:
+                raise RuntimeError(f"{name} sampled {samples} times, not {arguments.cycles}")
+            ok = int(unknown) == 0 and int(high) == 0
+            failed += not ok
+            line = f"{name:15s} {int(width):4d} bits, {int(samples)} samples, {int(unknown):4d} unknown"
+            if dict((group, low) for group, _, low in GROUPS)[name]:
+                line += f", {int(high):4d} not low"
+            if not ok:
+                where = f"{name}[{first_bit}]" if int(first_bit) >= 0 else name
+                line += f"  <- FAIL, first at {where}, {first_ns} ns"
+            lines.append(line)
+        verdict = "PASS" if failed == 0 else "FAIL"
+    except subprocess.CalledProcessError as error:
+        lines.append(f"{error.cmd[0]} failed: {(error.stderr or '').strip()[-2000:]}")
+    except subprocess.TimeoutExpired as error:
+        lines.append(f"{error.cmd[0]} ran past {TIMEOUT_S} s")
+    except Exception as error:
+        lines.append(f"cannot run: {error}")
+    lines.append(f"reset state: {verdict}")
+    report.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
