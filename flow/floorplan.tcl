@@ -86,6 +86,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_width  [expr {ceil(($die_width - 2 * $margin) / $width_step) * $width_step}]
     set core_height [expr {ceil(($aspect * $die_width - 2 * $margin) / $height_step) * $height_step}]
 }
+
+# The outline is fixed at RTL freeze to the core that the frozen RTL's
+# first synthesis gave at 46%, so later netlist changes keep the floorplan,
+# the pins and the feed points. The figures above are still printed.
+set frozen_core {188.784 237.060}
+if {[llength $frozen_core]} {
+    puts [format "outline at 46%% of this netlist: core %.3f x %.3f um; the frozen core is used" \
+              $core_width $core_height]
+    lassign $frozen_core core_width core_height
+}
+
 set taps        [tap_area $core_width $core_height]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
