@@ -21,4 +21,5 @@ does not give.
    r02   placement    8         -1172.0     -1471.9       +11.1        -         -          14,812 cells         ``r02_buffers_stripped.rst``
    r03   placement    4         -822.6      -622.5        +11.1        -         -          12,848 cells         ``r03_four_slots.rst``
    r04   global rte   4         -61.5       -1.5          +7.9 (FF)    0         -          14,861 cells         ``r04_backend_trial.rst``
+   r05   routed       4         -36.6       -0.4          +7.7 (FF)    0         0          14,918 cells         ``r05_routed_trial.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
