@@ -33,8 +33,15 @@ STAGE = mkdir -p $(FLOW_BUILD)/logs && \
         env time -f "stage $(1)$(2): %e s, %M KB" \
         $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)$(2).log
 
-.PHONY: platform synth floorplan place feed-points check-feed-points check-floorplan \
+.PHONY: all signoff platform synth floorplan place feed-points check-feed-points check-floorplan \
         check-floorplan-faults ci-function ci-flow early ci clean-flow
+
+# Everything from the RTL to the routed GDS, the hand-off views, the final
+# timing reports and the project's own checks.
+all: handoff timing-report checks
+
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # ============================================================================
 # Platform

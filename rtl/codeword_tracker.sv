@@ -13,36 +13,36 @@ module codeword_tracker (
     output logic            am_cut,
 
     // starts of the next three words, and the codeword after an AM cut
-    output logic [2:0][1:0] start_tag,
+    output logic [2:0][2:0] start_tag,
     output logic [2:0][7:0] start_symbol,
     output logic [3:0]      start_offset,
-    output logic [1:0]      cut_tag,
+    output logic [2:0]      cut_tag,
 
     // the starts and cut codeword again, one copy for each queue bank
-    output logic [3:0][2:0][1:0] bank_tag,
+    output logic [3:0][2:0][2:0] bank_tag,
     output logic [3:0][2:0][7:0] bank_symbol,
-    output logic [3:0][1:0]      bank_cut_tag,
+    output logic [3:0][2:0]      bank_cut_tag,
 
     // codeword of the next start after this cycle
-    output logic [1:0]      next_tag
+    output logic [2:0]      next_tag
 );
 
     logic            four_way_q;
-    logic [2:0][1:0] tag;
+    logic [2:0][2:0] tag;
     logic [2:0][7:0] symbol;
     logic [2:0][3:0] offset;
 
-    logic [2:0][1:0] tag_d;
+    logic [2:0][2:0] tag_d;
     logic [2:0][7:0] symbol_d;
     logic [2:0][3:0] offset_d;
 
-    logic [1:0]      step_tag;
+    logic [2:0]      step_tag;
     logic [7:0]      step_symbol;
     logic [3:0]      step_offset;
     logic [8:0]      step_sum;
     logic [7:0]      group_symbols;
     logic            four_starts;
-    logic [1:0]      am_tag;
+    logic [2:0]      am_tag;
     logic            at_boundary;
     logic            group_unstarted;
     logic [3:0]      bank_unstarted;
@@ -66,7 +66,7 @@ module codeword_tracker (
     always_comb begin
         if (step_sum >= {1'b0, group_symbols}) begin
             step_symbol = 8'(step_sum - {1'b0, group_symbols});
-            step_tag    = tag[2] + 2'd1;
+            step_tag    = tag[2] + 3'd1;
         end else begin
             step_symbol = step_sum[7:0];
             step_tag    = tag[2];
@@ -85,7 +85,7 @@ module codeword_tracker (
     // tests are registered with the next start, because the cut feeds the
     // due marking of every queued event.
     assign am_cut = am & ~at_boundary;
-    assign am_tag = group_unstarted ? tag[0] : (tag[0] + 2'd1);
+    assign am_tag = group_unstarted ? tag[0] : (tag[0] + 3'd1);
 
     // ========================================================================
     // Next state
@@ -142,7 +142,7 @@ module codeword_tracker (
             end
         end
 
-        assign bank_cut_tag[b] = bank_unstarted[b] ? bank_tag[b][0] : (bank_tag[b][0] + 2'd1);
+        assign bank_cut_tag[b] = bank_unstarted[b] ? bank_tag[b][0] : (bank_tag[b][0] + 3'd1);
     end
 
     // ========================================================================

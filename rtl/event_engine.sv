@@ -43,8 +43,13 @@ module event_engine #(
     output logic [3:0]                slot_offset
 );
 
+    // A way's queue holds 32 events at four-way and 64 at two-way, twice
+    // the most that one word can start on its lanes. A row set that does
+    // not fit is read again, and a pattern's first row is read only after
+    // the end of the previous one has arrived, so a queue of one word's
+    // worst case runs dry at codeword boundaries of a dense way.
     localparam int NS         = NUM_SLOTS;
-    localparam int BANK_ROWS  = (NS > 4) ? 2 : 4;
+    localparam int BANK_ROWS  = (NS > 4) ? 4 : 8;
     localparam int BANK_SIZE  = BANK_ROWS * NS;
     localparam int PTR_BITS   = $clog2(4 * BANK_SIZE);
     localparam int OCC_BITS   = $clog2(2 * BANK_SIZE + 1);
@@ -64,32 +69,32 @@ module event_engine #(
     run_state_t                    state;
     logic [5:0]                    arm_count;
     logic [1:0]                    drain_count;
-    logic [1:0]                    stop_tag;
+    logic [2:0]                    stop_tag;
     logic                          start_now;
     logic                          go;
     logic                          stop_next;
-    logic [1:0]                    stop_tag_next;
+    logic [2:0]                    stop_tag_next;
     logic                          stop_now;
-    logic [1:0]                    stop_tag_now;
+    logic [2:0]                    stop_tag_now;
     logic                          queue_active;
     logic                          queue_clk;
 
     logic                          track_hold;
     logic                          am_cut;
-    logic [2:0][1:0]               start_tag;
+    logic [2:0][2:0]               start_tag;
     logic [2:0][7:0]               start_symbol;
-    logic [1:0]                    cut_tag;
+    logic [2:0]                    cut_tag;
     logic                          track_step;
     logic                          stop_held;
     logic [3:0]                    start_offset;
-    logic [1:0]                    next_tag;
-    logic [3:0][2:0][1:0]          bank_tag;
+    logic [2:0]                    next_tag;
+    logic [3:0][2:0][2:0]          bank_tag;
     logic [3:0][2:0][7:0]          bank_symbol;
-    logic [3:0][1:0]               bank_cut_tag;
+    logic [3:0][2:0]               bank_cut_tag;
 
     logic                          arrive_valid;
     logic [1:0]                    arrive_way;
-    logic [1:0]                    arrive_tag;
+    logic [2:0]                    arrive_tag;
     logic [21*NS-1:0]              arrive_events;
     logic [NS-1:0]                 arrive_keep;
 

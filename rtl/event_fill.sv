@@ -13,9 +13,9 @@ module event_fill #(
     input  logic [31:0]                                     sched_start,
 
     // codeword of the next word's first symbol, and the stopping group
-    input  logic [1:0]                                      current_tag,
+    input  logic [2:0]                                      current_tag,
     input  logic                                            stop_held,
-    input  logic [1:0]                                      stop_tag,
+    input  logic [2:0]                                      stop_tag,
 
     // events queued per way once this cycle's word is removed
     input  logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS+1)-1:0] occupancy_after,
@@ -23,7 +23,7 @@ module event_fill #(
     // row set to the queues
     output logic                                            arrive_valid,
     output logic [1:0]                                      arrive_way,
-    output logic [1:0]                                      arrive_tag,
+    output logic [2:0]                                      arrive_tag,
     output logic [21*NUM_SLOTS-1:0]                         arrive_events,
     output logic [NUM_SLOTS-1:0]                            arrive_keep,
     output logic [$clog2(NUM_SLOTS+1)-1:0]                  arrive_kept,
@@ -81,7 +81,7 @@ module event_fill #(
     logic [1:0]              schedule_way;
 
     logic [3:0]              fill_open;
-    logic [1:0]              fill_tag        [4];
+    logic [2:0]              fill_tag        [4];
     logic [7:0]              fill_row        [4];
     logic [SKIP_BITS-1:0]    fill_skip       [4];
 
@@ -92,7 +92,7 @@ module event_fill #(
     logic [11:0]             step_left       [2][4];
     logic [31:0]             step_ahead      [2][4];
     logic [7:0]              step_address    [2][4];
-    logic [1:0]              step_tag        [2][4];
+    logic [2:0]              step_tag        [2][4];
     logic [7:0]              step_row        [2][4];
     logic [SKIP_BITS-1:0]    step_skip       [2][4];
     logic [3:0]              entry_valid_d;
@@ -102,18 +102,18 @@ module event_fill #(
     logic [31:0]             ahead_d         [4];
     logic [7:0]              entry_address_d [4];
     logic [3:0]              fill_open_d;
-    logic [1:0]              fill_tag_d      [4];
+    logic [2:0]              fill_tag_d      [4];
     logic [7:0]              fill_row_d      [4];
     logic [SKIP_BITS-1:0]    fill_skip_d     [4];
 
     logic                    port_valid;
     logic [1:0]              port_way;
-    logic [1:0]              port_tag;
+    logic [2:0]              port_tag;
     logic [7:0]              port_row;
     logic [SKIP_BITS-1:0]    port_skip;
     logic                    bank_valid;
     logic [1:0]              bank_way;
-    logic [1:0]              bank_tag;
+    logic [2:0]              bank_tag;
     logic [7:0]              bank_row;
     logic [SKIP_BITS-1:0]    bank_skip;
     logic [7:0]              arrive_row;
@@ -146,7 +146,7 @@ module event_fill #(
     logic [3:0]              chain_seen;
     logic [3:0]              want;
     logic [7:0]              want_row        [4];
-    logic [1:0]              want_tag        [4];
+    logic [2:0]              want_tag        [4];
     logic [SKIP_BITS-1:0]    want_skip       [4];
 
     logic [CNT_BITS-1:0]     way_count       [4];
@@ -156,7 +156,7 @@ module event_fill #(
     logic [3:0]              chosen;
     logic                    issue;
     logic [1:0]              issue_way;
-    logic [1:0]              issue_tag;
+    logic [2:0]              issue_tag;
     logic [7:0]              issue_row;
     logic [SKIP_BITS-1:0]    issue_skip;
 
@@ -312,8 +312,11 @@ module event_fill #(
     // Codeword steps per way
     // ========================================================================
 
-    // A way reads the codeword of the next word's first symbol or the one
-    // after it. A codeword that falls behind the tracker is dropped
+    // A way reads the codeword of the next word's first symbol or one of the
+    // two after it. The second one ahead is needed after an AM word that
+    // cuts a group short, because the next period's group 0 can then start
+    // a word or two after the cut group. A codeword that falls behind the
+    // tracker is dropped
     // unread, and while stopping nothing after the stopping group is read.
     // A way can read in the cycle in which its codeword starts, and in the
     // cycle in which the previous pattern's end arrives when the entry that
@@ -321,16 +324,16 @@ module event_fill #(
     // the entry.
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            logic [1:0]  relative;
-            logic [1:0]  relative_next;
+            logic [2:0]  relative;
+            logic [2:0]  relative_next;
             logic        last_count;
             logic        next_valid;
             logic [31:0] next_entry;
 
             relative      = fill_tag[w] - current_tag;
-            relative_next = relative + 2'd1;
-            allowed[w]    = ((relative == 2'd0) | (relative == 2'd1)) & ~(stop_held & (fill_tag[w] != stop_tag));
-            behind[w]     = (relative == 2'd3);
+            relative_next = relative + 3'd1;
+            allowed[w]    = ~relative[2] & (relative != 3'd3) & ~(stop_held & (fill_tag[w] != stop_tag));
+            behind[w]     = relative[2];
 
             last_count = (entry[w][COUNT_LSB +: 12] != 12'd0) & (entry_left[w] == 12'd1);
             next_valid = last_count ? ahead_valid[w] : entry_valid[w];
@@ -339,13 +342,13 @@ module event_fill #(
             starting[w]   = way_active[w] & ~fill_open[w] & entry_valid[w] & allowed[w]
                           & ~entry[w][NONE_BIT] & ~behind[w];
             chain_seen[w] = way_active[w] & end_way[w] & next_valid & ~next_entry[NONE_BIT]
-                          & ((relative_next == 2'd0) | (relative_next == 2'd1))
-                          & ~(stop_held & ((fill_tag[w] + 2'd1) != stop_tag));
+                          & ~relative_next[2] & (relative_next != 3'd3)
+                          & ~(stop_held & ((fill_tag[w] + 3'd1) != stop_tag));
 
             want[w] = (way_active[w] & fill_open[w] & allowed[w] & ~end_way[w]) | starting[w] | chain_seen[w];
             if (chain_seen[w]) begin
                 want_row[w]  = next_entry[PATTERN_LSB +: 8];
-                want_tag[w]  = fill_tag[w] + 2'd1;
+                want_tag[w]  = fill_tag[w] + 3'd1;
                 want_skip[w] = '0;
             end else if (fill_open[w]) begin
                 want_row[w]  = fill_row[w];
@@ -408,7 +411,7 @@ module event_fill #(
 
                 if (consume) begin
                     step_open[fit][w] = 1'b0;
-                    step_tag[fit][w]  = fill_tag[w] + 2'd1;
+                    step_tag[fit][w]  = fill_tag[w] + 3'd1;
                     if (entry[w][COUNT_LSB +: 12] != 12'd0) begin
                         if (entry_left[w] == 12'd1) begin
                             if (ahead_valid[w]) begin
@@ -530,7 +533,7 @@ module event_fill #(
         issue_skip = '0;
         for (int w = 0; w < 4; w++) begin
             issue_way  = issue_way | (chosen[w] ? 2'(w) : 2'd0);
-            issue_tag  = issue_tag | (chosen[w] ? want_tag[w] : 2'd0);
+            issue_tag  = issue_tag | (chosen[w] ? want_tag[w] : 3'd0);
             issue_row  = issue_row | (chosen[w] ? want_row[w] : 8'd0);
             issue_skip = issue_skip | (chosen[w] ? want_skip[w] : '0);
         end

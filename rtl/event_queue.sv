@@ -14,7 +14,7 @@ module event_queue #(
     // row set from the pattern banks
     input  logic                                              arrive_valid,
     input  logic [1:0]                                        arrive_way,
-    input  logic [1:0]                                        arrive_tag,
+    input  logic [2:0]                                        arrive_tag,
     input  logic [21*NUM_SLOTS-1:0]                           arrive_events,
     input  logic [NUM_SLOTS-1:0]                              arrive_keep,
     input  logic [$clog2(NUM_SLOTS+1)-1:0]                    arrive_kept,
@@ -25,21 +25,21 @@ module event_queue #(
     input  logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS+1)-1:0]   occupancy_after,
 
     // word starts from the codeword tracker, and how it moves this cycle
-    input  logic [2:0][1:0]                                   start_tag,
+    input  logic [2:0][2:0]                                   start_tag,
     input  logic [2:0][7:0]                                   start_symbol,
     input  logic                                              step,
     input  logic                                              cut,
-    input  logic [1:0]                                        cut_tag,
-    input  logic [3:0][2:0][1:0]                              bank_tag,
+    input  logic [2:0]                                        cut_tag,
+    input  logic [3:0][2:0][2:0]                              bank_tag,
     input  logic [3:0][2:0][7:0]                              bank_symbol,
-    input  logic [3:0][1:0]                                   bank_cut_tag,
+    input  logic [3:0][2:0]                                   bank_cut_tag,
 
     // stopping group
     input  logic                                              stop_now,
-    input  logic [1:0]                                        stop_tag_now,
+    input  logic [2:0]                                        stop_tag_now,
     input  logic                                              stop_next,
     input  logic                                              stop_held,
-    input  logic [1:0]                                        stop_tag,
+    input  logic [2:0]                                        stop_tag,
 
     // head moves and removal by the word in stage 4
     input  logic                                              remove_now,
@@ -106,7 +106,7 @@ module event_queue #(
     logic [7:0]                  entry_symbol   [ENTRIES];
     logic [2:0]                  entry_low      [ENTRIES];
     logic [9:0]                  entry_value    [ENTRIES];
-    logic [1:0]                  entry_tag      [ENTRIES];
+    logic [2:0]                  entry_tag      [ENTRIES];
     logic [3:0][PTR_BITS-1:0]    head;
 
     logic [PTR_BITS-1:0]         way_size;
@@ -191,29 +191,29 @@ module event_queue #(
         return (level3[0] + level3[1]) + (level3[2] + level3[3]);
     endfunction
 
-    // Key (codeword tag, lane symbol) below a word start. Tags live in a
-    // window of three around the tracker, so a tag two behind the target
-    // also counts as below it.
-    function automatic logic key_below(logic [1:0] tag, logic [7:0] symbol,
-                                       logic [1:0] start_t, logic [7:0] start_s);
-        logic [1:0] relative;
+    // Key (codeword tag, lane symbol) below a word start. Queued tags lie
+    // from one behind the tracker to two ahead of it, so the difference
+    // from any start fits three bits as a signed number.
+    function automatic logic key_below(logic [2:0] tag, logic [7:0] symbol,
+                                       logic [2:0] start_t, logic [7:0] start_s);
+        logic [2:0] relative;
         relative = tag - start_t;
-        return relative[1] | ((relative == 2'd0) & (symbol < start_s));
+        return relative[2] | ((relative == 3'd0) & (symbol < start_s));
     endfunction
 
-    function automatic logic tag_after(logic [1:0] tag, logic [1:0] group);
-        logic [1:0] relative;
+    function automatic logic tag_after(logic [2:0] tag, logic [2:0] group);
+        logic [2:0] relative;
         relative = tag - group;
-        return (relative == 2'd1) | (relative == 2'd2);
+        return ~relative[2] & (relative != 3'd0);
     endfunction
 
     // Marks of the arriving events for the word after the one in stage 3,
     // for each way the tracker can move this cycle (hold, step, step across
     // an AM cut): {due, removed, stale} per move.
-    function automatic logic [7:0] marks_of(logic [1:0] tag, logic [7:0] symbol,
-                                            logic [2:0][1:0] s_tag, logic [2:0][7:0] s_symbol,
-                                            logic [1:0] c_tag, logic filter, logic held,
-                                            logic [1:0] g_tag);
+    function automatic logic [7:0] marks_of(logic [2:0] tag, logic [7:0] symbol,
+                                            logic [2:0][2:0] s_tag, logic [2:0][7:0] s_symbol,
+                                            logic [2:0] c_tag, logic filter, logic held,
+                                            logic [2:0] g_tag);
         logic [7:0] marks;
         logic       group_hold;
         logic       group_step;
@@ -474,11 +474,11 @@ module event_queue #(
     // word removes count as stale.
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
-            logic [1:0]      tag;
+            logic [2:0]      tag;
             logic [7:0]      symbol;
-            logic [2:0][1:0] s_tag;
+            logic [2:0][2:0] s_tag;
             logic [2:0][7:0] s_symbol;
-            logic [1:0]      c_tag;
+            logic [2:0]      c_tag;
             tag      = entry_tag[e];
             symbol   = entry_symbol[e];
             s_tag    = bank_tag[e / BANK_SIZE];
