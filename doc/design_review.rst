@@ -55,7 +55,7 @@ The findings and their coverage are listed in Table 1.
    * - R-6
      - Dropped events still use bank reads, so in-share events after a burst arrive late (two-way, a 16-symbol burst then one error per word).
      - moderate
-     - Per-way queues are filled ahead and sized for one word's worst case of a way, with separate OVER_SLOTS and LATE counters and a specified loss rule.
+     - Per-way queues are filled ahead and hold twice one word's worst case of a way, with separate OVER_SLOTS and LATE counters and a specified loss rule (interface specification, section 3.3).
      - bench ``interleave``
    * - R-7
      - A synchronous reset behind activity clock gates does not reach gated flops during a reset with idle lanes.

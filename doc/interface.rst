@@ -202,17 +202,24 @@ are dropped and counted in OVER_SLOTS. An applied event XORs its value into
 its symbol's bits in words u, u + 1 and u + 2 of its lane. Every applied event
 is counted in APPLIED.
 
-Each way has an event queue that is filled ahead from the banks, 8 x
-NUM_SLOTS / W events deep (16 at two-way and 8 at four-way in this build). In each cycle the engine reads one row set
-for one way: the way with the fewest events queued or in flight, lowest way
-first on a tie, among the ways with room for NUM_SLOTS events. A row set
-carries the events of one pattern only, so the last row of a pattern can carry
-fewer. An event that reaches its queue after its word has been released is
-late: it is discarded, never applied, and counted in LATE. Events are late
-only when the patterns ask for more than one row set a cycle. No event is late
-when every released word has at most NUM_SLOTS due events, and a single word of
-up to a full queue of one way's events followed by words of at most one due
-event each loses only the events over NUM_SLOTS in that word.
+Each way has an event queue that is filled ahead from the banks, 32 events
+deep at four-way and 64 at two-way in this build (128 events in all at 4 and
+8 slots). The engine reads one row set a core cycle, for the way with the
+fewest events queued or in flight, lowest way first on a tie. A way reads
+only the codeword of the next word's first symbol or one of the two after
+it. A row set carries the events of one pattern only, so the last row of a
+pattern can carry fewer, and a row set that does not fit its queue is read
+again for the rest. An event that reaches its queue after its word has been
+released is late: it is discarded, never applied, and counted in LATE.
+
+A pattern of n events takes ceil(n / NUM_SLOTS) reads, and two more cycles
+are lost at its end. No event is late when, for every codeword group, these
+reads summed over the ways are at most the number of whole words in the
+group (21 at two-way, 42 at four-way). A single word can then hold as many
+events of one way as its lanes can start (32 at two-way, 16 at four-way),
+and the events over NUM_SLOTS are counted in OVER_SLOTS, not in LATE. Beyond
+this load events can be late, and which of them are applied is not
+specified.
 
 3.4 Starting and stopping
 -------------------------
@@ -358,7 +365,10 @@ The registers are listed in Table 6.
 ALIGNING in STATUS is set while all lanes are locked and the block is not yet
 aligned. AM_PERIOD must be a multiple of 85 words, so that every AM starts a
 codeword group at both interleaves; with another value the AM word that cuts a
-group short receives no events. BAD_ADDRESS, REFUSED, IN_RESET and TIMEOUT
+group short receives no events. The events of the cut group that fall at or
+after that AM word, and the events due in it, are discarded and counted in
+no counter, and the cut group counts as one codeword of every way's schedule
+entry. BAD_ADDRESS, REFUSED, IN_RESET and TIMEOUT
 frames leave with their data bytes unchanged. BUSY is set while injection is enabled or stopping. The counters
 saturate at 2^32 - 1. The ERRORS bits are set by the event and cleared by
 writing one. LOCK, LANE_ID and AM_OFFSET refer to the west (physical) lanes.

@@ -215,15 +215,24 @@ beyond its own.
 ----------------
 
 The engine follows the schedule for every way, reads row sets from the four
-pattern banks and fills one queue per way. The queues hold 8 x NUM_SLOTS
-events in all, 8 x NUM_SLOTS / W per way. A word can start at most four
-symbols on each of the 16/W lanes of a way, 32 at two-way and 16 at four-way.
-At 8 slots one queue therefore holds one word's worst case of its way. At 4
-slots it holds half of it, which is still four times the slots that the word
-can use, so the excess of such a word is lost as late rather than as
-over-slot events. Each way's events are in ascending position, which is
-ascending lane symbol, so the due events of a word are a prefix of each
-queue.
+pattern banks and fills one queue per way. The queues are four banks of
+BANK_ROWS x NUM_SLOTS entries (BANK_ROWS is 8 at 4 slots and 4 at 8 and 12
+slots), 128 events in all at 4 and 8 slots. A way owns one bank at four-way
+and two at two-way, so its queue holds twice the events that one word can
+start on its lanes (16 at four-way, 32 at two-way). The depth was set from
+the bench: with half of it, a way with an event on every lane symbol ran dry
+at each codeword-group boundary, because the end of a pattern is known only
+when its last row arrives and the next codeword's first row lands four
+cycles later.
+
+The pattern-bank address, enable and write data are registered beside each
+bank, so a row set chosen in cycle x is at the bank ports in x + 1, leaves
+the banks in x + 2 and is registered as the arriving row set for x + 3. Each
+entry carries a three-bit codeword tag, and the queues compare signed tag
+differences, because the queued tags run from one codeword behind the
+tracker to two ahead of it. Each way's events are in ascending position,
+which is ascending lane symbol, so the due events of a word are a prefix of
+each queue.
 
 For the word in stage 4 the engine marks the due prefix of each queue, takes
 the first NUM_SLOTS due events in ascending way, registers them as slots with
