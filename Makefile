@@ -63,7 +63,7 @@ $(FLOW_BUILD)/1_2_yosys.v: $(PLATFORM_DIR)/config.mk flow/config.mk design.json 
                            $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 	rm -f $(FLOW_BUILD)/1_1_yosys_canonicalize.rtlil $(FLOW_BUILD)/1_2_yosys.v
 	$(ORFS) $(FLOW_BUILD)/1_2_yosys.v
-	tclsh scripts/unit_cells.tcl | tee $(FLOW_BUILD)/reports/unit_cells.txt
+	tclsh scripts/unit_cells.tcl $(FLOW_BUILD)/reports/synth_stat.txt | tee $(FLOW_BUILD)/reports/unit_cells.txt
 
 # ============================================================================
 # Floorplan and placement

@@ -384,7 +384,7 @@ well above the 15 symbols that RS(544,514) corrects.
 
 The event path was then reworked for deeper queues and registered bank
 ports (section 7.2). Table 7 gives the counts of the netlist that is laid
-out, at 4 slots. Only the event engine, the tracker and the steering changed.
+out, at 4 slots. The event engine grew most, with its 128-entry queues.
 
 .. table:: Table 7. Cells of the current netlist at 4 slots
 
@@ -393,28 +393,28 @@ out, at 4 slots. Only the event engine, the tracker and the steering changed.
    ====================  ======  ==============
    ``lane_lock``         16      21,344
    ``deskew_pair``       8       23,048
-   ``deskew_ctrl``       1       2,018
+   ``deskew_ctrl``       1       2,010
    ``lane_reorder``      1       9,083
-   ``codeword_tracker``  1       520
-   ``event_engine``      1       33,541
-   ``symbol_steer``      1       24,816
+   ``codeword_tracker``  1       587
+   ``event_engine``      1       57,543
+   ``symbol_steer``      1       26,775
    ``reg_bank``          1       1,371
    ``ring_node``         1       632
-   total                         116,426
+   total                         142,446
    ====================  ======  ==============
 
 The locked cell ceiling of 96,000 allows 144,000 cells in the synthesized
-netlist, so these counts pass the size check, but the outline grows with the
-area as section 12 shows.
+netlist, so this count passes the size check with little room to spare. The
+outline of section 12 is sized from it.
 
 12 Floorplan
 ============
 
 The outline is a rectangle 1.25 times as tall as it is wide, sized for 46%
 utilization (cells at their scan size, taps and macros over the core) from
-the synthesis of Table 7. It is then fixed: the die is 193.104 by 241.380 um
-(46,612 um2) and the core 188.784 by 237.060 um, 2.16 um inside it. The
-block is arranged in vertical bands that follow the data flow from west to
+the synthesis of Table 7 and fixed at RTL freeze. The die is 206.064 by
+257.580 um (53,078 um2) and the core 201.744 by 253.260 um, 2.16 um inside it.
+The block is arranged in vertical bands that follow the data flow from west to
 east:
 
 - a west strip of 20 um with the input registers and lane lock, in lane order;
@@ -438,8 +438,7 @@ The power grid has M1 and M2 rails on every row, vertical M5 straps,
 horizontal M6 straps taking 12.2% of the M6 tracks (limit one sixth) and
 vertical M7 straps taking 17.2% of the M7 tracks (limit one quarter), with
 nothing above M7. The block is fed at points on its M7 straps, one for each
-rail every 25 um in both directions with VSS offset by 12.5 um (72 for VDD
-and 63 for VSS), listed in ``signoff/raglan_einj.feed.toml``.
+rail every 25 um in both directions with VSS offset by 12.5 um, listed in ``signoff/raglan_einj.feed.toml``.
 
 13 Timing budget
 ================

@@ -88,9 +88,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # The outline is fixed at RTL freeze to the core that the frozen RTL's
-# first synthesis gave at 46%, so later netlist changes keep the floorplan,
-# the pins and the feed points. The figures above are still printed.
-set frozen_core {188.784 237.060}
+# synthesis gave at 46%, so netlist changes after the freeze keep the
+# floorplan, the pins and the feed points. The figures above still print.
+set frozen_core {201.744 253.260}
 if {[llength $frozen_core]} {
     puts [format "outline at 46%% of this netlist: core %.3f x %.3f um; the frozen core is used" \
               $core_width $core_height]
