@@ -150,12 +150,12 @@ check-floorplan-faults: $(FLOW_BUILD)/3_4_place.odb
 # ============================================================================
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 ci-flow: platform synth floorplan place check-floorplan check-floorplan-faults
 
 early: $(FLOW_BUILD)/3_4_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_4_place.odb --out $(BUILD)/signoff/early
 
 # Each part runs even when an earlier one fails, and the last line counts them.
 ci:

@@ -189,6 +189,7 @@ proc gated_pins {gate} {
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
+            if {$net eq "NULL"} continue
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]

@@ -5,10 +5,15 @@
 source flow/corners.tcl
 
 set mode         [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set hold_margin  10
 set tns_share    100
-set slew_margin  10
-set cap_margin   10
+
+# A wide slew margin here buffered over a hundred nets that then had no
+# extracted parasitics, and hold repair, timed on wire-load estimates for
+# them, left scan hold misses of up to 20 ps after rerouting. The margins
+# only clear the last few slew misses, and hold keeps 20 ps in hand.
+set slew_margin  3
+set cap_margin   3
+set hold_margin  [expr {$mode eq "func" ? 20 : 15}]
 
 # The functional round repairs slew, setup and hold. The shift round then
 # repairs the hold of the scan paths, which only the shift SDC times, on a
