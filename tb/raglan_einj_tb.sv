@@ -115,7 +115,6 @@ module raglan_einj_tb;
     int             edges_after_core;
     int             handshakes;
     int             next_row;
-    ring_frame      queued_last;
 
     // ========================================================================
     // Reporting
@@ -606,26 +605,6 @@ module raglan_einj_tb;
         tx_queue.push_back(f);
     endtask
 
-    // Queued accesses go out nine ring cycles apart and are checked as
-    // they return. Wait for them before a reset or a lane stall.
-    function automatic ring_frame queue_write(logic [15:0] address, logic [31:0] value);
-        ring_frame f;
-        f = new_frame(COMMAND_WRITE, ring_node_id, address, value);
-        tx_queue.push_back(f);
-        queued_last = f;
-        return f;
-    endfunction
-
-    function automatic ring_frame queue_read(logic [15:0] address);
-        ring_frame   f;
-        logic [31:0] data;
-        data = random.word();
-        f    = new_frame(COMMAND_READ, ring_node_id, address, data);
-        tx_queue.push_back(f);
-        queued_last = f;
-        return f;
-    endfunction
-
     task automatic finish_frame(ring_frame f);
         int waited = 0;
         int limit  = 2000 + 10 * tx_queue.size();
@@ -639,12 +618,6 @@ module raglan_einj_tb;
         end
         if (f.own && f.forward && !f.cut && !f.done && !f.reported)
             fail($sformatf("frame %0d to %04h did not come back", f.id, f.address));
-    endtask
-
-    task automatic finish_queued();
-        if (queued_last != null)
-            finish_frame(queued_last);
-        queued_last = null;
     endtask
 
     task automatic reg_access(bit write, logic [15:0] address, logic [31:0] data,
@@ -677,27 +650,27 @@ module raglan_einj_tb;
 
     // every table row and entry written so far, as many as asked
     task automatic read_tables(int most);
-        int count = 0;
+        logic [31:0] value;
+        int          count = 0;
         for (int r = 0; r < 256; r++)
             for (int b = 0; b < 4; b++)
                 if (model.pattern_known[b][r] && count < most) begin
-                    void'(queue_read(16'(REG_PATTERN + 512 * b + 2 * r)));
-                    void'(queue_read(16'(REG_PATTERN + 512 * b + 2 * r + 1)));
+                    reg_read(16'(REG_PATTERN + 512 * b + 2 * r), value);
+                    reg_read(16'(REG_PATTERN + 512 * b + 2 * r + 1), value);
                     count++;
                 end
         for (int e = 0; e < 256; e++)
             if (model.schedule_known[e] && count < most) begin
-                void'(queue_read(16'(REG_SCHEDULE + e)));
+                reg_read(16'(REG_SCHEDULE + e), value);
                 count++;
             end
-        finish_queued();
     endtask
 
     task automatic read_all_registers();
+        logic [31:0] value;
         for (int a = 0; a <= REG_LAST; a++)
             if (model.register_exists(a))
-                void'(queue_read(16'(a)));
-        finish_queued();
+                reg_read(16'(a), value);
     endtask
 
     // one more read when needed so that the handshake count has the parity asked for
@@ -755,7 +728,7 @@ module raglan_einj_tb;
     endfunction
 
     task automatic load_schedule(int entry, int pattern_row, bit none, int count, int next);
-        void'(queue_write(16'(REG_SCHEDULE + entry), schedule_entry(pattern_row, none, count, next)));
+        reg_write(16'(REG_SCHEDULE + entry), schedule_entry(pattern_row, none, count, next));
     endtask
 
     function automatic logic [9:0] nonzero_value();
@@ -878,7 +851,6 @@ module raglan_einj_tb;
 
     task automatic wait_markers_clear(int ahead, int margin);
         int waited = 0;
-        finish_queued();
         while (!markers_clear(ahead, margin)) begin
             @(core_done);
             waited++;
@@ -891,7 +863,6 @@ module raglan_einj_tb;
 
     // stall every lane while CTRL is written, so that the write meets a known word
     task automatic write_ctrl_quiet(logic [31:0] value);
-        finish_queued();
         stall_all(1);
         wait_core(16);
         reg_write(REG_CTRL, value);
@@ -903,7 +874,6 @@ module raglan_einj_tb;
     // Resets
     // ========================================================================
     task automatic reset_both(int length_ns);
-        finish_queued();
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;
         #(length_ns);
@@ -915,7 +885,6 @@ module raglan_einj_tb;
 
     // core reset of the minimum length, released at a ring cycle boundary
     task automatic core_reset_pulse();
-        finish_queued();
         @(ring_done);
         core_rst_n = 1'b0;
         wait_ring(5);
@@ -923,7 +892,6 @@ module raglan_einj_tb;
     endtask
 
     task automatic ring_reset_pulse();
-        finish_queued();
         @(ring_done);
         ring_rst_n = 1'b0;
         wait_ring(5);
@@ -993,19 +961,11 @@ module raglan_einj_tb;
         logic [31:0] applied;
         logic [31:0] over;
         logic [31:0] late;
-        ring_frame   applied_frame;
-        ring_frame   over_frame;
-        ring_frame   late_frame;
-        finish_queued();
         stall_all(1);
         wait_core(16);
-        applied_frame = queue_read(REG_APPLIED);
-        over_frame    = queue_read(REG_OVER_SLOTS);
-        late_frame    = queue_read(REG_LATE);
-        finish_queued();
-        applied = applied_frame.seen_data();
-        over    = over_frame.seen_data();
-        late    = late_frame.seen_data();
+        reg_read(REG_APPLIED, applied);
+        reg_read(REG_OVER_SLOTS, over);
+        reg_read(REG_LATE, late);
         stall_all(0);
         note($sformatf("APPLIED %0d OVER_SLOTS %0d LATE %0d", applied, over, late));
         if (applied < applied_low)
@@ -1064,7 +1024,7 @@ module raglan_einj_tb;
         payload_bits   = 0;
         measure_cycles = 0;
         measure_on     = 1;
-        wait_core(2000);
+        wait_core(5000);
         measure_on     = 0;
 
         check_counters(1, 0, 0);
@@ -1117,7 +1077,7 @@ module raglan_einj_tb;
         wait_state(BLOCK_ALIGNED, 8000, "alignment at lane rate");
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(1200);
+        wait_core(3000);
         reg_read(REG_MAX_LEAD, value);
         note($sformatf("MAX_LEAD %0d at lane rate", value));
         check_counters(1, 0, 0);
@@ -1132,7 +1092,7 @@ module raglan_einj_tb;
         wait_core(LEAD_LIMIT - lead + 40);
         if (model.current.lead() != LEAD_LIMIT)
             fail($sformatf("bench could not set a lead of %0d (model %0d)", LEAD_LIMIT, model.current.lead()));
-        wait_core(400);
+        wait_core(600);
         reg_expect(REG_ERRORS, 32'h0);
         reg_expect(REG_MAX_LEAD, LEAD_LIMIT);
         reg_expect(REG_STATUS, 32'h7);
@@ -1148,13 +1108,13 @@ module raglan_einj_tb;
         wait_core(20);
         wait_state(BLOCK_ALIGNED, 2000, "realignment after the skew error");
         note("realigned after the skew error");
-        wait_core(400);
+        wait_core(800);
         reg_expect(REG_ERRORS, 32'h1);
         reg_read(REG_MAX_LEAD, value);
         reg_write(REG_ERRORS, 32'h1);
         reg_expect(REG_ERRORS, 32'h0);
         wait_active(1000);
-        wait_core(600);
+        wait_core(1200);
         check_counters(1, 0, 0);
     endtask
 
@@ -1182,7 +1142,7 @@ module raglan_einj_tb;
         wait_active(2000);
         latency_min = 1000;
         latency_max = 0;
-        wait_core(300);
+        wait_core(600);
         note($sformatf("last lane %0d at offset %0d: latency %0d to %0d cycles", last,
                        source[last].offset, latency_min, latency_max));
 
@@ -1195,7 +1155,7 @@ module raglan_einj_tb;
             latency_min = 1000;
             latency_max = 0;
             wait_active(2000);
-            wait_core(300);
+            wait_core(400);
             reg_read(REG_AM_OFFSET + 16'(last / 4), value);
             note($sformatf("last lane %0d at offset %0d: latency %0d to %0d cycles, AM_OFFSET word %08h",
                            last, targets[t], latency_min, latency_max, value));
@@ -1216,13 +1176,12 @@ module raglan_einj_tb;
         end
         check_counters(1, 0, 0);
 
-        lane_map_rounds(8);
+        lane_map_rounds(32);
     endtask
 
-    // West lanes take rotated lane numbers, spread AM offsets and leads,
-    // each after a core reset, while one way's codewords carry an error on
-    // every lane symbol. Eight rounds give every AM offset on some lane and
-    // each way as the dense one at four-way.
+    // Every west lane takes every lane number, every AM offset and a spread
+    // of leads, each after a core reset, while one way's codewords carry an
+    // error on every lane symbol.
     task automatic lane_map_rounds(int rounds);
         int          dense_two;
         int          dense_four;
@@ -1303,19 +1262,14 @@ module raglan_einj_tb;
     endtask
 
     task automatic clear_counters();
-        void'(queue_write(REG_APPLIED, 0));
-        void'(queue_write(REG_OVER_SLOTS, 0));
-        void'(queue_write(REG_LATE, 0));
+        reg_write(REG_APPLIED, 0);
+        reg_write(REG_OVER_SLOTS, 0);
+        reg_write(REG_LATE, 0);
     endtask
 
     task automatic stop_injection();
-        int waited = 0;
         write_ctrl_quiet({30'b0, model.four_way, 1'b0});
-        while (model.busy() && waited < 300) begin
-            @(core_done);
-            waited++;
-        end
-        wait_core(20);
+        wait_core(300);
         if (model.busy())
             fail("injection still busy in the model after a stop");
     endtask
@@ -1373,7 +1327,7 @@ module raglan_einj_tb;
         wait_state(BLOCK_ALIGNED, 6000, "alignment");
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(MIN_AM_PERIOD + 40);
+        wait_core(2 * MIN_AM_PERIOD);
         check_counters(1, 0, 0);
         note("two-way pooled slots and group boundaries done");
 
@@ -1387,7 +1341,7 @@ module raglan_einj_tb;
         model.allow_crowded = 1;
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(MIN_AM_PERIOD + 40);
+        wait_core(2 * MIN_AM_PERIOD);
         stop_injection();
         model.allow_crowded = 0;
         over = model.over_slots;
@@ -1405,7 +1359,7 @@ module raglan_einj_tb;
         reg_write(REG_SCHED_START, 32'h0B0B_0408);
         write_ctrl_quiet(32'h0000_0003);
         wait_active(2000);
-        wait_core(MIN_AM_PERIOD + 40);
+        wait_core(2 * MIN_AM_PERIOD);
         check_counters(1, 0, 0);
         note("four-way pooled slots and group boundaries done");
 
@@ -1421,7 +1375,7 @@ module raglan_einj_tb;
         reg_write(REG_SCHED_START, 32'h1511_1410);
         write_ctrl_quiet(32'h0000_0003);
         wait_active(2000);
-        wait_core(MIN_AM_PERIOD + 40);
+        wait_core(2 * MIN_AM_PERIOD);
         check_counters(1, 0, 0);
         note("four-way chains of single codewords done");
 
@@ -1442,7 +1396,7 @@ module raglan_einj_tb;
         reg_write(REG_SCHED_START, 32'h0000_0E0C);
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(MIN_AM_PERIOD + 40);
+        wait_core(2 * MIN_AM_PERIOD);
         check_counters(1, 0, 0);
         note("invalid positions and events on one symbol done");
 
@@ -1460,7 +1414,7 @@ module raglan_einj_tb;
         planned              = model.planned_events;
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(MIN_AM_PERIOD + 40);
+        wait_core(2 * MIN_AM_PERIOD);
         stop_injection();
         planned = model.planned_events - planned;
         wait_core(40);
@@ -1501,7 +1455,7 @@ module raglan_einj_tb;
         model.allow_crowded = 1;
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(MIN_AM_PERIOD + 40);
+        wait_core(2 * MIN_AM_PERIOD);
         stop_injection();
         model.allow_crowded = 0;
         over = model.over_slots;
@@ -1548,7 +1502,7 @@ module raglan_einj_tb;
         wait_state(BLOCK_ALIGNED, 8000, "alignment at AM_PERIOD 340");
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(340 + 40);
+        wait_core(2 * 340);
         check_counters(1, 0, 0);
 
         // the same offsets at four-way, ways 2 and 3 without errors
@@ -1557,7 +1511,7 @@ module raglan_einj_tb;
         reg_write(REG_SCHED_START, 32'h0202_0100);
         write_ctrl_quiet(32'h0000_0003);
         wait_active(2000);
-        wait_core(340 + 40);
+        wait_core(2 * 340);
         check_counters(1, 0, 0);
         read_all_registers();
 
@@ -1571,7 +1525,7 @@ module raglan_einj_tb;
             source[l].change_period(MIN_AM_PERIOD);
         wait_core(4);
         stall_all(0);
-        wait_core(3 * MIN_AM_PERIOD);
+        wait_core(4 * MIN_AM_PERIOD);
         reg_expect(REG_STATUS, 32'h7);
         reg_expect(REG_ERRORS, 32'h0);
         check_counters(1, 0, 0);
@@ -1679,7 +1633,7 @@ module raglan_einj_tb;
         reg_write(REG_SCHED_START, 32'h0);
         reg_expect(REG_CTRL, 32'h0);
         stall_all(0);
-        wait_core(300);
+        wait_core(400);
         reg_expect(REG_STATUS, 32'h1);
         reg_write(REG_SCHEDULE + 16'd200, 32'h1234_5678);
         reg_expect(REG_SCHEDULE + 16'd200, 32'h1234_5678);
@@ -1772,7 +1726,6 @@ module raglan_einj_tb;
     // frame written at cycle j of which a reset of the given kind starts
     task automatic reset_in_access(bit core, int j, logic [31:0] written, output ring_frame f);
         longint start;
-        finish_queued();
         f = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, written);
         f.custom     = 1;
         start        = ring_cycle + 3;
@@ -1841,17 +1794,6 @@ module raglan_einj_tb;
             handshakes++;
     endtask
 
-    // Ring cycles of an access at which a reset starts: every cycle, after
-    // an even and after an odd handshake count
-    function automatic void reset_cycles(ref int even [$], ref int odd [$]);
-        even.delete();
-        odd.delete();
-        for (int c = 0; c < 20; c++) begin
-            even.push_back(c);
-            odd.push_back(c);
-        end
-    endfunction
-
     task automatic test_core_reset();
         int          offsets [LANES];
         int          leads [LANES];
@@ -1860,10 +1802,6 @@ module raglan_einj_tb;
         logic [31:0] written;
         ring_frame   f;
         int          length_ns;
-        int          even_cycles [$];
-        int          odd_cycles [$];
-        int          cycles [$];
-        int          j;
 
         random_offsets(offsets);
         random_leads(30, leads);
@@ -1873,7 +1811,7 @@ module raglan_einj_tb;
         wait_state(BLOCK_ALIGNED, 6000, "alignment");
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(200);
+        wait_core(300);
 
         // mid-traffic, after an odd number of accesses ending with an ENABLE write
         handshake_parity(0);
@@ -1904,11 +1842,8 @@ module raglan_einj_tb;
         wait_state(BLOCK_ALIGNED, 6000, "relock after the idle core reset");
 
         // swept over every cycle of an access, after an even and an odd count
-        reset_cycles(even_cycles, odd_cycles);
-        for (int parity = 0; parity < 2; parity++) begin
-            cycles = parity ? odd_cycles : even_cycles;
-            foreach (cycles[k]) begin
-                j = cycles[k];
+        for (int parity = 0; parity < 2; parity++)
+            for (int j = 0; j < 20; j++) begin
                 handshake_parity(parity);
                 written = random.word() | 32'h1;
                 wait_markers_clear(10 * (j + 8), 30);
@@ -1929,17 +1864,16 @@ module raglan_einj_tb;
                     model.sched_start = value;
                 read_all_registers();
             end
-        end
         note("core reset sweep done");
 
         // pattern staging register returns to zero; rows at both ends of
         // every bank and the last schedule entry keep their contents
         for (int b = 0; b < 4; b++) begin
-            void'(queue_write(16'(REG_PATTERN + 512 * b + 2 * 255), random.word()));
-            void'(queue_write(16'(REG_PATTERN + 512 * b + 2 * 255 + 1), random.word()));
+            reg_write(16'(REG_PATTERN + 512 * b + 2 * 255), random.word());
+            reg_write(16'(REG_PATTERN + 512 * b + 2 * 255 + 1), random.word());
         end
-        void'(queue_write(REG_SCHEDULE + 16'd255, random.word()));
-        void'(queue_write(REG_PATTERN + 16'd400, 32'hDEAD_BEEF));
+        reg_write(REG_SCHEDULE + 16'd255, random.word());
+        reg_write(REG_PATTERN + 16'd400, 32'hDEAD_BEEF);
         wait_markers_clear(55, 30);
         core_reset_pulse();
         wait_ring(2);
@@ -1950,9 +1884,8 @@ module raglan_einj_tb;
 
         // both resets together from random starts, one with a frame in flight
         for (int trial = 0; trial < 3; trial++) begin
-            wait_core(100 + random.below(600));
+            wait_core(200 + random.below(2000));
             length_ns = 50 + random.below(50);
-            finish_queued();
             f = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, random.word());
             f.custom = 1;
             send_frame(f);
@@ -1978,7 +1911,7 @@ module raglan_einj_tb;
         wait_state(BLOCK_ALIGNED, 6000, "alignment after the resets");
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
-        wait_core(300);
+        wait_core(600);
         check_counters(1, 0, 0);
     endtask
 
@@ -1993,10 +1926,6 @@ module raglan_einj_tb;
         logic [31:0] written;
         logic [7:0]  status;
         ring_frame   f;
-        int          even_cycles [$];
-        int          odd_cycles [$];
-        int          cycles [$];
-        int          j;
 
         random_offsets(offsets);
         random_leads(30, leads);
@@ -2005,12 +1934,8 @@ module raglan_einj_tb;
         load_random_two_way(0);
         wait_state(BLOCK_ALIGNED, 6000, "alignment");
 
-        // swept over every cycle of an access, after an even and an odd count
-        reset_cycles(even_cycles, odd_cycles);
-        for (int parity = 0; parity < 2; parity++) begin
-            cycles = parity ? odd_cycles : even_cycles;
-            foreach (cycles[k]) begin
-                j = cycles[k];
+        for (int parity = 0; parity < 2; parity++)
+            for (int j = 0; j < 20; j++) begin
                 handshake_parity(parity);
                 previous  = model.sched_start;
                 written = random.word();
@@ -2031,7 +1956,6 @@ module raglan_einj_tb;
                     model.sched_start = value;
                 read_all_registers();
             end
-        end
         note("ring reset sweep done");
 
         // injection keeps running through ring resets
@@ -2066,7 +1990,6 @@ module raglan_einj_tb;
     // model is not told of the write.
     task automatic timed_write(logic [15:0] address, logic [31:0] data, output ring_frame f,
                                output longint reference);
-        finish_queued();
         f = new_frame(COMMAND_WRITE, ring_node_id, address, data);
         f.custom     = 1;
         f.not_before = ring_cycle + 2;
@@ -2195,10 +2118,10 @@ module raglan_einj_tb;
         wait_active(2000);
         wait_core(100);
 
-        counter_clear_sweep(-12, 0);
-        errors_write_sweep(-11, 0);
+        counter_clear_sweep(-24, 8);
+        errors_write_sweep(-16, 8);
         wait_active(2000);
-        wait_core(200);
+        wait_core(300);
         check_counters(1, 0, 0);
         read_all_registers();
     endtask
@@ -2228,7 +2151,6 @@ module raglan_einj_tb;
         logic [31:0] written;
         logic [31:0] value;
         logic [7:0]  status;
-        finish_queued();
         written = random.word();
         write_frame = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, written);
         write_frame.custom     = 1;
@@ -2282,66 +2204,66 @@ module raglan_einj_tb;
                            value, SPEC_NUM_SLOTS));
         reg_expect(REG_AM_PERIOD, 255);
         foreach (read_only[i]) begin
-            void'(queue_write(read_only[i], random.word()));
-            void'(queue_read(read_only[i]));
+            reg_write(read_only[i], random.word());
+            reg_read(read_only[i], value);
         end
         foreach (unmapped[i]) begin
-            void'(queue_write(unmapped[i], random.word()));
-            void'(queue_read(unmapped[i]));
+            reg_write(unmapped[i], random.word());
+            reg_read(unmapped[i], value);
         end
-        void'(queue_write(REG_CTRL, 32'h0000_0002));
+        reg_write(REG_CTRL, 32'h0000_0002);
         reg_expect(REG_CTRL, 32'h0000_0002);
-        void'(queue_write(REG_CTRL, 32'hFFFF_FFF0));
+        reg_write(REG_CTRL, 32'hFFFF_FFF0);
         reg_expect(REG_CTRL, 32'h0);
-        void'(queue_write(REG_AM_PERIOD, 254));
-        void'(queue_write(REG_AM_PERIOD, 0));
+        reg_write(REG_AM_PERIOD, 254);
+        reg_write(REG_AM_PERIOD, 0);
         reg_expect(REG_AM_PERIOD, 255);
-        void'(queue_write(REG_AM_PERIOD, 510));
+        reg_write(REG_AM_PERIOD, 510);
         reg_expect(REG_AM_PERIOD, 510);
-        void'(queue_write(REG_AM_PERIOD, 32'h0010_0000));
-        void'(queue_write(REG_AM_PERIOD, 32'hFFF0_00FE));
+        reg_write(REG_AM_PERIOD, 32'h0010_0000);
+        reg_write(REG_AM_PERIOD, 32'hFFF0_00FE);
         reg_expect(REG_AM_PERIOD, 510);
-        void'(queue_write(REG_AM_PERIOD, 32'h8010_0155));
+        reg_write(REG_AM_PERIOD, 32'h8010_0155);
         reg_expect(REG_AM_PERIOD, 32'h0000_0155);
-        void'(queue_write(REG_AM_PERIOD, 32'h000F_FFFF));
+        reg_write(REG_AM_PERIOD, 32'h000F_FFFF);
         reg_expect(REG_AM_PERIOD, 32'h000F_FFFF);
-        void'(queue_write(REG_AM_PERIOD, 255));
-        void'(queue_write(REG_SCHED_START, 32'hA5C3_3C5A));
+        reg_write(REG_AM_PERIOD, 255);
+        reg_write(REG_SCHED_START, 32'hA5C3_3C5A);
         reg_expect(REG_SCHED_START, 32'hA5C3_3C5A);
-        void'(queue_write(REG_ERRORS, 32'hFFFF_FFFF));
-        void'(queue_write(REG_MAX_LEAD, 32'h0));
-        void'(queue_write(REG_APPLIED, 32'h0));
-        void'(queue_write(REG_OVER_SLOTS, 32'h0));
-        void'(queue_write(REG_LATE, 32'h0));
+        reg_write(REG_ERRORS, 32'hFFFF_FFFF);
+        reg_write(REG_MAX_LEAD, 32'h0);
+        reg_write(REG_APPLIED, 32'h0);
+        reg_write(REG_OVER_SLOTS, 32'h0);
+        reg_write(REG_LATE, 32'h0);
         read_all_registers();
 
         // pattern rows: half 0 is staged until half 1 writes the row
-        void'(queue_write(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222));
-        void'(queue_write(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444));
+        reg_write(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222);
+        reg_write(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444);
         reg_expect(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222);
         reg_expect(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444);
-        void'(queue_write(REG_PATTERN + 512 * 2 + 2 * 10, 32'h5555_6666));
+        reg_write(REG_PATTERN + 512 * 2 + 2 * 10, 32'h5555_6666);
         reg_expect(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222);
-        void'(queue_write(REG_PATTERN + 512 * 3 + 2 * 255 + 1, 32'h7777_8888));
+        reg_write(REG_PATTERN + 512 * 3 + 2 * 255 + 1, 32'h7777_8888);
         reg_expect(REG_PATTERN + 512 * 3 + 2 * 255, 32'h5555_6666);
         reg_expect(REG_PATTERN + 512 * 3 + 2 * 255 + 1, 32'h7777_8888);
-        void'(queue_write(REG_SCHEDULE + 16'h00FF, 32'hFF00_1234));
+        reg_write(REG_SCHEDULE + 16'h00FF, 32'hFF00_1234);
         reg_expect(REG_SCHEDULE + 16'h00FF, 32'hFF00_1234);
-        void'(queue_write(REG_SCHEDULE + 16'h0000, 32'h0102_0304));
+        reg_write(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
         reg_expect(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
 
         // refusals while enabled (busy even though not aligned)
-        void'(queue_write(REG_CTRL, 32'h0000_0001));
+        reg_write(REG_CTRL, 32'h0000_0001);
         reg_expect(REG_STATUS, 32'h4);
-        void'(queue_write(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h0));
-        void'(queue_read(REG_PATTERN + 512 * 2 + 2 * 10));
-        void'(queue_write(REG_SCHEDULE + 16'h0000, 32'h0));
-        void'(queue_read(REG_SCHEDULE + 16'h0000));
-        void'(queue_write(REG_SCHED_START, 32'h0));
-        void'(queue_write(REG_CTRL, 32'h0000_0003));
-        void'(queue_write(REG_CTRL, 32'h0000_0002));
+        reg_write(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h0);
+        reg_read(REG_PATTERN + 512 * 2 + 2 * 10, value);
+        reg_write(REG_SCHEDULE + 16'h0000, 32'h0);
+        reg_read(REG_SCHEDULE + 16'h0000, value);
+        reg_write(REG_SCHED_START, 32'h0);
+        reg_write(REG_CTRL, 32'h0000_0003);
+        reg_write(REG_CTRL, 32'h0000_0002);
         reg_expect(REG_CTRL, 32'h0000_0001);
-        void'(queue_write(REG_CTRL, 32'h0000_0000));
+        reg_write(REG_CTRL, 32'h0000_0000);
         reg_expect(REG_STATUS, 32'h0);
         reg_expect(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444);
         reg_expect(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
@@ -2393,7 +2315,7 @@ module raglan_einj_tb;
         b = (a + 1 + random.below(LANES - 1)) % LANES;
         source[a].set_lane(source[b].pcs_lane);
         run_lanes(1);
-        wait_core(2 * MIN_AM_PERIOD + 250);
+        wait_core(3 * MIN_AM_PERIOD + 200);
         reg_expect(REG_LOCK, 32'h0000_FFFF);
         reg_expect(REG_ERRORS, 32'h2);
         reg_expect(REG_STATUS, 32'h0);
@@ -2443,8 +2365,7 @@ module raglan_einj_tb;
         ring_release_cycle      = -1;
         handshakes              = 0;
         next_row                = 0;
-        queued_last             = null;
-        watchdog_cycles         = 150000;
+        watchdog_cycles         = 400000;
         for (int i = 0; i < 256; i++) begin
             sent_valid[i]       = 0;
             sent_frame[i]       = null;
@@ -2482,7 +2403,6 @@ module raglan_einj_tb;
             default:      fail($sformatf("no run named %s", test_name));
         endcase
 
-        finish_queued();
         wait_core(40);
         $display("FIGURE cycles %0d", core_cycle);
         note($sformatf("%0d released words checked, %0d frames", words_checked, frame_count));
