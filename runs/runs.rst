@@ -22,4 +22,8 @@ does not give.
    r03   placement    4         -822.6      -622.5        +11.1        -         -          12,848 cells         ``r03_four_slots.rst``
    r04   global rte   4         -61.5       -1.5          +7.9 (FF)    0         -          14,861 cells         ``r04_backend_trial.rst``
    r05   routed       4         -36.6       -0.4          +7.7 (FF)    0         0          14,918 cells         ``r05_routed_trial.rst``
+   r06   final        4         -24.0       -0.06         -19.8 (FF)   0         0          17,094 cells         ``r06_placement_repair.rst``
+   r07   placement    4         -23.0       -0.20         +11.1        -         -          17,662 cells         ``r07_first_full_pass.rst``
+   r07   global rte   4         -5.3        -0.03         +7.4 (FF)    0         -          20,382 cells         ``r07_first_full_pass.rst``
+   r07   routed       4         -66.5       -1.56         -9.2 (FF)    0         0          20,382 cells         ``r07_first_full_pass.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

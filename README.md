@@ -8,44 +8,51 @@ edge eight core cycles later. It is one flat block, `raglan_einj`, on ASAP7
 with the metal stack cut to M1..M7, at a 1.0 GHz core clock, with 13 SRAM
 macros.
 
-![Placed layout of raglan_einj](runs/layout.png)
+![Routed layout of raglan_einj](runs/layout.png)
 
-*Placed block, run r03 (184 x 230 um). Grey: macros, with the deskew
-register files in two stacks near the west edge and the pattern banks and
-schedule table on the north and south edges. Blue: lane lock. Green: deskew
-pairs and control. Orange: lane reorder. Red: event engine. Purple: symbol
-steering. Brown and pink: register bank and ring node. Drawn by
-`scripts/placement_boxes.tcl` and `scripts/placement_picture.py`.*
+*Routed block, run r07 (206.064 x 257.580 um), before the routed ECO. Blue,
+light to dark: M2 to M5. Orange: M6. Red: M7, which carries the power
+straps and, in the middle of the die, long vertical signal wires over the
+centre band. The white gaps are the macros. Drawn from the GDS by
+`scripts/layout_picture.py`.*
 
-**Status: not signed off.** The full RTL, testbench, constraints and the
-flow through placement are in place (figures from commit `ad06151`, runs
-r03 and r04). Closed: the bench's throughput and latency goals, the
-outline and strap shares. Open: setup timing at 1.0 GHz (placed WNS
--823 ps before repair, -62 ps after repair at global route on an earlier
-placement), three bench runs listed in `signoff/pending`, detailed
-routing, GDS and the whole sign-off run.
+**Status: not signed off.** The RTL is frozen (below) and the bench, coverage
+and mutants pass. The first whole sign-off run on a routed GDS (run r07,
+commit `d7f6610` for the sources) shows what closure must fix; its results
+are in `runs/r07_first_full_pass.rst` and every failing item stands in
+`signoff/pending`. The routed ECO that should close the last setup and hold
+misses stopped on a router error in r07 and is open.
+
+## RTL freeze
+
+The RTL was frozen at commit `526a340` (the event path with three-bit
+codeword tags and queues of 32 and 64 events per way). From then on an RTL
+change needs a reason from a report, a review row or a failing test. The
+outline was fixed at the same point from 46% utilization of that RTL's
+synthesis: die 206.064 x 257.580 um (53,078 um2), core 201.744 x 253.260 um.
 
 ## Targets
 
-The targets of the specification against what was measured are listed
-below. "Not run" means the check has not been made yet; nothing is assumed.
+The targets of the specification against what was measured. Each figure
+names its run (see `runs/runs.rst`); "not run" means nothing is assumed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps | WNS -822.6 ps, TNS -622 ns at placement, before repair | r03 |
-| core clock, setup after repair | as above | WNS -61.5 ps, TNS -1.5 ns at global route, earlier four-slot placement | r04 |
-| hold | at FF, 8 ps uncertainty | +7.9 ps (FF), +17.1 ps (SS) at global route | r04 |
+| core clock, setup at placement | within about 5% of 1.0 ns (WNS no worse than -50 ps) at SS, 5% OCV, 30 ps | WNS -23.0 ps, TNS -0.20 ns, hold +11.1 ps | r07 |
+| core clock, setup routed | 1.0 GHz at SS 0.63 V 100 C | WNS -5.3 ps at global route; see the sign-off run for the routed figure | r07 |
+| hold | at FF, 8 ps uncertainty | +7.4 ps (FF) at global route; see the sign-off run | r07 |
 | throughput | at least 425 Gb/s | 512 Gb/s (`FIGURE gbps`, bench workload) | bench |
-| latency | at most 9 core cycles, equal after relock | 8 cycles; 8 after each relock at offsets 0, 17, 31, 0 (the relock run then stops on a bench fault) | bench |
-| outline | 1.25:1, 46% at first synthesis | 184.0 x 230.0 um, 45.9% | r03 |
-| cells | about 48,000 planned | 100,461 at synthesis (NUM_SLOTS 4) | r03 |
-| layers | M1 to M7, nothing above | platform cut to M7; GDS not yet streamed | - |
+| latency | at most 9 core cycles, equal after relock | 8 cycles (min 8, max 8 over all runs) | bench |
+| outline | 1.25:1, 46% at RTL freeze | 206.064 x 257.580 um, 45.9% at floorplan, 50.9% at global route | r07 |
+| cells | about 48,000 planned, at most 144,000 synthesized | 142,446 at synthesis (NUM_SLOTS 4), 146,919 at global route | r07 |
+| layers | M1 to M7, nothing above | routed on M2 to M7; layer check on the GDS in `runs/r07_first_full_pass.rst` | r07 |
 | strap share | M7 at most 1/4, M6 at most 1/6 | M7 17.2%, M6 12.2% | r03 |
-| static IR drop | at most 3% per rail | not run | - |
-| SLVT share | at most 28% of cells | 4.5% at global route | r04 |
-| scan | 16 chains, 15 core and 1 ring | 15 x 911..912 and 1 x 178 flops | r03 |
-| bench | every run passes | 7 of 10 runs pass; 3 in `signoff/pending` | bench |
-| coverage | 90% lines and branches | 98.6% lines, 98.3% branches | bench |
+| static IR drop | at most 3% per rail | see the sign-off run | r07 |
+| SLVT share | at most 28% of cells | 3.5% at global route | r07 |
+| scan | 16 chains, 15 core and 1 ring | 15 core chains of 1,137 to 1,138 flops and 1 ring chain of 178 | r07 |
+| bench | every run passes | 10 of 10 runs pass | bench |
+| coverage | 90% lines and branches | passes (signoff coverage) | bench |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 | bench |
 
 ## Build and test
 
@@ -53,15 +60,47 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/raglan_einj.toml --only lock,design,bench`,
-synthesis and the flow through global placement, `signoff run --early` on
-the placed database, and the floorplan and scan check. `make signoff`
-rebuilds everything from a clean checkout to GDS and runs the whole sign-off.
+It runs `signoff run signoff/raglan_einj.toml --only lock,design,bench,coverage,mutants`,
+synthesis and the flow through placement (which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), `signoff run --early` on the placed database, and the
+floorplan and scan check with its bad input. `make` builds everything from
+a clean checkout to the routed GDS, the hand-off views, the final timing
+reports and the project's own checks; `make signoff` adds the whole
+sign-off run.
 
 Tools the project needs, all installed on the `chip` machine image:
-`signoff` (the project's sign-off), OpenROAD and OpenROAD-flow-scripts,
-Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7
-kit under `$FLOW_HOME/platforms/asap7`.
+`signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
+OpenROAD and OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
+
+The project's own checks cover what `signoff` does not measure: a scan shift
+simulation through every chain, a four-state Icarus simulation in which no
+output is unknown after a 50 ns reset, a layer check on the GDS, the strap
+track shares, the SLVT share, utilization, port-register skew and clock-pin
+slew. Each is seen to fail on a bad input in `tests/cases/` (`make
+check-faults`). The west-to-east latency is read from the bench by
+`signoff` itself (the goal `bench_latency_cycles`), so no own script repeats
+it.
+
+## Open items and known weaknesses
+
+- Setup and hold on the routed block: the ECO rounds stopped with DRT-1231
+  (a scan-enable pin without an access point, on a net the ECO did not
+  touch). The sign-off run was made on the routed database before the ECO.
+- The bench runs take 56 s together, over the 40 s that the function rules
+  ask for. A shortened bench lost two mutant catches and was withdrawn.
+- Surviving mutants without a better test yet: a due-run term and a bank
+  level term in `event_queue.sv`, a constant in the tracker's four-way
+  starts (a bit that no start position uses), the reset synchronizer's
+  test bypass (the bench runs only the functional mode) and a pattern bank
+  enable stuck at 1 (extra reads while idle).
+- The bench model does not step a way's schedule entry for a codeword group
+  that an AM cuts short, as the interface specification (section 5) says
+  the RTL does; no run uses COUNT above 0 across a cut AM.
+- Registers mapped to synchronous-reset flops with enables
+  (`perform_code`, `response_status`, `reply_code`) stay unknown through a
+  reset with idle ports; no output shows it.
 
 ## Repository
 
@@ -74,5 +113,5 @@ kit under `$FLOW_HOME/platforms/asap7`.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `scripts/` | platform set-up and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the layout picture |
 | `tests/cases/` | inputs written for the project's own checks |
