@@ -16,12 +16,17 @@ straps and, in the middle of the die, long vertical signal wires over the
 centre band. The white gaps are the macros. Drawn from the GDS by
 `scripts/layout_picture.py`.*
 
-**Status: not signed off.** The RTL is frozen (below) and the bench, coverage
-and mutants pass. The first whole sign-off run on a routed GDS (run r07,
-commit `d7f6610` for the sources) shows what closure must fix; its results
-are in `runs/r07_first_full_pass.rst` and every failing item stands in
-`signoff/pending`. The routed ECO that should close the last setup and hold
-misses stopped on a router error in r07 and is open.
+**Status: not signed off.** The RTL is frozen (below); the bench, coverage
+and mutants pass (CI, commit `d7f6610`). The first whole sign-off run on a
+routed GDS (run r07, layout made from the routed database before the ECO)
+passes lock, size, design, structure, equiv, rtl, placement, grid, LVS, DRC,
+parasitics, corners and crossings, and fails setup (-66.5 ps at SS, 163
+endpoints), hold (-9.2 ps at FF, 77 endpoints) and slew (up to 0.3648 ns
+against 0.32 ns). Its record is `runs/r07_first_full_pass.rst`, and every
+failing item stands in `signoff/pending`. The routed ECO that should close
+those misses stopped on a router error (DRT-1231) and is open, so `make`
+does not yet reach the GDS; power and IR drop had not reported when these
+figures were written.
 
 ## RTL freeze
 
@@ -39,15 +44,15 @@ names its run (see `runs/runs.rst`); "not run" means nothing is assumed.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at placement | within about 5% of 1.0 ns (WNS no worse than -50 ps) at SS, 5% OCV, 30 ps | WNS -23.0 ps, TNS -0.20 ns, hold +11.1 ps | r07 |
-| core clock, setup routed | 1.0 GHz at SS 0.63 V 100 C | WNS -5.3 ps at global route; see the sign-off run for the routed figure | r07 |
-| hold | at FF, 8 ps uncertainty | +7.4 ps (FF) at global route; see the sign-off run | r07 |
+| core clock, setup routed | 1.0 GHz at SS 0.63 V 100 C | WNS -5.3 ps at global route; -66.5 ps routed before the ECO (sign-off, 163 endpoints) | r07 |
+| hold | at FF, 8 ps uncertainty | +7.4 ps (FF) at global route; -9.2 ps routed before the ECO (sign-off) | r07 |
 | throughput | at least 425 Gb/s | 512 Gb/s (`FIGURE gbps`, bench workload) | bench |
 | latency | at most 9 core cycles, equal after relock | 8 cycles (min 8, max 8 over all runs) | bench |
-| outline | 1.25:1, 46% at RTL freeze | 206.064 x 257.580 um, 45.9% at floorplan, 50.9% at global route | r07 |
+| outline | 1.25:1, 46% at RTL freeze | 206.064 x 257.580 um, 45.9% at floorplan, 48.0% placed (own check fails, listed), 50.9% at global route | r07 |
 | cells | about 48,000 planned, at most 144,000 synthesized | 142,446 at synthesis (NUM_SLOTS 4), 146,919 at global route | r07 |
-| layers | M1 to M7, nothing above | routed on M2 to M7; layer check on the GDS in `runs/r07_first_full_pass.rst` | r07 |
-| strap share | M7 at most 1/4, M6 at most 1/6 | M7 17.2%, M6 12.2% | r03 |
-| static IR drop | at most 3% per rail | see the sign-off run | r07 |
+| layers | M1 to M7, nothing above | routed on M2 to M7; nothing above M7 in the GDS (own layer check) | r07 |
+| strap share | M7 at most 1/4, M6 at most 1/6 | M7 17.1%, M6 12.2% | r07 |
+| static IR drop | at most 3% per rail | not reported yet (sign-off run still running at the landing) | - |
 | SLVT share | at most 28% of cells | 3.5% at global route | r07 |
 | scan | 16 chains, 15 core and 1 ring | 15 core chains of 1,137 to 1,138 flops and 1 ring chain of 178 | r07 |
 | bench | every run passes | 10 of 10 runs pass | bench |
