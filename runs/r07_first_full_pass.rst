@@ -68,7 +68,7 @@ withdrawn, so its function results (bench, coverage, gatesim, mutants)
 belong to that bench. On it, mutants caught 25 of 30 where 26 are needed;
 the committed full-length bench catches 26 of 30 and 19 of 20 (CI's
 function part, commit ``d7f6610``). The results read when this record was
-written are below; power, ir, clocks, macros, routing, sdc, constrained,
+written are below; ir, clocks, macros, routing, sdc, constrained,
 exceptions and goals had not reported yet.
 
 .. table:: Table 2. Whole sign-off run on the r07 layout
@@ -93,6 +93,7 @@ exceptions and goals had not reported yet.
    parasitics    pass     3 of 3
    corners       pass     11 of 11
    crossings     pass     7 of 7
+   power         pass     4 of 4, macro power from the specification's figures
    slack         fail     setup -66.5 ps (func, SS), 163 endpoints, 1.56 ns in all
    slack         fail     hold -9.2 ps (FF, both modes), 76 and 77 endpoints
    slack         fail     hold -3.4 ps (TT, both modes), in_valid[0] into lane 0

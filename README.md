@@ -25,8 +25,8 @@ endpoints), hold (-9.2 ps at FF, 77 endpoints) and slew (up to 0.3648 ns
 against 0.32 ns). Its record is `runs/r07_first_full_pass.rst`, and every
 failing item stands in `signoff/pending`. The routed ECO that should close
 those misses stopped on a router error (DRT-1231) and is open, so `make`
-does not yet reach the GDS; power and IR drop had not reported when these
-figures were written.
+does not yet reach the GDS. Power passed; IR drop, clocks and routing had
+not reported when these figures were written.
 
 ## RTL freeze
 
