@@ -234,7 +234,9 @@ set from that word on.
 
 Clearing CTRL.ENABLE stops injection at the end of the current codeword group,
 which is the group of the first symbol that starts in the next word to be
-processed. The events of that group are applied in full, with their carries
+processed. When that word is an AM word that cuts a group short, the cut
+group is the last one, and group 0 of the new AM period receives no events.
+The events of the last group are applied in full, with their carries
 into the two words that follow it. STATUS.BUSY stays set until the second
 word released after the group's last word, and the tables cannot be accessed
 until then. The last codeword group of a run is therefore complete and

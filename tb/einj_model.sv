@@ -960,6 +960,7 @@ package einj_model;
         function logic [511:0] inject(align_context x, longint word, logic [511:0] data, bit is_shadow, bit am);
             longint       offset_word;
             int           groups;
+            bit           cut_short;
             int           group;
             int           lanes_per_way;
             int           due_offset;
@@ -995,8 +996,10 @@ package einj_model;
                 groups        = (x.period * 32) / (340 * x.way_count);
                 if ((x.period * 32) % (340 * x.way_count) != 0 && !allow_cut_groups)
                     problem($sformatf("AM_PERIOD %0d is not a whole number of codeword groups", x.period));
+                cut_short     = (x.period * 32) % (340 * x.way_count) != 0;
                 group = (32 * offset_word + 340 * x.way_count - 1) / (340 * x.way_count);
-                if (group < groups && 340 * x.way_count * group <= 32 * offset_word + 31 &&
+                if ((group < groups || (group == groups && cut_short)) &&
+                    340 * x.way_count * group <= 32 * offset_word + 31 &&
                     !(x.stopping && (x.period_index > x.stop_period ||
                       (x.period_index == x.stop_period && group > x.stop_group)))) begin
                     for (int w = 0; w < x.way_count; w++) begin
@@ -1006,6 +1009,10 @@ package einj_model;
                             item.way       = w;
                             item.lane      = x.way_count * (item.position % lanes_per_way) + w;
                             item.bit_start = 340 * x.way_count * group + 10 * (item.position / lanes_per_way);
+                            // the group that the next AM cuts short keeps only
+                            // the events due before that AM word
+                            if (group == groups && item.bit_start / 32 >= x.period)
+                                continue;
                             due_offset     = item.bit_start / 32 - int'(offset_word);
                             x.bucket[(word + due_offset) % RING_SLOTS].push_back(item);
                             if (!is_shadow)

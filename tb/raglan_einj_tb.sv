@@ -27,6 +27,7 @@ module raglan_einj_tb;
     logic [7:0]   ring_out_data;
     logic         ring_out_valid;
     logic [2:0]   ring_node_id   = '0;
+    logic         test_mode      = 1'b0;
     logic [15:0]  scan_out;
 
     raglan_einj dut (
@@ -44,7 +45,7 @@ module raglan_einj_tb;
         .ring_out_valid (ring_out_valid),
         .ring_node_id   (ring_node_id),
         .scan_en        (1'b0),
-        .test_mode      (1'b0),
+        .test_mode      (test_mode),
         .scan_in        (16'h0000),
         .scan_out       (scan_out)
     );
@@ -197,7 +198,7 @@ module raglan_einj_tb;
         end
         if (e.window && cut_window == e.window_id && !new_match && old_match)
             fail($sformatf("east pins went back to the old state:%s", lane_differences(e.data, e.valid)));
-        if (scan_out !== 16'h0000)
+        if (!test_mode && scan_out !== 16'h0000)
             fail($sformatf("scan_out %04h while test_mode is low", scan_out));
         if ($isunknown(out_valid))
             fail($sformatf("out_valid %04h is unknown", out_valid));
@@ -1475,6 +1476,11 @@ module raglan_einj_tb;
         logic [9:0]  values [$];
         int          row_zero;
         int          row_one;
+        int          row_sweep;
+        longint      cut_word;
+        longint      seen_start;
+        logic [31:0] value;
+        ring_frame   f;
 
         random_offsets(offsets);
         random_leads(60, leads);
@@ -1565,6 +1571,72 @@ module raglan_einj_tb;
         check_counters(1, 0, -1);
         reg_expect(REG_STATUS, 32'h7);
         reg_expect(REG_ERRORS, 32'h0);
+
+        // Disable swept over the release of an AM word that cuts a group
+        // short, from late to early, because the cycle in which the core
+        // sees a write is not stated. Way 0 starts group 0 after that AM at
+        // queue place 22. A disable seen from the AM word on ends the run
+        // after group 0, and the block ends it at the cut when the disable
+        // is seen before, so group 0 must arrive whole or not at all. The
+        // sweep ends at the first try without it, and the try before that
+        // met the AM word.
+        stop_injection();
+        clear_counters();
+        values = '{10'h2C1, 10'h0B7, 10'h35A, 10'h1E4, 10'h0F9, 10'h3A6, 10'h14D, 10'h272, 10'h09E};
+        add_pattern('{16, 100, 200, 300, 350, 400, 450, 500, 540}, values, row_sweep);
+        load_schedule(30, row_sweep, 0, 6, 31);
+        load_schedule(31, 0, 1, 1, 30);
+        load_schedule(32, 0, 1, 0, 32);
+        reg_write(REG_SCHED_START, 32'h2020_201E);
+        model.loose_begin();
+        model.counts_open = 1;
+        write_ctrl_quiet(32'h0000_0003);
+        for (int k = -6; k <= 12; k++) begin
+            wait_active(3 * MIN_AM_PERIOD);
+            cut_word = model.current.period_base + model.current.period;
+            while (model.current.released != cut_word)
+                @(core_done);
+            stall_all(1);
+            f = new_frame(COMMAND_WRITE, ring_node_id, REG_CTRL, 32'h0000_0002);
+            f.not_before = ring_cycle + 2;
+            send_frame(f);
+            while (f.start < 0)
+                @(ring_done);
+            while (core_cycle < core_at_ring[f.start % 256] + 90 + k)
+                @(core_done);
+            stall_all(0);
+            while (model.current.released <= cut_word)
+                @(core_done);
+            wait_core(LATENCY + 1);
+            seen_start = model.loose_applied;
+            finish_frame(f);
+            while (model.current.released < cut_word + 50)
+                @(core_done);
+            wait_core(LATENCY + 4);
+            note($sformatf("disable at offset %0d: %0d events of group 0 seen", k, model.loose_applied - seen_start));
+            if (model.loose_applied == seen_start) begin
+                if (k == -6)
+                    fail("disable sweep began after the AM word");
+                break;
+            end
+            if (model.loose_applied - seen_start != 9)
+                fail($sformatf("disable at offset %0d: %0d events of group 0 seen, expected none or 9",
+                               k, model.loose_applied - seen_start));
+            if (k == 12)
+                fail("disable sweep never reached the word before the AM word");
+            write_ctrl_quiet(32'h0000_0003);
+        end
+        stop_injection();
+        model.loose = 0;
+        reg_read(REG_APPLIED, value);
+        if (value != model.loose_applied)
+            fail($sformatf("APPLIED %0d, but %0d events seen whole at the east pins", value, model.loose_applied));
+        reg_expect(REG_OVER_SLOTS, 32'h0);
+        model.counts_open = 0;
+        clear_counters();
+        model.applied       = 0;
+        model.applied_extra = 0;
+        model.applied_short = 0;
     endtask
 
     // ========================================================================
@@ -1584,6 +1656,7 @@ module raglan_einj_tb;
         int          row_dense;
         int          row_carry;
         int          row_other;
+        int          row_three;
 
         random_offsets(offsets);
         last = random.below(LANES);
@@ -1718,6 +1791,25 @@ module raglan_einj_tb;
         wait_active(2000);
         wait_core(MIN_AM_PERIOD);
         check_counters(1, 0, 0);
+
+        // Disable seen in a pause just before the first events of a run:
+        // three due events of way 0 in word 8, at the head of its queue
+        stop_injection();
+        clear_counters();
+        load_list('{208, 209, 210}, row_three);
+        load_schedule(7, row_three, 0, 0, 7);
+        reg_write(REG_SCHED_START, 32'h0000_0507);
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        target = model.current.period_base + 8;
+        while (model.current.released != target)
+            @(core_done);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_CTRL, 32'h0);
+        stall_all(0);
+        wait_core(100);
+        check_counters(3, 0, 0);
     endtask
 
     // ========================================================================
@@ -1913,6 +2005,20 @@ module raglan_einj_tb;
         wait_active(2000);
         wait_core(600);
         check_counters(1, 0, 0);
+
+        // Test mode with scan shift off bypasses the reset synchronizers
+        // and leaves the function unchanged, a core reset included
+        test_mode = 1'b1;
+        wait_core(100);
+        reg_expect(REG_STATUS, 32'h7);
+        wait_markers_clear(55, 30);
+        core_reset_pulse();
+        first_read(REG_CTRL, value, status);
+        if (status != STATUS_OK || value != 32'h0)
+            fail($sformatf("first access after a core reset in test mode: status %02h CTRL %08h", status, value));
+        wait_state(BLOCK_ALIGNED, 6000, "relock after a core reset in test mode");
+        reg_expect(REG_LOCK, 32'h0000_FFFF);
+        test_mode = 1'b0;
     endtask
 
     // ========================================================================
