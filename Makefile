@@ -34,7 +34,7 @@ STAGE = mkdir -p $(FLOW_BUILD)/logs && \
         $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)$(2).log
 
 .PHONY: all signoff platform synth floorplan place feed-points check-feed-points check-floorplan \
-        check-floorplan-faults ci-function ci-flow early ci clean-flow
+        check-floorplan-faults ci-function prove-tracker ci-flow early ci clean-flow
 
 # Everything from the RTL to the routed GDS, the hand-off views, the final
 # timing reports and the project's own checks.
@@ -149,8 +149,14 @@ check-floorplan-faults: $(FLOW_BUILD)/3_4_place.odb
 # Continuous integration
 # ============================================================================
 
-ci-function:
+ci-function: prove-tracker
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+
+# The tracker's start offsets stay even, so a mutant of bit 0 of an offset
+# constant is unobservable. The odd property is the bad input and must fail.
+prove-tracker:
+	scripts/prove_tracker_parity.sh $(BUILD)/proof/tracker_parity 0
+	! scripts/prove_tracker_parity.sh $(BUILD)/proof/tracker_parity_bad 1
 
 ci-flow: platform synth floorplan place check-floorplan check-floorplan-faults
 
