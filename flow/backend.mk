@@ -50,11 +50,27 @@ $(FLOW_BUILD)/%_ss.spef: flow/handoff.tcl $(FLOW_BUILD)/%.odb
 	    HANDOFF_STEM=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/spef_$*.log
 
-$(FLOW_BUILD)/5_3_eco_func.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_2_route_ss.spef
+# Repair and global route first; the detailed route retries on DRT-1231.
+ECO_ROUTE = mkdir -p $(FLOW_BUILD)/logs && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+            OPENROAD="$(OPENROAD)" flow/eco_route.sh $(1)
+
+$(FLOW_BUILD)/5_3_eco_func_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_2_route_ss.spef
 	$(call STAGE,eco,func)
 
-$(FLOW_BUILD)/5_3_eco.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_3_eco_func_ss.spef constraints/shift.sdc
+$(FLOW_BUILD)/5_3_eco_func.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_func_grt.odb
+	$(call ECO_ROUTE,5_3_eco_func)
+
+$(FLOW_BUILD)/5_3_eco_shift_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_3_eco_func_ss.spef constraints/shift.sdc
 	$(call STAGE,eco,shift)
+
+$(FLOW_BUILD)/5_3_eco_shift.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_shift_grt.odb
+	$(call ECO_ROUTE,5_3_eco_shift)
+
+$(FLOW_BUILD)/5_3_eco_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_3_eco_shift_ss.spef
+	$(call STAGE,eco,close)
+
+$(FLOW_BUILD)/5_3_eco.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_grt.odb
+	$(call ECO_ROUTE,5_3_eco)
 
 # ============================================================================
 # Final database, DEF, netlist and stream

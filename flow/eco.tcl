@@ -13,21 +13,26 @@ set tns_share    100
 # only clear the last few slew misses, and hold keeps 20 ps in hand.
 set slew_margin  3
 set cap_margin   3
-set hold_margin  [expr {$mode eq "func" ? 20 : 15}]
+set setup_margin 0
+set hold_margin  [dict get {func 20 shift 15 close 10} $mode]
 
 # The functional round repairs slew, setup and hold. The shift round then
 # repairs the hold of the scan paths, which only the shift SDC times, on a
-# fresh extraction of the functional result.
+# fresh extraction of the functional result. A full reroute after the first
+# round moved setup by about 30 ps, so a closing round repairs the
+# functional mode once more on the extraction of the shift round's result,
+# with setup margin for the wires of new cells.
 switch $mode {
-    func    { set input 5_2_route;    set output 5_3_eco_func }
-    shift   { set input 5_3_eco_func; set output 5_3_eco }
+    func    { set input 5_2_route;     set output 5_3_eco_func;  set sdc func }
+    shift   { set input 5_3_eco_func;  set output 5_3_eco_shift; set sdc shift }
+    close   { set input 5_3_eco_shift; set output 5_3_eco;       set sdc func; set setup_margin 10 }
     default { error "unknown mode $mode" }
 }
 
 # Parasitics come from an extraction of the routed database in a session
 # of its own, since extraction drops the router's patches.
 set ::clock_tree_built 1
-read_backend_stage $input $mode spef:$build/${input}_CORNER.spef
+read_backend_stage $input $sdc spef:$build/${input}_CORNER.spef
 set_dont_use $dont_use
 set block [ord::get_db_block]
 report_stage ${output}_before
@@ -60,9 +65,20 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
+    # The resizer skips nets held by case analysis, so the test_mode and
+    # scan_en nets kept the slew that sign-off's limit check flags (362 ps
+    # on the test_mode net to the reset synchronizers). The closing round
+    # releases them for the electrical repair only.
+    set test_ports [get_ports {scan_en test_mode}]
+    if {$mode eq "close"} {
+        unset_case_analysis $test_ports
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-    repair_timing -setup -repair_tns $tns_share -verbose
+    if {$mode eq "close"} {
+        set_case_analysis 0 $test_ports
+    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -verbose
 }
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -76,6 +92,14 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# New cells keep a site clear on each side. A buffer that abuts a scan
+# flop left the flop's SE pin without an access point in the ECO's pin
+# access (DRT-1231).
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        set_placement_padding -instances [$inst getName] -left 1 -right 1
+    }
+}
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
@@ -86,7 +110,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # ============================================================================
-# Reroute what changed
+# Global route of what changed
 # ============================================================================
 
 set changed 0
@@ -100,15 +124,7 @@ dict for {name pins} [net_signatures] {
 }
 puts "nets rerouted by the ECO: $changed"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_${output}.rpt
-if {$changed} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    detailed_route \
-        -output_drc           $report_dir/drc_${output}.rpt \
-        -verbose              1
-}
-if {![design_is_routed]} {
-    save_stage ${output}_failed
-    error "nets are left unrouted after the ECO"
-}
 
-save_stage $output
+# Detailed routing runs in a session of its own (eco_route.tcl), so that a
+# router error can be retried on a clean database.
+save_stage ${output}_grt
