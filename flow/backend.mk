@@ -201,8 +201,10 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/utilization_outline.tcl,check_utilization.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_MODE=func CHECK_CORNER=slow \
 	    CHECK_EDIT=tests/cases/port_skew_late_clock.tcl,check_port_skew.tcl))
+	grep -q '^FAIL: core_clk port register gen_lane' $(CASES)/port_skew_func_slow.txt
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_MODE=func CHECK_CORNER=slow \
 	    CHECK_SDC=tests/cases/clock_slew_limit.sdc,check_clock_slew.tcl))
+	grep -q '^FAIL: .* slew .* ps over' $(CASES)/clock_slew_func_slow.txt
 	grep -l FAIL $(CASES)/*.txt
 	@echo "every check fails on its broken case"
 

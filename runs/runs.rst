@@ -17,13 +17,15 @@ does not give.
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
    run   stage        slots     WNS (ps)    TNS (ns)      hold (ps)    overflow  DRC        area (um2)           record
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
-   r01   placement    8         -1156.2     -1303.5       +11.1        -         -          16,688 cells         ``r01_first_synthesis.rst``
-   r02   placement    8         -1172.0     -1471.9       +11.1        -         -          14,812 cells         ``r02_buffers_stripped.rst``
-   r03   placement    4         -822.6      -622.5        +11.1        -         -          12,848 cells         ``r03_four_slots.rst``
-   r04   global rte   4         -61.5       -1.5          +7.9 (FF)    0         -          14,861 cells         ``r04_backend_trial.rst``
-   r05   routed       4         -36.6       -0.4          +7.7 (FF)    0         0          14,918 cells         ``r05_routed_trial.rst``
-   r06   final        4         -24.0       -0.06         -19.8 (FF)   0         0          17,094 cells         ``r06_placement_repair.rst``
-   r07   placement    4         -23.0       -0.20         +11.1        -         -          17,662 cells         ``r07_first_full_pass.rst``
-   r07   global rte   4         -5.3        -0.03         +7.4 (FF)    0         -          20,382 cells         ``r07_first_full_pass.rst``
-   r07   routed       4         -66.5       -1.56         -9.2 (FF)    0         0          20,382 cells         ``r07_first_full_pass.rst``
+   r01   placement    8         -1156.2     -1303.5       +11.1        -         -          16,688               ``r01_first_synthesis.rst``
+   r02   placement    8         -1172.0     -1471.9       +11.1        -         -          14,812               ``r02_buffers_stripped.rst``
+   r03   placement    4         -822.6      -622.5        +11.1        -         -          12,848               ``r03_four_slots.rst``
+   r04   global rte   4         -61.5       -1.5          +7.9 (FF)    0         -          14,861               ``r04_backend_trial.rst``
+   r05   routed       4         -36.6       -0.4          +7.7 (FF)    0         0          14,918               ``r05_routed_trial.rst``
+   r06   final        4         -24.0       -0.06         -19.8 (FF)   0         0          17,094               ``r06_placement_repair.rst``
+   r07   placement    4         -23.0       -0.20         +11.1        -         -          17,662               ``r07_first_full_pass.rst``
+   r07   global rte   4         -5.3        -0.03         +7.4 (FF)    0         -          20,382               ``r07_first_full_pass.rst``
+   r07   routed       4         -66.5       -1.56         -9.2 (FF)    0         0          20,382               ``r07_first_full_pass.rst``
+   r08   ECO 1        4         -31.5       -0.70         -18.4 (FF)   -         0          20,448               ``r08_routed_eco.rst``
+   r08   final        4         -36.0       -0.59         +7.4 (FF)    -         0          20,457               ``r08_routed_eco.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

@@ -25,8 +25,9 @@ set test_controls [get_ports {scan_en test_mode}]
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
+set control_names [lmap port $test_controls {get_full_name $port}]
 set inputs [lmap port [all_inputs] {
-    expr {[lsearch -exact [get_full_name $test_controls] [get_full_name $port]] < 0 ? $port : [continue]}
+    expr {[get_full_name $port] ni $control_names ? $port : [continue]}
 }]
 
 # Clock pin of the register that a data pin belongs to.

@@ -10,23 +10,22 @@ macros.
 
 ![Routed layout of raglan_einj](runs/layout.png)
 
-*Routed block, run r07 (206.064 x 257.580 um), before the routed ECO. Blue,
-light to dark: M2 to M5. Orange: M6. Red: M7, which carries the power
+*Routed block, run r08 (206.064 x 257.580 um), after the three ECO rounds.
+Blue, light to dark: M2 to M5. Orange: M6. Red: M7, which carries the power
 straps and, in the middle of the die, long vertical signal wires over the
 centre band. The white gaps are the macros. Drawn from the GDS by
 `scripts/layout_picture.py`.*
 
-**Status: not signed off.** The RTL is frozen (below); the bench, coverage
-and mutants pass (CI, commit `d7f6610`). The first whole sign-off run on a
-routed GDS (run r07, layout made from the routed database before the ECO)
-passes lock, size, design, structure, equiv, rtl, placement, grid, LVS, DRC,
-parasitics, corners and crossings, and fails setup (-66.5 ps at SS, 163
-endpoints), hold (-9.2 ps at FF, 77 endpoints) and slew (up to 0.3648 ns
-against 0.32 ns). Its record is `runs/r07_first_full_pass.rst`, and every
-failing item stands in `signoff/pending`. The routed ECO that should close
-those misses stopped on a router error (DRT-1231) and is open, so `make`
-does not yet reach the GDS. Power passed; IR drop, clocks and routing had
-not reported when these figures were written.
+**Status: not signed off.** The RTL is frozen (below). `make` builds the
+whole chain to the routed GDS, the hand-off views and the own checks. The
+whole sign-off run on that layout (run r08, flow of commit `e70b895`,
+bench of commit `78975eb`) fails two checks: setup at SS in the functional
+mode (-36.0 ps, 33 endpoints, 0.59 ns in all) and static IR drop (3.673%
+on VSS and 3.344% on VDD against 3%). Hold, slew, LVS, DRC, grid,
+crossings, power, the bench, coverage, gate simulation and mutants pass.
+The record is `runs/r08_routed_eco.rst`, and every failing item stands in
+`signoff/pending`. Figures in this file come from commit `e70b895` unless
+a row names another run.
 
 ## RTL freeze
 
@@ -44,20 +43,20 @@ names its run (see `runs/runs.rst`); "not run" means nothing is assumed.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at placement | within about 5% of 1.0 ns (WNS no worse than -50 ps) at SS, 5% OCV, 30 ps | WNS -23.0 ps, TNS -0.20 ns, hold +11.1 ps | r07 |
-| core clock, setup routed | 1.0 GHz at SS 0.63 V 100 C | WNS -5.3 ps at global route; -66.5 ps routed before the ECO (sign-off, 163 endpoints) | r07 |
-| hold | at FF, 8 ps uncertainty | +7.4 ps (FF) at global route; -9.2 ps routed before the ECO (sign-off) | r07 |
+| core clock, setup routed | 1.0 GHz at SS 0.63 V 100 C | WNS -36.0 ps, TNS -0.59 ns, 33 of 35,514 endpoints (sign-off, func, SS); -66.5 ps before the ECO | r08 |
+| hold | at FF, 8 ps uncertainty | passes in both modes at SS, TT and FF (sign-off); project STA +7.4 ps func, +6.7 ps shift at FF | r08 |
 | throughput | at least 425 Gb/s | 512 Gb/s (`FIGURE gbps`, bench workload) | bench |
 | latency | at most 9 core cycles, equal after relock | 8 cycles (min 8, max 8 over all runs) | bench |
-| outline | 1.25:1, 46% at RTL freeze | 206.064 x 257.580 um, 45.9% at floorplan, 48.0% placed (own check fails, listed), 50.9% at global route | r07 |
-| cells | about 48,000 planned, at most 144,000 synthesized | 142,446 at synthesis (NUM_SLOTS 4), 146,919 at global route | r07 |
-| layers | M1 to M7, nothing above | routed on M2 to M7; nothing above M7 in the GDS (own layer check) | r07 |
-| strap share | M7 at most 1/4, M6 at most 1/6 | M7 17.1%, M6 12.2% | r07 |
-| static IR drop | at most 3% per rail | not reported yet (sign-off run still running at the landing) | - |
-| SLVT share | at most 28% of cells | 3.5% at global route | r07 |
-| scan | 16 chains, 15 core and 1 ring | 15 core chains of 1,137 to 1,138 flops and 1 ring chain of 178 | r07 |
-| bench | every run passes | 10 of 10 runs pass | bench |
+| outline | 1.25:1, 46% at RTL freeze | 206.064 x 257.580 um, 45.9% at floorplan, 48.0% placed (own check fails, listed), 51.1% routed | r08 |
+| cells | about 48,000 planned, at most 144,000 synthesized | 142,446 at synthesis (NUM_SLOTS 4), 147,638 routed | r08 |
+| layers | M1 to M7, nothing above | routed on M2 to M7; nothing above M7 in the GDS (own layer check) | r08 |
+| strap share | M7 at most 1/4, M6 at most 1/6 | M7 17.1%, M6 12.2% | r08 |
+| static IR drop | at most 3% per rail | VSS 3.673%, VDD 3.344% (sign-off, fails), worst at the west deskew register files | r08 |
+| SLVT share | at most 28% of cells | 3.5% of 147,638 cells | r08 |
+| scan | 16 chains, 15 core and 1 ring | 15 core chains of 1,137 to 1,138 flops and 1 ring chain of 178; all shift through (own check) | r08 |
+| bench | every run passes | 10 of 10 runs pass, 68 s in all | r08 |
 | coverage | 90% lines and branches | passes (signoff coverage) | bench |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 | bench |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 (2 equivalent, 1 survivor) and 19 of 20 | r08 |
 
 ## Build and test
 
@@ -69,7 +68,8 @@ It runs `signoff run signoff/raglan_einj.toml --only lock,design,bench,coverage,
 synthesis and the flow through placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
-floorplan and scan check with its bad input. `make` builds everything from
+floorplan and scan check with its bad input, and the induction proof of
+the tracker's even start offsets with its bad input. `make` builds everything from
 a clean checkout to the routed GDS, the hand-off views, the final timing
 reports and the project's own checks; `make signoff` adds the whole
 sign-off run.
@@ -90,19 +90,30 @@ it.
 
 ## Open items and known weaknesses
 
-- Setup and hold on the routed block: the ECO rounds stopped with DRT-1231
-  (a scan-enable pin without an access point, on a net the ECO did not
-  touch). The sign-off run was made on the routed database before the ECO.
-- The bench runs take 56 s together, over the 40 s that the function rules
+- Setup at SS: -36.0 ps on 33 endpoints of the event queue (run r08). The
+  ECO's repair times the nets it changes on wire-load models (EST-0027),
+  so its estimate of +10.0 ps routed at -36.0 ps. Setting a parasitics
+  source before the repair stopped the resizer (RSZ-0074, GRT-0703).
+- Static IR drop above 3% on both rails, at the deskew register files on
+  the west edge. The grid there needs more strap or via capacity, which
+  changes the floorplan stage.
+- Utilization after placement-stage repair is 48.0%, over the 46% +/- 2
+  that the own check holds (45.9% at the floorplan).
+- An ECO that touches many nets cannot route incrementally: detailed
+  routing stops with DRT-1231 on untouched scan-enable pins, and the flow
+  then routes the whole block again on its guides (48 minutes), which
+  moves setup by about 35 ps.
+- The bench runs take 68 s together, over the 40 s that the function rules
   ask for. A shortened bench lost two mutant catches and was withdrawn.
-- Surviving mutants without a better test yet: a due-run term and a bank
-  level term in `event_queue.sv`, a constant in the tracker's four-way
-  starts (a bit that no start position uses), the reset synchronizer's
-  test bypass (the bench runs only the functional mode) and a pattern bank
-  enable stuck at 1 (extra reads while idle).
-- The bench model does not step a way's schedule entry for a codeword group
-  that an AM cuts short, as the interface specification (section 5) says
-  the RTL does; no run uses COUNT above 0 across a cut AM.
+- Surviving mutants: a constant in the tracker's start offsets, which an
+  induction proof shows unobservable (`make prove-tracker`, in CI), and a
+  pattern bank enable stuck at 1. The engine samples a bank's data only two
+  cycles after a requested read, so extra reads change no output; this is
+  reasoning, not a proof.
+- The interface specification (section 3.4) now states what the frozen
+  RTL does when a stop is seen just before an AM word that cuts a group:
+  the cut group is the last one. The bench model does not yet discard
+  events due in a cutting AM word itself; no run places events there.
 - Registers mapped to synchronous-reset flops with enables
   (`perform_code`, `response_status`, `reply_code`) stay unknown through a
   reset with idle ports; no output shows it.
