@@ -51,6 +51,8 @@ names its run (see `runs/runs.rst`); "not run" means nothing is assumed.
 | cells | about 48,000 planned, at most 144,000 synthesized | 142,446 at synthesis (NUM_SLOTS 4), 147,638 routed | r08 |
 | layers | M1 to M7, nothing above | routed on M2 to M7; nothing above M7 in the GDS (own layer check) | r08 |
 | strap share | M7 at most 1/4, M6 at most 1/6 | M7 17.1%, M6 12.2% | r08 |
+| port-register skew | at most 30 ps from the clock's mean insertion | +21.6 ps SS, +26.9 ps FF, both modes (own check) | r08 |
+| clock insertion | - | core_clk 332.5 to 411.1 ps at SS (mean 369.0, spread 78.6); ring_clk 91.7 to 104.1 ps | r08 |
 | static IR drop | at most 3% per rail | VSS 3.673%, VDD 3.344% (sign-off, fails), worst at the west deskew register files | r08 |
 | SLVT share | at most 28% of cells | 3.5% of 147,638 cells | r08 |
 | scan | 16 chains, 15 core and 1 ring | 15 core chains of 1,137 to 1,138 flops and 1 ring chain of 178; all shift through (own check) | r08 |
