@@ -137,8 +137,12 @@ check (setup, 33 endpoints, worst -36.0 ps, 0.59 ns in all), IR 1 check
 register files on the west edge). Hold, electrical, routing, DRC, LVS,
 grid and function found nothing; antenna has no rules in the kit. The
 hold and slew rows of ``signoff/pending`` were removed, since nothing
-fails under them. The record check wants ``runs/signoff.csv``, which a
-later ``--record`` run writes.
+fails under them. The record check wanted ``runs/signoff.csv``. It was
+written by ``signoff run ... -D flow=build/r08 --only
+bench,design,structure,placement,parasitics,power,slack,constrained,exceptions,record
+--record`` on the same layout (3,546 s), whose figures equal the whole
+run's. The routing check did not run there, so the file holds no wire
+length.
 
 Own checks
 ==========
