@@ -1,7 +1,7 @@
 # Raglan-EINJ sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000                      # ceiling: twice the planned 48,000 instances
+cells = 285000                     # ceiling: twice the planned 142,500 instances at four slots
 
 [limits]
 ir_drop_pct = 3
@@ -65,3 +65,8 @@ min = 425
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles, west pins to east pins, last-arriving lane
 max = 9
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 206.064 x 257.580 um, 46% utilization
+min = 53000
+max = 53100
