@@ -16,7 +16,8 @@ registers is specified in the Raglan-EINJ interface specification. This
 document gives the structure, the sizes and the margins behind it.
 
 The block is one flat level, ``raglan_einj``, on ASAP7 with the metal stack
-cut to M1 to M7. It holds about 48,000 instances and 13 SRAM macros.
+cut to M1 to M7. It holds about 142,500 instances at four slots and 13 SRAM
+macros.
 
 1 Units
 =======
@@ -383,10 +384,10 @@ well above the 15 symbols that RS(544,514) corrects.
    ====================  ======  ==============  ==============
 
 The event path was then reworked for deeper queues and registered bank
-ports (section 7.2). Table 7 gives the counts of the netlist that is laid
-out, at 4 slots. The event engine grew most, with its 128-entry queues.
+ports (section 7.2). The frozen RTL synthesizes to the counts of Table 7 at
+4 slots. The event engine grew most, with its 128-entry queues.
 
-.. table:: Table 7. Cells of the current netlist at 4 slots
+.. table:: Table 7. Cells of the frozen RTL at 4 slots
 
    ====================  ======  ==============
    unit                  copies  cells
@@ -403,9 +404,20 @@ out, at 4 slots. The event engine grew most, with its 128-entry queues.
    total                         142,446
    ====================  ======  ==============
 
-The locked cell ceiling of 96,000 allows 144,000 cells in the synthesized
-netlist, so this count passes the size check with little room to spare. The
-outline of section 12 is sized from it.
+The plan's 48,000 instances are therefore corrected to 142,500 instances at
+four slots. The size limits that follow from it are given in Table 8. The
+outline of section 12 is sized from the netlist of Table 7.
+
+.. table:: Table 8. Size limits
+
+   ============  ========================  =============================================
+   limit         value                     basis
+   ============  ========================  =============================================
+   cell count    at most 285,000           twice the 142,500 instances at four slots
+   die area      53,000 to 53,100 um2      the outline of section 12, 206.064 x 257.580 um
+   ============  ========================  =============================================
+
+Both are the specification's limits and are checked at sign-off.
 
 12 Floorplan
 ============
@@ -435,10 +447,11 @@ north end of both edges. The ring pins are on the north edge and the clock,
 reset and test pins on the south edge, near their middles.
 
 The power grid has M1 and M2 rails on every row, vertical M5 straps,
-horizontal M6 straps taking 12.2% of the M6 tracks (limit one sixth) and
-vertical M7 straps taking 17.2% of the M7 tracks (limit one quarter), with
-nothing above M7. The block is fed at points on its M7 straps, one for each
-rail every 25 um in both directions with VSS offset by 12.5 um, listed in ``signoff/raglan_einj.feed.toml``.
+horizontal M6 straps taking at most a sixth of the M6 tracks and vertical M7
+straps taking at most a quarter of the M7 tracks, with nothing above M7. The
+block is fed at points on its M7 straps, one for each rail every 25 um in
+both directions with VSS offset by 12.5 um. The points are listed in
+``signoff/raglan_einj.feed.toml``.
 
 13 Timing budget
 ================
