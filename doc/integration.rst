@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst : notes for chip integration
+.. integration.rst : hand-off views and what the chip must provide
 .. ===========================================================================
 
 ===============================
@@ -7,64 +7,211 @@ Raglan-EINJ integration notes
 ===============================
 
 Raglan-EINJ is delivered as a hardened block for the tester ASIC, which
-carries eight copies, one per 400GBASE-R port. These notes give what the chip
-must provide around each copy. Ports and registers are specified in the
-Raglan-EINJ interface specification.
+carries eight copies, one per 400GBASE-R port. Each copy sits between the
+receive and transmit PMA gearboxes of its port and joins the tester's
+register ring. The ports and registers are specified in the Raglan-EINJ
+interface specification, and the structure in the Raglan-EINJ design
+specification.
 
-1 Views
-=======
+1 Hand-off views
+================
 
-The hand-off views are built by ``make handoff`` from the routed database and
-are listed in Table 1.
+``make handoff`` builds the views from the routed database and writes them
+to ``build/handoff/``. It runs every earlier stage of the flow that is out of
+date, from the RTL on. The views are listed in Table 1.
 
 .. table:: Table 1. Hand-off views
 
-   ==========================  ================================================
-   view                        file
-   ==========================  ================================================
-   layout                      ``handoff/raglan_einj.gds``, ``handoff/raglan_einj.def``
-   abstract                    ``handoff/raglan_einj.lef``
-   timing                      ``handoff/raglan_einj_ss.lib``, ``handoff/raglan_einj_ff.lib``
-   netlist                     ``handoff/raglan_einj.v`` (scan inserted)
-   parasitics                  ``handoff/raglan_einj_ss.spef``, ``handoff/raglan_einj_ff.spef``
-   constraints                 ``handoff/raglan_einj_func.sdc``, ``handoff/raglan_einj_shift.sdc``
-   pin order                   ``flow/pin_order.tcl``
-   ==========================  ================================================
+   ===================  ======================================================  ===========================
+   view                 file                                                    contents
+   ===================  ======================================================  ===========================
+   layout               ``raglan_einj.gds``, ``raglan_einj.def``                routed, M1 to M7
+   abstract             ``raglan_einj.lef``                                     pins, M1 to M7 blocked
+   netlist              ``raglan_einj.v``                                       scan inserted
+   parasitics           ``raglan_einj_ss.spef``, ``raglan_einj_ff.spef``        slow and fast corner
+   timing model         ``raglan_einj_ss.lib``, ``raglan_einj_ff.lib``          slow and fast corner
+   constraints          ``raglan_einj_func.sdc``, ``raglan_einj_shift.sdc``     one file per mode
+   pin order            ``flow/pin_order.tcl``                                  in the repository
+   ===================  ======================================================  ===========================
 
-The timing views are written in one session per corner, because with several
-corners loaded the fast view takes the slow clock-to-output delays.
+Each Liberty view is written in a session of its own, because with both
+corners loaded the fast view takes the slow clock-to-output delays. The
+Liberty arcs count from the clock pins with no source latency, so the
+chip's own clock arrival is added at the chip level. The slow corner is SS,
+0.63 V and 100 C. The SRAM macros have a typical view only, so their timing
+at both corners is an estimate.
 
-2 Metal stack
-=============
+2 Metal stack and routing over the block
+========================================
 
-The block uses M1 to M7 only and has no shape above M7. Its power pins are the
-M7 straps. The chip's M8 and M9 are removed on this part, so the chip feeds
-the block through its bump and redistribution connections straight onto the
-block's M7 straps.
+The block uses M1 to M7 and has no shape above M7. The chip must route
+nothing over the block on any layer from M1 to M7, and the abstract blocks
+all of them over the whole outline. The chip has no M8 or M9 on this part,
+and the block's signals and power grid share M1 to M7 over its whole area,
+so no layer has room for wires that cross it. Chip wiring goes around the
+block and reaches the lane pins on M4 and M6 at the west and east edges.
 
 3 Power feed
 ============
 
-The static IR-drop budget of 3% per rail belongs entirely to this level. It
-holds only if each rail is fed on the block's M7 straps at points no more
-than 25 um apart in both directions, with the VSS points offset from the VDD
-points by 12.5 um. The chip's bump map must provide these points. The points
-used for sign-off are listed in ``signoff/feed_points.toml``.
+The block's supply pins are its M7 straps. The chip must feed each rail on
+these straps through its redistribution connections, at points every 25 um
+in both directions, with each VSS point offset from the VDD points by
+12.5 um in x and in y. That is 80 points per rail. The points are listed in
+``signoff/raglan_einj.feed.toml``, and sign-off uses them as the supply
+sources.
 
-4 Clocks and resets
-===================
+The static IR-drop budget of 3% per rail is spent entirely inside the
+block, from the feed points to the cells. The chip must therefore deliver
+the nominal supply at every feed point. The routed layout does not meet this
+budget yet, and the drop is listed in ``signoff/pending``.
 
-``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
-other. Each reset is asserted asynchronously and must be held low for at least
-50 ns with both clocks running. In functional mode ``scan_en`` and
-``test_mode`` are tied low and ``ring_node_id`` is a static strap.
+4 Power
+=======
 
-5 Port timing
-=============
+Power is given in Table 2 for the functional mode at the typical corner,
+from the whole sign-off run on the r08 layout. The workload is the bench's
+sustained run, with the activity of a simulation without cell delays, so
+glitch power is not included.
 
-The lane inputs are budgeted 450 ps outside the block and the lane outputs
-450 ps, counted from the mean clock arrival at the port registers. The ring
-ports are budgeted 4.0 ns in and out of the 10 ns ring period. The input and
-output registers sit next to their pins, in lane order, so the chip's lane
-routing from the gearboxes should keep each lane's 33 pins together at the
-block edge.
+.. table:: Table 2. Power
+
+   ========  ============================================================  ========  ============
+   state     activity                                                      power     run
+   ========  ============================================================  ========  ============
+   workload  every lane at full rate, two-way injection on every codeword  159.6 mW  r08 sign-off
+   idle      clocks running, no lane data, injection off                   not run   none yet
+   ========  ============================================================  ========  ============
+
+Of the workload figure, 100.5 mW is the 13 macros and 1.9 mW is leakage.
+The macros have no power model of their own. Their share is the
+specification's estimate (3 mW for each 128x64 register file, 4 mW for each
+256x64 pattern bank and 2 mW for the 256x32 schedule table) added to what
+the kit's stub Liberty gives, so every power figure is an estimate.
+
+5 Clocks
+========
+
+The clocks are given in Table 3. They are asynchronous to each other. In
+the shift mode both run at 100 MHz.
+
+.. table:: Table 3. Clocks
+
+   ============  =============  ==============================================================
+   clock         frequency      clocks
+   ============  =============  ==============================================================
+   ``core_clk``  1.0 GHz        the lanes, the event path, the registers and all 13 macros
+   ``ring_clk``  100 MHz        ``ring_node`` and its synchronizers
+   ============  =============  ==============================================================
+
+The insertion delay from each clock pin to the register clock pins is given
+in Table 4. It is measured on the r08 layout with extracted parasitics in
+the functional mode. The Liberty views carry the same tree as minimum and
+maximum clock-tree-path arcs on each clock pin.
+
+.. table:: Table 4. Clock insertion delay (r08)
+
+   ============  ======  ====================  ========  ========
+   clock         corner  range (ps)            mean      spread
+   ============  ======  ====================  ========  ========
+   ``core_clk``  SS      332.5 to 411.1        369.0     78.6
+   ``core_clk``  FF      213.7 to 261.9        235.0     48.1
+   ``ring_clk``  SS      91.7 to 104.1         99.1      12.5
+   ``ring_clk``  FF      55.8 to 68.9          63.6      13.1
+   ============  ======  ====================  ========  ========
+
+6 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in each clock domain. Each must be held low for at
+least 50 ns with both clocks running, which is derived in the design
+specification, section 3. Either reset also holds the ring-to-core request
+handshake on both sides. What each reset does alone is given in Table 5.
+
+.. table:: Table 5. Resets
+
+   ==============  ==============================================================================
+   reset           alone
+   ==============  ==============================================================================
+   ``core_rst_n``  The lanes stop with ``out_valid`` low, every lane loses lock, the registers
+                   and counters return to their reset values. Frames for this slice get the
+                   IN_RESET status and change nothing. The ring keeps forwarding.
+   ``ring_rst_n``  The ring output stops within two ``ring_clk`` cycles and arriving bytes are
+                   lost. An open request is dropped unless the core domain has taken it. The
+                   lanes, lock, alignment, injection and registers are not affected.
+   ==============  ==============================================================================
+
+The cases at the edges of a reset are specified in the interface
+specification, section 4.3.
+
+7 Port budgets
+==============
+
+The budgets outside the block are given in Table 6. They count from the mean
+clock arrival at the block's port registers. Every input is assumed to be
+driven by a ``BUFx2_ASAP7_75t_L`` and every output to drive 4 fF.
+
+.. table:: Table 6. Port budgets
+
+   =============================================  =====  ============  ==============  ===========
+   ports                                          edge   clock         outside budget  mode
+   =============================================  =====  ============  ==============  ===========
+   ``in_data``, ``in_valid``                      west   ``core_clk``  450 ps input    func
+   ``out_data``, ``out_valid``                    east   ``core_clk``  450 ps output   func
+   ``ring_in_data``, ``ring_in_valid``            north  ``ring_clk``  4.0 ns input    func, shift
+   ``ring_out_data``, ``ring_out_valid``          north  ``ring_clk``  4.0 ns output   func, shift
+   ``scan_in[14:0]``, ``scan_en``, ``test_mode``  south  ``core_clk``  4.0 ns input    shift
+   ``scan_out[14:0]``                             south  ``core_clk``  4.0 ns output   shift
+   ``scan_in[15]``                                south  ``ring_clk``  4.0 ns input    shift
+   ``scan_out[15]``                               south  ``ring_clk``  4.0 ns output   shift
+   =============================================  =====  ============  ==============  ===========
+
+In the shift mode the lane ports are timed at 4.0 ns as well. The resets
+and ``ring_node_id`` have no budget outside the block. Inside it their paths
+are bounded to 1.0 ns, as are the crossings between the clocks.
+
+Each lane's 33 pins lie together, with lane 0 at the north end of both lane
+edges and lane 15 at the south end, so every lane leaves at the height at
+which it enters. The input and output registers sit next to their pins. In
+the functional mode ``scan_en`` and ``test_mode`` are tied low and
+``ring_node_id`` is a static strap.
+
+8 Scan
+======
+
+The block has 16 scan chains, which shift while ``scan_en`` is high and
+``test_mode`` is high. Both clocks run at 100 MHz in the shift mode.
+``test_mode`` bypasses the four reset synchronizers, whose flops are the
+only ones outside the chains, and enables the ``scan_out`` ports, which are
+held low while it is low. The chains are stitched in placement order, so
+their lengths follow the layout. Table 7 gives them for the r08 layout.
+
+.. table:: Table 7. Scan chains (r08)
+
+   ==========  ==================  ==================  ============  ========
+   chains      input               output              clock         flops
+   ==========  ==================  ==================  ============  ========
+   0 to 5      ``scan_in[n]``      ``scan_out[n]``     ``core_clk``  1,138
+   6 to 14     ``scan_in[n]``      ``scan_out[n]``     ``core_clk``  1,137
+   15          ``scan_in[15]``     ``scan_out[15]``    ``ring_clk``  178
+   ==========  ==================  ==================  ============  ========
+
+The ASAP7 scan flop has an inverting output only. A bit shifted in therefore
+appears at ``scan_out[n]`` after as many shifts as the chain has flops,
+inverted when that number is odd.
+
+9 Register ring
+===============
+
+The eight slices form one daisy chain. ``ring_out_data`` and
+``ring_out_valid`` of each slice drive ``ring_in_data`` and
+``ring_in_valid`` of the next, and the tester's ring controller closes the
+chain. Every slice takes the same ``ring_clk``, because the hop between two
+slices is a synchronous path, which the chip closes on the Liberty views of
+both. ``ring_node_id`` gives each slice its own number from 0 to 7 and must
+be stable while ``ring_rst_n`` is deasserted. A slice acts only on frames
+whose node field equals its number and forwards every frame 12 ``ring_clk``
+cycles after it arrived, so the eight slices add 96 ring cycles to the trip
+around the ring. The frame format is given in the interface specification,
+section 4.1.
