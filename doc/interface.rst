@@ -68,16 +68,16 @@ The block is in one of three states, which the STATUS register shows.
 - Aligning. All sixteen lanes are locked with sixteen different lane numbers.
   Every ``out_valid`` bit is low. Each lane waits for its next alignment
   marker (AM) word.
-- Aligned. Lane words are released in PCS lane order: east lane n carries the
+- Aligned. Lane words are released in PCS lane order. East lane n carries the
   west lane whose AM holds PCS lane number n. All ``out_valid`` bits are equal.
   The first word released is the AM word of every lane.
 
-A word that is not valid at the west pins is skipped: the lane's bit stream is
-the sequence of its valid words. Word r of every lane, counted from its AM word
-(word 0), leaves the east pins 8 cycles after the last lane's word r was
-presented. Other lanes' words wait in the deskew buffer.
-Lane framing is kept: each lane's 32-bit word leaves as it arrived, and the
-receiver removes the residual skew of less than one word.
+A word that is not valid at the west pins is skipped, and the lane's bit
+stream is the sequence of its valid words. Word r of every lane, counted from
+its AM word (word 0), leaves the east pins 8 cycles after the last lane's
+word r was presented. Other lanes' words wait in the deskew buffer. Lane framing is
+kept. Each lane's 32-bit word leaves as it arrived, and the receiver removes
+the residual skew of less than one word.
 
 Words presented while the block is aligning are not delivered. When the
 block enters the aligning state, the pass-through words still in the pipeline
@@ -92,9 +92,9 @@ pins within 20 cycles of the word that decides it.
 Each west lane searches its bit stream for the 400GBASE-R alignment marker
 (IEEE Std 802.3, Clause 119, Table 119-2). The marker is 120 bits, sent as
 the octets CM0 CM1 CM2 UP0 CM3 CM4 CM5 UP1 UM0 UM1 UM2 UP2 UM3 UM4 UM5, each
-octet least significant bit first. The lane compares the first 56 bits: the
-common octets CM0 to CM5 (9A 4A 26 65 B5 D9 hexadecimal) and UP0, which must be
-one of the sixteen values in Table 2. UP1, UP2 and UM0 to UM5 are not
+octet least significant bit first. The lane compares the first 56 bits, which
+are the common octets CM0 to CM5 (9A 4A 26 65 B5 D9 hexadecimal) and UP0. UP0
+must be one of the sixteen values in Table 2. UP1, UP2 and UM0 to UM5 are not
 compared, so their order does not matter to the block.
 
 .. table:: Table 2. UP0 by PCS lane
@@ -154,7 +154,7 @@ AM-relative lane bit b = 340W x g + 10s, and symbol bit i (0 to 9) is lane bit
 b + i. The AM-relative word of the symbol is u = b div 32. On the lane's own
 word framing the bit is at bit (b + i + o) of the released words counted from
 the AM word, where o is the lane's AM offset. A symbol therefore touches up
-to three released words: its AM-relative word u and words u + 1 and u + 2.
+to three released words, its AM-relative word u and words u + 1 and u + 2.
 The group count restarts at every AM.
 
 3.2 Events, patterns and schedule
@@ -163,15 +163,15 @@ The group count restarts at every AM.
 An event is 21 bits: position (bits 9:0), XOR value (bits 19:10) and LAST
 (bit 20). Bit i of the XOR value is XORed into symbol bit i. A pattern is the
 event list of one codeword, in strictly ascending position, and its last event
-has LAST set. Positions 544 to 1023 are invalid: an event with an invalid
+has LAST set. Positions 544 to 1023 are invalid. An event with an invalid
 position ends the pattern, and neither it nor the events after it are applied
 or counted. The tables keep their contents through a core reset.
 
 The four pattern banks are read together as one row set of NUM_SLOTS events
-(4 in this build, read in CONFIG). Event e of a pattern that starts at row a lies in row
-(a + e div NUM_SLOTS) mod 256, bank e mod 4, slot (e div 4) mod (NUM_SLOTS/4),
-at bits 21 x slot + 20 to 21 x slot of the 64-bit bank row. Unused bits are
-ignored.
+(4 in this build, read in CONFIG). Event e of a pattern that starts at row a lies
+in row (a + e div NUM_SLOTS) mod 256, bank e mod 4, slot (e div 4) mod
+(NUM_SLOTS/4), at bits 21 x slot + 20 to 21 x slot of the 64-bit bank row.
+Unused bits are ignored.
 
 The schedule table has 256 entries of 32 bits, as Table 3 lists. Each way
 follows its own chain of entries, starting at its field of SCHED_START. An
@@ -185,7 +185,7 @@ passes to entry NEXT.
    =======  ========  ===============================================================
    7:0      PATTERN   first row of the pattern
    8        NONE      the codewords of this entry receive no errors
-   20:9     COUNT     number of codewords, 1 to 4095; 0 repeats the entry for ever
+   20:9     COUNT     number of codewords, 1 to 4095, or 0 to repeat the entry for ever
    23:21    -         reserved, ignored
    31:24    NEXT      entry that follows
    =======  ========  ===============================================================
@@ -193,14 +193,14 @@ passes to entry NEXT.
 3.3 Applying events
 -------------------
 
-Events are applied only while the block is aligned and injection is active.
-An event is due in the released word that is its symbol's AM-relative word u.
-In each released word the due events are taken in ascending way and, within a
+Events are applied only while the block is aligned and injection is active. An
+event is due in the released word that is its symbol's AM-relative word u. In
+each released word the due events are taken in ascending way and, within a
 way, in stream order (the end of codeword g before the start of codeword
-g + 1, each in ascending position). The first NUM_SLOTS of them are applied and the rest
-are dropped and counted in OVER_SLOTS. An applied event XORs its value into
-its symbol's bits in words u, u + 1 and u + 2 of its lane. Every applied event
-is counted in APPLIED.
+g + 1, each in ascending position). The first NUM_SLOTS of them are applied
+and the rest are dropped and counted in OVER_SLOTS. An applied event XORs its
+value into its symbol's bits in words u, u + 1 and u + 2 of its lane. Every
+applied event is counted in APPLIED.
 
 Each way has an event queue that is filled ahead from the banks, 32 events
 deep at four-way and 64 at two-way in this build (128 events in all at 4 and
@@ -210,7 +210,7 @@ only the codeword of the next word's first symbol or one of the two after
 it. A row set carries the events of one pattern only, so the last row of a
 pattern can carry fewer, and a row set that does not fit its queue is read
 again for the rest. An event that reaches its queue after its word has been
-released is late: it is discarded, never applied, and counted in LATE.
+released is late. It is discarded, never applied, and counted in LATE.
 
 A pattern of n events takes ceil(n / NUM_SLOTS) reads, and two more cycles
 are lost at its end. No event is late when, for every codeword group, these
@@ -226,7 +226,7 @@ specified.
 
 Setting CTRL.ENABLE while the block is aligned starts injection at the first
 AM word released after at least 32 further words have been released, counted
-from the cycle after the enable is seen in the core domain; the engine fills
+from the cycle after the enable is seen in the core domain. The engine fills
 its queues in that time. If ENABLE is cleared before that AM word, nothing is
 injected and BUSY clears at once. Codeword group 0 of that AM period then
 receives the first events of every way's SCHED_START entry. STATUS.ACTIVE is
@@ -242,7 +242,7 @@ word released after the group's last word, and the tables cannot be accessed
 until then. The last codeword group of a run is therefore complete and
 repeatable.
 
-Loss of alignment or a core reset stops injection at once: queued events,
+Loss of alignment or a core reset stops injection at once. Queued events,
 placed events and carries are cleared, nothing is applied to a pass-through
 word or after a relock, and the cleared events are counted nowhere. If
 CTRL.ENABLE is still set, injection starts again after the block is aligned
@@ -288,9 +288,9 @@ leaves unchanged. The status codes are given in Table 5.
    ======  ===========  ==============================================================
    0x00    NONE         no node acted on the frame
    0x01    OK           the access was performed
-   0x02    BAD_ADDRESS  no register at this address; nothing changed
-   0x03    REFUSED      the access is not allowed in this state; nothing changed
-   0x04    IN_RESET     the core domain is in reset; nothing changed
+   0x02    BAD_ADDRESS  no register at this address, nothing changed
+   0x03    REFUSED      the access is not allowed in this state, nothing changed
+   0x04    IN_RESET     the core domain is in reset, nothing changed
    0x05    TIMEOUT      the core domain did not answer in time (see 4.2)
    ======  ===========  ==============================================================
 
@@ -319,12 +319,11 @@ handshake is held in reset on both sides while either reset is asserted.
   nothing. An open request is dropped and its frame gets IN_RESET.
 - Ring reset alone. ``ring_out_valid`` falls within two ``ring_clk`` cycles
   of ``ring_rst_n`` falling, so a frame that is leaving may be cut short, and
-  arriving bytes are lost. An
-  open request is dropped on both sides and not performed, unless the core
-  domain has already taken it, which it does within about 5 ns of the request
-  being raised in ring cycle 9 of the frame. Such a request is performed once
-  and its frame is lost. The lanes, lock, alignment, injection and registers
-  are not affected.
+  arriving bytes are lost. An open request is dropped on both sides and not
+  performed, unless the core domain has already taken it, which it does
+  within about 5 ns of the request being raised in ring cycle 9 of the frame.
+  Such a request is performed once and its frame is lost. The lanes, lock,
+  alignment, injection and registers are not affected.
 
 After a core reset, a frame whose first byte arrives in the first
 ``ring_clk`` cycle after ``core_rst_n`` rises is acted on normally. After a
@@ -356,24 +355,25 @@ The registers are listed in Table 6.
    0x0007             CONFIG        RO      NUM_SLOTS   7:0 NUM_SLOTS
    0x0008 - 0x0009    LANE_ID       RO      0           4 bits per lane: lane 8i+j at 4j+3..4j of word i
    0x000A - 0x000D    AM_OFFSET     RO      0           8 bits per lane: lane 4i+j at 8j+4..8j of word i
-   0x000E             MAX_LEAD      RO      0           7:0 greatest lead since the last write; a write clears
-   0x0010             APPLIED       RO      0           events applied; a write clears
-   0x0011             OVER_SLOTS    RO      0           events dropped over NUM_SLOTS; a write clears
-   0x0012             LATE          RO      0           events read too late; a write clears
+   0x000E             MAX_LEAD      RO      0           7:0 greatest lead since the last write, cleared by a write
+   0x0010             APPLIED       RO      0           events applied, cleared by a write
+   0x0011             OVER_SLOTS    RO      0           events dropped over NUM_SLOTS, cleared by a write
+   0x0012             LATE          RO      0           events read too late, cleared by a write
    0x1000 - 0x17FF    PATTERN       RW      -           bank b, row r, half h at 0x1000 + 512b + 2r + h
    0x2000 - 0x20FF    SCHEDULE      RW      -           schedule entry at 0x2000 + entry
    =================  ============  ======  ==========  =====================================================
 
 ALIGNING in STATUS is set while all lanes are locked and the block is not yet
 aligned. AM_PERIOD must be a multiple of 85 words, so that every AM starts a
-codeword group at both interleaves; with another value the AM word that cuts a
-group short receives no events. The events of the cut group that fall at or
-after that AM word, and the events due in it, are discarded and counted in
-no counter, and the cut group counts as one codeword of every way's schedule
-entry. BAD_ADDRESS, REFUSED, IN_RESET and TIMEOUT
-frames leave with their data bytes unchanged. BUSY is set while injection is enabled or stopping. The counters
-saturate at 2^32 - 1. The ERRORS bits are set by the event and cleared by
-writing one. LOCK, LANE_ID and AM_OFFSET refer to the west (physical) lanes.
+codeword group at both interleaves. With another value, the AM word that cuts
+a group short receives no events. The events of the cut group that fall at or
+after that AM word, and the events due in it, are discarded and counted in no
+counter, and the cut group counts as one codeword of every way's schedule
+entry. BAD_ADDRESS, REFUSED, IN_RESET and TIMEOUT frames leave with their data
+bytes unchanged. BUSY is set while injection is enabled or stopping. The
+counters saturate at 2^32 - 1. The ERRORS bits are set by the event and
+cleared by writing one. LOCK, LANE_ID and AM_OFFSET refer to the west
+(physical) lanes.
 
 A PATTERN row is 64 bits. Writing half 0 stores the value in a staging
 register. Writing half 1 writes the row, with the staging register as bits
@@ -391,19 +391,19 @@ as Table 7 lists.
    ========================================================  =================================================================
    case                                                      outcome
    ========================================================  =================================================================
-   PATTERN or SCHEDULE access while ENABLE or BUSY is set     REFUSED, nothing changes; a read returns its data bytes unchanged
+   PATTERN or SCHEDULE access while ENABLE or BUSY is set     REFUSED, nothing changes, and a read returns its data bytes unchanged
    CTRL write changing FOUR_WAY while ENABLE or BUSY is set   REFUSED, nothing changes (ENABLE included)
    SCHED_START write while ENABLE or BUSY is set              REFUSED, nothing changes
    AM_PERIOD write with bits 19:0 below 255                   REFUSED, nothing changes
    write to ID, STATUS, LOCK, CONFIG, LANE_ID or AM_OFFSET    REFUSED, nothing changes
-   counter or MAX_LEAD write in a cycle with an increment     the register clears; that cycle's increment is lost
+   counter or MAX_LEAD write in a cycle with an increment     the register clears and that cycle's increment is lost
    ERRORS write in a cycle in which an error is detected      the bit stays set
-   ENABLE cleared and set again while BUSY                    the stop completes; injection then restarts by the rule of 3.4
+   ENABLE cleared and set again while BUSY                    the stop completes, then injection restarts by the rule of section 3.4
    ring access during core reset                              IN_RESET, nothing changes
    ring access during ring reset                              the frame is lost
    two frames back to back for this node                      both performed in arrival order
-   an event due in the same word as a carry on its lane       both are XORed in; they touch different bits
+   an event due in the same word as a carry on its lane       both are XORed in, on different bits
    two events on the same symbol (pattern not ascending)      both XORed in, each counted as applied
-   alignment lost in the middle of a codeword                 queues, placed events and carries cleared; see 3.4
+   alignment lost in the middle of a codeword                 queues, placed events and carries cleared (section 3.4)
    AM_PERIOD changed while lanes are locked                   lanes use the new spacing from their next expected marker
    ========================================================  =================================================================

@@ -62,8 +62,8 @@ The wrappers are listed in Table 2.
 The lane data path has eight registers from the west pins to the east pins,
 as Table 3 lists. A word presented in cycle c is held in stage k during cycle
 c + k and at the east pins in cycle c + 8. The interface specification allows
-9 cycles, so one cycle stays in reserve. The data path never shifts bits: a
-lane keeps its received framing and its AM offset is used only to place
+9 cycles, so one cycle stays in reserve. The data path never shifts bits. A
+lane keeps its received framing, and its AM offset is used only to place
 events. No bit of the last-arriving lane waits for a later word, so the
 latency does not depend on the offsets and is the same after every relock.
 
@@ -150,7 +150,7 @@ bit, lane number (from UP0) and AM offset are held until the lock is lost.
 ========
 
 Each ``deskew_pair`` serves lanes 2k and 2k + 1 with one 128x64 register
-file. A row holds two consecutive words of one lane: rows 0 to 63 belong to
+file. A row holds two consecutive words of one lane. Rows 0 to 63 belong to
 lane 2k and rows 64 to 127 to lane 2k + 1, so each lane buffers 128 words.
 Each lane keeps a window of its five newest words (stage 3 and four older),
 which is the least that covers the register file's write and read delay. A
@@ -198,7 +198,7 @@ lane l. Stage 5 data is zero on lanes whose valid bit is low.
 All lanes share one AM-relative word count after alignment. For every
 released word the tracker gives the lane symbols that start in it, which is
 the same list on every lane. Because a symbol is 10 bits and a word 32, three
-or four symbols start in each word: with the first at offset f (0 to 9) the
+or four symbols start in each word. With the first at offset f (0 to 9), the
 others follow at f + 10, f + 20 and, when f is 0 or 1, f + 30. The tracker
 keeps the next symbol number and its offset and steps them by the count, so
 no division is needed. Symbol 34W - 1 is followed by symbol 0 of the next
@@ -221,7 +221,7 @@ BANK_ROWS x NUM_SLOTS entries (BANK_ROWS is 8 at 4 slots and 4 at 8 and 12
 slots), 128 events in all at 4 and 8 slots. A way owns one bank at four-way
 and two at two-way, so its queue holds twice the events that one word can
 start on its lanes (16 at four-way, 32 at two-way). The depth was set from
-the bench: with half of it, a way with an event on every lane symbol ran dry
+the bench. With half of it, a way with an event on every lane symbol ran dry
 at each codeword-group boundary, because the end of a pattern is known only
 when its last row arrives and the next codeword's first row lands four
 cycles later.
@@ -268,8 +268,8 @@ lane's data is forced to zero where its valid bit is low.
 ``ring_node`` delays every byte by 12 ``ring_clk`` cycles. It recognizes a
 frame as eight consecutive valid bytes followed by an idle cycle, which it
 has seen by cycle 8 of the frame. A frame that is not eight bytes long is not
-forwarded. A frame for this node raises a request in cycle 9: the request
-toggle flips and the address, data and write flag are held.
+forwarded. A frame for this node raises a request in cycle 9, in which the
+request toggle flips and the address, data and write flag are held.
 
 ``reg_bank`` sees the toggle through a two-flop synchronizer, performs the
 access, holds the read data and status and flips the acknowledge toggle,
@@ -303,7 +303,7 @@ figure that involves a macro is an estimate.
 
 The kit's register-file model has other ports than its abstract, and the
 fakeram models OR new data into the old, so each macro has a behavioural
-model of its own in ``rtl/models``. Reads are synchronous: the address is
+model of its own in ``rtl/models``. Reads are synchronous. The address is
 sampled at a rising edge and the data is valid after it. A read of a row in
 the cycle in which it is written returns the old contents.
 
@@ -339,12 +339,12 @@ the distributed synchronous reset. Every unit with a clock gate also takes
    ``inject_enable``       1      reg_bank       CTRL.ENABLE
    ``four_way``            1      reg_bank       CTRL.FOUR_WAY
    ``sched_start``         32     reg_bank       SCHED_START
-   ``table_request``       1      reg_bank       pulse; only while injection is idle
+   ``table_request``       1      reg_bank       pulse, only while injection is idle
    ``table_write``         1      reg_bank       write, else read
    ``table_select``        3      reg_bank       0 to 3 pattern bank, 4 schedule
    ``table_row``           8      reg_bank       row
    ``table_wdata``         64     reg_bank       row data (schedule uses 31:0)
-   ``table_done``          1      event_engine   pulse; read data valid
+   ``table_done``          1      event_engine   pulse, read data valid
    ``table_rdata``         64     event_engine   row data
    ``inject_active``       1      event_engine   STATUS.ACTIVE
    ``inject_busy``         1      event_engine   enabled or stopping
@@ -429,17 +429,18 @@ the synthesis of Table 7 and fixed at RTL freeze. The die is 206.064 by
 The block is arranged in vertical bands that follow the data flow from west to
 east:
 
-- a west strip of 20 um with the input registers and lane lock, in lane order;
-- the deskew column, two stacks of four register files facing a channel of
-  30 um that holds the deskew logic. The west stack is mirrored with its pins
-  east and the east stack unmirrored with its pins west. Row r from the north
-  holds pairs 2r and 2r + 1, which carry lanes 4r to 4r + 3, and is centred
-  on those lanes' pins, so the rows are about 22 um apart;
-- a centre band with the reorder crossbar, the tracker and event engine, the
+- A west strip of 20 um holds the input registers and lane lock, in lane
+  order.
+- The deskew column holds two stacks of four register files facing a channel
+  of 30 um, which holds the deskew logic. The west stack is mirrored with its
+  pins east and the east stack unmirrored with its pins west. Row r from the
+  north holds pairs 2r and 2r + 1, which carry lanes 4r to 4r + 3, and is
+  centred on those lanes' pins, so the rows are about 22 um apart.
+- A centre band holds the reorder crossbar, the tracker and event engine, the
   pattern banks as facing pairs on the north edge (banks 0 and 1, with the
   schedule table) and the south edge (banks 2 and 3), and ``reg_bank`` and
-  ``ring_node`` near the north pins;
-- an east band of 20 um with the symbol steering and output registers.
+  ``ring_node`` near the north pins.
+- An east band of 20 um holds the symbol steering and output registers.
 
 Macros are placed on the track grid in R0 or MY only, with a 2 um halo. Lane
 pins use M4 and M6, with each lane's 33 pins together and lane 0 at the
