@@ -98,7 +98,7 @@ the shift mode both run at 100 MHz.
 .. table:: Table 3. Clocks
 
    ============  =============  ==============================================================
-   clock         frequency      clocks
+   clock         frequency      drives
    ============  =============  ==============================================================
    ``core_clk``  1.0 GHz        the lanes, the event path, the registers and all 13 macros
    ``ring_clk``  100 MHz        ``ring_node`` and its synchronizers
@@ -206,8 +206,8 @@ inverted when that number is odd.
 
 The eight slices form one daisy chain. ``ring_out_data`` and
 ``ring_out_valid`` of each slice drive ``ring_in_data`` and
-``ring_in_valid`` of the next, and the tester's ring controller closes the
-chain. Every slice takes the same ``ring_clk``, because the hop between two
+``ring_in_valid`` of the next. The first slice takes the ring from the rest
+of the tester and the last slice returns it. Every slice takes the same ``ring_clk``, because the hop between two
 slices is a synchronous path, which the chip closes on the Liberty views of
 both. ``ring_node_id`` gives each slice its own number from 0 to 7 and must
 be stable while ``ring_rst_n`` is deasserted. A slice acts only on frames
