@@ -25,15 +25,16 @@ metal of the same layout is drawn in `runs/layout.png`.*
 ## Status
 
 **Not signed off.** The whole sign-off run on the r08 layout ended
-`SIGNOFF FAIL`: setup at the slow corner and static IR drop miss their
+`SIGNOFF FAIL`. Setup at the slow corner and static IR drop miss their
 limits, and the project's utilization check fails after placement. Every
 miss stands in `signoff/pending` with its figure. Only a `SIGNOFF PASS` of
 `make signoff` signs the block off.
 
 The RTL was frozen at commit `526a340`, and the outline was fixed at the
-same point. Run r08 took that RTL through synthesis, placement, the clock
-tree, routing and three routed ECO rounds with the flow of commit `e70b895`,
-and its sign-off run used the bench of commit `78975eb`. Its record is
+same point. Run r07 took that RTL from synthesis to the routed database.
+Run r08 continued it through three routed ECO rounds to the GDS and the
+hand-off views with the flow of commit `e70b895`, and its sign-off run used
+the bench of commit `78975eb`. Its record is
 `runs/r08_routed_eco.rst`, and the runs before it are listed in
 `runs/runs.rst`.
 
