@@ -4,6 +4,10 @@
 
 set platform $::env(PLATFORM_DIR)
 
+# ============================================================================
+# Views
+# ============================================================================
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -11,6 +15,10 @@ foreach vt {L R SL} {
 foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
     read_lef $platform/lef/$macro.lef
 }
+
+# ============================================================================
+# Layers and vias
+# ============================================================================
 
 set tech [[ord::get_db] getTech]
 set names {}
@@ -52,6 +60,10 @@ foreach rule [$tech getViaGenerateRules] {
         }
     }
 }
+
+# ============================================================================
+# Macros and verdict
+# ============================================================================
 
 set macros 0
 foreach lib [[ord::get_db] getLibs] {

@@ -19,6 +19,10 @@ RESET_NS = 50.0
 CYCLES = 400
 TIMEOUT_S = 1800
 
+# ============================================================================
+# Outputs and testbench
+# ============================================================================
+
 # Every output is checked. out_data is zero while not valid, so no bit of it
 # may be unknown either. scan_out must also be low in functional mode.
 GROUPS = (
@@ -100,6 +104,10 @@ module reset_state_tb;
 endmodule
 """
 
+
+# ============================================================================
+# Simulation and verdict
+# ============================================================================
 
 def main():
     parser = argparse.ArgumentParser()

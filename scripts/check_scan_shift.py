@@ -20,6 +20,10 @@ TAIL_CYCLES = 64
 TIMEOUT_S = 3600
 
 
+# ============================================================================
+# Cell models
+# ============================================================================
+
 def cell_models(stdcell, flavour):
     """The kit's RVT models renamed to one flavour, ready for a zero-delay run."""
     text = ""
@@ -42,6 +46,10 @@ def cell_models(stdcell, flavour):
         text += source.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavour} ").replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavour}(")
     return text
 
+
+# ============================================================================
+# Chains and testbench
+# ============================================================================
 
 def chain_lengths(path):
     lengths = {}
@@ -108,6 +116,10 @@ module scan_shift_tb;
 endmodule
 """
 
+
+# ============================================================================
+# Simulation and verdict
+# ============================================================================
 
 def main():
     parser = argparse.ArgumentParser()

@@ -24,7 +24,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=560)
-    parser.add_argument("--lyp", help="not used; colours are set here")
+    parser.add_argument("--lyp", help="ignored, since the colours are set here")
     arguments = parser.parse_args()
 
     view = lay.LayoutView()

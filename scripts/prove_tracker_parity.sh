@@ -2,12 +2,11 @@
 # ----------------------------------------------------------------------------
 # prove_tracker_parity.sh : induction proof of even tracker offsets
 # ----------------------------------------------------------------------------
-#
-# Usage: prove_tracker_parity.sh WORK_DIR [PARITY]
-# PARITY 0 is the property; 1 is the bad input, which must fail.
 
 set -euo pipefail
 work=$1
+
+# Parity 1 is the bad input, which must fail
 parity=${2:-0}
 mkdir -p "$work"
 
