@@ -28,11 +28,18 @@ are listed in Table 1.
    netlist                     ``handoff/raglan_einj.v`` (scan inserted)
    parasitics                  ``handoff/raglan_einj_ss.spef``, ``handoff/raglan_einj_ff.spef``
    constraints                 ``handoff/raglan_einj_func.sdc``, ``handoff/raglan_einj_shift.sdc``
-   pin order                   ``flow/pin_order.tcl``
+   pin order                   ``handoff/raglan_einj_pin_order.tcl``
    ==========================  ================================================
 
 The timing views are written in one session per corner, because with several
 corners loaded the fast view takes the slow clock-to-output delays.
+
+The pin order view is written by ``flow/pin_order.tcl`` from the routed
+database. It holds one ``place_pin`` command for each signal port, with its
+layer, centre and size, which OpenROAD's pin placer reads (for example as the
+``IO_CONSTRAINTS`` file of OpenROAD-flow-scripts). A comment on each line
+gives the edge and the order along it, counted from the north end of the west
+and east edges and from the west end of the north and south edges.
 
 2 Metal stack
 =============

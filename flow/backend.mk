@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 HANDOFF     ?= $(BUILD)/handoff
+HANDOFF_LOG ?= $(FLOW_BUILD)/logs
 CHECKS      ?= $(BUILD)/checks
 CELL_GDS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 BACKEND_TCL := flow/corners.tcl flow/setup.tcl
@@ -96,12 +97,13 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def
 # Hand-off views
 # ============================================================================
 
-HANDOFF_VIEW = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) $(1) \
-               $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_$(2).log
+HANDOFF_VIEW = mkdir -p $(HANDOFF_LOG) && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+               HANDOFF_DIR=$(HANDOFF) $(1) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOG)/handoff_$(2).log
 
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).v \
          $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib \
-         $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+         $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef \
+         $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF)/$(DESIGN)_pin_order.tcl
 
 $(HANDOFF)/$(DESIGN).gds: $(FLOW_BUILD)/6_final.gds
 	mkdir -p $(HANDOFF) && cp $< $@
@@ -117,6 +119,10 @@ $(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc
 
 $(HANDOFF)/$(DESIGN).lef: flow/handoff.tcl $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=lef,lef)
+
+$(HANDOFF)/$(DESIGN)_pin_order.tcl: flow/pin_order.tcl $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(HANDOFF_LOG) && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+	    HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/pin_order.tcl 2>&1 | tee $(HANDOFF_LOG)/handoff_pin_order.log
 
 $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef &: flow/handoff.tcl $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=spef,spef)
