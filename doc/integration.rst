@@ -32,7 +32,10 @@ are listed in Table 1.
    ==========================  ================================================
 
 The timing views are written in one session per corner, because with several
-corners loaded the fast view takes the slow clock-to-output delays.
+corners loaded the fast view takes the slow clock-to-output delays. They are
+written from the functional constraints without ``set_driving_cell``, because
+the timing model counts the clock port's driving cell into every arc. The
+chip's own driver and wire to each pin are therefore timed at the chip.
 
 The pin order view is written by ``flow/pin_order.tcl`` from the routed
 database. It holds one ``place_pin`` command for each signal port, with its

@@ -35,12 +35,24 @@ switch $view {
         # slow clock-to-output delays.
         set corner $::env(CORNER)
         set tag    [dict get $tags $corner]
-        set ::clock_tree_built 1
-        read_backend_stage $database func spef:$handoff/${stem}_$tag.spef $corner
+        read_corner_views $corner
+        read_db $database
+        load_parasitics spef:$handoff/${stem}_CORNER.spef
 
-        # The model counts the SDC's port driver into every arc, so the ports
-        # are driven ideally here, and the source latency stays the chip's.
-        set_drive 0 [all_inputs]
+        # The model counts an input's driving cell into every arc, the clock
+        # port's too, and set_drive does not remove it. The mode's constraints
+        # are therefore read from a copy without set_driving_cell.
+        set channel [open constraints/func.sdc]
+        set constraints [read $channel]
+        close $channel
+        set channel [file tempfile view_sdc func.sdc]
+        puts $channel [regsub -all -line {^\s*set_driving_cell\M} $constraints "# &"]
+        close $channel
+        set ::clock_tree_built 1
+        read_sdc $view_sdc
+        file delete $view_sdc
+
+        # The source latency stays the chip's.
         set_clock_latency -source 0 [all_clocks]
         write_timing_model -library_name ${design}_$tag $handoff/${design}_$tag.lib
     }
