@@ -162,8 +162,9 @@ check-reset-state: $(FLOW_BUILD)/6_final.v
 	    --netlist $< --models rtl/models/*.v \
 	    --report $(CHECKS)/reset_state.txt --work $(CHECKS)/reset_state
 
-check-layers: $(FLOW_BUILD)/6_final.gds
-	cd $(ROOT) && $(PYTHON_EXE) scripts/check_layers.py --gds $< --report $(CHECKS)/layers.txt
+check-layers: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def
+	cd $(ROOT) && $(PYTHON_EXE) scripts/check_layers.py --gds $(HANDOFF)/$(DESIGN).gds \
+	    --lef $(HANDOFF)/$(DESIGN).lef --def $(HANDOFF)/$(DESIGN).def --report $(CHECKS)/layers.txt
 
 check-straps: $(FLOW_BUILD)/6_final.odb
 	$(call CHECK_TCL,,check_straps.tcl)
@@ -188,7 +189,8 @@ check-clock-slew: $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ss.spef
 # Every check must fail on its broken case in tests/cases.
 CASES := $(CHECKS)/cases
 
-check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DESIGN)_ss.spef
+check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DESIGN)_ss.spef \
+              $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def
 	mkdir -p $(CASES)
 	sed -f tests/cases/scan_chain_cut.sed $(FLOW_BUILD)/6_final.v > $(CASES)/scan_chain_cut.v
 	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -199,9 +201,12 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 	    --netlist $(CASES)/ring_valid_unreset.v --models rtl/models/*.v \
 	    --report $(CASES)/reset_state.txt --work $(CASES)/reset_state)
 	grep -q '^ring_out_valid .*FAIL' $(CASES)/reset_state.txt
-	cd $(ROOT) && $(PYTHON_EXE) tests/cases/layer_above_m7.py $(CASES)/layer_above_m7.gds
+	cd $(ROOT) && $(PYTHON_EXE) tests/cases/layer_above_m7.py $(CASES)/layer_above_m7
 	! (cd $(ROOT) && $(PYTHON_EXE) scripts/check_layers.py --gds $(CASES)/layer_above_m7.gds \
-	    --report $(CASES)/layers.txt)
+	    --lef $(CASES)/layer_above_m7.lef --def $(CASES)/layer_above_m7.def --report $(CASES)/layers.txt)
+	grep -q '^FAIL: stream: 1 shapes on M8' $(CASES)/layers.txt
+	grep -q '^FAIL: abstract: 1 references to M8' $(CASES)/layers.txt
+	grep -q '^FAIL: DEF: 1 references to M8' $(CASES)/layers.txt
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/strap_share.tcl,check_straps.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/slvt_share.tcl,check_slvt.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/utilization_outline.tcl,check_utilization.tcl))
