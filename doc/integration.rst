@@ -44,6 +44,16 @@ layer, centre and size, which OpenROAD's pin placer reads (for example as the
 gives the edge and the order along it, counted from the north end of the west
 and east edges and from the west end of the north and south edges.
 
+The views are checked by ``make check-views``. The layer check finds nothing
+above M7 in the stream, the abstract or the DEF. A fresh OpenROAD session
+reads the abstract and the DEF over the seven-metal technology LEF and the
+kit's cell LEFs without a warning, and every DEF port has a pin in the
+abstract. The abstract's pins equal the netlist's ports. A fresh ``sta``
+session links the netlist with the kit's SS Liberty and the macros' views and
+reads each SPEF without a warning, with every loaded net annotated. Each block
+Liberty reads without a warning and has setup and hold arcs at every lane
+input and a clock-to-output arc at every lane output, all from ``core_clk``.
+
 2 Metal stack
 =============
 

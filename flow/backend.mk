@@ -11,7 +11,8 @@ DESIGN      := raglan_einj
 
 .PHONY: cts repair grt route eco final gds handoff timing-report checks check-faults layout-picture \
         check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
-        check-clock-slew check-reset-state
+        check-clock-slew check-reset-state check-views check-view-read check-view-spef \
+        check-view-liberty check-view-ports
 
 # ============================================================================
 # Clock tree and repair
@@ -134,6 +135,37 @@ $(HANDOFF)/$(DESIGN)_ss.lib: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ss.spef
 $(HANDOFF)/$(DESIGN)_ff.lib: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ff.spef
 	$(call HANDOFF_VIEW,VIEW=lib CORNER=fast,lib_ff)
 
+# ============================================================================
+# Hand-off view checks
+# ============================================================================
+
+# Each reads the views as the chip will, in a fresh session, and writes
+# CHECKS/view_NAME.txt. The layer check covers the stream, abstract and DEF.
+STA        := sta -no_init -exit
+VIEW_CHECK  = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) CHECK_DIR=$(CHECKS) $(1)
+
+check-views: check-view-read check-view-spef check-view-liberty check-view-ports check-layers
+
+check-view-read: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def
+	$(call VIEW_CHECK,CHECK_LEF=$(HANDOFF)/$(DESIGN).lef CHECK_DEF=$(HANDOFF)/$(DESIGN).def) \
+	    $(OPENROAD) scripts/check_view_read.tcl
+
+check-view-spef: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef
+	failed=0; for corner in ss ff; do \
+	    $(call VIEW_CHECK,CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+	        CHECK_CORNER=$$corner) $(STA) scripts/check_view_spef.tcl || failed=1; \
+	done; test $$failed -eq 0
+
+check-view-liberty: $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib
+	failed=0; for corner in ss ff; do \
+	    $(call VIEW_CHECK,CHECK_LIBERTY=$(HANDOFF)/$(DESIGN)_$$corner.lib CHECK_CORNER=$$corner) \
+	        $(STA) scripts/check_view_liberty.tcl || failed=1; \
+	done; test $$failed -eq 0
+
+check-view-ports: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v
+	cd $(ROOT) && python3 scripts/check_view_ports.py --lef $(HANDOFF)/$(DESIGN).lef \
+	    --netlist $(HANDOFF)/$(DESIGN).v --report $(CHECKS)/view_ports.txt
+
 # Final timing of each mode at both corners, on the hand-off parasitics.
 timing-report: $(FLOW_BUILD)/reports/6_final_func.txt $(FLOW_BUILD)/reports/6_final_shift.txt
 
@@ -150,7 +182,7 @@ CHECK_TCL = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) 
 # Each check writes build/checks/NAME.txt and fails on a miss. make -k runs
 # them all.
 checks: check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
-        check-clock-slew check-reset-state
+        check-clock-slew check-reset-state check-views
 
 check-scan: $(FLOW_BUILD)/6_final.v
 	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -190,7 +222,7 @@ check-clock-slew: $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ss.spef
 CASES := $(CHECKS)/cases
 
 check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DESIGN)_ss.spef \
-              $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def
+              $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN)_ss.lib
 	mkdir -p $(CASES)
 	sed -f tests/cases/scan_chain_cut.sed $(FLOW_BUILD)/6_final.v > $(CASES)/scan_chain_cut.v
 	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -207,6 +239,24 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 	grep -q '^FAIL: stream: 1 shapes on M8' $(CASES)/layers.txt
 	grep -q '^FAIL: abstract: 1 references to M8' $(CASES)/layers.txt
 	grep -q '^FAIL: DEF: 1 references to M8' $(CASES)/layers.txt
+	sed -f tests/cases/def_pin_missing.sed $(HANDOFF)/$(DESIGN).def > $(CASES)/def_pin_missing.def
+	! ($(call VIEW_CHECK,CHECK_DIR=$(CASES) CHECK_LEF=$(HANDOFF)/$(DESIGN).lef \
+	    CHECK_DEF=$(CASES)/def_pin_missing.def) $(OPENROAD) scripts/check_view_read.tcl)
+	grep -q '^FAIL: \[WARNING ODB-0100\] .*, Z) is not defined' $(CASES)/view_read.txt
+	grep -q '^FAIL: port in_data_40 of the DEF has no pin in the abstract' $(CASES)/view_read.txt
+	awk -f tests/cases/spef_net_dropped.awk $(HANDOFF)/$(DESIGN)_ss.spef > $(CASES)/spef_net_dropped.spef
+	! ($(call VIEW_CHECK,CHECK_DIR=$(CASES) CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	    CHECK_SPEF=$(CASES)/spef_net_dropped.spef CHECK_CORNER=ss) $(STA) scripts/check_view_spef.tcl)
+	grep -q '^FAIL: loaded nets without parasitics in .*: 1$$' $(CASES)/view_spef_ss.txt
+	sed -f tests/cases/liberty_related_pin.sed $(HANDOFF)/$(DESIGN)_ss.lib > $(CASES)/liberty_related_pin.lib
+	! ($(call VIEW_CHECK,CHECK_DIR=$(CASES) CHECK_LIBERTY=$(CASES)/liberty_related_pin.lib CHECK_CORNER=ss) \
+	    $(STA) scripts/check_view_liberty.tcl)
+	grep -q '^FAIL: Warning .* port core_clock not found' $(CASES)/view_liberty_ss.txt
+	grep -q '^FAIL: in_data\[40\] has no setup arc from core_clk' $(CASES)/view_liberty_ss.txt
+	sed -f tests/cases/lef_pin_renamed.sed $(HANDOFF)/$(DESIGN).lef > $(CASES)/lef_pin_renamed.lef
+	! (cd $(ROOT) && python3 scripts/check_view_ports.py --lef $(CASES)/lef_pin_renamed.lef \
+	    --netlist $(HANDOFF)/$(DESIGN).v --report $(CASES)/view_ports.txt)
+	grep -q '^FAIL: port in_data\[40\] has no pin in the abstract' $(CASES)/view_ports.txt
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/strap_share.tcl,check_straps.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/slvt_share.tcl,check_slvt.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/utilization_outline.tcl,check_utilization.tcl))

@@ -83,9 +83,13 @@ Icarus Verilog, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 The project's own checks cover what `signoff` does not measure: a scan shift
 simulation through every chain, a four-state Icarus simulation in which no
-output is unknown after a 50 ns reset, a layer check on the GDS, the strap
-track shares, the SLVT share, utilization, port-register skew and clock-pin
-slew. Each is seen to fail on a bad input in `tests/cases/` (`make
+output is unknown after a 50 ns reset, a layer check on the hand-off GDS, LEF
+and DEF, the strap track shares, the SLVT share, utilization, port-register
+skew and clock-pin slew. The hand-off views are also read as the chip will
+read them (`make check-views`): the LEF and DEF in a fresh OpenROAD session,
+the netlist and each SPEF in `sta` with every loaded net annotated, each
+block Liberty with arcs at every lane port, and the LEF's pins against the
+netlist's ports. Each is seen to fail on a bad input in `tests/cases/` (`make
 check-faults`). The west-to-east latency is read from the bench by
 `signoff` itself (the goal `bench_latency_cycles`), so no own script repeats
 it.
