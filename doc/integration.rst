@@ -22,7 +22,6 @@ date, from the RTL on. The views are listed in Table 1.
 
 .. table:: Table 1. Hand-off views
 
-   ===================  ======================================================  ===========================
    view                 file                                                    contents
    ===================  ======================================================  ===========================
    layout               ``raglan_einj.gds``, ``raglan_einj.def``                routed, M1 to M7
@@ -40,6 +39,44 @@ Liberty arcs count from the clock pins with no source latency, so the
 chip's own clock arrival is added at the chip level. The slow corner is SS,
 0.63 V and 100 C. The SRAM macros have a typical view only, so their timing
 at both corners is an estimate.
+=======
+   ==========================  ================================================
+   view                        file
+   ==========================  ================================================
+   layout                      ``handoff/raglan_einj.gds``, ``handoff/raglan_einj.def``
+   abstract                    ``handoff/raglan_einj.lef``
+   timing                      ``handoff/raglan_einj_ss.lib``, ``handoff/raglan_einj_ff.lib``
+   netlist                     ``handoff/raglan_einj.v`` (scan inserted)
+   parasitics                  ``handoff/raglan_einj_ss.spef``, ``handoff/raglan_einj_ff.spef``
+   constraints                 ``handoff/raglan_einj_func.sdc``, ``handoff/raglan_einj_shift.sdc``
+   pin order                   ``handoff/raglan_einj_pin_order.tcl``
+   ==========================  ================================================
+
+The timing views are written in one session per corner, because with several
+corners loaded the fast view takes the slow clock-to-output delays. They are
+written from the functional constraints without ``set_driving_cell``, because
+the timing model counts the clock port's driving cell into every arc. The
+chip's own driver and wire to each pin are therefore timed at the chip.
+
+The pin order view is written by ``flow/pin_order.tcl`` from the routed
+database. It holds one ``place_pin`` command for each signal port, with its
+layer, centre and size, which OpenROAD's pin placer reads (for example as the
+``IO_CONSTRAINTS`` file of OpenROAD-flow-scripts). A comment on each line
+gives the edge and the order along it, counted from the north end of the west
+and east edges and from the west end of the north and south edges.
+
+The views are checked by ``make check-views``. The layer check finds nothing
+above M7 in the stream, the abstract or the DEF. A fresh OpenROAD session
+reads the abstract and the DEF over the seven-metal technology LEF and the
+kit's cell LEFs without a warning, and every DEF port has a pin in the
+abstract. The abstract's pins equal the netlist's ports. A fresh ``sta``
+session links the netlist with the kit's SS Liberty and the macros' views and
+reads each SPEF without a warning, with every loaded net annotated. Each block
+Liberty reads without a warning and has setup and hold arcs at every lane
+input and a clock-to-output arc at every lane output, all from ``core_clk``.
+
+The slow corner is SS, 0.63 V and 100 C. The SRAM macros have a typical view
+only, so their timing at both corners is an estimate.
 
 2 Metal stack and routing over the block
 ========================================

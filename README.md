@@ -136,9 +136,15 @@ case in `tests/cases/`.
 
 The project's own checks cover what `signoff` does not measure: a scan
 shift simulation through every chain, a four-state Icarus simulation in
-which no output is unknown after a 50 ns reset, a layer check on the GDS,
+which no output is unknown after a 50 ns reset, a layer check on the hand-off GDS, LEF and DEF,
 the strap track shares, the SLVT share and utilization. The west-to-east
 latency is read from the bench by `signoff` itself.
+
+The hand-off views are also read as the chip will read them (`make
+check-views`): the LEF and DEF in a fresh OpenROAD session, the netlist and each SPEF in `sta` with every loaded net annotated, each
+block Liberty with arcs at every lane port, and the LEF's pins against the
+netlist's ports. Each is seen to fail on a bad input in `tests/cases/` (`make
+check-faults`).
 
 The placement picture is drawn by
 
