@@ -435,8 +435,8 @@ north end of both edges. The ring pins are on the north edge and the clock,
 reset and test pins on the south edge, near their middles.
 
 The power grid has M1 and M2 rails on every row, vertical M5 straps,
-horizontal M6 straps taking 12.2% of the M6 tracks (limit one sixth) and
-vertical M7 straps taking 17.2% of the M7 tracks (limit one quarter), with
+horizontal M6 straps taking 15.5% of the M6 tracks (limit one sixth) and
+vertical M7 straps taking 20.3% of the M7 tracks (limit one quarter), with
 nothing above M7. The block is fed at points on its M7 straps, one for each
 rail every 25 um in both directions with VSS offset by 12.5 um, listed in ``signoff/raglan_einj.feed.toml``.
 

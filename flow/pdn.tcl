@@ -7,20 +7,22 @@ source flow/setup.tcl
 # The chip feeds each rail every 25 um on M7, VSS 12.5 um from VDD. Three
 # M7 straps of each rail in 25 um put a feed point on every third strap and
 # VSS halfway between VDD straps.
-set feed_pitch  25.0
-set m7_width    0.544
-set m7_pitch    [format %.3f [expr {$feed_pitch / 3.0}]]
-set m7_offset   2.0
-set m6_width    0.288
-set m6_pitch    7.560
-set m6_offset   1.0
-set m5_width    0.120
-set m5_spacing  0.072
-set m5_pitch    5.400
-set m5_offset   0.300
-set rail_width  0.018
-set rail_pitch  0.540
-set macro_halo  2.0
+set feed_pitch   25.0
+set m7_width     0.680
+set m7_pitch     [format %.3f [expr {$feed_pitch / 3.0}]]
+set m7_offset    2.0
+set m6_width     0.416
+set m6_pitch     7.560
+set m6_offset    1.0
+set m5_width     0.120
+set m5_spacing   0.072
+set m5_pitch     5.400
+set m5_offset    0.300
+set rail_width   0.018
+set rail_pitch   0.540
+set macro_halo   2.0
+set macro_pitch  1.080
+set macro_offset 0.200
 
 read_stage 2_4_tapcell
 
@@ -40,9 +42,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ============================================================================
 
-# The M7 straps are the block's supply pins. M6 takes 0.288 um straps every
-# 7.56 um per rail and M7 0.544 um straps every 8.333 um per rail, which
-# keeps them under a sixth of the M6 tracks and a quarter of the M7 tracks.
+# The M7 straps are the block's supply pins. M6 takes 0.416 um straps every
+# 7.56 um per rail (15.5% of the tracks, limit a sixth) and M7 0.68 um
+# straps every 8.333 um per rail (20.3%, limit a quarter). The macros'
+# current runs sideways on M6 to the fed M7 straps and then along them to
+# the feed points, which set both widths. From 0.8 um up, pdngen splits the
+# M6 to M7 cuts into three arrays, which the drop analysis reads as worse.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -65,11 +70,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Macro grid
 # ============================================================================
 
-# The macros' M4 supply rails join the M5 straps that cross them. M6 and M7
-# run over the macros unchanged.
+# A register file draws over three times the block's mean power density, and
+# the core's M5 pairs every 5.4 um met each of its M4 rails only twice. M5
+# pairs every 1.08 um over every macro give each rail eight vias and take
+# them to every M6 strap that crosses the macro. The offset keeps the last
+# pair inside the pin ends of the 16.72 um wide banks. M6 and M7 run over
+# the macros unchanged, since a macro grid on M6 cuts the core straps back
+# from the halo and leaves them unconnected.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $macro_pitch -offset $macro_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
