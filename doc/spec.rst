@@ -447,7 +447,8 @@ pins use M4 and M6, with each lane's 33 pins together and lane 0 at the
 north end of both edges. The ring pins are on the north edge and the clock,
 reset and test pins on the south edge, near their middles.
 
-The power grid has M1 and M2 rails on every row, vertical M5 straps,
+The power grid has M1 and M2 rails on every row, vertical M5 straps (with
+pairs every 1.08 um over the macros, whose M4 supply rails they join),
 horizontal M6 straps taking at most a sixth of the M6 tracks and vertical M7
 straps taking at most a quarter of the M7 tracks, with nothing above M7. The
 block is fed at points on its M7 straps, one for each rail every 25 um in
