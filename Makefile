@@ -11,6 +11,7 @@ PLATFORM_DIR   := $(BUILD)/platform/asap7_m7
 THREADS        ?= 8
 OPENROAD       := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/raglan_einj.toml
+RTL            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # The platform's config.mk sets DONT_USE_CELLS unconditionally, so the list
 # goes on make's command line. DFFHQx4 has no scan twin. SLVT is kept out of
@@ -33,6 +34,22 @@ STAGE = mkdir -p $(FLOW_BUILD)/logs && \
         env time -f "stage $(1)$(2): %e s, %M KB" \
         $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)$(2).log
 
+# ============================================================================
+# Checksum stamps
+# ============================================================================
+
+# A stage depends on the stamps of its scripts, constraints and sources, not
+# on the files themselves. Each stamp holds the file's SHA-256 and is written
+# again only when that changes, so a fresh checkout over a kept build/, whose
+# files all carry new dates, rebuilds nothing. sums and platform_sums also
+# collect the files that the end of this file brings up to date.
+SUMS           := $(FLOW_BUILD)/sums
+PLATFORM_SUMS  := $(PLATFORM_DIR).sums
+sums           = $(eval SUMMED += $(1))$(patsubst %,$(SUMS)/%.sum,$(1))
+platform_sums  = $(eval PLATFORM_SUMMED += $(1))$(patsubst %,$(PLATFORM_SUMS)/%.sum,$(1))
+
+SETUP_TCL      := flow/setup.tcl
+
 .PHONY: all signoff platform synth floorplan place feed-points check-feed-points check-floorplan \
         check-floorplan-faults ci-function prove-tracker ci-flow early ci clean-flow
 
@@ -49,7 +66,7 @@ signoff: all
 
 platform: $(PLATFORM_DIR)/config.mk
 
-$(PLATFORM_DIR)/config.mk: scripts/setup_platform.tcl scripts/check_platform.tcl
+$(PLATFORM_DIR)/config.mk: $(call platform_sums,scripts/setup_platform.tcl scripts/check_platform.tcl)
 	tclsh scripts/setup_platform.tcl $(PLATFORM_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/check_platform.tcl
 
@@ -59,8 +76,8 @@ $(PLATFORM_DIR)/config.mk: scripts/setup_platform.tcl scripts/check_platform.tcl
 
 synth: $(FLOW_BUILD)/1_2_yosys.v
 
-$(FLOW_BUILD)/1_2_yosys.v: $(PLATFORM_DIR)/config.mk flow/config.mk design.json constraints/func.sdc \
-                           $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+$(FLOW_BUILD)/1_2_yosys.v: $(PLATFORM_DIR)/config.mk \
+                           $(call sums,flow/config.mk design.json constraints/func.sdc scripts/unit_cells.tcl $(RTL))
 	rm -f $(FLOW_BUILD)/1_1_yosys_canonicalize.rtlil $(FLOW_BUILD)/1_2_yosys.v
 	$(ORFS) $(FLOW_BUILD)/1_2_yosys.v
 	tclsh scripts/unit_cells.tcl $(FLOW_BUILD)/reports/synth_stat.txt | tee $(FLOW_BUILD)/reports/unit_cells.txt
@@ -71,40 +88,44 @@ $(FLOW_BUILD)/1_2_yosys.v: $(PLATFORM_DIR)/config.mk flow/config.mk design.json 
 
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl flow/setup.tcl $(FLOW_BUILD)/1_2_yosys.v
+$(FLOW_BUILD)/2_1_floorplan.odb: $(call sums,flow/floorplan.tcl $(SETUP_TCL)) $(FLOW_BUILD)/1_2_yosys.v
 	$(call STAGE,floorplan)
 
-$(FLOW_BUILD)/2_2_macros.odb: flow/macro_place.tcl $(FLOW_BUILD)/2_1_floorplan.odb
+$(FLOW_BUILD)/2_2_macros.odb: $(call sums,flow/macro_place.tcl $(SETUP_TCL)) $(FLOW_BUILD)/2_1_floorplan.odb
 	$(call STAGE,macro_place)
 
-$(FLOW_BUILD)/2_3_pins.odb: flow/pin_place.tcl $(FLOW_BUILD)/2_2_macros.odb
+$(FLOW_BUILD)/2_3_pins.odb: $(call sums,flow/pin_place.tcl $(SETUP_TCL)) $(FLOW_BUILD)/2_2_macros.odb
 	$(call STAGE,pin_place)
 
-$(FLOW_BUILD)/2_4_tapcell.odb: flow/tapcell.tcl $(FLOW_BUILD)/2_3_pins.odb
+$(FLOW_BUILD)/2_4_tapcell.odb: $(call sums,flow/tapcell.tcl $(SETUP_TCL)) $(FLOW_BUILD)/2_3_pins.odb
 	$(call STAGE,tapcell)
 
-$(FLOW_BUILD)/2_5_pdn.odb: flow/pdn.tcl $(FLOW_BUILD)/2_4_tapcell.odb
+$(FLOW_BUILD)/2_5_pdn.odb: $(call sums,flow/pdn.tcl $(SETUP_TCL)) $(FLOW_BUILD)/2_4_tapcell.odb
 	$(call STAGE,pdn)
 
 place: $(FLOW_BUILD)/reports/place_timing_shift.txt
 
-$(FLOW_BUILD)/3_1_scan.odb: flow/scan_swap.tcl $(FLOW_BUILD)/2_5_pdn.odb
+$(FLOW_BUILD)/3_1_scan.odb: $(call sums,flow/scan_swap.tcl $(SETUP_TCL)) $(FLOW_BUILD)/2_5_pdn.odb
 	$(call STAGE,scan_swap)
 
-$(FLOW_BUILD)/3_2_global.odb: flow/global_place.tcl $(FLOW_BUILD)/3_1_scan.odb constraints/func.sdc
+$(FLOW_BUILD)/3_2_global.odb: $(call sums,flow/global_place.tcl $(SETUP_TCL) constraints/func.sdc) \
+                            $(FLOW_BUILD)/3_1_scan.odb
 	$(call STAGE,global_place)
 
-$(FLOW_BUILD)/3_3_stitched.odb: flow/scan_stitch.tcl $(FLOW_BUILD)/3_2_global.odb
+$(FLOW_BUILD)/3_3_stitched.odb: $(call sums,flow/scan_stitch.tcl $(SETUP_TCL)) $(FLOW_BUILD)/3_2_global.odb
 	$(call STAGE,scan_stitch)
 
-$(FLOW_BUILD)/3_4_place.odb: flow/detail_place.tcl $(FLOW_BUILD)/3_3_stitched.odb
+$(FLOW_BUILD)/3_4_place.odb: $(call sums,flow/detail_place.tcl $(SETUP_TCL) constraints/func.sdc) \
+                            $(FLOW_BUILD)/3_3_stitched.odb
 	$(call STAGE,detail_place)
 
 # The shift report also fails on endpoints that neither mode constrains.
-$(FLOW_BUILD)/reports/place_timing_func.txt: flow/place_report.tcl $(FLOW_BUILD)/3_4_place.odb constraints/func.sdc
+$(FLOW_BUILD)/reports/place_timing_func.txt: $(call sums,flow/place_report.tcl $(SETUP_TCL) constraints/func.sdc) \
+                                             $(FLOW_BUILD)/3_4_place.odb
 	$(call STAGE,place_report,func)
 
-$(FLOW_BUILD)/reports/place_timing_shift.txt: $(FLOW_BUILD)/reports/place_timing_func.txt constraints/shift.sdc
+$(FLOW_BUILD)/reports/place_timing_shift.txt: $(FLOW_BUILD)/reports/place_timing_func.txt \
+                                              $(call sums,constraints/shift.sdc)
 	$(call STAGE,place_report,shift)
 
 # ============================================================================
@@ -177,3 +198,23 @@ clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/platform
 
 include flow/backend.mk
+
+# ============================================================================
+# Stamps brought up to date
+# ============================================================================
+
+# This runs while the makefiles are read, before any date is compared, so
+# make -n gives the same answer as make. The stamp of a missing file is
+# removed, and make then stops on it.
+update_sums = $(shell cd $(ROOT) && for file in $(sort $(2)); do \
+                  stamp=$(1)/$$file.sum; \
+                  if [ ! -f $$file ]; then rm -f $$stamp; continue; fi; \
+                  sum=$$(sha256sum $$file); \
+                  kept=$$(cat $$stamp 2>/dev/null); \
+                  if [ "$$sum" != "$$kept" ]; then \
+                      mkdir -p $$(dirname $$stamp) && echo "$$sum" > $$stamp.$$$$ && mv $$stamp.$$$$ $$stamp; \
+                  fi; \
+              done)
+
+$(call update_sums,$(SUMS),$(SUMMED))
+$(call update_sums,$(PLATFORM_SUMS),$(PLATFORM_SUMMED))

@@ -5,7 +5,7 @@
 HANDOFF     ?= $(BUILD)/handoff
 CHECKS      ?= $(BUILD)/checks
 CELL_GDS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-BACKEND_TCL := flow/corners.tcl flow/setup.tcl
+BACKEND_TCL := flow/corners.tcl $(SETUP_TCL)
 DESIGN      := raglan_einj
 
 .PHONY: cts repair grt route eco final gds handoff timing-report checks check-faults layout-picture \
@@ -19,14 +19,15 @@ DESIGN      := raglan_einj
 cts: $(FLOW_BUILD)/4_1_cts.odb
 repair: $(FLOW_BUILD)/4_2_repair.odb
 
-$(FLOW_BUILD)/4_1_cts.odb: flow/cts.tcl $(BACKEND_TCL) $(FLOW_BUILD)/3_4_place.odb constraints/func.sdc
+$(FLOW_BUILD)/4_1_cts.odb: $(call sums,flow/cts.tcl $(BACKEND_TCL) constraints/func.sdc) $(FLOW_BUILD)/3_4_place.odb
 	$(call STAGE,cts)
 
 # Functional repair first, then hold of the scan shift paths on its result.
-$(FLOW_BUILD)/4_2_repair_func.odb: flow/repair.tcl $(BACKEND_TCL) $(FLOW_BUILD)/4_1_cts.odb
+$(FLOW_BUILD)/4_2_repair_func.odb: $(call sums,flow/repair.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                                    $(FLOW_BUILD)/4_1_cts.odb
 	$(call STAGE,repair,func)
 
-$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_2_repair_func.odb constraints/shift.sdc
+$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_2_repair_func.odb $(call sums,constraints/shift.sdc)
 	$(call STAGE,repair,shift)
 
 # ============================================================================
@@ -37,39 +38,44 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_1_grt.odb: flow/global_route.tcl $(BACKEND_TCL) $(FLOW_BUILD)/4_2_repair.odb
+$(FLOW_BUILD)/5_1_grt.odb: $(call sums,flow/global_route.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                            $(FLOW_BUILD)/4_2_repair.odb
 	$(call STAGE,global_route)
 
-$(FLOW_BUILD)/5_2_route.odb: flow/detail_route.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_BUILD)/5_2_route.odb: $(call sums,flow/detail_route.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/5_1_grt.odb
 	$(call STAGE,detail_route)
 
 # Each ECO round times the routed block on its own extraction.
 .PRECIOUS: $(FLOW_BUILD)/%_ss.spef
-$(FLOW_BUILD)/%_ss.spef: flow/handoff.tcl $(FLOW_BUILD)/%.odb
+$(FLOW_BUILD)/%_ss.spef: $(call sums,flow/handoff.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/%.odb
 	cd $(ROOT) && VIEW=spef HANDOFF_DATABASE=$(FLOW_BUILD)/$*.odb HANDOFF_DIR=$(FLOW_BUILD) \
 	    HANDOFF_STEM=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/spef_$*.log
 
 # Repair and global route first; the detailed route retries on DRT-1231.
+ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/eco_route.sh $(BACKEND_TCL)
 ECO_ROUTE = mkdir -p $(FLOW_BUILD)/logs && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
             OPENROAD="$(OPENROAD)" flow/eco_route.sh $(1)
 
-$(FLOW_BUILD)/5_3_eco_func_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_2_route_ss.spef
+$(FLOW_BUILD)/5_3_eco_func_grt.odb: $(call sums,flow/eco.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                                     $(FLOW_BUILD)/5_2_route_ss.spef
 	$(call STAGE,eco,func)
 
-$(FLOW_BUILD)/5_3_eco_func.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_func_grt.odb
+$(FLOW_BUILD)/5_3_eco_func.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_3_eco_func_grt.odb
 	$(call ECO_ROUTE,5_3_eco_func)
 
-$(FLOW_BUILD)/5_3_eco_shift_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_3_eco_func_ss.spef constraints/shift.sdc
+$(FLOW_BUILD)/5_3_eco_shift_grt.odb: $(call sums,flow/eco.tcl $(BACKEND_TCL) constraints/shift.sdc) \
+                                      $(FLOW_BUILD)/5_3_eco_func_ss.spef
 	$(call STAGE,eco,shift)
 
-$(FLOW_BUILD)/5_3_eco_shift.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_shift_grt.odb
+$(FLOW_BUILD)/5_3_eco_shift.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_3_eco_shift_grt.odb
 	$(call ECO_ROUTE,5_3_eco_shift)
 
-$(FLOW_BUILD)/5_3_eco_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_3_eco_shift_ss.spef
+$(FLOW_BUILD)/5_3_eco_grt.odb: $(call sums,flow/eco.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                                $(FLOW_BUILD)/5_3_eco_shift_ss.spef
 	$(call STAGE,eco,close)
 
-$(FLOW_BUILD)/5_3_eco.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_grt.odb
+$(FLOW_BUILD)/5_3_eco.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_3_eco_grt.odb
 	$(call ECO_ROUTE,5_3_eco)
 
 # ============================================================================
@@ -79,7 +85,7 @@ $(FLOW_BUILD)/5_3_eco.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: flow/final.tcl $(BACKEND_TCL) \
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(call sums,flow/final.tcl $(BACKEND_TCL)) \
                                                                              $(FLOW_BUILD)/5_3_eco.odb
 	$(call STAGE,final)
 
@@ -96,6 +102,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def
 # Hand-off views
 # ============================================================================
 
+HANDOFF_TCL  := flow/handoff.tcl $(BACKEND_TCL)
 HANDOFF_VIEW = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) $(1) \
                $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_$(2).log
 
@@ -112,26 +119,27 @@ $(HANDOFF)/$(DESIGN).def: $(FLOW_BUILD)/6_final.def
 $(HANDOFF)/$(DESIGN).v: $(FLOW_BUILD)/6_final.v
 	mkdir -p $(HANDOFF) && cp $< $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF) && cp $< $@
+$(HANDOFF)/$(DESIGN)_%.sdc: $(SUMS)/constraints/%.sdc.sum
+	mkdir -p $(HANDOFF) && cp constraints/$*.sdc $@
 
-$(HANDOFF)/$(DESIGN).lef: flow/handoff.tcl $(FLOW_BUILD)/6_final.odb
+$(HANDOFF)/$(DESIGN).lef: $(call sums,$(HANDOFF_TCL)) $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=lef,lef)
 
-$(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef &: flow/handoff.tcl $(FLOW_BUILD)/6_final.odb
+$(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef &: $(call sums,$(HANDOFF_TCL)) $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=spef,spef)
 
 # One session a corner.
-$(HANDOFF)/$(DESIGN)_ss.lib: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ss.spef
+$(HANDOFF)/$(DESIGN)_ss.lib: $(call sums,$(HANDOFF_TCL) constraints/func.sdc) $(HANDOFF)/$(DESIGN)_ss.spef
 	$(call HANDOFF_VIEW,VIEW=lib CORNER=slow,lib_ss)
 
-$(HANDOFF)/$(DESIGN)_ff.lib: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ff.spef
+$(HANDOFF)/$(DESIGN)_ff.lib: $(call sums,$(HANDOFF_TCL) constraints/func.sdc) $(HANDOFF)/$(DESIGN)_ff.spef
 	$(call HANDOFF_VIEW,VIEW=lib CORNER=fast,lib_ff)
 
 # Final timing of each mode at both corners, on the hand-off parasitics.
 timing-report: $(FLOW_BUILD)/reports/6_final_func.txt $(FLOW_BUILD)/reports/6_final_shift.txt
 
-$(FLOW_BUILD)/reports/6_final_%.txt: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ss.spef constraints/%.sdc
+$(FLOW_BUILD)/reports/6_final_%.txt: $(call sums,$(HANDOFF_TCL)) $(HANDOFF)/$(DESIGN)_ss.spef \
+                                      $(SUMS)/constraints/%.sdc.sum
 	$(call HANDOFF_VIEW,VIEW=timing MODE=$*,timing_$*)
 
 # ============================================================================
@@ -214,6 +222,6 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 
 layout-picture: runs/layout.png
 
-runs/layout.png: scripts/layout_picture.py $(FLOW_BUILD)/6_final.gds
+runs/layout.png: $(call sums,scripts/layout_picture.py) $(FLOW_BUILD)/6_final.gds
 	cd $(ROOT) && $(PYTHON_EXE) scripts/layout_picture.py --gds $(FLOW_BUILD)/6_final.gds \
 	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --output $@
