@@ -9,8 +9,7 @@ BACKEND_TCL := flow/corners.tcl $(SETUP_TCL)
 DESIGN      := raglan_einj
 
 .PHONY: cts repair grt route eco final gds handoff timing-report checks check-faults layout-picture \
-        check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
-        check-clock-slew check-reset-state
+        check-scan check-layers check-straps check-slvt check-utilization check-reset-state
 
 # ============================================================================
 # Clock tree and repair
@@ -147,12 +146,11 @@ $(FLOW_BUILD)/reports/6_final_%.txt: $(call sums,$(HANDOFF_TCL)) $(HANDOFF)/$(DE
 # ============================================================================
 
 CHECK_TCL = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) CHECK_DIR=$(CHECKS) \
-            CHECK_PARASITICS=spef:$(HANDOFF)/$(DESIGN)_CORNER.spef $(1) $(OPENROAD) scripts/$(2)
+            $(1) $(OPENROAD) scripts/$(2)
 
 # Each check writes build/checks/NAME.txt and fails on a miss. make -k runs
 # them all.
-checks: check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
-        check-clock-slew check-reset-state
+checks: check-scan check-layers check-straps check-slvt check-utilization check-reset-state
 
 check-scan: $(FLOW_BUILD)/6_final.v
 	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -176,21 +174,10 @@ check-slvt: $(FLOW_BUILD)/6_final.odb
 check-utilization: $(FLOW_BUILD)/6_final.odb
 	$(call CHECK_TCL,,check_utilization.tcl)
 
-# One session for each mode and corner, as sign-off times them.
-check-port-skew: $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ss.spef
-	failed=0; for mode in func shift; do for corner in slow fast; do \
-	    $(call CHECK_TCL,CHECK_MODE=$$mode CHECK_CORNER=$$corner,check_port_skew.tcl) || failed=1; \
-	done; done; test $$failed -eq 0
-
-check-clock-slew: $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ss.spef
-	failed=0; for mode in func shift; do for corner in slow fast; do \
-	    $(call CHECK_TCL,CHECK_MODE=$$mode CHECK_CORNER=$$corner,check_clock_slew.tcl) || failed=1; \
-	done; done; test $$failed -eq 0
-
 # Every check must fail on its broken case in tests/cases.
 CASES := $(CHECKS)/cases
 
-check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DESIGN)_ss.spef
+check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v
 	mkdir -p $(CASES)
 	sed -f tests/cases/scan_chain_cut.sed $(FLOW_BUILD)/6_final.v > $(CASES)/scan_chain_cut.v
 	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -207,12 +194,6 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/strap_share.tcl,check_straps.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/slvt_share.tcl,check_slvt.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/utilization_outline.tcl,check_utilization.tcl))
-	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_MODE=func CHECK_CORNER=slow \
-	    CHECK_EDIT=tests/cases/port_skew_late_clock.tcl,check_port_skew.tcl))
-	grep -q '^FAIL: core_clk port register gen_lane' $(CASES)/port_skew_func_slow.txt
-	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_MODE=func CHECK_CORNER=slow \
-	    CHECK_SDC=tests/cases/clock_slew_limit.sdc,check_clock_slew.tcl))
-	grep -q '^FAIL: .* slew .* ps over' $(CASES)/clock_slew_func_slow.txt
 	grep -l FAIL $(CASES)/*.txt
 	@echo "every check fails on its broken case"
 

@@ -1,5 +1,0 @@
-# ----------------------------------------------------------------------------
-# clock_slew_limit.sdc : a clock-path limit that no tree meets
-# ----------------------------------------------------------------------------
-
-set_max_transition 5 -clock_path [all_clocks]

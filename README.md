@@ -84,11 +84,12 @@ Icarus Verilog, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 The project's own checks cover what `signoff` does not measure: a scan shift
 simulation through every chain, a four-state Icarus simulation in which no
 output is unknown after a 50 ns reset, a layer check on the GDS, the strap
-track shares, the SLVT share, utilization, port-register skew and clock-pin
-slew. Each is seen to fail on a bad input in `tests/cases/` (`make
-check-faults`). The west-to-east latency is read from the bench by
-`signoff` itself (the goal `bench_latency_cycles`), so no own script repeats
-it.
+track shares, the SLVT share and utilization. Each is seen to fail on a bad
+input in `tests/cases/` (`make check-faults`). The west-to-east latency is
+read from the bench by `signoff` itself (the goal `bench_latency_cycles`),
+and clock-pin slew and port-register skew are judged by its clocks check,
+so no own script repeats them. The clock-tree report gives each clock's
+insertion range, mean and spread at both corners.
 
 ## Open items and known weaknesses
 
