@@ -171,13 +171,13 @@ check-straps: $(FLOW_BUILD)/6_final.odb
 check-slvt: $(FLOW_BUILD)/6_final.odb
 	$(call CHECK_TCL,,check_slvt.tcl)
 
-check-utilization: $(FLOW_BUILD)/6_final.odb
+check-utilization: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/6_final.odb
 	$(call CHECK_TCL,,check_utilization.tcl)
 
 # Every check must fail on its broken case in tests/cases.
 CASES := $(CHECKS)/cases
 
-check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v
+check-faults: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v
 	mkdir -p $(CASES)
 	sed -f tests/cases/scan_chain_cut.sed $(FLOW_BUILD)/6_final.v > $(CASES)/scan_chain_cut.v
 	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -194,6 +194,7 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/strap_share.tcl,check_straps.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/slvt_share.tcl,check_slvt.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/utilization_outline.tcl,check_utilization.tcl))
+	grep -q '^FAIL: routed die or core differs' $(CASES)/utilization.txt
 	grep -l FAIL $(CASES)/*.txt
 	@echo "every check fails on its broken case"
 

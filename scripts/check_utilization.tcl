@@ -1,20 +1,24 @@
 # ----------------------------------------------------------------------------
-# check_utilization.tcl : starting utilization and a fixed outline
+# check_utilization.tcl : floorplan utilization and a fixed outline
 # ----------------------------------------------------------------------------
 
 source scripts/check_common.tcl
 
-set start_pct      46.0
-set start_slack    2.0
-set start_database [expr {[info exists ::env(CHECK_START)] ? $::env(CHECK_START) : "$build/3_4_place.odb"}]
+# The outline is sized for 46% of the frozen netlist, with cells at their
+# scan size, taps and macros over the core. The figure is stated as a whole
+# percent, so the floorplan must round to it. The scan swap is the first
+# database in which every flop has its scan size, and no placement buffer
+# has been added yet.
+set target_pct         46.0
+set target_slack       0.5
+set floorplan_database [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$build/3_1_scan.odb"}]
+set placed_database    [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) : "$build/3_4_place.odb"}]
 
 start_check utilization
-read_corner_views slow
 
 # Cells, taps and macros over the core, as sign-off counts them.
 proc outline_and_use {block} {
-    set dbu   [$block getDbUnitsPerMicron]
-    set used  0.0
+    set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
@@ -25,27 +29,52 @@ proc outline_and_use {block} {
     set core [$block getCoreArea]
     set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
                       [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-    return [list $outline [expr {100.0 * $used / ([$core dx] * double([$core dy]))}] $dbu]
+    return [list $outline [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]]
 }
 
-# The placed database is read apart from the session's own.
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $start_database
-lassign [outline_and_use [[$start_db getChip] getBlock]] start_outline start_used dbu
-note [format "placement %-40s utilization %5.1f%%" [file tail $start_database] $start_used]
-if {abs($start_used - $start_pct) > $start_slack} {
-    fail [format "starting utilization %.1f%% is not within %.0f points of %.0f%%" \
-              $start_used $start_slack $start_pct]
+# Earlier stages are read apart from the session's own database.
+proc read_apart {path} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    return [[$db getChip] getBlock]
+}
+
+proc microns {outline dbu} {
+    return [lmap value $outline {format %.3f [expr {double($value) / $dbu}]}]
+}
+
+# ============================================================================
+# Floorplan against the target
+# ============================================================================
+
+set floorplan_block [read_apart $floorplan_database]
+set dbu [$floorplan_block getDbUnitsPerMicron]
+lassign [outline_and_use $floorplan_block] floorplan_outline floorplan_used
+note [format "floorplan %-24s utilization %5.1f%%, target %.0f%%" \
+          [file tail $floorplan_database] $floorplan_used $target_pct]
+note "die and core (um): [microns $floorplan_outline $dbu]"
+if {abs($floorplan_used - $target_pct) > $target_slack} {
+    fail [format "floorplan utilization %.1f%% does not round to %.0f%%" $floorplan_used $target_pct]
+}
+
+# ============================================================================
+# Placed and routed figures, on the same outline
+# ============================================================================
+
+lassign [outline_and_use [read_apart $placed_database]] placed_outline placed_used
+note [format "placed    %-24s utilization %5.1f%%, %+.1f points from the floorplan" \
+          [file tail $placed_database] $placed_used [expr {$placed_used - $floorplan_used}]]
+if {$placed_outline ne $floorplan_outline} {
+    fail "placed die or core differs from the floorplan's: [microns $placed_outline $dbu]"
 }
 
 read_db $check_database
 apply_check_edit
 lassign [outline_and_use [ord::get_db_block]] final_outline final_used
-note [format "final     %-40s utilization %5.1f%%, %+.1f points from placement" \
-          [file tail $check_database] $final_used [expr {$final_used - $start_used}]]
-note "die and core (um): [lmap value $final_outline {format %.3f [expr {double($value) / $dbu}]}]"
-if {$final_outline ne $start_outline} {
-    fail "die or core differs from placement's ([lmap value $start_outline {format %.3f [expr {double($value) / $dbu}]}])"
+note [format "routed    %-24s utilization %5.1f%%, %+.1f points from the floorplan" \
+          [file tail $check_database] $final_used [expr {$final_used - $floorplan_used}]]
+if {$final_outline ne $floorplan_outline} {
+    fail "routed die or core differs from the floorplan's: [microns $final_outline $dbu]"
 }
 
 finish_check utilization
