@@ -6,13 +6,12 @@ HANDOFF     ?= $(BUILD)/handoff
 HANDOFF_LOG ?= $(FLOW_BUILD)/logs
 CHECKS      ?= $(BUILD)/checks
 CELL_GDS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-BACKEND_TCL := flow/corners.tcl flow/setup.tcl
+BACKEND_TCL := flow/corners.tcl $(SETUP_TCL)
 DESIGN      := raglan_einj
 
 .PHONY: cts repair grt route eco final gds handoff timing-report checks check-faults layout-picture \
-        check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
-        check-clock-slew check-reset-state check-views check-view-read check-view-spef \
-        check-view-liberty check-view-ports
+        check-scan check-layers check-straps check-slvt check-utilization check-reset-state \
+        check-views check-view-read check-view-spef check-view-liberty check-view-ports
 
 # ============================================================================
 # Clock tree and repair
@@ -21,14 +20,15 @@ DESIGN      := raglan_einj
 cts: $(FLOW_BUILD)/4_1_cts.odb
 repair: $(FLOW_BUILD)/4_2_repair.odb
 
-$(FLOW_BUILD)/4_1_cts.odb: flow/cts.tcl $(BACKEND_TCL) $(FLOW_BUILD)/3_4_place.odb constraints/func.sdc
+$(FLOW_BUILD)/4_1_cts.odb: $(call sums,flow/cts.tcl $(BACKEND_TCL) constraints/func.sdc) $(FLOW_BUILD)/3_4_place.odb
 	$(call STAGE,cts)
 
 # Functional repair first, then hold of the scan shift paths on its result.
-$(FLOW_BUILD)/4_2_repair_func.odb: flow/repair.tcl $(BACKEND_TCL) $(FLOW_BUILD)/4_1_cts.odb
+$(FLOW_BUILD)/4_2_repair_func.odb: $(call sums,flow/repair.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                                    $(FLOW_BUILD)/4_1_cts.odb
 	$(call STAGE,repair,func)
 
-$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_2_repair_func.odb constraints/shift.sdc
+$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_2_repair_func.odb $(call sums,constraints/shift.sdc)
 	$(call STAGE,repair,shift)
 
 # ============================================================================
@@ -39,39 +39,44 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_1_grt.odb: flow/global_route.tcl $(BACKEND_TCL) $(FLOW_BUILD)/4_2_repair.odb
+$(FLOW_BUILD)/5_1_grt.odb: $(call sums,flow/global_route.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                            $(FLOW_BUILD)/4_2_repair.odb
 	$(call STAGE,global_route)
 
-$(FLOW_BUILD)/5_2_route.odb: flow/detail_route.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_BUILD)/5_2_route.odb: $(call sums,flow/detail_route.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/5_1_grt.odb
 	$(call STAGE,detail_route)
 
 # Each ECO round times the routed block on its own extraction.
 .PRECIOUS: $(FLOW_BUILD)/%_ss.spef
-$(FLOW_BUILD)/%_ss.spef: flow/handoff.tcl $(FLOW_BUILD)/%.odb
+$(FLOW_BUILD)/%_ss.spef: $(call sums,flow/handoff.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/%.odb
 	cd $(ROOT) && VIEW=spef HANDOFF_DATABASE=$(FLOW_BUILD)/$*.odb HANDOFF_DIR=$(FLOW_BUILD) \
 	    HANDOFF_STEM=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/spef_$*.log
 
 # Repair and global route first; the detailed route retries on DRT-1231.
+ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/eco_route.sh $(BACKEND_TCL)
 ECO_ROUTE = mkdir -p $(FLOW_BUILD)/logs && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
             OPENROAD="$(OPENROAD)" flow/eco_route.sh $(1)
 
-$(FLOW_BUILD)/5_3_eco_func_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_2_route_ss.spef
+$(FLOW_BUILD)/5_3_eco_func_grt.odb: $(call sums,flow/eco.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                                     $(FLOW_BUILD)/5_2_route_ss.spef
 	$(call STAGE,eco,func)
 
-$(FLOW_BUILD)/5_3_eco_func.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_func_grt.odb
+$(FLOW_BUILD)/5_3_eco_func.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_3_eco_func_grt.odb
 	$(call ECO_ROUTE,5_3_eco_func)
 
-$(FLOW_BUILD)/5_3_eco_shift_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_3_eco_func_ss.spef constraints/shift.sdc
+$(FLOW_BUILD)/5_3_eco_shift_grt.odb: $(call sums,flow/eco.tcl $(BACKEND_TCL) constraints/shift.sdc) \
+                                      $(FLOW_BUILD)/5_3_eco_func_ss.spef
 	$(call STAGE,eco,shift)
 
-$(FLOW_BUILD)/5_3_eco_shift.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_shift_grt.odb
+$(FLOW_BUILD)/5_3_eco_shift.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_3_eco_shift_grt.odb
 	$(call ECO_ROUTE,5_3_eco_shift)
 
-$(FLOW_BUILD)/5_3_eco_grt.odb: flow/eco.tcl $(BACKEND_TCL) $(FLOW_BUILD)/5_3_eco_shift_ss.spef
+$(FLOW_BUILD)/5_3_eco_grt.odb: $(call sums,flow/eco.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                                $(FLOW_BUILD)/5_3_eco_shift_ss.spef
 	$(call STAGE,eco,close)
 
-$(FLOW_BUILD)/5_3_eco.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_3_eco_grt.odb
+$(FLOW_BUILD)/5_3_eco.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_3_eco_grt.odb
 	$(call ECO_ROUTE,5_3_eco)
 
 # ============================================================================
@@ -81,7 +86,7 @@ $(FLOW_BUILD)/5_3_eco.odb: flow/eco_route.tcl flow/eco_route.sh $(FLOW_BUILD)/5_
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: flow/final.tcl $(BACKEND_TCL) \
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(call sums,flow/final.tcl $(BACKEND_TCL)) \
                                                                              $(FLOW_BUILD)/5_3_eco.odb
 	$(call STAGE,final)
 
@@ -98,6 +103,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def
 # Hand-off views
 # ============================================================================
 
+HANDOFF_TCL  := flow/handoff.tcl $(BACKEND_TCL)
 HANDOFF_VIEW = mkdir -p $(HANDOFF_LOG) && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
                HANDOFF_DIR=$(HANDOFF) $(1) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOG)/handoff_$(2).log
 
@@ -115,24 +121,24 @@ $(HANDOFF)/$(DESIGN).def: $(FLOW_BUILD)/6_final.def
 $(HANDOFF)/$(DESIGN).v: $(FLOW_BUILD)/6_final.v
 	mkdir -p $(HANDOFF) && cp $< $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF) && cp $< $@
+$(HANDOFF)/$(DESIGN)_%.sdc: $(SUMS)/constraints/%.sdc.sum
+	mkdir -p $(HANDOFF) && cp constraints/$*.sdc $@
 
-$(HANDOFF)/$(DESIGN).lef: flow/handoff.tcl $(FLOW_BUILD)/6_final.odb
+$(HANDOFF)/$(DESIGN).lef: $(call sums,$(HANDOFF_TCL)) $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=lef,lef)
 
-$(HANDOFF)/$(DESIGN)_pin_order.tcl: flow/pin_order.tcl $(FLOW_BUILD)/6_final.odb
+$(HANDOFF)/$(DESIGN)_pin_order.tcl: $(call sums,flow/pin_order.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/6_final.odb
 	mkdir -p $(HANDOFF_LOG) && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	    HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/pin_order.tcl 2>&1 | tee $(HANDOFF_LOG)/handoff_pin_order.log
 
-$(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef &: flow/handoff.tcl $(FLOW_BUILD)/6_final.odb
+$(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef &: $(call sums,$(HANDOFF_TCL)) $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=spef,spef)
 
 # One session a corner.
-$(HANDOFF)/$(DESIGN)_ss.lib: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ss.spef
+$(HANDOFF)/$(DESIGN)_ss.lib: $(call sums,$(HANDOFF_TCL) constraints/func.sdc) $(HANDOFF)/$(DESIGN)_ss.spef
 	$(call HANDOFF_VIEW,VIEW=lib CORNER=slow,lib_ss)
 
-$(HANDOFF)/$(DESIGN)_ff.lib: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ff.spef
+$(HANDOFF)/$(DESIGN)_ff.lib: $(call sums,$(HANDOFF_TCL) constraints/func.sdc) $(HANDOFF)/$(DESIGN)_ff.spef
 	$(call HANDOFF_VIEW,VIEW=lib CORNER=fast,lib_ff)
 
 # ============================================================================
@@ -169,7 +175,8 @@ check-view-ports: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v
 # Final timing of each mode at both corners, on the hand-off parasitics.
 timing-report: $(FLOW_BUILD)/reports/6_final_func.txt $(FLOW_BUILD)/reports/6_final_shift.txt
 
-$(FLOW_BUILD)/reports/6_final_%.txt: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ss.spef constraints/%.sdc
+$(FLOW_BUILD)/reports/6_final_%.txt: $(call sums,$(HANDOFF_TCL)) $(HANDOFF)/$(DESIGN)_ss.spef \
+                                      $(SUMS)/constraints/%.sdc.sum
 	$(call HANDOFF_VIEW,VIEW=timing MODE=$*,timing_$*)
 
 # ============================================================================
@@ -177,12 +184,11 @@ $(FLOW_BUILD)/reports/6_final_%.txt: flow/handoff.tcl $(HANDOFF)/$(DESIGN)_ss.sp
 # ============================================================================
 
 CHECK_TCL = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) CHECK_DIR=$(CHECKS) \
-            CHECK_PARASITICS=spef:$(HANDOFF)/$(DESIGN)_CORNER.spef $(1) $(OPENROAD) scripts/$(2)
+            $(1) $(OPENROAD) scripts/$(2)
 
 # Each check writes build/checks/NAME.txt and fails on a miss. make -k runs
 # them all.
-checks: check-scan check-layers check-straps check-slvt check-utilization check-port-skew \
-        check-clock-slew check-reset-state check-views
+checks: check-scan check-layers check-straps check-slvt check-utilization check-reset-state check-views
 
 check-scan: $(FLOW_BUILD)/6_final.v
 	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -204,25 +210,15 @@ check-straps: $(FLOW_BUILD)/6_final.odb
 check-slvt: $(FLOW_BUILD)/6_final.odb
 	$(call CHECK_TCL,,check_slvt.tcl)
 
-check-utilization: $(FLOW_BUILD)/6_final.odb
+check-utilization: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/6_final.odb
 	$(call CHECK_TCL,,check_utilization.tcl)
-
-# One session for each mode and corner, as sign-off times them.
-check-port-skew: $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ss.spef
-	failed=0; for mode in func shift; do for corner in slow fast; do \
-	    $(call CHECK_TCL,CHECK_MODE=$$mode CHECK_CORNER=$$corner,check_port_skew.tcl) || failed=1; \
-	done; done; test $$failed -eq 0
-
-check-clock-slew: $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ss.spef
-	failed=0; for mode in func shift; do for corner in slow fast; do \
-	    $(call CHECK_TCL,CHECK_MODE=$$mode CHECK_CORNER=$$corner,check_clock_slew.tcl) || failed=1; \
-	done; done; test $$failed -eq 0
 
 # Every check must fail on its broken case in tests/cases.
 CASES := $(CHECKS)/cases
 
-check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DESIGN)_ss.spef \
-              $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN)_ss.lib
+check-faults: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/6_final.odb \
+              $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN).v \
+              $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN)_ss.lib
 	mkdir -p $(CASES)
 	sed -f tests/cases/scan_chain_cut.sed $(FLOW_BUILD)/6_final.v > $(CASES)/scan_chain_cut.v
 	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -260,12 +256,7 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/strap_share.tcl,check_straps.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/slvt_share.tcl,check_slvt.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/utilization_outline.tcl,check_utilization.tcl))
-	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_MODE=func CHECK_CORNER=slow \
-	    CHECK_EDIT=tests/cases/port_skew_late_clock.tcl,check_port_skew.tcl))
-	grep -q '^FAIL: core_clk port register gen_lane' $(CASES)/port_skew_func_slow.txt
-	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_MODE=func CHECK_CORNER=slow \
-	    CHECK_SDC=tests/cases/clock_slew_limit.sdc,check_clock_slew.tcl))
-	grep -q '^FAIL: .* slew .* ps over' $(CASES)/clock_slew_func_slow.txt
+	grep -q '^FAIL: routed die or core differs' $(CASES)/utilization.txt
 	grep -l FAIL $(CASES)/*.txt
 	@echo "every check fails on its broken case"
 
@@ -275,6 +266,6 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 
 layout-picture: runs/layout.png
 
-runs/layout.png: scripts/layout_picture.py $(FLOW_BUILD)/6_final.gds
+runs/layout.png: $(call sums,scripts/layout_picture.py) $(FLOW_BUILD)/6_final.gds
 	cd $(ROOT) && $(PYTHON_EXE) scripts/layout_picture.py --gds $(FLOW_BUILD)/6_final.gds \
 	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --output $@

@@ -138,7 +138,10 @@ The project's own checks cover what `signoff` does not measure: a scan
 shift simulation through every chain, a four-state Icarus simulation in
 which no output is unknown after a 50 ns reset, a layer check on the hand-off GDS, LEF and DEF,
 the strap track shares, the SLVT share and utilization. The west-to-east
-latency is read from the bench by `signoff` itself.
+latency is read from the bench by `signoff` itself, and clock-pin slew and
+port-register skew are judged by its clocks check, so no own script repeats
+them. The clock-tree report gives each clock's insertion range, mean and
+spread at both corners.
 
 The hand-off views are also read as the chip will read them (`make
 check-views`): the LEF and DEF in a fresh OpenROAD session, the netlist and each SPEF in `sta` with every loaded net annotated, each
