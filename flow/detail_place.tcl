@@ -36,8 +36,10 @@ repair_design
 # ============================================================================
 
 # Placement-stage optimization on ideal clocks, so that the tree starts from
-# a placement within a few percent of the period.
-repair_timing -setup -setup_margin 0 -repair_tns 30 -verbose
+# a placement within a few percent of the period. The margin is half of the
+# later stages' (global_route.tcl), since the tree and its repair follow.
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 30 -verbose
 
 # New buffers join the supply nets before placement is checked.
 global_connect

@@ -6,7 +6,12 @@ source flow/corners.tcl
 
 set signal_layers  M2-M7
 set clock_layers   M4-M7
-set hold_margin    15
+# Detailed routing took 22.6 ps of setup slack on average from the worst
+# 200 endpoints of r07, after the estimate's layer capacitances were wrong
+# by up to 31%, and 16.6 ps of hold at FF. With the capacitances corrected
+# in the platform, these margins cover the rest.
+set setup_margin   20
+set hold_margin    25
 set tns_share      30
 set slew_margin    10
 set cap_margin     10
@@ -53,7 +58,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_5_1_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $tns_share -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $delay_cells

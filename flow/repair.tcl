@@ -5,7 +5,9 @@
 source flow/corners.tcl
 
 set mode          [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set setup_margin  0
+# The same setup margin as global_route.tcl, so global-route repair starts
+# from a tree that already holds it.
+set setup_margin  20
 set hold_margin   15
 set tns_share     30
 set slew_margin   10

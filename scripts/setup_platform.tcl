@@ -127,8 +127,27 @@ foreach path [glob [file join $source openRoad pdn *]] {
     file copy $path [file join $target openRoad pdn [file tail $path]]
 }
 
-write_file [file join $target setRC.tcl] \
-    [drop_lines [read_file [file join $source setRC.tcl]] {M8 M9 V7 V8 V9}]
+# The stock capacitances of M5 to M7 and the mean signal wire are low
+# against the kit's extraction rules on this stack: on the critical nets of
+# the routed r07 layout the extraction gave 200, 230 and 230 aF/um on M5,
+# M6 and M7 where the stock figures are 172, 176 and 147, and 187 aF/um on
+# average. Global-route estimates then missed the crossbar's long M6 wires
+# by up to 98 ps. The measured values replace them, and resistance is kept.
+set layer_capacitance {M5 2.00E-01 M6 2.30E-01 M7 2.30E-01}
+set signal_capacitance 1.87E-01
+
+set rc [drop_lines [read_file [file join $source setRC.tcl]] {M8 M9 V7 V8 V9}]
+dict for {layer capacitance} $layer_capacitance {
+    if {![regsub -line "^(set_layer_rc -layer $layer -resistance \\S+ -capacitance )\\S+" $rc \
+              "\\1$capacitance" rc]} {
+        error "no capacitance of $layer in setRC.tcl"
+    }
+}
+if {![regsub -line {^(set_wire_rc -signal -resistance \S+ -capacitance )\S+} $rc \
+          "\\1$signal_capacitance" rc]} {
+    error "no signal wire RC in setRC.tcl"
+}
+write_file [file join $target setRC.tcl] $rc
 
 # The stock script routes from MIN_ROUTING_LAYER to MAX_ROUTING_LAYER, which
 # the copied config pins at M7.
