@@ -65,6 +65,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Each repair runs only where sign-off would see a miss, so that a clean
+# routed block passes through a round unchanged and is not routed again.
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 if {$mode ne "shift"} {
     # The resizer skips nets held by case analysis, so the test_mode and
     # scan_en nets kept the slew that sign-off's limit check flags (362 ps
@@ -74,15 +80,27 @@ if {$mode ne "shift"} {
     if {$mode eq "close"} {
         unset_case_analysis $test_ports
     }
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+    set misses [electrical_misses]
+    puts "slew and capacitance misses: $misses"
+    if {$misses > 0} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+    }
     if {$mode eq "close"} {
         set_case_analysis 0 $test_ports
     }
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -verbose
+    set misses [sta::endpoint_violation_count max]
+    puts "setup misses: $misses"
+    if {$misses > 0} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -verbose
+    }
 }
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use $delay_cells
+set misses [sta::endpoint_violation_count min]
+puts "hold misses: $misses"
+if {$misses > 0} {
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    set_dont_use $delay_cells
+}
 
 # Only new and resized cells move in legalisation.
 foreach inst [$block getInsts] {
@@ -123,6 +141,13 @@ dict for {name pins} [net_signatures] {
     incr changed
 }
 puts "nets rerouted by the ECO: $changed"
+
+# An unchanged round is not routed again (eco_route.tcl reads the marker).
+set marker $build/${output}_unchanged
+file delete $marker
+if {$changed == 0} {
+    close [open $marker w]
+}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_${output}.rpt
 
 # Detailed routing runs in a session of its own (eco_route.tcl), so that a

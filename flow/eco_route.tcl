@@ -12,6 +12,12 @@ read_corner_views
 read_db $build/${stem}_grt.odb
 set block [ord::get_db_block]
 
+if {[file exists $build/${stem}_unchanged]} {
+    puts "the ECO round changed no net, so the routed wires stand"
+    save_stage $stem
+    exit 0
+}
+
 proc destroy_wire {net} {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
