@@ -51,7 +51,7 @@ platform_sums  = $(eval PLATFORM_SUMMED += $(1))$(patsubst %,$(PLATFORM_SUMS)/%.
 SETUP_TCL      := flow/setup.tcl
 
 .PHONY: all signoff platform synth floorplan place feed-points check-feed-points check-floorplan \
-        check-floorplan-faults ci-function prove-tracker ci-flow early ci clean-flow
+        check-floorplan-faults ci-function function-checks prove-tracker ci-flow early ci clean-flow
 
 # Everything from the RTL to the routed GDS, the hand-off views, the final
 # timing reports and the project's own checks.
@@ -170,8 +170,17 @@ check-floorplan-faults: $(FLOW_BUILD)/3_4_place.odb
 # Continuous integration
 # ============================================================================
 
-ci-function: prove-tracker
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+# CI runs the function part and the flow part side by side on ten cores:
+# four for sign-off's function checks and six for the flow.
+CI_FUNCTION_JOBS := 4
+CI_FLOW_THREADS  := 6
+CI_LOGS          := $(BUILD)/ci
+
+ci-function: prove-tracker function-checks
+
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
+	    --out $(BUILD)/signoff/function
 
 # The tracker's start offsets stay even, so a mutant of bit 0 of an offset
 # constant is unobservable. The odd property is the bad input and must fail.
@@ -179,20 +188,35 @@ prove-tracker:
 	scripts/prove_tracker_parity.sh $(BUILD)/proof/tracker_parity 0
 	! scripts/prove_tracker_parity.sh $(BUILD)/proof/tracker_parity_bad 1
 
-ci-flow: platform synth floorplan place check-floorplan check-floorplan-faults
+# Synthesis through detailed placement, then two jobs: the early sign-off
+# on four of the flow's threads, and the placed timing reports and the
+# floorplan check with its bad input, one after another, on the other two.
+ci-flow:
+	$(MAKE) --no-print-directory THREADS=$(CI_FLOW_THREADS) $(FLOW_BUILD)/3_4_place.odb
+	$(MAKE) --no-print-directory -k -j 2 -O THREADS=2 EARLY_JOBS=4 \
+	    early place check-floorplan check-floorplan-faults
+
+EARLY_JOBS ?= $(THREADS)
 
 early: $(FLOW_BUILD)/3_4_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_4_place.odb --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_4_place.odb -j $(EARLY_JOBS) --out $(BUILD)/signoff/early
 
-# Each part runs even when an earlier one fails, and the last line counts them.
+# Both parts run to the end whatever the other does. Each log ends with the
+# part's time, and its last lines are printed here.
 ci:
-	@passed=0; failed=0; \
-	for part in ci-function ci-flow early; do \
-	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	@mkdir -p $(CI_LOGS); \
+	env time -f "ci-function: %e s" $(MAKE) --no-print-directory -k ci-function > $(CI_LOGS)/function.log 2>&1 & \
+	function=$$!; \
+	env time -f "ci-flow: %e s" $(MAKE) --no-print-directory ci-flow > $(CI_LOGS)/flow.log 2>&1 & \
+	flow=$$!; \
+	wait $$function; function_status=$$?; \
+	wait $$flow; flow_status=$$?; \
+	for part in function flow; do \
+	    echo "==== ci-$$part: last lines of $(CI_LOGS)/$$part.log"; \
+	    tail -n 25 $(CI_LOGS)/$$part.log; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "ci: function part exit $$function_status, flow part exit $$flow_status"; \
+	test $$function_status -eq 0 && test $$flow_status -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/platform
