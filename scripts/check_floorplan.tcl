@@ -5,8 +5,6 @@
 source flow/setup.tcl
 
 set aspect          1.25
-set utilization     0.46
-set placed_slack    0.04
 set halo            2.0
 set lanes           16
 set chains          16
@@ -64,11 +62,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {$placed_area / $core_area}]
-puts [format "die %.3f x %.3f um, utilization %.1f%%" [um [$die dx]] [um [$die dy]] [expr {100 * $used}]]
-if {$used < $utilization - $placed_slack || $used > $utilization + $placed_slack} {
-    fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" \
-              [expr {100 * $used}] [expr {100 * $placed_slack}] [expr {100 * $utilization}]]
-}
+# Utilization is held at the floorplan by check_utilization.tcl. Here it is
+# a figure only, since repair and hold buffers add to it after placement.
+puts [format "die %.3f x %.3f um, placed utilization %.1f%%" [um [$die dx]] [um [$die dy]] [expr {100 * $used}]]
 
 # ============================================================================
 # Macros: orientation, grid, edges and keep-outs
