@@ -13,7 +13,7 @@ set m7_pitch     [format %.3f [expr {$feed_pitch / 3.0}]]
 set m7_offset    2.0
 set m6_width     0.416
 set m6_pitch     7.560
-set m6_offset    1.0
+set m6_offset    0.88
 set m5_width     0.120
 set m5_spacing   0.072
 set m5_pitch     5.400
@@ -46,8 +46,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 7.56 um per rail (15.5% of the tracks, limit a sixth) and M7 0.68 um
 # straps every 8.333 um per rail (20.3%, limit a quarter). The macros'
 # current runs sideways on M6 to the fed M7 straps and then along them to
-# the feed points, which set both widths. From 0.8 um up, pdngen splits the
+# the feed points, which set both widths. From 0.74 um up, pdngen splits the
 # M6 to M7 cuts into three arrays, which the drop analysis reads as worse.
+# The M6 offset keeps every strap clear of the macro edges, where pdngen
+# drops the M5 to M6 vias of a strap that overhangs the edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
