@@ -121,8 +121,12 @@ $(HANDOFF)/$(DESIGN).def: $(FLOW_BUILD)/6_final.def
 $(HANDOFF)/$(DESIGN).v: $(FLOW_BUILD)/6_final.v
 	mkdir -p $(HANDOFF) && cp $< $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: $(SUMS)/constraints/%.sdc.sum
-	mkdir -p $(HANDOFF) && cp constraints/$*.sdc $@
+# The project SDCs take their port reference registers from procs of the
+# sign-off tool, so each mode is written out with them resolved.
+$(HANDOFF)/$(DESIGN)_%.sdc: $(call sums,flow/handoff_sdc.tcl $(BACKEND_TCL)) $(SUMS)/constraints/%.sdc.sum \
+                            $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ss.spef
+	mkdir -p $(HANDOFF_LOG) && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+	    HANDOFF_DIR=$(HANDOFF) MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOG)/handoff_sdc_$*.log
 
 $(HANDOFF)/$(DESIGN).lef: $(call sums,$(HANDOFF_TCL)) $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=lef,lef)
