@@ -154,7 +154,7 @@ $(HANDOFF)/$(DESIGN)_ff.lib: $(call sums,$(HANDOFF_TCL) constraints/func.sdc) $(
 STA        := sta -no_init -exit
 VIEW_CHECK  = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) CHECK_DIR=$(CHECKS) $(1)
 
-check-views: check-view-read check-view-spef check-view-liberty check-view-ports check-layers
+check-views: check-view-read check-view-spef check-view-liberty check-view-sdc check-view-ports check-layers
 
 check-view-read: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def
 	$(call VIEW_CHECK,CHECK_LEF=$(HANDOFF)/$(DESIGN).lef CHECK_DEF=$(HANDOFF)/$(DESIGN).def) \
@@ -170,6 +170,13 @@ check-view-liberty: $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib
 	failed=0; for corner in ss ff; do \
 	    $(call VIEW_CHECK,CHECK_LIBERTY=$(HANDOFF)/$(DESIGN)_$$corner.lib CHECK_CORNER=$$corner) \
 	        $(STA) scripts/check_view_liberty.tcl || failed=1; \
+	done; test $$failed -eq 0
+
+.PHONY: check-view-sdc
+check-view-sdc: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	failed=0; for mode in func shift; do \
+	    $(call VIEW_CHECK,CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_SDC=$(HANDOFF)/$(DESIGN)_$$mode.sdc \
+	        CHECK_MODE=$$mode) $(STA) scripts/check_view_sdc.tcl || failed=1; \
 	done; test $$failed -eq 0
 
 check-view-ports: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v
@@ -222,7 +229,8 @@ CASES := $(CHECKS)/cases
 
 check-faults: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/6_final.odb \
               $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN).v \
-              $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN)_ss.lib
+              $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN)_ss.lib \
+              $(HANDOFF)/$(DESIGN)_func.sdc
 	mkdir -p $(CASES)
 	sed -f tests/cases/scan_chain_cut.sed $(FLOW_BUILD)/6_final.v > $(CASES)/scan_chain_cut.v
 	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
@@ -253,6 +261,11 @@ check-faults: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUIL
 	    $(STA) scripts/check_view_liberty.tcl)
 	grep -q '^FAIL: Warning .* port core_clock not found' $(CASES)/view_liberty_ss.txt
 	grep -q '^FAIL: in_data\[40\] has no setup arc from core_clk' $(CASES)/view_liberty_ss.txt
+	sed -f tests/cases/sdc_outside_file.sed $(HANDOFF)/$(DESIGN)_func.sdc > $(CASES)/sdc_outside_file.sdc
+	! ($(call VIEW_CHECK,CHECK_DIR=$(CASES) CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	    CHECK_SDC=$(CASES)/sdc_outside_file.sdc CHECK_MODE=func) $(STA) scripts/check_view_sdc.tcl)
+	grep -q '^FAIL: .*sdc_outside_file.sdc:[0-9]* names a file: source /opt/signoff/sdc.tcl$$' $(CASES)/view_sdc_func.txt
+	grep -q "^FAIL: Warning .* port 'in_data_40' not found" $(CASES)/view_sdc_func.txt
 	sed -f tests/cases/lef_pin_renamed.sed $(HANDOFF)/$(DESIGN).lef > $(CASES)/lef_pin_renamed.lef
 	! (cd $(ROOT) && python3 scripts/check_view_ports.py --lef $(CASES)/lef_pin_renamed.lef \
 	    --netlist $(HANDOFF)/$(DESIGN).v --report $(CASES)/view_ports.txt)
