@@ -58,6 +58,11 @@ written from the functional constraints without ``set_driving_cell``, because
 the timing model counts the clock port's driving cell into every arc. The
 chip's own driver and wire to each pin are therefore timed at the chip.
 
+The constraint views are self-contained and source no other file. They are
+written by ``flow/handoff_sdc.tcl`` from the routed database and the mode's
+SDC, with the register that each port delay refers to resolved at the slow
+corner and given by its clock pin's name.
+
 The pin order view is written by ``flow/pin_order.tcl`` from the routed
 database. It holds one ``place_pin`` command for each signal port, with its
 layer, centre and size, which OpenROAD's pin placer reads (for example as the
@@ -71,9 +76,11 @@ reads the abstract and the DEF over the seven-metal technology LEF and the
 kit's cell LEFs without a warning, and every DEF port has a pin in the
 abstract. The abstract's pins equal the netlist's ports. A fresh ``sta``
 session links the netlist with the kit's SS Liberty and the macros' views and
-reads each SPEF without a warning, with every loaded net annotated. Each block
-Liberty reads without a warning and has setup and hold arcs at every lane
-input and a clock-to-output arc at every lane output, all from ``core_clk``.
+reads each SPEF without a warning, with every loaded net annotated. Each
+hand-off SDC is read on the same netlist without a warning and names no other
+file. Each block Liberty reads without a warning and has setup and hold arcs
+at every lane input and a clock-to-output arc at every lane output, all from
+``core_clk``.
 
 The slow corner is SS, 0.63 V and 100 C. The SRAM macros have a typical view
 only, so their timing at both corners is an estimate.
