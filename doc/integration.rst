@@ -22,24 +22,6 @@ date, from the RTL on. The views are listed in Table 1.
 
 .. table:: Table 1. Hand-off views
 
-   view                 file                                                    contents
-   ===================  ======================================================  ===========================
-   layout               ``raglan_einj.gds``, ``raglan_einj.def``                routed, M1 to M7
-   abstract             ``raglan_einj.lef``                                     pins, M1 to M7 blocked
-   netlist              ``raglan_einj.v``                                       scan inserted
-   parasitics           ``raglan_einj_ss.spef``, ``raglan_einj_ff.spef``        slow and fast corner
-   timing model         ``raglan_einj_ss.lib``, ``raglan_einj_ff.lib``          slow and fast corner
-   constraints          ``raglan_einj_func.sdc``, ``raglan_einj_shift.sdc``     one file per mode
-   pin order            ``flow/pin_order.tcl``                                  in the repository
-   ===================  ======================================================  ===========================
-
-Each Liberty view is written in a session of its own, because with both
-corners loaded the fast view takes the slow clock-to-output delays. The
-Liberty arcs count from the clock pins with no source latency, so the
-chip's own clock arrival is added at the chip level. The slow corner is SS,
-0.63 V and 100 C. The SRAM macros have a typical view only, so their timing
-at both corners is an estimate.
-=======
    ==========================  ================================================
    view                        file
    ==========================  ================================================
@@ -57,6 +39,10 @@ corners loaded the fast view takes the slow clock-to-output delays. They are
 written from the functional constraints without ``set_driving_cell``, because
 the timing model counts the clock port's driving cell into every arc. The
 chip's own driver and wire to each pin are therefore timed at the chip.
+Each output has one clock-to-output arc, the late one. On the r08 layout the
+lane outputs could arrive up to 42 ps earlier than their arcs at FF (261.6 to
+322.7 ps against 304.0 to 370.6 ps), so a hold check at the chip on the east
+lanes must allow for that.
 
 The constraint views are self-contained and source no other file. They are
 written by ``flow/handoff_sdc.tcl`` from the routed database and the mode's
