@@ -57,8 +57,9 @@ SETUP_TCL      := flow/setup.tcl
 # timing reports and the project's own checks.
 all: handoff timing-report checks
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Platform
