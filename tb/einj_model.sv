@@ -430,6 +430,7 @@ package einj_model;
         longint       loose_applied;
         longint       trace_from;
         longint       trace_to;
+        longint       cut_discarded;
 
         function new();
             for (int l = 0; l < LANES; l++)
@@ -464,6 +465,7 @@ package einj_model;
             loose_reset();
             trace_from    = -1;
             trace_to      = -1;
+            cut_discarded = 0;
             in_reset      = 0;
             am_recent[0] = '0;
             am_recent[1] = '0;
@@ -878,22 +880,42 @@ package einj_model;
             longint offset_word;
             longint symbol;
             int     group;
+            int     groups;
+            bit     cut_short;
             period_of   = x.period_index;
             base        = x.period_base;
             offset_word = next_word - base;
-            if (offset_word >= x.period) begin
-                period_of++;
-                base        += x.period;
-                offset_word -= x.period;
+            groups      = (x.period * 32) / (340 * x.way_count);
+            cut_short   = (x.period * 32) % (340 * x.way_count) != 0;
+
+            // A stop seen just before an AM word that cuts a group ends with
+            // the cut group. In an overload check the bench cannot tell on
+            // which side of that AM word the block saw the write, so group 0
+            // after it is kept as possible there.
+            if (offset_word >= x.period && cut_short && !loose) begin
+                offset_word = x.period - 1;
+                symbol      = 34 * x.way_count * groups;
+            end else begin
+                if (offset_word >= x.period) begin
+                    period_of++;
+                    base        += x.period;
+                    offset_word -= x.period;
+                end
+                symbol = (32 * offset_word + 9) / 10;
             end
-            symbol      = (32 * offset_word + 9) / 10;
-            group       = symbol / (34 * x.way_count);
+            group           = symbol / (34 * x.way_count);
             x.stopping      = 1;
             x.stop_period   = period_of;
             x.stop_group    = group;
             // the group's last word is the AM-relative word of its last
             // symbol, and its carries reach the two words after it
             x.stop_end_word = base + (340 * x.way_count * (group + 1) - 10) / 32 + 2;
+
+            // A cut group ends at the AM word, where the block drains for
+            // two more words. Its events due before the AM word are applied
+            // with their carries into the AM word and the word after it.
+            if (cut_short && group == groups)
+                x.stop_end_word = base + x.period + 2;
             notes.push_back($sformatf("stop at word %0d: period %0d group %0d, last word %0d",
                                       next_word, period_of, group, x.stop_end_word));
         endfunction
@@ -961,6 +983,7 @@ package einj_model;
             longint       offset_word;
             int           groups;
             bit           cut_short;
+            bit           cut_am;
             int           group;
             int           lanes_per_way;
             int           due_offset;
@@ -977,7 +1000,13 @@ package einj_model;
             // that the lanes take from it
             if (is_shadow)
                 am = (word == x.period_base + x.period);
+            // An AM word inside a group of a running injection cuts that
+            // group short, and it receives no events itself. The first AM
+            // word of a run starts the tracker and cuts nothing.
+            cut_am = 0;
             if (am) begin
+                cut_am = x.active && x.period_index >= 0 &&
+                         ((word - x.period_base) * 32) % (340 * x.way_count) != 0;
                 x.period_index++;
                 x.period_base = word;
                 if (!is_shadow)
@@ -1028,6 +1057,13 @@ package einj_model;
                     if (x.bucket[word % RING_SLOTS][i].way == w)
                         due.push_back(x.bucket[word % RING_SLOTS][i]);
             x.bucket[word % RING_SLOTS].delete();
+
+            // events due in a cutting AM word, counted nowhere
+            if (cut_am) begin
+                if (!is_shadow)
+                    cut_discarded += due.size();
+                due.delete();
+            end
 
             if (due.size() > num_slots) begin
                 if (!allow_crowded)

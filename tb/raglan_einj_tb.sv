@@ -1478,6 +1478,8 @@ module raglan_einj_tb;
         int          row_one;
         int          row_sweep;
         longint      cut_word;
+        longint      cut_seen;
+        longint      cut_period;
         longint      seen_start;
         logic [31:0] value;
         ring_frame   f;
@@ -1571,6 +1573,39 @@ module raglan_einj_tb;
         check_counters(1, 0, -1);
         reg_expect(REG_STATUS, 32'h7);
         reg_expect(REG_ERRORS, 32'h0);
+
+        // Events on the first four lane symbols of a codeword. In the cut
+        // group they are due in the last word before the AM word and are
+        // applied with their carries into it. In group 0 after a cutting
+        // AM word they are due in that AM word and are discarded. A stop
+        // seen just before a cutting AM word ends with the cut group.
+        stop_injection();
+        clear_counters();
+        cut_seen = model.cut_discarded;
+        random_values(3, values);
+        add_pattern('{0, 31, 300}, values, row_zero);
+        random_values(3, values);
+        add_pattern('{9, 20, 501}, values, row_one);
+        load_schedule(5, row_zero, 0, 0, 5);
+        load_schedule(6, row_one, 0, 0, 6);
+        reg_write(REG_SCHED_START, 32'h0605_0605);
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(3 * (MIN_AM_PERIOD + 1));
+        check_counters(1, 0, -1);
+        while (model.current.released != model.current.period_base + model.current.period)
+            @(core_done);
+        cut_period = model.current.period_index;
+        stop_injection();
+        if (model.current.stop_period != cut_period)
+            fail("bench: the stop before the cutting AM word did not end with the cut group");
+        write_ctrl_quiet(32'h0000_0003);
+        wait_active(2000);
+        wait_core(3 * (MIN_AM_PERIOD + 1));
+        check_counters(1, 0, -1);
+        note($sformatf("%0d events due in cutting AM words discarded", model.cut_discarded - cut_seen));
+        if (model.cut_discarded - cut_seen < 8)
+            fail("bench: too few events due in cutting AM words");
 
         // Disable swept over the release of an AM word that cuts a group
         // short, from late to early, because the cycle in which the core
