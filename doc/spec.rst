@@ -111,6 +111,22 @@ crossing and two core cycles, less the four core cycles in which the core
 side releases, about 29 ns. Each reset must therefore be held for at least
 50 ns with both clocks running, which leaves about 21 ns of margin.
 
+Six registers of the request path have no reset: ``perform_code``,
+``response_rdata`` and ``response_status`` in ``reg_bank``, and
+``reply_active``, ``reply_data`` and ``reply_code`` in ``ring_node``. None
+is needed, because every one is written before any output can depend on it.
+``perform_code`` is loaded in the cycle before the one in which it is copied
+into ``response_status``. The response words are loaded in the cycle in which
+the response toggle flips, and the ring side reads them only for a frame
+whose own request has seen that flip. The reply registers are loaded when
+byte 3 of every forwarded frame leaves and are used only for its bytes 4 to
+7. The four-state reset check holds every output known through 400 idle
+core cycles after both resets and then through eleven ring frames (reads,
+writes, a pattern row written and read back, a bad address, a refusal and
+frames that pass unchanged), each of which must leave with its expected
+bytes. Forcing ``response_status`` unknown after the first frame makes it
+fail.
+
 Clock gates with a test enable sit on each lane lock's search logic, each
 deskew pair's window and row buffers (six a pair), the event engine's queues
 and the register bank. Where gated flops have a reset, the enable is the

@@ -193,6 +193,10 @@ check-faults: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DES
 	    --netlist $(CASES)/ring_valid_unreset.v --models rtl/models/*.v \
 	    --report $(CASES)/reset_state.txt --work $(CASES)/reset_state)
 	grep -q '^ring_out_valid .*FAIL' $(CASES)/reset_state.txt
+	! (cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_reset_state.py \
+	    --netlist $(FLOW_BUILD)/6_final.v --models rtl/models/*.v --force '\response_status[0] ' \
+	    --report $(CASES)/response_unknown.txt --work $(CASES)/response_unknown)
+	grep -q '^ring_out_data .*FAIL' $(CASES)/response_unknown.txt
 	cd $(ROOT) && $(PYTHON_EXE) tests/cases/layer_above_m7.py $(CASES)/layer_above_m7.gds
 	! (cd $(ROOT) && $(PYTHON_EXE) scripts/check_layers.py --gds $(CASES)/layer_above_m7.gds \
 	    --report $(CASES)/layers.txt)

@@ -19,6 +19,26 @@ RESET_NS = 50.0
 CYCLES = 400
 TIMEOUT_S = 1800
 
+# First accesses after the idle cycles, 24 ring cycles apart: command, node,
+# address, data bytes in, then the status and data expected back. None keeps
+# the bytes as they arrived.
+NODE = 0
+DATA_IN = 0xA5C3_3C5A
+FRAMES = (
+    (1, NODE, 0x0000, DATA_IN, 0x01, 0x4549_4E4A),
+    (2, NODE, 0x0005, 0x1234_5678, 0x01, None),
+    (1, NODE, 0x0005, DATA_IN, 0x01, 0x1234_5678),
+    (2, NODE, 0x1000 + 512 * 1 + 2 * 5, 0xCAFE_F00D, 0x01, None),
+    (2, NODE, 0x1000 + 512 * 1 + 2 * 5 + 1, 0x0BAD_BEEF, 0x01, None),
+    (1, NODE, 0x1000 + 512 * 1 + 2 * 5, DATA_IN, 0x01, 0xCAFE_F00D),
+    (1, NODE, 0x0013, DATA_IN, 0x02, None),
+    (2, NODE, 0x0000, DATA_IN, 0x03, None),
+    (1, NODE + 1, 0x0000, DATA_IN, None, None),
+    (0, NODE, 0x0001, DATA_IN, None, None),
+    (1, NODE, 0x0001, DATA_IN, 0x01, 0x0000_0000),
+)
+FRAME_SPACING = 24
+
 # Every output is checked. out_data is zero while not valid, so no bit of it
 # may be unknown either. scan_out must also be low in functional mode.
 GROUPS = (
@@ -30,7 +50,24 @@ GROUPS = (
 )
 
 
-def testbench(cycles):
+def frame_bytes(frame):
+    command, node, address, data, _, _ = frame
+    return [command << 4 | node, address >> 8, address & 0xFF,
+            data >> 24 & 0xFF, data >> 16 & 0xFF, data >> 8 & 0xFF, data & 0xFF, 0x00]
+
+
+def expected_bytes(frame):
+    sent = frame_bytes(frame)
+    _, _, _, _, status, value = frame
+    if status is None:
+        return sent
+    if value is not None:
+        sent[3:7] = [value >> 24 & 0xFF, value >> 16 & 0xFF, value >> 8 & 0xFF, value & 0xFF]
+    sent[7] = status
+    return sent
+
+
+def testbench(cycles, force):
     checks = ""
     for name, width, low in GROUPS:
         checks += f"""
@@ -55,12 +92,29 @@ def testbench(cycles):
     reports = "".join(f'        $display("GROUP {name} width {width} samples %0d unknown %0d high %0d '
                       f'first_bit %0d first_ns %0.2f", samples, unknown_{name}, high_{name}, '
                       f'first_bit_{name}, first_time_{name});\n' for name, width, _ in GROUPS)
+    sends = "".join(f"        send_frame(64'h{''.join(f'{byte:02x}' for byte in frame_bytes(frame))});\n"
+                    for frame in FRAMES)
+    total = cycles + (len(FRAMES) * FRAME_SPACING + 40) * int(RING_PERIOD_NS / CORE_PERIOD_NS)
+
+    # The bad input: a net forced unknown once the first frame has left
+    forcing = ""
+    if force:
+        forcing = f"""
+    initial begin
+        wait (frames_out == 1);
+        force dut.{force} = 1'bx;
+        $display("FORCED dut.{force} unknown at %0.2f", $realtime);
+    end
+"""
     return f"""`timescale 1ns/10ps
 module reset_state_tb;
     reg core_clk = 1'b0;
     reg ring_clk = 1'b0;
     reg core_rst_n = 1'b0;
     reg ring_rst_n = 1'b0;
+    reg [7:0] ring_in_data = 8'h00;
+    reg ring_in_valid = 1'b0;
+    integer frames_out = 0, ring_run = 0;
     wire [511:0] out_data;
     wire [15:0] out_valid;
     wire [7:0] ring_out_data;
@@ -83,19 +137,52 @@ module reset_state_tb;
         .core_clk(core_clk), .ring_clk(ring_clk), .core_rst_n(core_rst_n), .ring_rst_n(ring_rst_n),
         .scan_en(1'b0), .test_mode(1'b0), .scan_in(16'b0), .scan_out(scan_out),
         .in_data(512'b0), .in_valid(16'b0), .out_data(out_data), .out_valid(out_valid),
-        .ring_in_data(8'b0), .ring_in_valid(1'b0), .ring_node_id(3'b0),
+        .ring_in_data(ring_in_data), .ring_in_valid(ring_in_valid), .ring_node_id(3'd{NODE}),
         .ring_out_data(ring_out_data), .ring_out_valid(ring_out_valid));
 
+    // Frames go in on the falling ring edge, byte 0 first
+    task send_frame(input [63:0] bytes);
+        integer index;
+        begin
+            for (index = 7; index >= 0; index = index - 1) begin
+                @(negedge ring_clk);
+                ring_in_data = bytes[8 * index +: 8];
+                ring_in_valid = 1'b1;
+            end
+            @(negedge ring_clk);
+            ring_in_data = 8'h00;
+            ring_in_valid = 1'b0;
+            repeat ({FRAME_SPACING - 9}) @(negedge ring_clk);
+        end
+    endtask
+
+    initial begin
+        #{RESET_NS};
+        repeat ({cycles}) @(negedge core_clk);
+{sends}    end
+
+    // Every byte that leaves, for the comparison after the run
+    always @(negedge ring_clk) begin
+        if (ring_out_valid === 1'b1) begin
+            $display("BYTE %0d %h", frames_out, ring_out_data);
+            ring_run = ring_run + 1;
+        end else if (ring_run != 0) begin
+            frames_out = frames_out + 1;
+            ring_run = 0;
+        end
+    end
+{forcing}
     initial begin
         #{RESET_NS};
         core_rst_n = 1'b1;
         ring_rst_n = 1'b1;
         $display("RELEASE %0.2f", $realtime);
-        for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
+        for (cycle = 0; cycle < {total}; cycle = cycle + 1) begin
             @(negedge core_clk);
             samples = samples + 1;{checks}
         end
-{reports}        $finish;
+{reports}        $display("FRAMES %0d", frames_out);
+        $finish;
     end
 endmodule
 """
@@ -108,7 +195,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--cycles", type=int, default=CYCLES)
+    parser.add_argument("--force", help="net under dut forced unknown after the first frame (a bad input)")
     arguments = parser.parse_args()
+    total = arguments.cycles + (len(FRAMES) * FRAME_SPACING + 40) * int(RING_PERIOD_NS / CORE_PERIOD_NS)
 
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -116,8 +205,11 @@ def main():
     report.parent.mkdir(parents=True, exist_ok=True)
     lines = [f"netlist {arguments.netlist}",
              f"core_clk {CORE_PERIOD_NS} ns, ring_clk {RING_PERIOD_NS} ns, both resets low for {RESET_NS} ns "
-             f"from time 0, then {arguments.cycles} core cycles sampled at the falling edge",
-             "scan_en, test_mode and every data input held low"]
+             f"from time 0, then {total} core cycles sampled at the falling edge",
+             f"scan_en, test_mode and every lane input held low; {len(FRAMES)} ring frames from core cycle "
+             f"{arguments.cycles} on, {FRAME_SPACING} ring cycles apart"]
+    if arguments.force:
+        lines.append(f"bad input: dut.{arguments.force} forced unknown once the first frame has left")
     verdict = "FAIL"
     try:
         if "PLATFORM_DIR" not in os.environ:
@@ -131,7 +223,7 @@ def main():
         gate = pathlib.Path(__file__).with_name("icg_model.v").read_text()
         (work / "icg.v").write_text(gate + gate.replace("_ASAP7_75t_R ", "_ASAP7_75t_L ")
                                     + gate.replace("_ASAP7_75t_R ", "_ASAP7_75t_SL "))
-        (work / "reset_state_tb.v").write_text(testbench(arguments.cycles))
+        (work / "reset_state_tb.v").write_text(testbench(arguments.cycles, arguments.force))
 
         sources = [f"cells_{flavour}.v" for flavour in FLAVOURS] + ["icg.v", "reset_state_tb.v"]
         sources += [str(pathlib.Path(path).resolve()) for path in arguments.models]
@@ -148,8 +240,8 @@ def main():
             raise RuntimeError(f"simulation reported {len(results)} of {len(GROUPS)} output groups")
         failed = 0
         for name, width, samples, unknown, high, first_bit, first_ns in results:
-            if int(samples) != arguments.cycles:
-                raise RuntimeError(f"{name} sampled {samples} times, not {arguments.cycles}")
+            if int(samples) != total:
+                raise RuntimeError(f"{name} sampled {samples} times, not {total}")
             ok = int(unknown) == 0 and int(high) == 0
             failed += not ok
             line = f"{name:15s} {int(width):4d} bits, {int(samples)} samples, {int(unknown):4d} unknown"
@@ -159,6 +251,23 @@ def main():
                 where = f"{name}[{first_bit}]" if int(first_bit) >= 0 else name
                 line += f"  <- FAIL, first at {where}, {first_ns} ns"
             lines.append(line)
+
+        # Each frame leaves whole, with the status and data of its access
+        seen = {}
+        for index, byte in re.findall(r"^BYTE (\d+) (\w+)$", run.stdout, flags=re.M):
+            seen.setdefault(int(index), []).append(byte)
+        for index, frame in enumerate(FRAMES):
+            want = [f"{byte:02x}" for byte in expected_bytes(frame)]
+            got = seen.get(index, [])
+            ok = got == want
+            failed += not ok
+            line = f"frame {index:2d} {' '.join(f'{byte:02x}' for byte in frame_bytes(frame))} -> {' '.join(got)}"
+            if not ok:
+                line += f"  <- FAIL, expected {' '.join(want)}"
+            lines.append(line)
+        if len(seen) != len(FRAMES):
+            failed += 1
+            lines.append(f"{len(seen)} frames left the node, {len(FRAMES)} were sent  <- FAIL")
         verdict = "PASS" if failed == 0 else "FAIL"
     except subprocess.CalledProcessError as error:
         lines.append(f"{error.cmd[0]} failed: {(error.stderr or '').strip()[-2000:]}")

@@ -83,7 +83,8 @@ Icarus Verilog, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 The project's own checks cover what `signoff` does not measure: a scan shift
 simulation through every chain, a four-state Icarus simulation in which no
-output is unknown after a 50 ns reset, a layer check on the GDS, the strap
+output is unknown after a 50 ns reset and through the first ring accesses,
+a layer check on the GDS, the strap
 track shares, the SLVT share, utilization, port-register skew and clock-pin
 slew. Each is seen to fail on a bad input in `tests/cases/` (`make
 check-faults`). The west-to-east latency is read from the bench by
