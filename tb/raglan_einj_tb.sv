@@ -2388,6 +2388,15 @@ module raglan_einj_tb;
         reg_write(REG_PATTERN + 512 * 3 + 2 * 255 + 1, 32'h7777_8888);
         reg_expect(REG_PATTERN + 512 * 3 + 2 * 255, 32'h5555_6666);
         reg_expect(REG_PATTERN + 512 * 3 + 2 * 255 + 1, 32'h7777_8888);
+        // The banks share their write strobe, so a bank keeps its row only
+        // while its own enable stays low when that row of another bank is
+        // written
+        for (int bank = 0; bank < 4; bank++)
+            reg_write(16'(REG_PATTERN + 512 * bank + 2 * 30 + 1), 32'h0101_0101 * (bank + 1));
+        reg_expect(REG_PATTERN + 2 * 30 + 1, 32'h0101_0101);
+        reg_write(REG_PATTERN + 2 * 30 + 1, 32'h5A5A_5A5A);
+        for (int bank = 1; bank < 4; bank++)
+            reg_expect(16'(REG_PATTERN + 512 * bank + 2 * 30 + 1), 32'h0101_0101 * (bank + 1));
         reg_write(REG_SCHEDULE + 16'h00FF, 32'hFF00_1234);
         reg_expect(REG_SCHEDULE + 16'h00FF, 32'hFF00_1234);
         reg_write(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
