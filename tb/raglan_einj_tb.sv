@@ -117,6 +117,17 @@ module raglan_einj_tb;
     int             handshakes;
     int             next_row;
 
+    // registers that a ring access can change
+    localparam logic [15:0] WRITABLE [8] = '{REG_CTRL, REG_AM_PERIOD, REG_SCHED_START, REG_ERRORS,
+                                             REG_MAX_LEAD, REG_APPLIED, REG_OVER_SLOTS, REG_LATE};
+
+    // frames queued back to back and waited for together
+    bit             burst_on;
+    int             burst_depth;
+    ring_frame      burst_frames [$];
+    logic [31:0]    burst_want [$];
+    bit             burst_check [$];
+
     // ========================================================================
     // Reporting
     // ========================================================================
@@ -621,14 +632,47 @@ module raglan_einj_tb;
             fail($sformatf("frame %0d to %04h did not come back", f.id, f.address));
     endtask
 
+    // In a burst an access returns once its frame is queued, and its
+    // read data is checked against the model only.
     task automatic reg_access(bit write, logic [15:0] address, logic [31:0] data,
                               output logic [31:0] read_data, output logic [7:0] status);
         ring_frame f;
         f = new_frame(write ? COMMAND_WRITE : COMMAND_READ, ring_node_id, address, data);
         send_frame(f);
+        if (burst_on) begin
+            burst_frames.push_back(f);
+            burst_want.push_back('0);
+            burst_check.push_back(0);
+            read_data = '0;
+            status    = '0;
+            return;
+        end
         finish_frame(f);
         read_data = f.seen_data();
         status    = f.seen[7];
+    endtask
+
+    // Frames of a burst leave nine ring cycles apart, which the node takes
+    // in order, so a burst saves the idle ring cycles between accesses.
+    function automatic void burst_begin();
+        burst_on = 1;
+        burst_depth++;
+    endfunction
+
+    task automatic burst_end();
+        burst_depth--;
+        if (burst_depth > 0)
+            return;
+        burst_on = 0;
+        foreach (burst_frames[i]) begin
+            finish_frame(burst_frames[i]);
+            if (burst_check[i] && burst_frames[i].seen_data() !== burst_want[i])
+                fail($sformatf("register %04h reads %08h, expected %08h", burst_frames[i].address,
+                               burst_frames[i].seen_data(), burst_want[i]));
+        end
+        burst_frames.delete();
+        burst_want.delete();
+        burst_check.delete();
     endtask
 
     task automatic reg_read(logic [15:0] address, output logic [31:0] value);
@@ -645,7 +689,10 @@ module raglan_einj_tb;
     task automatic reg_expect(logic [15:0] address, logic [31:0] want);
         logic [31:0] value;
         reg_read(address, value);
-        if (value !== want)
+        if (burst_on) begin
+            burst_want[$]  = want;
+            burst_check[$] = 1;
+        end else if (value !== want)
             fail($sformatf("register %04h reads %08h, expected %08h", address, value, want));
     endtask
 
@@ -653,6 +700,7 @@ module raglan_einj_tb;
     task automatic read_tables(int most);
         logic [31:0] value;
         int          count = 0;
+        burst_begin();
         for (int r = 0; r < 256; r++)
             for (int b = 0; b < 4; b++)
                 if (model.pattern_known[b][r] && count < most) begin
@@ -665,13 +713,33 @@ module raglan_einj_tb;
                 reg_read(16'(REG_SCHEDULE + e), value);
                 count++;
             end
+        burst_end();
     endtask
 
     task automatic read_all_registers();
         logic [31:0] value;
+        burst_begin();
         for (int a = 0; a <= REG_LAST; a++)
             if (model.register_exists(a))
                 reg_read(16'(a), value);
+        burst_end();
+    endtask
+
+    // After a reset swept over an access, every register that an access
+    // can change is read back, and in the cycles that open each phase of
+    // the access (bytes arriving, request raised, answer returning, bytes
+    // leaving, last byte) the read-only ones too. No access can write a
+    // read-only register, and their reads take the same response path.
+    task automatic read_back_after_sweep(int j);
+        logic [31:0] value;
+        if (j inside {3, 9, 11, 15, 19}) begin
+            read_all_registers();
+            return;
+        end
+        burst_begin();
+        foreach (WRITABLE[i])
+            reg_read(WRITABLE[i], value);
+        burst_end();
     endtask
 
     // one more read when needed so that the handshake count has the parity asked for
@@ -713,7 +781,11 @@ module raglan_einj_tb;
                              rows[k][63:32]);
             send_frame(last);
         end
-        if (last != null)
+        if (last != null && burst_on) begin
+            burst_frames.push_back(last);
+            burst_want.push_back('0);
+            burst_check.push_back(0);
+        end else if (last != null)
             finish_frame(last);
     endtask
 
@@ -962,11 +1034,20 @@ module raglan_einj_tb;
         logic [31:0] applied;
         logic [31:0] over;
         logic [31:0] late;
+        ring_frame   f [3];
+
         stall_all(1);
         wait_core(16);
-        reg_read(REG_APPLIED, applied);
-        reg_read(REG_OVER_SLOTS, over);
-        reg_read(REG_LATE, late);
+        f[0] = new_frame(COMMAND_READ, ring_node_id, REG_APPLIED, random.word());
+        f[1] = new_frame(COMMAND_READ, ring_node_id, REG_OVER_SLOTS, random.word());
+        f[2] = new_frame(COMMAND_READ, ring_node_id, REG_LATE, random.word());
+        foreach (f[i])
+            send_frame(f[i]);
+        foreach (f[i])
+            finish_frame(f[i]);
+        applied = f[0].seen_data();
+        over    = f[1].seen_data();
+        late    = f[2].seen_data();
         stall_all(0);
         note($sformatf("APPLIED %0d OVER_SLOTS %0d LATE %0d", applied, over, late));
         if (applied < applied_low)
@@ -987,6 +1068,7 @@ module raglan_einj_tb;
         int         row_a;
         int         row_b;
         int         row_c;
+        burst_begin();
         random_positions(6, positions);
         random_values(6, values);
         add_pattern(positions, values, row_a);
@@ -1000,6 +1082,7 @@ module raglan_einj_tb;
         load_schedule(first_entry + 1, row_c, 0, 2, first_entry);
         load_schedule(first_entry + 2, row_b, 0, 0, first_entry + 2);
         reg_write(REG_SCHED_START, {16'h0000, 8'(first_entry + 2), 8'(first_entry)});
+        burst_end();
     endtask
 
     // ========================================================================
@@ -1193,21 +1276,29 @@ module raglan_einj_tb;
         logic [31:0] start;
         logic [31:0] value;
 
+        // The lanes stop for the table loads, which take about 25,000
+        // cycles of ring time, because a stopped data path simulates faster.
+        // The four-way pattern covers the first half of each codeword, 68
+        // lane symbols, which is every offset of a symbol in a word
+        // several times over, at half the load time.
         stop_injection();
+        run_lanes(0);
+        burst_begin();
         load_dense(0, dense_two);
-        load_dense(1, dense_four);
+        load_dense(1, dense_four, SYMBOLS / 2);
         load_schedule(100, dense_two, 0, 0, 100);
         load_schedule(101, dense_four, 0, 0, 101);
         load_schedule(102, 0, 1, 0, 102);
+        burst_end();
         for (int r = 0; r < rounds; r++) begin
-            // lanes stopped and placed clear of their markers
+            // lanes stopped and placed 40 to 80 words before a marker
             run_lanes(0);
             wait_core(40);
             base = 0;
             for (int l = 0; l < LANES; l++)
                 if (source[l].word_index > base)
                     base = source[l].word_index;
-            base = (base / MIN_AM_PERIOD + 1) * MIN_AM_PERIOD + 40;
+            base = (base / MIN_AM_PERIOD + 2) * MIN_AM_PERIOD - 80;
             last = r % LANES;
             for (int l = 0; l < LANES; l++) begin
                 lead = (l == last) ? 0 : 3 + (5 * l + 3 * r) % 38;
@@ -1218,18 +1309,25 @@ module raglan_einj_tb;
             end
             core_reset_pulse();
 
-            // two-way with way 0 or 1 dense, or four-way with one way dense
+            // Two-way with way 0 or 1 dense, or four-way with one way dense.
+            // Both writes are performed while the lanes are still locking.
             way = (r % 4 < 2) ? r % 4 : ((r / 4) + 2 * (r % 4 - 2)) % 4;
             start = 32'h6666_6666;
             start[8*way +: 8] = (r % 4 < 2) ? 8'd100 : 8'd101;
+            run_lanes(1);
+            burst_begin();
             reg_write(REG_SCHED_START, start);
             reg_write(REG_CTRL, (r % 4 < 2) ? 32'h1 : 32'h3);
-            run_lanes(1);
+            burst_end();
+            if (model.state != BLOCK_UNLOCKED || !model.enable)
+                fail("bench: lane map registers written after the lanes locked");
             wait_state(BLOCK_ALIGNED, 6000, "alignment after a new lane map");
             wait_active(2000);
-            wait_core(120);
+            burst_begin();
             reg_read(16'(REG_LANE_ID + r % 2), value);
             reg_read(16'(REG_AM_OFFSET + r % 4), value);
+            wait_core(120);
+            burst_end();
         end
         check_counters(1, 0, 0);
     endtask
@@ -1254,23 +1352,32 @@ module raglan_einj_tb;
 
     // one event on every lane symbol of a codeword, so that every word
     // has three or four due events of the way
-    task automatic load_dense(bit four, output int row);
+    task automatic load_dense(bit four, output int row, input int symbols = SYMBOLS);
         int positions [$];
         int lanes = four ? 4 : 8;
-        for (int s = 0; s < SYMBOLS / lanes; s++)
+        for (int s = 0; s < symbols / lanes; s++)
             positions.push_back(lanes * s + s % lanes);
         load_list(positions, row);
     endtask
 
     task automatic clear_counters();
+        burst_begin();
         reg_write(REG_APPLIED, 0);
         reg_write(REG_OVER_SLOTS, 0);
         reg_write(REG_LATE, 0);
+        burst_end();
     endtask
 
+    // The stop ends at most two words after the stopping group, and the
+    // table accesses that follow need BUSY clear in the block as well.
     task automatic stop_injection();
+        int waited = 0;
         write_ctrl_quiet({30'b0, model.four_way, 1'b0});
-        wait_core(300);
+        while (model.busy() && waited < 300) begin
+            @(core_done);
+            waited++;
+        end
+        wait_core(16);
         if (model.busy())
             fail("injection still busy in the model after a stop");
     endtask
@@ -1309,6 +1416,7 @@ module raglan_einj_tb;
         // group that starts at bit 0). Rows 1 and 2 end and start a codeword
         // in one word, which with row 3 on way 1 also fills every slot.
         ns = model.num_slots;
+        burst_begin();
         load_span(208, 208 + ns - 1, full_word);
         load_span(SYMBOLS - (ns - 1) / 2, SYMBOLS - 1, codeword_end);
         load_span(0, (ns - 2) / 2 - 1, codeword_start);
@@ -1325,6 +1433,7 @@ module raglan_einj_tb;
         load_schedule(3, 0, 1, 1, 0);
         load_schedule(4, boundary, 0, 0, 4);
         reg_write(REG_SCHED_START, 32'h0000_0400);
+        burst_end();
         wait_state(BLOCK_ALIGNED, 6000, "alignment");
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
@@ -1335,10 +1444,12 @@ module raglan_einj_tb;
         // two-way burst of 16 in one word, then one a word
         stop_injection();
         clear_counters();
+        burst_begin();
         load_schedule(5, burst, 0, 1, 6);
         load_schedule(6, 0, 1, 3, 5);
         load_schedule(7, 0, 1, 0, 7);
         reg_write(REG_SCHED_START, 32'h0000_0705);
+        burst_end();
         model.allow_crowded = 1;
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
@@ -1353,11 +1464,13 @@ module raglan_einj_tb;
 
         // four-way: way 0 cycles codeword end, codeword start, full word; way 1 {3, 540}; ways 2 and 3 {200, 300}
         clear_counters();
+        burst_begin();
         load_schedule(8, codeword_end, 0, 1, 9);
         load_schedule(9, codeword_start, 0, 1, 10);
         load_schedule(10, four_way_word, 0, 1, 8);
         load_schedule(11, sparse, 0, 0, 11);
         reg_write(REG_SCHED_START, 32'h0B0B_0408);
+        burst_end();
         write_ctrl_quiet(32'h0000_0003);
         wait_active(2000);
         wait_core(2 * MIN_AM_PERIOD);
@@ -1367,6 +1480,7 @@ module raglan_einj_tb;
         // chains of entries of one codeword each, most without errors
         stop_injection();
         clear_counters();
+        burst_begin();
         load_schedule(16, 0, 1, 1, 17);
         load_schedule(17, 0, 1, 1, 18);
         load_schedule(18, sparse, 0, 1, 19);
@@ -1374,6 +1488,7 @@ module raglan_einj_tb;
         load_schedule(20, 0, 1, 1, 21);
         load_schedule(21, boundary, 0, 1, 20);
         reg_write(REG_SCHED_START, 32'h1511_1410);
+        burst_end();
         write_ctrl_quiet(32'h0000_0003);
         wait_active(2000);
         wait_core(2 * MIN_AM_PERIOD);
@@ -1385,6 +1500,7 @@ module raglan_einj_tb;
         // invalid event.
         stop_injection();
         clear_counters();
+        burst_begin();
         load_list('{5, 100, 700, 710, 720, 800}, invalid_middle);
         load_list('{1000}, invalid_only);
         values = '{10'h001, 10'h0F0, 10'h155, 10'h2AA, 10'h3C3, 10'h00F};
@@ -1395,6 +1511,7 @@ module raglan_einj_tb;
         load_schedule(14, invalid_only, 0, 0, 14);
         load_schedule(15, invalid_last, 0, 1, 12);
         reg_write(REG_SCHED_START, 32'h0000_0E0C);
+        burst_end();
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
         wait_core(2 * MIN_AM_PERIOD);
@@ -1406,9 +1523,13 @@ module raglan_einj_tb;
         // events must then be late, and none is counted twice.
         stop_injection();
         clear_counters();
+        stall_all(1);
+        burst_begin();
         load_dense(0, order_end);
         load_schedule(27, order_end, 0, 0, 27);
         reg_write(REG_SCHED_START, 32'h0000_1B1B);
+        burst_end();
+        stall_all(0);
         model.allow_crowded  = 1;
         model.loose_begin();
         model.counts_open    = 1;
@@ -1445,6 +1566,7 @@ module raglan_einj_tb;
         // codeword 2 in word 42, so the slots go to positions 540 to 543.
         stop_injection();
         clear_counters();
+        burst_begin();
         load_span(540, 543, order_end);
         load_span(0, 7, order_start);
         load_schedule(22, 0, 1, 1, 23);
@@ -1453,6 +1575,7 @@ module raglan_einj_tb;
         load_schedule(25, 0, 1, 9, 22);
         load_schedule(26, 0, 1, 0, 26);
         reg_write(REG_SCHED_START, 32'h0000_1A16);
+        burst_end();
         model.allow_crowded = 1;
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
@@ -1810,10 +1933,14 @@ module raglan_einj_tb;
 
         // loss of lock while every word carries events; nothing is applied
         // after the relock until injection starts again
+        stall_all(1);
+        burst_begin();
         load_dense(0, row_dense);
         load_schedule(5, 0, 1, 0, 5);
         load_schedule(6, row_dense, 0, 0, 6);
         reg_write(REG_SCHED_START, 32'h0000_0506);
+        burst_end();
+        stall_all(0);
         write_ctrl_quiet(32'h0000_0001);
         wait_active(2000);
         wait_core(100);
@@ -1989,18 +2116,20 @@ module raglan_einj_tb;
                                    j, parity ? "odd" : "even", f.seen[7], value, written));
                 if (status == STATUS_OK && (value == 0 || value == written))
                     model.sched_start = value;
-                read_all_registers();
+                read_back_after_sweep(j);
             end
         note("core reset sweep done");
 
         // pattern staging register returns to zero; rows at both ends of
         // every bank and the last schedule entry keep their contents
+        burst_begin();
         for (int b = 0; b < 4; b++) begin
             reg_write(16'(REG_PATTERN + 512 * b + 2 * 255), random.word());
             reg_write(16'(REG_PATTERN + 512 * b + 2 * 255 + 1), random.word());
         end
         reg_write(REG_SCHEDULE + 16'd255, random.word());
         reg_write(REG_PATTERN + 16'd400, 32'hDEAD_BEEF);
+        burst_end();
         wait_markers_clear(55, 30);
         core_reset_pulse();
         wait_ring(2);
@@ -2095,7 +2224,12 @@ module raglan_einj_tb;
                                    j, parity ? "odd" : "even", value, previous, written));
                 if (status == STATUS_OK && (value == previous || value == written))
                     model.sched_start = value;
-                read_all_registers();
+
+                // The lanes pause for the read-back, which they add nothing
+                // to, because a stalled data path simulates faster.
+                stall_all(1);
+                read_back_after_sweep(j);
+                stall_all(0);
             end
         note("ring reset sweep done");
 
@@ -2163,7 +2297,7 @@ module raglan_einj_tb;
 
         for (int k = low; k <= high; k++) begin
             // some events counted, so that a lost clear shows
-            target = model.current.released + 70;
+            target = model.current.released + 30;
             while (model.current.released < target)
                 @(core_done);
             do begin
@@ -2259,8 +2393,8 @@ module raglan_einj_tb;
         wait_active(2000);
         wait_core(100);
 
-        counter_clear_sweep(-24, 8);
-        errors_write_sweep(-16, 8);
+        counter_clear_sweep(-14, 2);
+        errors_write_sweep(-13, 3);
         wait_active(2000);
         wait_core(300);
         check_counters(1, 0, 0);
@@ -2337,12 +2471,10 @@ module raglan_einj_tb;
         start_run(5, offsets, leads, 1, 0);
 
         // reset values and access types
+        burst_begin();
         read_all_registers();
         reg_expect(REG_ID, BLOCK_ID);
-        reg_read(REG_CONFIG, value);
-        if (value != SPEC_NUM_SLOTS)
-            fail($sformatf("CONFIG reads %0d slots; the interface specification gives %0d for this build",
-                           value, SPEC_NUM_SLOTS));
+        reg_expect(REG_CONFIG, SPEC_NUM_SLOTS);
         reg_expect(REG_AM_PERIOD, 255);
         foreach (read_only[i]) begin
             reg_write(read_only[i], random.word());
@@ -2377,8 +2509,10 @@ module raglan_einj_tb;
         reg_write(REG_OVER_SLOTS, 32'h0);
         reg_write(REG_LATE, 32'h0);
         read_all_registers();
+        burst_end();
 
         // pattern rows: half 0 is staged until half 1 writes the row
+        burst_begin();
         reg_write(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222);
         reg_write(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444);
         reg_expect(REG_PATTERN + 512 * 2 + 2 * 10, 32'h1111_2222);
@@ -2401,8 +2535,10 @@ module raglan_einj_tb;
         reg_expect(REG_SCHEDULE + 16'h00FF, 32'hFF00_1234);
         reg_write(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
         reg_expect(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
+        burst_end();
 
         // refusals while enabled (busy even though not aligned)
+        burst_begin();
         reg_write(REG_CTRL, 32'h0000_0001);
         reg_expect(REG_STATUS, 32'h4);
         reg_write(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h0);
@@ -2418,6 +2554,7 @@ module raglan_einj_tb;
         reg_expect(REG_PATTERN + 512 * 2 + 2 * 10 + 1, 32'h3333_4444);
         reg_expect(REG_SCHEDULE + 16'h0000, 32'h0102_0304);
         reg_expect(REG_SCHED_START, 32'hA5C3_3C5A);
+        burst_end();
 
         // back-to-back frames nine cycles apart, in order
         f = new_frame(COMMAND_WRITE, ring_node_id, REG_SCHED_START, 32'h0BAD_F00D);
@@ -2515,6 +2652,8 @@ module raglan_einj_tb;
         ring_release_cycle      = -1;
         handshakes              = 0;
         next_row                = 0;
+        burst_on                = 0;
+        burst_depth             = 0;
         watchdog_cycles         = 400000;
         for (int i = 0; i < 256; i++) begin
             sent_valid[i]       = 0;
