@@ -28,4 +28,5 @@ does not give.
    r07   routed       4         -66.5       -1.56         -9.2 (FF)    0         0          20,382               ``r07_first_full_pass.rst``
    r08   ECO 1        4         -31.5       -0.70         -18.4 (FF)   -         0          20,448               ``r08_routed_eco.rst``
    r08   final        4         -36.0       -0.59         +7.4 (FF)    -         0          20,457               ``r08_routed_eco.rst``
+   r09   bench        4         -           -             -            -         -          -                    ``r09_bench_time.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

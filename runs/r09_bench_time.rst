@@ -1,0 +1,94 @@
+.. ===========================================================================
+.. r09_bench_time.rst : bench run time cut below the function guideline
+.. ===========================================================================
+
+=====================================
+r09: bench run time and its sign-off
+=====================================
+
+The ten bench runs took 68 s together in the r08 sign-off, against the 40 s
+that the function rules ask for, because gate simulation and the mutants
+repeat them. A profile of the workload run put 88% of the time in the
+evaluation of the RTL, so the time follows the core cycles simulated, at
+85 to 115 us a cycle. The cycles went to register-ring frames: 3,830 frames
+in all, most of them one at a time, at about 21 ring cycles (210 core
+cycles) each, although the node takes a frame every nine ring cycles.
+
+Cause and fix
+=============
+
+Read-backs, table reads, counter reads and table loads now queue their
+frames back to back and wait for the last, so each frame costs nine ring
+cycles. A frame's status and data are still checked against the model when
+it leaves. Where the bench waited on nothing but the ring, the data path
+is paused (the lane-map and dense-pattern loads, the ring-reset
+read-backs), which also makes each cycle cheaper.
+
+Four cuts remove checks that repeat others, and each keeps a run that still
+covers the point:
+
+- After a reset swept over an access, every register that an access can
+  write (8) is read back at every point, and all 18 registers at the
+  cycles that open each phase of the access (3, 9, 11, 15 and 19). No
+  access can write a read-only register.
+- The four-way dense pattern of the lane map covers the first 68 lane
+  symbols of a codeword, which holds every bit offset of a symbol in a word
+  many times over.
+- The races sweeps span eight cycles either side of the transition that
+  they look for (-6 and -5), and still fail if they do not cross it or go
+  back.
+- ``stop_injection`` waits for the stop to end, plus 16 cycles, instead of
+  300 cycles.
+
+Results
+=======
+
+Each run is listed in Table 1, measured one after another on the same
+machine with the r08 bench binary (before) and the new one (after), both
+built with the sign-off's Verilator options.
+
+.. table:: Table 1. Bench runs before and after
+
+   ============  ==============  ==============  ============  ============
+   run           cycles before   cycles after    s before      s after
+   ============  ==============  ==============  ============  ============
+   workload      13,803          10,943          1.16          1.19
+   skew          13,623          12,263          1.49          1.18
+   relock        125,113         85,293          10.93         7.94
+   interleave    52,373          42,213          4.27          3.26
+   offsets       31,703          32,783          2.11          2.49
+   stop          36,363          34,843          3.63          2.92
+   core_reset    215,473         96,593          19.60         8.03
+   ring_reset    178,623         74,153          13.95         5.69
+   registers     48,073          27,623          4.14          2.93
+   races         45,323          27,043          4.27          2.42
+   total         760,470         443,750         65.6          38.1
+   ============  ==============  ==============  ============  ============
+
+The offsets run grew by its new case of events due in a cutting AM word,
+and registers gained the pattern-bank row check. The machine was shared,
+so a run's time moved by up to 30% between repeats. The sign-off run on
+this bench (``--only lock,design,bench,coverage,mutants``) gave the lines
+below and no longer notes that the runs are over 40 s. The mutant draw is
+the same as in r08. Every mutant caught then is still caught, and the
+pattern-bank enable mutant (94), a survivor in r08, is now caught by
+``registers``. Coverage is unchanged.
+
+::
+
+   PASS  bench        14 of 14 items passed, 514 s
+   PASS  coverage     3 of 3 items passed, 533 s
+   PASS  mutants      2 of 2 items passed, 788 s
+           note: survivor 13 (all): rtl/codeword_tracker.sv:63: bit 0 of a constant inverted in 'offset[2] <= 4'd1'
+   lines     99.724 % (at least 90), 1444 of 1448 covered
+   branches  99.399 % (at least 90), 496 of 499 covered
+   all       96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control   100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+What is open
+============
+
+The total is close to the 40 s guideline, and a busy machine can take it
+over. The remaining time is mostly the reset sweeps (two runs of 40 points)
+and the 32 lane-map rounds of ``relock``, which each need a lock, an
+alignment and an injection start of about 850 words.
