@@ -30,4 +30,5 @@ does not give.
    r08   final        4         -36.0       -0.59         +7.4 (FF)    -         0          20,457               ``r08_routed_eco.rst``
    r09   correlation  4         -5.3/-66.5  -             -            -         -          -                    ``r09_parasitics_correlation.rst``
    r09   grid (IR)    4         -           -             -            -         -          -                    ``r09_ir_grid.rst``
+   r09   bench        4         -           -             -            -         -          -                    ``r09_bench_time.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
