@@ -90,9 +90,33 @@ global-route hold repair keeps 25 ps. Global placement became
 timing-driven, since placement repair in r07 started from -949 ps with the
 queue's broadcast nets spread over the block.
 
-4 Not checked
+4 After the fix
+===============
+
+Run r10 (``runs/r10_clean_run.rst``) was built with the corrected platform
+and the margins from a clean checkout. The same study on its global-route
+and routed databases (``build/flow/5_1_grt.odb`` and ``5_2_route.odb``, its
+own 200 worst endpoints) gives Table 3.
+
+.. table:: Table 3. Global route against extraction, before and after
+
+   ===============================  ==============  ==============
+   figure                           r07             r10
+   ===============================  ==============  ==============
+   worst slack, global route        -5.3 ps         -0.9 ps
+   worst slack, routed              -66.5 ps        -1.3 ps
+   mean change of the 200           -22.6 ps        +9.4 ps
+   median change                    -16.8 ps        +9.9 ps
+   worst change                     -98.0 ps        -11.5 ps
+   ===============================  ==============  ==============
+
+The estimate is now slightly pessimistic on average, and no path loses
+more than 11.5 ps between global route and extraction. The crossbar's
+``s5_data`` registers no longer appear among the 200. The worst endpoints are the lane-lock ``check_pass``
+registers and the queue's mark registers.
+
+5 Not checked
 =============
 
 The fit is over the nets of the worst paths only, and M2 and M7 have few
-samples. The corrected figures have not yet been timed against a new
-extraction; the next full run gives that comparison.
+samples. M3's figure, pessimistic by about 20%, was left as it is.
