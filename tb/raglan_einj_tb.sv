@@ -117,10 +117,6 @@ module raglan_einj_tb;
     int             handshakes;
     int             next_row;
 
-    // registers that a ring access can change
-    localparam logic [15:0] WRITABLE [8] = '{REG_CTRL, REG_AM_PERIOD, REG_SCHED_START, REG_ERRORS,
-                                             REG_MAX_LEAD, REG_APPLIED, REG_OVER_SLOTS, REG_LATE};
-
     // frames queued back to back and waited for together
     bit             burst_on;
     int             burst_depth;
@@ -725,22 +721,6 @@ module raglan_einj_tb;
         burst_end();
     endtask
 
-    // After a reset swept over an access, every register that an access
-    // can change is read back, and in the cycles that open each phase of
-    // the access (bytes arriving, request raised, answer returning, bytes
-    // leaving, last byte) the read-only ones too. No access can write a
-    // read-only register, and their reads take the same response path.
-    task automatic read_back_after_sweep(int j);
-        logic [31:0] value;
-        if (j inside {3, 9, 11, 15, 19}) begin
-            read_all_registers();
-            return;
-        end
-        burst_begin();
-        foreach (WRITABLE[i])
-            reg_read(WRITABLE[i], value);
-        burst_end();
-    endtask
 
     // one more read when needed so that the handshake count has the parity asked for
     task automatic handshake_parity(bit odd);
@@ -1278,14 +1258,11 @@ module raglan_einj_tb;
 
         // The lanes stop for the table loads, which take about 25,000
         // cycles of ring time, because a stopped data path simulates faster.
-        // The four-way pattern covers the first half of each codeword, 68
-        // lane symbols, which is every offset of a symbol in a word
-        // several times over, at half the load time.
         stop_injection();
         run_lanes(0);
         burst_begin();
         load_dense(0, dense_two);
-        load_dense(1, dense_four, SYMBOLS / 2);
+        load_dense(1, dense_four);
         load_schedule(100, dense_two, 0, 0, 100);
         load_schedule(101, dense_four, 0, 0, 101);
         load_schedule(102, 0, 1, 0, 102);
@@ -1368,16 +1345,9 @@ module raglan_einj_tb;
         burst_end();
     endtask
 
-    // The stop ends at most two words after the stopping group, and the
-    // table accesses that follow need BUSY clear in the block as well.
     task automatic stop_injection();
-        int waited = 0;
         write_ctrl_quiet({30'b0, model.four_way, 1'b0});
-        while (model.busy() && waited < 300) begin
-            @(core_done);
-            waited++;
-        end
-        wait_core(16);
+        wait_core(300);
         if (model.busy())
             fail("injection still busy in the model after a stop");
     endtask
@@ -2116,7 +2086,7 @@ module raglan_einj_tb;
                                    j, parity ? "odd" : "even", f.seen[7], value, written));
                 if (status == STATUS_OK && (value == 0 || value == written))
                     model.sched_start = value;
-                read_back_after_sweep(j);
+                read_all_registers();
             end
         note("core reset sweep done");
 
@@ -2228,7 +2198,7 @@ module raglan_einj_tb;
                 // The lanes pause for the read-back, which they add nothing
                 // to, because a stalled data path simulates faster.
                 stall_all(1);
-                read_back_after_sweep(j);
+                read_all_registers();
                 stall_all(0);
             end
         note("ring reset sweep done");
@@ -2297,7 +2267,7 @@ module raglan_einj_tb;
 
         for (int k = low; k <= high; k++) begin
             // some events counted, so that a lost clear shows
-            target = model.current.released + 30;
+            target = model.current.released + 70;
             while (model.current.released < target)
                 @(core_done);
             do begin
@@ -2393,8 +2363,8 @@ module raglan_einj_tb;
         wait_active(2000);
         wait_core(100);
 
-        counter_clear_sweep(-14, 2);
-        errors_write_sweep(-13, 3);
+        counter_clear_sweep(-24, 8);
+        errors_write_sweep(-16, 8);
         wait_active(2000);
         wait_core(300);
         check_counters(1, 0, 0);
