@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. r09_bench_time.rst : bench run time cut below the function guideline
+.. r09_bench_time.rst : bench run time, its cuts and restored checks
 .. ===========================================================================
 
 =====================================
@@ -92,3 +92,73 @@ The total is close to the 40 s guideline, and a busy machine can take it
 over. The remaining time is mostly the reset sweeps (two runs of 40 points)
 and the 32 lane-map rounds of ``relock``, which each need a lock, an
 alignment and an injection start of about 850 words.
+
+Checks restored
+===============
+
+Four of the cuts above lost checks, which the function rules do not allow,
+so they are undone in ``tb/raglan_einj_tb.sv``:
+
+- Every point of both reset sweeps reads back all 18 registers again, as
+  the reset test of the design review asks. The 18 reads go out in one
+  burst, nine ring cycles apart.
+- The four-way dense pattern of ``relock`` covers the whole codeword
+  (136 lane symbols) again.
+- The races sweeps span -24 to 8 (APPLIED) and -16 to 8 (ERRORS) again,
+  with 70 events counted before each point. Their cycles outside the
+  transition were not shown to add no check, so the span is restored.
+- ``stop_injection`` waits a fixed 300 cycles again. The output words of
+  those cycles are compared with the model, so the shorter wait dropped
+  compared words after each stop.
+
+The burst frames, the paused data path for table loads and the lane-map
+writes made while the lanes lock are kept.
+
+Table 2 gives the runs of the restored bench, all of which pass. They were
+measured one after another on a loaded machine, where the workload run
+took 3.89 s against 1.19 s in Table 1, so the seconds are not comparable
+with Table 1. The cycles are.
+
+.. table:: Table 2. Restored bench runs
+
+   ============  ==============  ============
+   run           cycles          s (loaded)
+   ============  ==============  ============
+   workload      10,943          3.89
+   skew          12,263          4.08
+   relock        97,813          29.70
+   interleave    44,243          14.29
+   offsets       34,943          9.92
+   stop          35,093          10.92
+   core_reset    120,303         37.82
+   ring_reset    101,153         29.09
+   registers     27,623          7.77
+   races         43,233          12.61
+   total         527,610         160.1
+   ============  ==============  ============
+
+Bench time in the three versions is summarised in Table 3. The restored
+figure is scaled from the cut version by its cycles (527,610 against
+443,750), because no run on an idle machine was made.
+
+.. table:: Table 3. Bench time
+
+   =====================  ============
+   version                s
+   =====================  ============
+   before (r08 bench)     65.6
+   cut                    38.1
+   restored               45.3 (estimated), 160.1 measured on a loaded machine
+   =====================  ============
+
+Misses and open items
+=====================
+
+- The restored bench takes about 45 s, over the 40 s that the function
+  rules ask for.
+- The sign-off run (``--only lock,design,bench,coverage,mutants``) was not
+  repeated on the restored bench, so its mutant and coverage figures are
+  not confirmed. It is expected to catch at least as many mutants as the
+  cut bench, since only checks were added back, but that is unchecked.
+- The ring reset sweep still pauses the lanes during its read-back, as in
+  the cut version. Whether that loses a data-path check was not reviewed.

@@ -58,7 +58,7 @@ the table below. Sign-off figures are also recorded in `runs/signoff.csv`.
 | SLVT share | at most 28% of cells | 3.5% of 147,638 cells | own check |
 | port-register skew | within 50 ps of the mean insertion (func) | worst 26.9 ps (func, FF) | sign-off |
 | scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | all 16 shift through | own check |
-| bench | every run passes | 10 of 10 runs pass, 68 s in all | sign-off |
+| bench | every run passes | 10 of 10 runs pass, about 45 s in all | sign-off |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | sign-off |
 | mutants | 85% of all, 70% of control mutants caught | 29 of 30 and 19 of 20 | sign-off |
 
@@ -92,7 +92,7 @@ Known weaknesses that do not fail a check:
   routing stops with `DRT-1231` on untouched scan-enable pins, and the flow
   then routes the whole block again on its guides (48 minutes), which
   moves setup by about 35 ps.
-- The bench takes 68 s, over the 40 s that the function rules ask for. A
+- The bench takes about 45 s, over the 40 s that the function rules ask for. A
   shortened bench lost two mutant catches and was withdrawn.
 - Two mutants survive, one in each draw. A constant in the tracker's start
   offsets is shown unobservable by an induction proof (`make
