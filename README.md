@@ -12,8 +12,8 @@ level, `raglan_einj`, on ASAP7 with the metal stack cut to M1 to M7, at a
 
 ![Placed units, macros and pins of raglan_einj](runs/placement.png)
 
-*The r08 layout (206.064 x 257.580 um, north up), drawn from
-`build/r08/6_final.odb`. Lane lock (blue) and the deskew pairs (green)
+*The r10 layout (206.064 x 257.580 um, north up), drawn from its
+`build/flow/6_final.odb`. Lane lock (blue) and the deskew pairs (green)
 fill the west third around the two stacks of deskew register files. The
 event engine (red) and the reorder crossbar (orange) take the centre, with
 the pattern banks and the schedule table on the north and south edges, and
