@@ -108,15 +108,21 @@ Known weaknesses that do not fail a check:
 
 ## Hand-off views
 
-The views for chip integration are built by
+The views for chip integration are built from the routed database by
 
-    make handoff
+    make handoff        # the views, into build/handoff/
+    make check-views    # each view read as the chip will read it
 
-into `build/handoff/`: the routed GDS and DEF on the seven-metal stack, the
-LEF abstract, the scan-inserted netlist, SPEF at SS and FF, block Liberty
-at SS and FF, and the SDC of the `func` and `shift` modes. The pin order is
-`flow/pin_order.tcl`. The integration notes (`doc/integration.rst`) list
-each file and what the chip must provide around the block.
+They are the routed GDS and DEF on the seven-metal stack
+(`raglan_einj.gds`, `raglan_einj.def`), the LEF abstract (`raglan_einj.lef`),
+the scan-inserted netlist (`raglan_einj.v`), SPEF at SS and FF
+(`raglan_einj_ss.spef`, `raglan_einj_ff.spef`), block Liberty at SS and FF
+(`raglan_einj_ss.lib`, `raglan_einj_ff.lib`, one corner a session, without
+the SDC's driving cell), self-contained SDC of the `func` and `shift` modes
+(`raglan_einj_func.sdc`, `raglan_einj_shift.sdc`, written by
+`flow/handoff_sdc.tcl`) and the pin order file (`raglan_einj_pin_order.tcl`,
+written by `flow/pin_order.tcl`). The integration notes
+(`doc/integration.rst`) list what the chip must provide around the block.
 
 ## Build and test
 
