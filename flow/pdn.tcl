@@ -8,12 +8,12 @@ source flow/setup.tcl
 # M7 straps of each rail in 25 um put a feed point on every third strap and
 # VSS halfway between VDD straps.
 set feed_pitch   25.0
-set m7_width     0.680
+set m7_width     0.640
 set m7_pitch     [format %.3f [expr {$feed_pitch / 3.0}]]
 set m7_offset    2.0
 set m6_width     0.416
 set m6_pitch     7.560
-set m6_offset    1.0
+set m6_offset    0.88
 set m5_width     0.120
 set m5_spacing   0.072
 set m5_pitch     5.400
@@ -43,11 +43,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # The M7 straps are the block's supply pins. M6 takes 0.416 um straps every
-# 7.56 um per rail (15.5% of the tracks, limit a sixth) and M7 0.68 um
-# straps every 8.333 um per rail (20.3%, limit a quarter). The macros'
+# 7.56 um per rail (15.5% of the tracks, limit a sixth) and M7 0.64 um
+# straps every 8.333 um per rail (19.4%, limit a quarter). The macros'
 # current runs sideways on M6 to the fed M7 straps and then along them to
-# the feed points, which set both widths. From 0.8 um up, pdngen splits the
-# M6 to M7 cuts into three arrays, which the drop analysis reads as worse.
+# the feed points, which set both widths. The kit's deck allows M7 wires
+# of at most 0.64 um (M7.W.2), so M7 cannot be widened further.
+# The M6 offset keeps every strap clear of the macro edges, where pdngen
+# drops the M5 to M6 vias of a strap that overhangs the edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
