@@ -173,3 +173,71 @@ Not checked
   2.4% of 0.7 V, which leaves 3.2 mV for the routed layout's differences.
 - Why the solver reads a wide M7 strap with three via arrays as worse was
   not traced beyond the zero-current segments, so M7 stays at 0.68 um.
+
+M7 width
+========
+
+The whole sign-off run on the routed r10 layout, whose grid was trial G's
+with 0.68 um M7 straps, failed the kit's DRC rule M7.W.2 with 48 markers,
+one on each M7 strap::
+
+   M7.W.2 : Max. horizontal width of M7 : 640nm
+   (99.99, 128.79)  (104.16, 128.79)  (20.83, 128.79)  ...
+
+The straps were widened from 0.544 um in step F without a DRC run on the
+grid, and the maximum width of M7 was not among the limits checked. The M7
+straps are now 0.64 um, the widest the rule allows. Offset, pitch and the
+spacing formula are unchanged, and the strap centres are exactly those of
+the 0.68 um grid (VSS at x = 4.160 um and VDD at x = 8.326 um, then every
+8.333 um). Trial J's M6 offset of 0.88 um was taken in, since with 0.64 um
+straps an offset of 1.0 um again removes 16 M5-M6 via arrays
+(``PDN-0195``) and loses 0.2 mV on VSS, the worse net, for 0.1 mV on VDD.
+
+The following checks were made on the changed ``flow/pdn.tcl`` before any
+full run:
+
+- The pdn stage on ``build/r07/2_4_tapcell.odb`` gives no warning, no
+  ``PDN-0195`` or ``PDN-0110``, and ``check_power_grid`` finds VDD and VSS
+  connected.
+- ``scripts/feed_points.tcl`` on the new grid gives
+  ``signoff/raglan_einj.feed.toml`` exactly (empty ``diff``).
+- ``scripts/check_straps.tcl`` passes::
+
+     M6 straps take 615 of 3957 tracks, 15.5% (limit 1/6, 16.7%)
+     M7 straps take 611 of 3152 tracks, 19.4% (limit 1/4, 25.0%)
+     straps: PASS
+
+- Every one of the 48 M7 strap shapes in the database is 0.640 um wide.
+- The kit's KLayout deck (``asap7.lydrc`` of the flow's ASAP7 platform) was
+  run on a GDS holding only the M6, V6 and M7 supply shapes of the whole
+  grid. It reports no M7 rule on the new grid and the 48 M7.W.2 markers on
+  the 0.68 um grid. Note that 0.64 um is an even multiple of the 32 nm
+  minimum width, which M7.W.3 forbids, but that rule only marks the ends
+  of M7 pieces shorter than 0.641 um, and it reports nothing here.
+
+Table 5 gives the drop estimate on the placed database, set up as in the
+rest of this record. Trial G was rerun as a control and gave the figures
+of Table 3 (the tool prints 2.58% for 18.04 mV on VSS, where Table 3
+gives 2.57%).
+
+.. table:: Table 5. Worst static IR drop on the placed database, by M7 width
+
+   ======================================  ================  ================
+   grid                                    VSS               VDD
+   ======================================  ================  ================
+   G, M7 0.68 um, M6 offset 1.0 um         18.0 mV, 2.58%    16.6 mV, 2.37%
+   M7 0.64 um, M6 offset 1.0 um            18.5 mV, 2.64%    16.9 mV, 2.42%
+   M7 0.64 um, M6 offset 0.88 um (kept)    18.3 mV, 2.61%    17.0 mV, 2.43%
+   ======================================  ================  ================
+
+The narrower strap costs about 0.3 mV on VSS and 0.4 mV on VDD. Both worst
+nodes are still at the west deskew register files (x = 26.2 um), VSS at
+``gen_pair[4]`` and VDD at ``gen_pair[6]``. VSS stays 2.7 mV below the
+3% limit, and 1.5 mV above the 2.4% aim (VDD 0.2 mV).
+
+Placement, routing and the sign-off DRC were not run with the new grid.
+The deck run saw only the grid's supply shapes, so spacing between the
+0.64 um straps and M7 signal wires was not checked. On both grids the deck
+also marks every V6 cut (16,080) under V6.M7.AUX.2, which asks for a cut
+as wide as the M7 wire. The count does not change with the width, and
+whether the sign-off deck applies that rule was not checked.
