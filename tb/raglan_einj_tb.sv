@@ -1240,13 +1240,15 @@ module raglan_einj_tb;
         end
         check_counters(1, 0, 0);
 
-        lane_map_rounds(32);
+        lane_map_rounds(32, 3);
     endtask
 
     // Every west lane takes every lane number, every AM offset and a spread
     // of leads, each after a core reset, while one way's codewords carry an
-    // error on every lane symbol.
-    task automatic lane_map_rounds(int rounds);
+    // error on every lane symbol. In the short rounds that follow, every lane
+    // but the last leads by three to five words, so that each lane has its
+    // words released from every deep window position, not from a row buffer.
+    task automatic lane_map_rounds(int rounds, int short_rounds);
         int          dense_two;
         int          dense_four;
         int          last;
@@ -1267,7 +1269,7 @@ module raglan_einj_tb;
         load_schedule(101, dense_four, 0, 0, 101);
         load_schedule(102, 0, 1, 0, 102);
         burst_end();
-        for (int r = 0; r < rounds; r++) begin
+        for (int r = 0; r < rounds + short_rounds; r++) begin
             // lanes stopped and placed 40 to 80 words before a marker
             run_lanes(0);
             wait_core(40);
@@ -1278,7 +1280,12 @@ module raglan_einj_tb;
             base = (base / MIN_AM_PERIOD + 2) * MIN_AM_PERIOD - 80;
             last = r % LANES;
             for (int l = 0; l < LANES; l++) begin
-                lead = (l == last) ? 0 : 3 + (5 * l + 3 * r) % 38;
+                if (l == last)
+                    lead = 0;
+                else if (r < rounds)
+                    lead = 3 + (5 * l + 3 * r) % 38;
+                else
+                    lead = 3 + (l + r) % 3;
                 source[l].set_lane((l + r) % LANES);
                 source[l].offset       = (5 * l + 11 * r) % 32;
                 source[l].word_index   = base + lead;
