@@ -162,3 +162,53 @@ Misses and open items
   cut bench, since only checks were added back, but that is unchecked.
 - The ring reset sweep still pauses the lanes during its read-back, as in
   the cut version. Whether that loses a data-path check was not reviewed.
+
+Mutant 25 after the restore
+===========================
+
+The sign-off mutants check on the restored bench (default seed) reported a
+survivor that r08 and the cut bench had caught in ``relock``:
+
+::
+
+   survivor 25 (all): rtl/deskew_pair.sv:288: bit 14 of 'window[k]' stuck at 0,
+   in the logic of gen_pair[1].u_deskew_pair.lane[1].stage4_next
+
+In the mutated netlist the read is ``window[3]`` of west lane 3, so only
+words that lane 3 releases at lead 4 lose bit 14. On the cut bench the
+only lane-map round that reached it was round 8, in which lane 3 is set
+four words ahead of the last lane (lane 11 on the east side, xor 00004000).
+The rounds set the leads in words, but each lane drops one word in every six
+at a random place, so the lead in the cycle of a release moves by a word
+around the set value. The restored stop wait and table load most likely
+change how far each lane's idle-word stream has run when the rounds begin,
+and round 8 no longer puts lane 3 at lead 4 in a release cycle.
+
+``relock`` now ends with three short lane-map rounds in which every lane
+but the last one leads by three, four or five words, each lane taking each
+lead once. Words released from the deep window positions are then checked
+on every lane, whatever the idle words do. The first 32 rounds are
+unchanged.
+
+With mutant 25 applied (the sign-off's mutated bench of this version),
+``relock`` passes all 32 original rounds and fails in the second short
+round, in which lane 3 leads by three words:
+
+::
+
+   [relock] 99573: model: aligned, lead 7 words
+   BENCH FAIL: [relock] core cycle 99609, ring cycle 9960: released word 24
+     (last lane presented at cycle 99601, latency 8): lane 4 881d3509,
+     expected 881d7509 (xor 00004000);
+   BENCH FAIL: [relock] stopped after 12 errors
+
+Without the mutant every run passes. The three rounds add 4,170 cycles to
+``relock`` (97,813 to 101,983), about 0.35 s at the 12 us/s that the run
+reached in the sign-off, or under 1% of the bench. The sign-off bench check
+on this version still reports 41 s for all runs.
+
+::
+
+   PASS  bench        14 of 14 items passed, 560 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 600 s
