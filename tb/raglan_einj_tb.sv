@@ -1246,8 +1246,9 @@ module raglan_einj_tb;
     // Every west lane takes every lane number, every AM offset and a spread
     // of leads, each after a core reset, while one way's codewords carry an
     // error on every lane symbol. In the short rounds that follow, every lane
-    // but the last leads by three to five words, so that each lane has its
-    // words released from every deep window position, not from a row buffer.
+    // but the last leads by three to five words, so that every lane also has
+    // words released from the deep end of the window. The wider leads reach
+    // it only where the idle words happen to fall.
     task automatic lane_map_rounds(int rounds, int short_rounds);
         int          dense_two;
         int          dense_four;
