@@ -204,11 +204,26 @@ round, in which lane 3 leads by three words:
 
 Without the mutant every run passes. The three rounds add 4,170 cycles to
 ``relock`` (97,813 to 101,983), about 0.35 s at the 12 us/s that the run
-reached in the sign-off, or under 1% of the bench. The sign-off bench check
-on this version still reports 41 s for all runs.
+reached in the sign-off, or under 1% of the bench. The sign-off run on this
+version (``--only design,bench,coverage,mutants``, default seed, same draw)
+still reports 41 s for all runs, over the 40 s guideline as before. Mutant
+25 is caught by ``relock``, and only mutant 13, which the tracker proof
+shows to be unobservable, survives.
 
 ::
 
+   PASS  design       14 of 14 items passed, 29 s
    PASS  bench        14 of 14 items passed, 560 s
            note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
    PASS  coverage     3 of 3 items passed, 600 s
+   PASS  mutants      2 of 2 items passed, 917 s
+           note: survivor 13 (all): rtl/codeword_tracker.sv:63: bit 0 of a constant inverted in 'offset[2] <= 4'd1'
+   lines     99.724 % (at least 90), 1444 of 1448 covered
+   branches  99.399 % (at least 90), 496 of 499 covered
+   all       96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control   100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Gate simulation was not repeated on this version, and the lock group was
+left out of the run. Only lane 3 at lead 4 was checked against a mutant.
+The other lanes are expected to see the deep window in the same rounds but
+have no mutant drawn there.
