@@ -75,9 +75,73 @@ set-up, not from a pin without access; its cause was not found.
 3 Sign-off
 ==========
 
-Pending.
+The whole run was started by ``make signoff THREADS=12 SIGNOFF_ARGS=--record``
+in a clean clone of commit ``8f042bc`` whose ``build/`` was r10's. The
+checksum stamps showed every layout stage up to date, so make rebuilt only
+the hand-off SDCs (their script was new), the final timing reports and the
+own checks before the sign-off run. Table 2 lists the verdicts that had
+been printed when this record was written.
+
+.. table:: Table 2. Sign-off verdicts of r10
+
+   ===========  ======  ==================================================
+   check        result  figures and notes
+   ===========  ======  ==================================================
+   lock         N/A     the clone's parent holds no lock folder; the same
+                        check run from the project's checkout passes
+   size         PASS    128,928 logic cells of the 285,000 planned
+   structure    PASS
+   design       PASS
+   equiv        PASS    compared with scan_en and test_mode at 0
+   bench        PASS    10 runs, 41 s in all (over the 40 s guideline)
+   placement    PASS
+   coverage     PASS    lines 99.7%, branches 99.4%
+   gatesim      PASS
+   mutants      PASS    survivors 13 (tracker constant) and 25 (deskew
+                        window bit 14 stuck at 0)
+   crossings    PASS
+   rtl          PASS
+   drc          FAIL    M7.W.2, 48 markers: M7 straps 0.68 um wide, the
+                        rule's maximum is 0.64 um
+   lvs          PASS
+   power        PASS
+   grid         PASS
+   electrical   PASS
+   parasitics   PASS
+   slack        PASS    setup +7.5 ps (func, SS), hold +1.2 ps (FF)
+   corners      PASS
+   ===========  ======  ==================================================
+
+The worst slacks by mode and corner, read from the run's timing tables, are
+given in Table 3.
+
+.. table:: Table 3. Worst slack by mode and corner (ps)
+
+   =====  ======  ======  ======  ======  ======  ======
+   mode   SS su   SS ho   TT su   TT ho   FF su   FF ho
+   =====  ======  ======  ======  ======  ======  ======
+   func   +7.5    +16.9   +250.9  +12.2   +330.6  +1.2
+   shift  +503.2  +16.9   +654.3  +12.2   +736.2  +1.2
+   =====  ======  ======  ======  ======  ======  ======
+
+The DRC miss comes from the grid of ``r09_ir_grid.rst``, whose M7 straps
+were widened to 0.68 um without running the kit's deck. Commit ``a4424df``
+narrows them to 0.64 um and takes in the M6 offset of trial J. The
+power-grid stage, the strap check and the kit's deck on the grid's supply
+shapes accept it, and the placed estimate reads VSS 2.61% and VDD 2.43%.
+It needs a full run, since the grid is built before placement.
+
+Mutant 25 survived because the bench's lane-map rounds reach a lead of
+four words on lane 3 only by chance. Commit ``36fb022`` adds three short
+rounds with every lane at leads of 3, 4 and 5 words. A function-only run on
+that bench caught 29 of 30 and 20 of 20, with mutant 13 alone surviving.
 
 4 Not checked
 =============
 
-Pending.
+The checks after ``corners`` (IR drop, routing, clocks, the SDC and
+constraint checks, the goals and the record) had not ended when this record
+was committed, so their figures and ``runs/signoff.csv`` are not part of it.
+CI ran on commit ``74e55e3`` (27 min 46 s, both parts passed); the later
+bench commits were checked by the function-only sign-off run named above,
+not by CI.

@@ -31,4 +31,7 @@ does not give.
    r09   correlation  4         -5.3/-66.5  -             -            -         -          -                    ``r09_parasitics_correlation.rst``
    r09   grid (IR)    4         -           -             -            -         -          -                    ``r09_ir_grid.rst``
    r09   bench        4         -           -             -            -         -          -                    ``r09_bench_time.rst``
+   r10   global rte   4         -0.9        -0.001        +8.0 (FF)    0         -          19,851               ``r10_clean_run.rst``
+   r10   routed       4         -1.3        -0.001        -17.6 (FF)   0         0          19,851               ``r10_clean_run.rst``
+   r10   final        4         +7.5        0             +1.2 (FF)    -         0          19,917               ``r10_clean_run.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

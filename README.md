@@ -24,87 +24,86 @@ metal of the same layout is drawn in `runs/layout.png`.*
 
 ## Status
 
-**Not signed off.** The whole sign-off run on the r08 layout ended
-`SIGNOFF FAIL`. Setup at the slow corner and static IR drop miss their
-limits, and the project's utilization check fails after placement. Every
-miss stands in `signoff/pending` with its figure. Only a `SIGNOFF PASS` of
-`make signoff` signs the block off.
+**Not signed off.** Run r10 built the frozen RTL from a clean checkout of
+commit `d36894e` to the routed GDS (`make signoff`), and its whole sign-off
+run was made by `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean
+checkout of commit `8f042bc` over that build, which rebuilt only the
+hand-off constraint views and the own checks. Setup, hold, slew and
+capacitance, the bench, coverage, mutants, gate-level simulation,
+equivalence, crossings, LVS, the power grid and power pass. DRC fails on
+rule M7.W.2: the 0.68 um M7 power straps of r10 are wider than the rule's
+0.64 um maximum (48 markers). Commit `a4424df` narrows them to 0.64 um, which
+the power-grid stage, the strap check and the kit's deck on the grid alone
+accept (`runs/r09_ir_grid.rst`), but no full run has used it yet. The
+checks still running at the time of this commit are listed under Targets.
+Only a `SIGNOFF PASS` of `make signoff` signs the block off. The record is
+`runs/r10_clean_run.rst`, and earlier runs are listed in `runs/runs.rst`.
 
 The RTL was frozen at commit `526a340`, and the outline was fixed at the
-same point. Run r07 took that RTL from synthesis to the routed database.
-Run r08 continued it through three routed ECO rounds to the GDS and the
-hand-off views with the flow of commit `e70b895`, and its sign-off run used
-the bench of commit `78975eb`. Its record is
-`runs/r08_routed_eco.rst`, and the runs before it are listed in
-`runs/runs.rst`.
+same point.
 
 ## Targets and results
 
-The targets of the specification are set against the figures of run r08 in
-the table below. Sign-off figures are also recorded in `runs/signoff.csv`.
+The targets of the specification are set against the figures of run r10
+in the table below. Sign-off figures are those of r10's whole run.
 
-| target | specification | r08 | judged by |
+| target | specification | r10 | judged by |
 |---|---|---|---|
-| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | **fails**: WNS -36.0 ps, TNS -0.59 ns, 33 of 35,514 endpoints (func) | sign-off |
-| hold | met at SS and FF in both modes, 8 ps uncertainty | worst +7.4 ps func and +3.4 ps shift, both at FF | sign-off |
+| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS +7.5 ps (func, SS); shift +503 ps | sign-off |
+| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | worst +1.2 ps at FF | sign-off |
 | throughput | at least 425 Gb/s | 512 Gb/s | sign-off goal |
 | latency | at most 9 core cycles, equal after relock | 8 cycles in every run | sign-off goal |
-| die area | 53,000 to 53,100 um2 | 53,078 um2 (206.064 x 257.580 um) | sign-off figure |
-| utilization | 46% at RTL freeze | 45.9% at floorplan, **48.0% placed** (2 points allowed), 51.1% routed | own check |
-| cells | at most 285,000 | 142,446 synthesized at NUM_SLOTS 4, 147,638 placed | sign-off |
-| layers | M1 to M7, no shape above M7 | nothing above M7 in the GDS | own check, sign-off |
-| strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | M7 17.1%, M6 12.2% | own check |
-| static IR drop | at most 3% per rail | **fails**: VSS 3.673%, VDD 3.344% | sign-off |
-| SLVT share | at most 28% of cells | 3.5% of 147,638 cells | own check |
-| port-register skew | within 50 ps of the mean insertion (func) | worst 26.9 ps (func, FF) | sign-off |
+| die area | 53,000 to 53,100 um2 | 53,078 um2 (206.064 x 257.580 um) | sign-off goal |
+| utilization | 46% at the floorplan | 45.6% at the floorplan; 47.1% placed and 50.0% routed (figures) | own check |
+| cells | at most 285,000 | 142,433 synthesized at NUM_SLOTS 4, 148,641 routed | sign-off |
+| layers | M1 to M7, no shape above M7 | nothing above M7 in the GDS, LEF and DEF | own check, sign-off |
+| DRC | clean | **fails**: M7.W.2, 48 markers on the 0.68 um M7 straps | sign-off |
+| strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | M7 20.3%, M6 15.5% | own check |
+| static IR drop | at most 3% per rail | not reported: the check had not ended at this commit (placed estimate VSS 2.57%, VDD 2.37%) | sign-off |
+| SLVT share | at most 28% of cells | 1.2% of cells | own check |
 | scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | all 16 shift through | own check |
-| bench | every run passes | 10 of 10 runs pass, about 45 s in all | sign-off |
+| bench | every run passes | 10 of 10 runs pass, 41 s in all | sign-off |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | sign-off |
-| mutants | 85% of all, 70% of control mutants caught | 29 of 30 and 19 of 20 | sign-off |
+| mutants | 85% of all, 70% of control mutants caught | 29 of 30 and 20 of 20 (bench of `36fb022`) | sign-off |
 
-Power, clock insertion and the scan chain lengths of r08 are given in the
-integration notes (`doc/integration.rst`).
+Power, clock insertion and the scan chain lengths are given in the
+integration notes (`doc/integration.rst`), from r08 where the notes say so.
 
 ## Closed and open
 
-Closed on the r08 layout: hold, the bench, coverage, gate-level simulation,
-mutants, equivalence, clock-domain crossings, the clock tree and its port
-registers, slew and capacitance, placement, macros, the power grid,
-routing, DRC, LVS, the constraints, and the throughput and latency goals.
-The project's own scan shift, layer, strap, SLVT and reset-state checks
-pass.
+Closed on r10: setup and hold at every corner in both modes (the routed
+layout needed one Vt swap and hold buffers, with no setup ECO), slew and
+capacitance, the bench, coverage, gate-level simulation, mutants,
+equivalence, crossings, LVS, the power grid, placement, parasitics, the
+corners, and the throughput and latency goals. The project's own scan
+shift, layer, strap, SLVT, utilization, reset-state and view checks pass.
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- Setup at SS on the event queue's mark paths. The ECO's repair times the
-  nets that it changes on wire-load models (`EST-0027`), so its estimate
-  was optimistic, and setting a parasitics source before repair stopped
-  the resizer (`RSZ-0074`, `GRT-0703`).
-- Static IR drop on both rails at the deskew register files on the west
-  edge. The grid over that macro column needs more strap or via capacity,
-  which changes the floorplan stage.
-- Utilization after placement-stage repair, over the 2 points that the own
-  check allows around 46%.
+- DRC rule M7.W.2 on r10's M7 straps, fixed in `flow/pdn.tcl` at commit
+  `a4424df` and not yet built (listed in `signoff/pending`).
+- Release 1.0 has not been made.
 
 Known weaknesses that do not fail a check:
 
-- An ECO that touches many nets cannot route incrementally. Detailed
-  routing stops with `DRT-1231` on untouched scan-enable pins, and the flow
-  then routes the whole block again on its guides (48 minutes), which
-  moves setup by about 35 ps.
-- The bench takes about 45 s, over the 40 s that the function rules ask for. A
-  shortened bench lost two mutant catches and was withdrawn.
-- Two mutants survive, one in each draw. A constant in the tracker's start
-  offsets is shown unobservable by an induction proof (`make
-  prove-tracker`, in CI). A pattern bank enable stuck at 1 changes no
-  output, because the engine samples a bank's data only two cycles after a
-  requested read. That is reasoning, not a proof.
-- The bench model does not discard events due in an AM word that cuts a
-  codeword group, which the interface specification (section 3.4) now
-  defines. No run places events there.
-- Registers mapped to synchronous-reset flops with enables (`perform_code`,
-  `response_status`, `reply_code`) stay unknown through a reset with idle
-  ports. No output shows it.
+- The bench takes 41 s, over the 40 s that the function rules ask for.
+- The mutant draw of r10's whole run used the bench of `8f042bc`, on which
+  a deskew window mutant (25) survived. Commit `36fb022` adds three short
+  lane-map rounds that catch it; its function-only sign-off run left the
+  tracker constant (13) alone, which `make prove-tracker` shows to be
+  unobservable.
+- Routing took 25.6 ps of hold at FF from the global-route estimate, and
+  the first ECO round's hold estimate was 6.8 ps better than the next
+  extraction, because its new buffers are timed on wire-load estimates
+  (`EST-0027`).
+- The block Liberty has one clock-to-output arc per output, the late one.
+  Lane outputs can arrive up to 42 ps earlier at FF (r08).
+- `DRT-1231` did not recur in r10's ECO routes, but its cause in r07 was
+  not found (a standalone pin access found every pin an access point).
+- The style pass covered `doc/` and `scripts/`, not `flow/`, whose files
+  feed the stage checksums.
+- CI took 27 min 46 s on commit `74e55e3`, against an aim of 20 minutes;
+  timing-driven global placement takes 14 minutes of it.
 
 ## Hand-off views
 
