@@ -135,19 +135,19 @@ the shift mode both run at 100 MHz.
    ============  =============  ==============================================================
 
 The insertion delay from each clock pin to the register clock pins is given
-in Table 4. It is measured on the r08 layout with extracted parasitics in
-the functional mode. The Liberty views carry the same tree as minimum and
+in Table 4. It is measured on the r10 layout with extracted parasitics in
+the functional mode (``build/flow/reports/6_final_func.txt``). The Liberty views carry the same tree as minimum and
 maximum clock-tree-path arcs on each clock pin.
 
-.. table:: Table 4. Clock insertion delay (r08)
+.. table:: Table 4. Clock insertion delay (r10)
 
    ============  ======  ====================  ========  ========
    clock         corner  range (ps)            mean      spread
    ============  ======  ====================  ========  ========
-   ``core_clk``  SS      332.5 to 411.1        369.0     78.6
-   ``core_clk``  FF      213.7 to 261.9        235.0     48.1
-   ``ring_clk``  SS      91.7 to 104.1         99.1      12.5
-   ``ring_clk``  FF      55.8 to 68.9          63.6      13.1
+   ``core_clk``  SS      326.6 to 394.5        354.6     68.0
+   ``core_clk``  FF      210.8 to 257.8        228.9     47.0
+   ``ring_clk``  SS      91.8 to 101.1         95.7      9.2
+   ``ring_clk``  FF      55.5 to 64.9          59.5      9.4
    ============  ======  ====================  ========  ========
 
 6 Resets
