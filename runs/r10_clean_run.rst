@@ -110,6 +110,13 @@ been printed when this record was written.
    parasitics   PASS
    slack        PASS    setup +7.5 ps (func, SS), hold +1.2 ps (FF)
    corners      PASS
+   exceptions   PASS
+   constrained  PASS
+   clocks       FAIL    clock slew 63.8 ps at TT against 60 ps, at
+                        ``gen_pair[7].u_deskew_pair/landing_parity``, 1 of
+                        17,247 clock pins, in both modes
+   sdc          PASS
+   ir           PASS    VSS 2.59% (18.2 mV), VDD 2.37% (16.6 mV)
    ===========  ======  ==================================================
 
 The worst slacks by mode and corner, read from the run's timing tables, are
@@ -131,6 +138,13 @@ power-grid stage, the strap check and the kit's deck on the grid's supply
 shapes accept it, and the placed estimate reads VSS 2.61% and VDD 2.43%.
 It needs a full run, since the grid is built before placement.
 
+The static IR drop fell from VSS 3.673% and VDD 3.344% on r08 to 2.59% and
+2.37%, close to the placed estimate of the new grid (2.57% and 2.37%).
+The clock slew miss is on one pin of the register tree and is reported at
+TT only, in both modes. Its cause was not traced in this session. The
+closing ECO round repairs no clock net, so the fix belongs to the tree
+stage of the next run.
+
 Mutant 25 survived because the bench's lane-map rounds reach a lead of
 four words on lane 3 only by chance. Commit ``36fb022`` adds three short
 rounds with every lane at leads of 3, 4 and 5 words. A function-only run on
@@ -139,9 +153,10 @@ that bench caught 29 of 30 and 20 of 20, with mutant 13 alone surviving.
 4 Not checked
 =============
 
-The checks after ``corners`` (IR drop, routing, clocks, the SDC and
-constraint checks, the goals and the record) had not ended when this record
-was committed, so their figures and ``runs/signoff.csv`` are not part of it.
+The checks after ``ir`` (routing, macros, levels, the goals, faults and the
+record) had not ended when this record was committed, so their figures, the
+run's verdict and ``runs/signoff.csv`` are not part of it. The verdict
+cannot be a pass, since drc and clocks failed.
 CI ran on commit ``74e55e3`` (27 min 46 s, both parts passed); the later
 bench commits were checked by the function-only sign-off run named above,
 not by CI.

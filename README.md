@@ -30,8 +30,9 @@ run was made by `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean
 checkout of commit `8f042bc` over that build, which rebuilt only the
 hand-off constraint views and the own checks. Setup, hold, slew and
 capacitance, the bench, coverage, mutants, gate-level simulation,
-equivalence, crossings, LVS, the power grid and power pass. DRC fails on
-rule M7.W.2: the 0.68 um M7 power straps of r10 are wider than the rule's
+equivalence, crossings, LVS, the power grid, power and static IR drop
+(VSS 2.59%, VDD 2.37%) pass. The clocks check fails on one clock pin whose
+slew is 63.8 ps at TT against 60 ps. DRC fails on rule M7.W.2: the 0.68 um M7 power straps of r10 are wider than the rule's
 0.64 um maximum (48 markers). Commit `a4424df` narrows them to 0.64 um, which
 the power-grid stage, the strap check and the kit's deck on the grid alone
 accept (`runs/r09_ir_grid.rst`), but no full run has used it yet. The
@@ -57,9 +58,10 @@ in the table below. Sign-off figures are those of r10's whole run.
 | utilization | 46% at the floorplan | 45.6% at the floorplan; 47.1% placed and 50.0% routed (figures) | own check |
 | cells | at most 285,000 | 142,433 synthesized at NUM_SLOTS 4, 148,641 routed | sign-off |
 | layers | M1 to M7, no shape above M7 | nothing above M7 in the GDS, LEF and DEF | own check, sign-off |
+| clock slew | at most 60 ps at every clock pin | **fails**: 63.8 ps at one of 17,247 pins (TT) | sign-off |
 | DRC | clean | **fails**: M7.W.2, 48 markers on the 0.68 um M7 straps | sign-off |
 | strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | M7 20.3%, M6 15.5% | own check |
-| static IR drop | at most 3% per rail | not reported: the check had not ended at this commit (placed estimate VSS 2.57%, VDD 2.37%) | sign-off |
+| static IR drop | at most 3% per rail | VSS 2.59% (18.2 mV), VDD 2.37% (16.6 mV) | sign-off |
 | SLVT share | at most 28% of cells | 1.2% of cells | own check |
 | scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | all 16 shift through | own check |
 | bench | every run passes | 10 of 10 runs pass, 41 s in all | sign-off |
@@ -73,15 +75,19 @@ integration notes (`doc/integration.rst`), from r08 where the notes say so.
 
 Closed on r10: setup and hold at every corner in both modes (the routed
 layout needed one Vt swap and hold buffers, with no setup ECO), slew and
-capacitance, the bench, coverage, gate-level simulation, mutants,
-equivalence, crossings, LVS, the power grid, placement, parasitics, the
-corners, and the throughput and latency goals. The project's own scan
+capacitance, static IR drop, the bench, coverage, gate-level simulation,
+mutants, equivalence, crossings, LVS, the power grid, power, placement,
+parasitics, the corners, the SDC and constraint checks, and the throughput
+and latency goals. The project's own scan
 shift, layer, strap, SLVT, utilization, reset-state and view checks pass.
 
 Open:
 
 - DRC rule M7.W.2 on r10's M7 straps, fixed in `flow/pdn.tcl` at commit
   `a4424df` and not yet built (listed in `signoff/pending`).
+- Clock slew at one clock pin, 63.8 ps at TT against 60 ps
+  (`gen_pair[7].u_deskew_pair/landing_parity`), listed in
+  `signoff/pending`.
 - Release 1.0 has not been made.
 
 Known weaknesses that do not fail a check:
