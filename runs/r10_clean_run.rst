@@ -79,8 +79,10 @@ The whole run was started by ``make signoff THREADS=12 SIGNOFF_ARGS=--record``
 in a clean clone of commit ``8f042bc`` whose ``build/`` was r10's. The
 checksum stamps showed every layout stage up to date, so make rebuilt only
 the hand-off SDCs (their script was new), the final timing reports and the
-own checks before the sign-off run. Table 2 lists the verdicts that had
-been printed when this record was written.
+own checks before the sign-off run. The make took 6,219 s and the run
+ended ``SIGNOFF FAIL raglan_einj (not signed off): 25 passed; failed: drc,
+clocks``, with lock, frozen, antenna, rebuilt, levels, faults and record
+not applicable. Table 2 lists the verdicts.
 
 .. table:: Table 2. Sign-off verdicts of r10
 
@@ -117,6 +119,9 @@ been printed when this record was written.
                         17,247 clock pins, in both modes
    sdc          PASS
    ir           PASS    VSS 2.59% (18.2 mV), VDD 2.37% (16.6 mV)
+   routing      PASS
+   goals        PASS    512 Gb/s, latency 8 cycles, die 53,078 um2
+   record       N/A     16 figures written to ``runs/signoff.csv``
    ===========  ======  ==================================================
 
 The worst slacks by mode and corner, read from the run's timing tables, are
@@ -153,10 +158,6 @@ that bench caught 29 of 30 and 20 of 20, with mutant 13 alone surviving.
 4 Not checked
 =============
 
-The checks after ``ir`` (routing, macros, levels, the goals, faults and the
-record) had not ended when this record was committed, so their figures, the
-run's verdict and ``runs/signoff.csv`` are not part of it. The verdict
-cannot be a pass, since drc and clocks failed.
 CI ran on commit ``74e55e3`` (27 min 46 s, both parts passed); the later
 bench commits were checked by the function-only sign-off run named above,
 not by CI.

@@ -35,10 +35,9 @@ equivalence, crossings, LVS, the power grid, power and static IR drop
 slew is 63.8 ps at TT against 60 ps. DRC fails on rule M7.W.2: the 0.68 um M7 power straps of r10 are wider than the rule's
 0.64 um maximum (48 markers). Commit `a4424df` narrows them to 0.64 um, which
 the power-grid stage, the strap check and the kit's deck on the grid alone
-accept (`runs/r09_ir_grid.rst`), but no full run has used it yet. The
-routing, macro, level, goal, fault and record checks of that run had not
-ended at the time of this commit, so its verdict, which cannot be a pass,
-and `runs/signoff.csv` are not yet part of it.
+accept (`runs/r09_ir_grid.rst`), but no full run has used it yet. The run
+ended `SIGNOFF FAIL` (25 checks passed; drc and clocks failed) after
+6,219 s for the make, and wrote `runs/signoff.csv`.
 Only a `SIGNOFF PASS` of `make signoff` signs the block off. The record is
 `runs/r10_clean_run.rst`, and earlier runs are listed in `runs/runs.rst`.
 
