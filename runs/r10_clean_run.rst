@@ -158,6 +158,7 @@ that bench caught 29 of 30 and 20 of 20, with mutant 13 alone surviving.
 4 Not checked
 =============
 
-CI ran on commit ``74e55e3`` (27 min 46 s, both parts passed); the later
-bench commits were checked by the function-only sign-off run named above,
-not by CI.
+CI ran on commit ``74e55e3`` (27 min 46 s) and on ``457669e`` (26 min
+16 s, function part 720 s and flow part 1,572 s side by side), both
+passing. Later commits change documents, run records and the pending list
+only.

@@ -109,8 +109,9 @@ Known weaknesses that do not fail a check:
   not found (a standalone pin access found every pin an access point).
 - The style pass covered `doc/` and `scripts/`, not `flow/`, whose files
   feed the stage checksums.
-- CI took 27 min 46 s on commit `74e55e3`, against an aim of 20 minutes;
-  timing-driven global placement takes 14 minutes of it.
+- CI took 26 min 16 s on commit `457669e` (function part 720 s, flow
+  part 1,572 s, side by side), against an aim of 20 minutes; timing-driven
+  global placement takes about 14 minutes of the flow part.
 
 ## Hand-off views
 
