@@ -68,6 +68,48 @@ foreach port {core_clk ring_clk} {
 }
 
 # ============================================================================
+# Registers on trunk nets
+# ============================================================================
+
+# The tree builder can leave a register on a trunk net that also feeds
+# several tree buffers across the block. Its clock pin then sees the trunk's
+# slew (63.8 ps at TT on one such pin, over the 60 ps limit), so each one
+# gets a leaf buffer of its own beside it.
+set trunk_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            incr buffers
+        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+            lappend registers $inst
+        }
+    }
+    if {$buffers < 2 || ![llength $registers]} continue
+    set x 0
+    set y 0
+    set pins {}
+    foreach inst $registers {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + double($inst_x) / $dbu / [llength $registers]}]
+        set y [expr {$y + double($inst_y) / $dbu / [llength $registers]}]
+        lappend pins [$inst getName]/CLK
+    }
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $tree_buffer \
+        -buffer_name trunk_leaf_$trunk_leaves -location [list $x $y]
+    [[[lindex $registers 0] findITerm CLK] getNet] setSigType CLOCK
+    puts [format "%-40s %d registers among %d tree buffers, given a leaf buffer" \
+              [$net getName] [llength $registers] $buffers]
+    incr trunk_leaves
+}
+puts "registers on trunk nets given leaf buffers: $trunk_leaves nets"
+
+# ============================================================================
 # Macro clock pins on the register tree
 # ============================================================================
 
