@@ -9,7 +9,7 @@ CELL_GDS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fla
 BACKEND_TCL := flow/corners.tcl $(SETUP_TCL)
 DESIGN      := raglan_einj
 
-.PHONY: cts repair grt route eco final gds handoff timing-report checks check-faults layout-picture \
+.PHONY: cts repair grt route eco final gds handoff timing-report idle-power checks check-faults layout-picture \
         check-scan check-layers check-straps check-slvt check-utilization check-reset-state \
         check-views check-view-read check-view-spef check-view-liberty check-view-ports
 
@@ -189,6 +189,17 @@ timing-report: $(FLOW_BUILD)/reports/6_final_func.txt $(FLOW_BUILD)/reports/6_fi
 $(FLOW_BUILD)/reports/6_final_%.txt: $(call sums,$(HANDOFF_TCL)) $(HANDOFF)/$(DESIGN)_ss.spef \
                                       $(SUMS)/constraints/%.sdc.sum
 	$(call HANDOFF_VIEW,VIEW=timing MODE=$*,timing_$*)
+
+# Power at TT with both clocks running and every other input held, on the
+# hand-off netlist's parasitics. The workload's power is sign-off's.
+idle-power: $(FLOW_BUILD)/reports/idle_power.txt
+
+$(FLOW_BUILD)/reports/idle_power.txt: $(call sums,scripts/idle_power.tcl $(SETUP_TCL)) $(FLOW_BUILD)/6_final.odb \
+                                      $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_func.sdc
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) POWER_DATABASE=$(FLOW_BUILD)/6_final.odb \
+	    POWER_SPEF=$(HANDOFF)/$(DESIGN)_ss.spef POWER_SDC=$(HANDOFF)/$(DESIGN)_func.sdc POWER_REPORT=$@.part \
+	    $(OPENROAD) scripts/idle_power.tcl
+	mv $@.part $@
 
 # ============================================================================
 # Own checks
