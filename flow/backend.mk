@@ -37,7 +37,7 @@ $(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_2_repair_func.odb $(call sums,cons
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_3_eco.odb
+eco: $(FLOW_BUILD)/5_4_eco_hold.odb
 
 $(FLOW_BUILD)/5_1_grt.odb: $(call sums,flow/global_route.tcl $(BACKEND_TCL) constraints/func.sdc) \
                             $(FLOW_BUILD)/4_2_repair.odb
@@ -79,6 +79,14 @@ $(FLOW_BUILD)/5_3_eco_grt.odb: $(call sums,flow/eco.tcl $(BACKEND_TCL) constrain
 $(FLOW_BUILD)/5_3_eco.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_3_eco_grt.odb
 	$(call ECO_ROUTE,5_3_eco)
 
+# Scan hold at FF alone, where sign-off takes its port reference.
+$(FLOW_BUILD)/5_4_eco_hold_grt.odb: $(call sums,flow/eco_hold.tcl $(BACKEND_TCL) constraints/shift.sdc) \
+                                     $(FLOW_BUILD)/5_3_eco_ss.spef
+	$(call STAGE,eco_hold,shift)
+
+$(FLOW_BUILD)/5_4_eco_hold.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_4_eco_hold_grt.odb
+	$(call ECO_ROUTE,5_4_eco_hold)
+
 # ============================================================================
 # Final database, DEF, netlist and stream
 # ============================================================================
@@ -87,7 +95,7 @@ final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(call sums,flow/final.tcl $(BACKEND_TCL)) \
-                                                                             $(FLOW_BUILD)/5_3_eco.odb
+                                                                             $(FLOW_BUILD)/5_4_eco_hold.odb
 	$(call STAGE,final)
 
 # The register files have no layout, so their cells stay empty in the
