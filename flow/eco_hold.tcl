@@ -4,12 +4,14 @@
 
 source flow/corners.tcl
 
-# Sign-off times one corner a session, so the register that at_mean_arrival
-# takes as the port reference at FF is the one nearest the FF mean. With
-# both corners loaded the earlier rounds take another one, and r11's
-# sign-off read the hold of scan_in[0] 4.2 ps worse than they did (-1.4 ps
-# against +2.8 ps in the shift mode). This round loads FF alone.
+# Sign-off refers each port's budget to the register nearest the mean clock
+# arrival, picked on its own extraction, one corner a session. On r11 its
+# reference at FF arrived 4.0 ps earlier than the one the flow picks, so it
+# read the hold of scan_in[0] at -1.4 ps where the flow, with FF alone,
+# read +2.7 ps. This round loads FF alone and repairs hold to 10 ps wherever
+# the worst slack is under a 5 ps guard for that difference.
 set mode        $::env(MODE)
+set hold_guard  5e-12
 set hold_margin 10
 set input       5_3_eco
 set output      5_4_eco_hold
@@ -39,9 +41,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-set misses [sta::endpoint_violation_count min]
-puts "hold misses at FF alone: $misses"
-if {$misses > 0} {
+set worst [sta::worst_slack_scene [lindex [get_scenes] 0] min]
+puts [format "worst hold at FF alone: %.1f ps" [expr {$worst * 1e12}]]
+if {$worst < $hold_guard} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_margin -verbose
     set_dont_use $delay_cells
