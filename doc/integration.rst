@@ -39,10 +39,29 @@ corners loaded the fast view takes the slow clock-to-output delays. They are
 written from the functional constraints without ``set_driving_cell``, because
 the timing model counts the clock port's driving cell into every arc. The
 chip's own driver and wire to each pin are therefore timed at the chip.
-Each output has one clock-to-output arc, the late one. On the r08 layout the
-lane outputs could arrive up to 42 ps earlier than their arcs at FF (261.6 to
-322.7 ps against 304.0 to 370.6 ps), so a hold check at the chip on the east
-lanes must allow for that.
+Each output has one clock-to-output arc, the late one, so a hold check at
+the chip on the east lanes must allow for outputs that arrive earlier than
+their arcs. On the r08 layout they could arrive up to 42 ps earlier at FF.
+
+The lane-port arcs of the r12 views are summarised in Table 2, as printed by
+``scripts/liberty_arcs.py`` on ``build/handoff/raglan_einj_ss.lib`` and
+``build/handoff/raglan_einj_ff.lib``. Each constraint is the larger of its
+rise and fall values, and each clock-to-output delay is read at the 4 fF
+load of the functional SDC. All arcs refer to the ``core_clk`` pin, so they
+contain the clock insertion delay of section 5.
+
+.. table:: Table 2. Lane-port arcs of the block Liberty (r12, ps)
+
+   ===============  ================  ==================  ==================
+   ports            arc               SS                  FF
+   ===============  ================  ==================  ==================
+   ``in_data``      setup             -198.2 to -7.7      -155.1 to -80.7
+   ``in_data``      hold              124.9 to 255.8      126.2 to 182.1
+   ``in_valid``     setup             -172.7 to -132.3    -147.4 to -118.0
+   ``in_valid``     hold              189.3 to 234.6      146.0 to 176.5
+   ``out_data``     clock-to-output   483.6 to 595.6      295.9 to 347.9
+   ``out_valid``    clock-to-output   485.3 to 515.1      297.2 to 311.8
+   ===============  ================  ==================  ==================
 
 The constraint views are self-contained and source no other file. They are
 written by ``flow/handoff_sdc.tcl`` from the routed database and the mode's
@@ -93,39 +112,45 @@ sources.
 
 The static IR-drop budget of 3% per rail is spent entirely inside the
 block, from the feed points to the cells. The chip must therefore deliver
-the nominal supply at every feed point. The routed layout does not meet this
-budget yet, and the drop is listed in ``signoff/pending``.
+the nominal supply at every feed point. With the workload's power, sign-off
+reads a drop of 2.63% on VSS (18.4 mV) and 2.42% on VDD (17.0 mV) on the
+r12 layout, at the west deskew register files.
 
 4 Power
 =======
 
-Power is given in Table 2 for the functional mode at the typical corner,
-from the whole sign-off run on the r08 layout. The workload is the bench's
-sustained run, with the activity of a simulation without cell delays, so
-glitch power is not included.
+Power is given in Table 3 for the functional mode at the typical corner on
+the r12 layout. The workload figure is sign-off's, from the bench's
+sustained run with the activity of a simulation without cell delays, so
+glitch power is not included. The idle figure is written by ``make
+idle-power`` (``scripts/idle_power.tcl``) with both clocks running and every
+other input held, so that only the clock tree, the clock pins and leakage
+draw power.
 
-.. table:: Table 2. Power
+.. table:: Table 3. Power
 
-   ========  ============================================================  ========  ============
-   state     activity                                                      power     run
-   ========  ============================================================  ========  ============
-   workload  every lane at full rate, two-way injection on every codeword  159.6 mW  r08 sign-off
-   idle      clocks running, no lane data, injection off                   not run   none yet
-   ========  ============================================================  ========  ============
+   ========  ============================================================  ========  ===============
+   state     activity                                                      power     source
+   ========  ============================================================  ========  ===============
+   workload  every lane at full rate, two-way injection on every codeword  158.2 mW  r12 release
+   idle      clocks running, no lane data, no ring frames, injection off   82.3 mW   r12 idle-power
+   ========  ============================================================  ========  ===============
 
-Of the workload figure, 100.5 mW is the 13 macros and 1.9 mW is leakage.
-The macros have no power model of their own. Their share is the
+Of the workload figure, 100.4 mW is the 13 macros and 1.8 mW is leakage. The
+macros have no power model of their own. Their workload share is the
 specification's estimate (3 mW for each 128x64 register file, 4 mW for each
 256x64 pattern bank and 2 mW for the 256x32 schedule table) added to what
-the kit's stub Liberty gives, so every power figure is an estimate.
+the kit's stub Liberty gives. At idle they draw only what the stub Liberty
+gives for a running clock (58.2 mW), because the specification gives no
+idle estimate. Every power figure is therefore an estimate.
 
 5 Clocks
 ========
 
-The clocks are given in Table 3. They are asynchronous to each other. In
+The clocks are given in Table 4. They are asynchronous to each other. In
 the shift mode both run at 100 MHz.
 
-.. table:: Table 3. Clocks
+.. table:: Table 4. Clocks
 
    ============  =============  ==============================================================
    clock         frequency      drives
@@ -135,19 +160,19 @@ the shift mode both run at 100 MHz.
    ============  =============  ==============================================================
 
 The insertion delay from each clock pin to the register clock pins is given
-in Table 4. It is measured on the r10 layout with extracted parasitics in
+in Table 5. It is measured on the r12 layout with extracted parasitics in
 the functional mode (``build/flow/reports/6_final_func.txt``). The Liberty views carry the same tree as minimum and
 maximum clock-tree-path arcs on each clock pin.
 
-.. table:: Table 4. Clock insertion delay (r10)
+.. table:: Table 5. Clock insertion delay (r12)
 
    ============  ======  ====================  ========  ========
    clock         corner  range (ps)            mean      spread
    ============  ======  ====================  ========  ========
-   ``core_clk``  SS      326.6 to 394.5        354.6     68.0
-   ``core_clk``  FF      210.8 to 257.8        228.9     47.0
-   ``ring_clk``  SS      91.8 to 101.1         95.7      9.2
-   ``ring_clk``  FF      55.5 to 64.9          59.5      9.4
+   ``core_clk``  SS      326.7 to 394.4        355.5     67.7
+   ``core_clk``  FF      210.2 to 252.8        229.6     42.6
+   ``ring_clk``  SS      92.3 to 100.0         95.6      7.7
+   ``ring_clk``  FF      55.8 to 63.6          59.2      7.8
    ============  ======  ====================  ========  ========
 
 6 Resets
@@ -157,9 +182,9 @@ Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in each clock domain. Each must be held low for at
 least 50 ns with both clocks running, which is derived in the design
 specification, section 3. Either reset also holds the ring-to-core request
-handshake on both sides. What each reset does alone is given in Table 5.
+handshake on both sides. What each reset does alone is given in Table 6.
 
-.. table:: Table 5. Resets
+.. table:: Table 6. Resets
 
    ==============  ==============================================================================
    reset           alone
@@ -178,11 +203,11 @@ specification, section 4.3.
 7 Port budgets
 ==============
 
-The budgets outside the block are given in Table 6. They count from the mean
+The budgets outside the block are given in Table 7. They count from the mean
 clock arrival at the block's port registers. Every input is assumed to be
 driven by a ``BUFx2_ASAP7_75t_L`` and every output to drive 4 fF.
 
-.. table:: Table 6. Port budgets
+.. table:: Table 7. Port budgets
 
    =============================================  =====  ============  ==============  ===========
    ports                                          edge   clock         outside budget  mode
@@ -215,9 +240,9 @@ The block has 16 scan chains, which shift while ``scan_en`` is high and
 ``test_mode`` bypasses the four reset synchronizers, whose flops are the
 only ones outside the chains, and enables the ``scan_out`` ports, which are
 held low while it is low. The chains are stitched in placement order, so
-their lengths follow the layout. Table 7 gives them for the r08 layout.
+their lengths follow the layout. Table 8 gives them for the r12 layout.
 
-.. table:: Table 7. Scan chains (r08)
+.. table:: Table 8. Scan chains (r12)
 
    ==========  ==================  ==================  ============  ========
    chains      input               output              clock         flops

@@ -34,4 +34,8 @@ does not give.
    r10   global rte   4         -0.9        -0.001        +8.0 (FF)    0         -          19,851               ``r10_clean_run.rst``
    r10   routed       4         -1.3        -0.001        -17.6 (FF)   0         0          19,851               ``r10_clean_run.rst``
    r10   final        4         +7.5        0             +1.2 (FF)    -         0          19,917               ``r10_clean_run.rst``
+   r11   global rte   4         +0.4        0             +7.7 (FF)    0         -          19,841               ``r11_clean_run.rst``
+   r11   routed       4         +10.5       0             -16.2 (FF)   0         0          19,841               ``r11_clean_run.rst``
+   r11   sign-off     4         +10.7       0             -1.4 (FF)    -         0          19,924               ``r11_clean_run.rst``
+   r12   release      4         +10.7       0             +7.4 (FF)    -         0          19,924               ``r12_release.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
