@@ -58,8 +58,13 @@ SETUP_TCL      := flow/setup.tcl
 all: handoff timing-report idle-power checks
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# Sign-off's routing and extraction checks take about 16 GB each, so its
+# job count is set apart from the flow's threads to avoid running out of
+# memory on a 48 GB machine.
+SIGNOFF_JOBS ?= 8
+
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Platform
