@@ -43,24 +43,24 @@ Each output has one clock-to-output arc, the late one, so a hold check at
 the chip on the east lanes must allow for outputs that arrive earlier than
 their arcs. On the r08 layout they could arrive up to 42 ps earlier at FF.
 
-The lane-port arcs of the r12 views are summarised in Table 2, as printed by
+The lane-port arcs of the r13 views are summarised in Table 2, as printed by
 ``scripts/liberty_arcs.py`` on ``build/handoff/raglan_einj_ss.lib`` and
 ``build/handoff/raglan_einj_ff.lib``. Each constraint is the larger of its
 rise and fall values, and each clock-to-output delay is read at the 4 fF
 load of the functional SDC. All arcs refer to the ``core_clk`` pin, so they
 contain the clock insertion delay of section 5.
 
-.. table:: Table 2. Lane-port arcs of the block Liberty (r12, ps)
+.. table:: Table 2. Lane-port arcs of the block Liberty (r13, ps)
 
    ===============  ================  ==================  ==================
    ports            arc               SS                  FF
    ===============  ================  ==================  ==================
-   ``in_data``      setup             -198.2 to -7.7      -155.1 to -80.7
-   ``in_data``      hold              124.9 to 255.8      126.2 to 182.1
-   ``in_valid``     setup             -172.7 to -132.3    -147.4 to -118.0
-   ``in_valid``     hold              189.3 to 234.6      146.0 to 176.5
-   ``out_data``     clock-to-output   483.6 to 595.6      295.9 to 347.9
-   ``out_valid``    clock-to-output   485.3 to 515.1      297.2 to 311.8
+   ``in_data``      setup             -196.3 to -8.4      -154.9 to -81.9
+   ``in_data``      hold              125.4 to 254.5      127.5 to 182.1
+   ``in_valid``     setup             -172.3 to -134.9    -147.0 to -119.9
+   ``in_valid``     hold              192.1 to 234.2      148.0 to 176.2
+   ``out_data``     clock-to-output   484.7 to 594.3      296.6 to 347.3
+   ``out_valid``    clock-to-output   486.3 to 513.0      297.6 to 311.2
    ===============  ================  ==================  ==================
 
 The constraint views are self-contained and source no other file. They are
@@ -133,7 +133,7 @@ draw power.
    state     activity                                                      power     source
    ========  ============================================================  ========  ===============
    workload  every lane at full rate, two-way injection on every codeword  158.2 mW  r12 release
-   idle      clocks running, no lane data, no ring frames, injection off   82.3 mW   r12 idle-power
+   idle      clocks running, no lane data, no ring frames, injection off   82.3 mW   r13 idle-power
    ========  ============================================================  ========  ===============
 
 Of the workload figure, 100.4 mW is the 13 macros and 1.8 mW is leakage. The
@@ -160,19 +160,19 @@ the shift mode both run at 100 MHz.
    ============  =============  ==============================================================
 
 The insertion delay from each clock pin to the register clock pins is given
-in Table 5. It is measured on the r12 layout with extracted parasitics in
+in Table 5. It is measured on the r13 layout with extracted parasitics in
 the functional mode (``build/flow/reports/6_final_func.txt``). The Liberty views carry the same tree as minimum and
 maximum clock-tree-path arcs on each clock pin.
 
-.. table:: Table 5. Clock insertion delay (r12)
+.. table:: Table 5. Clock insertion delay (r13)
 
    ============  ======  ====================  ========  ========
    clock         corner  range (ps)            mean      spread
    ============  ======  ====================  ========  ========
-   ``core_clk``  SS      326.7 to 394.4        355.5     67.7
-   ``core_clk``  FF      210.2 to 252.8        229.6     42.6
-   ``ring_clk``  SS      92.3 to 100.0         95.6      7.7
-   ``ring_clk``  FF      55.8 to 63.6          59.2      7.8
+   ``core_clk``  SS      329.5 to 396.0        356.9     66.5
+   ``core_clk``  FF      212.4 to 254.0        230.8     41.7
+   ``ring_clk``  SS      92.4 to 100.4         95.7      8.0
+   ``ring_clk``  FF      55.8 to 63.9          59.2      8.0
    ============  ======  ====================  ========  ========
 
 6 Resets
@@ -240,9 +240,9 @@ The block has 16 scan chains, which shift while ``scan_en`` is high and
 ``test_mode`` bypasses the four reset synchronizers, whose flops are the
 only ones outside the chains, and enables the ``scan_out`` ports, which are
 held low while it is low. The chains are stitched in placement order, so
-their lengths follow the layout. Table 8 gives them for the r12 layout.
+their lengths follow the layout. Table 8 gives them for the r13 layout.
 
-.. table:: Table 8. Scan chains (r12)
+.. table:: Table 8. Scan chains (r13)
 
    ==========  ==================  ==================  ============  ========
    chains      input               output              clock         flops

@@ -38,4 +38,7 @@ does not give.
    r11   routed       4         +10.5       0             -16.2 (FF)   0         0          19,841               ``r11_clean_run.rst``
    r11   sign-off     4         +10.7       0             -1.4 (FF)    -         0          19,924               ``r11_clean_run.rst``
    r12   release      4         +10.7       0             +7.4 (FF)    -         0          19,924               ``r12_release.rst``
+   r13   global rte   4         -2.6        -0.003        +8.0 (FF)    0         -          19,843               ``r13_clean_run.rst``
+   r13   routed       4         +4.6        0             -15.4 (FF)   0         0          19,843               ``r13_clean_run.rst``
+   r13   final        4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_clean_run.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

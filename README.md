@@ -12,7 +12,7 @@ level, `raglan_einj`, on ASAP7 with the metal stack cut to M1 to M7, at a
 
 ![Placed units, macros and pins of raglan_einj](runs/placement.png)
 
-*The r12 layout (206.064 x 257.580 um, north up), drawn from its
+*The r13 layout (206.064 x 257.580 um, north up), drawn from its
 `build/flow/6_final.odb`. Lane lock (blue) and the deskew pairs (green)
 fill the west third around the two stacks of deskew register files. The
 event engine (red) and the reorder crossbar (orange) take the centre, with
@@ -20,8 +20,7 @@ the pattern banks and the schedule table on the north and south edges, and
 the symbol steering (purple) takes the east side. The black bars outside
 the outline are the signal pins: lanes on the west and east edges, the ring
 on the north edge, and clock, resets and test on the south edge. The routed
-metal of the r10 layout, whose placement r12 shares, is drawn in
-`runs/layout.png`.*
+metal of the same layout is drawn in `runs/layout.png`.*
 
 ## Status
 
@@ -45,6 +44,14 @@ ran all of them. `runs/signoff.csv` therefore still holds r11's figures,
 which the release run's record check found within 2% of r12's. The records
 are `runs/r11_clean_run.rst` and `runs/r12_release.rst`, and earlier runs
 are listed in `runs/runs.rst`.
+
+Run r13 rebuilt everything from a clean checkout of commit `f260996` on a
+newly provisioned build machine (`make signoff THREADS=12 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--record`). Its layout differs from r12's from global route
+on, although no input changed. The flow's final timing read setup +6.9 ps
+at SS and hold +6.6 ps at FF in the functional mode and hold +8.0 ps at FF
+in the shift mode, and every own check passed. Its sign-off run had not
+ended when this README was written. The record is `runs/r13_clean_run.rst`.
 
 The RTL was frozen at commit `526a340`, and the outline was fixed at the
 same point.
@@ -107,9 +114,10 @@ Known weaknesses that do not fail a check:
   arrival on its own extraction (4.0 ps on r11's `scan_in[0]`). The last
   hold round (`flow/eco_hold.tcl`) repairs to 10 ps under a 5 ps guard for
   that reason.
-- `DRT-1231` stopped r11's first ECO route again (a scan-enable pin without
-  an access point on a net the ECO did not touch). The retry with the named
-  cell's row neighbours released routed it; the cause is not found.
+- `DRT-1231` (a register pin without an access point, on a net that the
+  ECO did not touch) stopped the ECO route in r11 and in two of r13's
+  three routed rounds. The retries route it, but r13's first round needed
+  all three attempts (70 minutes). The cause is not found.
 - Routing takes about 25 ps of hold at FF from the global-route estimate
   (24 ps on r11), which the first ECO round repairs with some 800 hold
   buffers.
@@ -120,9 +128,11 @@ Known weaknesses that do not fail a check:
   build, as they were.
 - The style pass covered `doc/` and `scripts/`, not `flow/`, whose files
   feed the stage checksums.
-- CI took 26 min 16 s on commit `457669e` (function part 720 s, flow
-  part 1,572 s, side by side), against an aim of 20 minutes; timing-driven
-  global placement takes about 12 minutes of the flow part.
+- CI passed on commit `f260996` in 28 min 41 s beside the first half hour
+  of run r13's flow, an upper bound. Alone it took 26 min 16 s on commit
+  `457669e` (function part 720 s, flow part 1,572 s, side by side),
+  against an aim of 20 minutes. Synthesis (8 minutes) and timing-driven
+  global placement (12 to 13 minutes) take most of the flow part.
 
 ## Release 1.0
 
