@@ -114,13 +114,13 @@ The static IR-drop budget of 3% per rail is spent entirely inside the
 block, from the feed points to the cells. The chip must therefore deliver
 the nominal supply at every feed point. With the workload's power, sign-off
 reads a drop of 2.63% on VSS (18.4 mV) and 2.42% on VDD (17.0 mV) on the
-r12 layout, at the west deskew register files.
+r13 layout, at the west deskew register files.
 
 4 Power
 =======
 
 Power is given in Table 3 for the functional mode at the typical corner on
-the r12 layout. The workload figure is sign-off's, from the bench's
+the r13 layout. The workload figure is sign-off's, from the bench's
 sustained run with the activity of a simulation without cell delays, so
 glitch power is not included. The idle figure is written by ``make
 idle-power`` (``scripts/idle_power.tcl``) with both clocks running and every
@@ -132,7 +132,7 @@ draw power.
    ========  ============================================================  ========  ===============
    state     activity                                                      power     source
    ========  ============================================================  ========  ===============
-   workload  every lane at full rate, two-way injection on every codeword  158.2 mW  r12 release
+   workload  every lane at full rate, two-way injection on every codeword  158.2 mW  r13 sign-off
    idle      clocks running, no lane data, no ring frames, injection off   82.3 mW   r13 idle-power
    ========  ============================================================  ========  ===============
 

@@ -16,7 +16,9 @@ r12 (``b803d1a``) with one change to the Makefile, which gives the
 sign-off run its own job count (``SIGNOFF_JOBS``), because r12's sign-off
 run at twelve jobs was ended by the out-of-memory killer
 (``r12_release.rst``). CI ran beside the first 29 minutes of the flow
-(section 5).
+(section 5). Every layout stage, hand-off view and own check ended in
+4 h 51 min, against 2 h 37 min for r11. The retries of the ECO routes
+after ``DRT-1231`` (section 2) took about 70 minutes of the difference.
 
 1 Stages
 ========
@@ -113,8 +115,61 @@ mode.
 ==========
 
 The sign-off run (``signoff run signoff/raglan_einj.toml -j 8 --record``,
-from make) started after the own checks. Its verdict is added to this
-record when it ends.
+from make) took about 6,270 s and ended
+
+.. code-block:: text
+
+   SIGNOFF PASS raglan_einj: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff: 23624.76 s
+
+It wrote ``runs/signoff.csv`` (16 figures), so record was not compared.
+The whole ``make signoff`` took 6 h 34 min. The figures are listed in
+Table 3, and the worst slacks by mode and corner in Table 4.
+
+.. table:: Table 3. Sign-off figures of r13
+
+   ===========  ======  ==================================================
+   check        result  figures and notes
+   ===========  ======  ==================================================
+   size         PASS    128,928 logic cells of the 285,000 planned
+   bench        PASS    512 Gb/s, latency 8 cycles, 10,943 cycles; the
+                        runs took 49 s beside the run's other checks
+   coverage     PASS    lines 99.7%, branches 99.4%
+   mutants      PASS    29 of 30 and 20 of 20; survivor 13, the tracker
+                        constant that ``make prove-tracker`` shows to be
+                        unobservable
+   drc          PASS    0 markers judged, 110 of 546 windows
+   lvs          PASS    metal and vias traced to the cells' pins
+   power        PASS    158.2 mW at TT on the workload (macros 100.4 mW,
+                        clock 16.1 mW, leakage 1.8 mW)
+   ir           PASS    VSS 2.63% (18.4 mV), VDD 2.42% (17.0 mV)
+   slack        PASS    42 of 42; setup +6.9 ps (func, SS), hold +6.6 ps
+                        (FF, both modes)
+   clocks       PASS    clock slew 39.7 ps at TT (17,247 pins), port skew
+                        23.3 ps, register skew 66.5 ps at SS
+   electrical   PASS    worst slew 298 ps at SS against 320 ps
+   routing      PASS    1,023,196 um of wire, 1,700,690 vias, 0 violations
+   goals        PASS    512 Gb/s, 8 cycles, die 53,078 um2
+   others       PASS    lock, structure, design, equiv, crossings,
+                        placement, gatesim, rtl, grid, macros, parasitics,
+                        corners, exceptions, constrained, sdc
+   ===========  ======  ==================================================
+
+.. table:: Table 4. Worst slack by mode and corner in r13's sign-off (ps)
+
+   =====  ======  ======  ======  ======  ======  ======
+   mode   SS su   SS ho   TT su   TT ho   FF su   FF ho
+   =====  ======  ======  ======  ======  ======  ======
+   func   +6.9    +18.4   +255.8  +13.1   +332.8  +6.6
+   shift  +499.6  +18.4   +651.9  +13.1   +734.6  +6.6
+   =====  ======  ======  ======  ======  ======  ======
+
+The worst setup path is ``gen_lane[7].u_lane_lock/s1_data[15]`` into
+``check_pass`` of the same lane, as at global route. The worst hold path
+at FF is inside ``gen_pair[6].u_deskew_pair``, from a window register into
+``stage4_data[28]``. Sign-off agrees with the flow's final timing to the
+tenth of a picosecond in setup at SS and hold at FF in the functional
+mode.
 
 5 CI
 ====
@@ -128,6 +183,6 @@ which synthesis took 8 minutes and global placement 13.
 6 Not checked
 =============
 
-The release run (``signoff run --release``) was not run on r13's build.
-The cause of DRT-1231 and of the difference from r11 at global route were
-not traced.
+The release run (``signoff run --release``) was not run on r13's build,
+for lack of time in the session. The cause of DRT-1231 and of the
+difference from r11 at global route were not traced.

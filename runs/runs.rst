@@ -41,4 +41,5 @@ does not give.
    r13   global rte   4         -2.6        -0.003        +8.0 (FF)    0         -          19,843               ``r13_clean_run.rst``
    r13   routed       4         +4.6        0             -15.4 (FF)   0         0          19,843               ``r13_clean_run.rst``
    r13   final        4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_clean_run.rst``
+   r13   sign-off     4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_clean_run.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
