@@ -23,7 +23,7 @@ repair: $(FLOW_BUILD)/4_2_repair.odb
 $(FLOW_BUILD)/4_1_cts.odb: $(call sums,flow/cts.tcl $(BACKEND_TCL) constraints/func.sdc) $(FLOW_BUILD)/3_4_place.odb
 	$(call STAGE,cts)
 
-# Functional repair first, then hold of the scan shift paths on its result.
+# Functional, then shift repair
 $(FLOW_BUILD)/4_2_repair_func.odb: $(call sums,flow/repair.tcl $(BACKEND_TCL) constraints/func.sdc) \
                                     $(FLOW_BUILD)/4_1_cts.odb
 	$(call STAGE,repair,func)
@@ -46,14 +46,14 @@ $(FLOW_BUILD)/5_1_grt.odb: $(call sums,flow/global_route.tcl $(BACKEND_TCL) cons
 $(FLOW_BUILD)/5_2_route.odb: $(call sums,flow/detail_route.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/5_1_grt.odb
 	$(call STAGE,detail_route)
 
-# Each ECO round times the routed block on its own extraction.
+# Extraction for each ECO round
 .PRECIOUS: $(FLOW_BUILD)/%_ss.spef
 $(FLOW_BUILD)/%_ss.spef: $(call sums,flow/handoff.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/%.odb
 	cd $(ROOT) && VIEW=spef HANDOFF_DATABASE=$(FLOW_BUILD)/$*.odb HANDOFF_DIR=$(FLOW_BUILD) \
 	    HANDOFF_STEM=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/spef_$*.log
 
-# Repair and global route first; the detailed route retries on DRT-1231.
+# ECO rounds, retried on DRT-1231
 ECO_ROUTE_SCRIPTS := flow/eco_route.tcl flow/eco_route.sh $(BACKEND_TCL)
 ECO_ROUTE = mkdir -p $(FLOW_BUILD)/logs && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
             OPENROAD="$(OPENROAD)" flow/eco_route.sh $(1)
@@ -79,7 +79,7 @@ $(FLOW_BUILD)/5_3_eco_grt.odb: $(call sums,flow/eco.tcl $(BACKEND_TCL) constrain
 $(FLOW_BUILD)/5_3_eco.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_3_eco_grt.odb
 	$(call ECO_ROUTE,5_3_eco)
 
-# Scan hold at FF alone, where sign-off takes its port reference.
+# Last hold round at FF
 $(FLOW_BUILD)/5_4_eco_hold_grt.odb: $(call sums,flow/eco_hold.tcl $(BACKEND_TCL) constraints/shift.sdc) \
                                      $(FLOW_BUILD)/5_3_eco_ss.spef
 	$(call STAGE,eco_hold,shift)
@@ -99,8 +99,8 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $
 	$(call STAGE,final)
 
 # The register files have no layout, so their cells stay empty in the
-# stream. The technology's LEF paths are absolute, so the DEF may be read
-# from any folder.
+# stream. The DEF can be read from any folder, since the LEF paths in the
+# technology file are absolute.
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def
 	cd $(ROOT) && GDS_ALLOW_EMPTY='fake.*' env time -f "stage gds: %e s, %M KB" \
 	    klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(CELL_GDS)" \
@@ -120,6 +120,7 @@ handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).
          $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef \
          $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF)/$(DESIGN)_pin_order.tcl
 
+# Copies of the final views
 $(HANDOFF)/$(DESIGN).gds: $(FLOW_BUILD)/6_final.gds
 	mkdir -p $(HANDOFF) && cp $< $@
 
@@ -129,13 +130,13 @@ $(HANDOFF)/$(DESIGN).def: $(FLOW_BUILD)/6_final.def
 $(HANDOFF)/$(DESIGN).v: $(FLOW_BUILD)/6_final.v
 	mkdir -p $(HANDOFF) && cp $< $@
 
-# The project SDCs take their port reference registers from procs of the
-# sign-off tool, so each mode is written out with them resolved.
+# Resolved SDC of each mode
 $(HANDOFF)/$(DESIGN)_%.sdc: $(call sums,flow/handoff_sdc.tcl $(BACKEND_TCL)) $(SUMS)/constraints/%.sdc.sum \
                             $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ss.spef
 	mkdir -p $(HANDOFF_LOG) && cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	    HANDOFF_DIR=$(HANDOFF) MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOG)/handoff_sdc_$*.log
 
+# Abstract, pin order and parasitics
 $(HANDOFF)/$(DESIGN).lef: $(call sums,$(HANDOFF_TCL)) $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=lef,lef)
 
@@ -146,7 +147,7 @@ $(HANDOFF)/$(DESIGN)_pin_order.tcl: $(call sums,flow/pin_order.tcl $(BACKEND_TCL
 $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef &: $(call sums,$(HANDOFF_TCL)) $(FLOW_BUILD)/6_final.odb
 	$(call HANDOFF_VIEW,VIEW=spef,spef)
 
-# One session a corner.
+# Liberty, one session per corner
 $(HANDOFF)/$(DESIGN)_ss.lib: $(call sums,$(HANDOFF_TCL) constraints/func.sdc) $(HANDOFF)/$(DESIGN)_ss.spef
 	$(call HANDOFF_VIEW,VIEW=lib CORNER=slow,lib_ss)
 
@@ -157,8 +158,7 @@ $(HANDOFF)/$(DESIGN)_ff.lib: $(call sums,$(HANDOFF_TCL) constraints/func.sdc) $(
 # Hand-off view checks
 # ============================================================================
 
-# Each reads the views as the chip will, in a fresh session, and writes
-# CHECKS/view_NAME.txt. The layer check covers the stream, abstract and DEF.
+# View checks in fresh sessions
 STA        := sta -no_init -exit
 VIEW_CHECK  = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) CHECK_DIR=$(CHECKS) $(1)
 
@@ -191,15 +191,14 @@ check-view-ports: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v
 	cd $(ROOT) && python3 scripts/check_view_ports.py --lef $(HANDOFF)/$(DESIGN).lef \
 	    --netlist $(HANDOFF)/$(DESIGN).v --report $(CHECKS)/view_ports.txt
 
-# Final timing of each mode at both corners, on the hand-off parasitics.
+# Final timing by mode
 timing-report: $(FLOW_BUILD)/reports/6_final_func.txt $(FLOW_BUILD)/reports/6_final_shift.txt
 
 $(FLOW_BUILD)/reports/6_final_%.txt: $(call sums,$(HANDOFF_TCL)) $(HANDOFF)/$(DESIGN)_ss.spef \
                                       $(SUMS)/constraints/%.sdc.sum
 	$(call HANDOFF_VIEW,VIEW=timing MODE=$*,timing_$*)
 
-# Power at TT with both clocks running and every other input held, on the
-# hand-off netlist's parasitics. The workload's power is sign-off's.
+# Idle power at TT
 idle-power: $(FLOW_BUILD)/reports/idle_power.txt
 
 $(FLOW_BUILD)/reports/idle_power.txt: $(call sums,scripts/idle_power.tcl $(SETUP_TCL)) $(FLOW_BUILD)/6_final.odb \
@@ -210,16 +209,16 @@ $(FLOW_BUILD)/reports/idle_power.txt: $(call sums,scripts/idle_power.tcl $(SETUP
 	mv $@.part $@
 
 # ============================================================================
-# Own checks
+# Project checks
 # ============================================================================
 
 CHECK_TCL = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) CHECK_DIR=$(CHECKS) \
             $(1) $(OPENROAD) scripts/$(2)
 
-# Each check writes build/checks/NAME.txt and fails on a miss. make -k runs
-# them all.
+# All project checks (make -k)
 checks: check-scan check-layers check-straps check-slvt check-utilization check-reset-state check-views
 
+# Simulation checks
 check-scan: $(FLOW_BUILD)/6_final.v
 	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
 	    --netlist $< --chains $(FLOW_BUILD)/scan_chains.txt --models rtl/models/*.v \
@@ -230,6 +229,7 @@ check-reset-state: $(FLOW_BUILD)/6_final.v
 	    --netlist $< --models rtl/models/*.v \
 	    --report $(CHECKS)/reset_state.txt --work $(CHECKS)/reset_state
 
+# Layer, strap, SLVT and utilization checks
 check-layers: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def
 	cd $(ROOT) && $(PYTHON_EXE) scripts/check_layers.py --gds $(HANDOFF)/$(DESIGN).gds \
 	    --lef $(HANDOFF)/$(DESIGN).lef --def $(HANDOFF)/$(DESIGN).def --report $(CHECKS)/layers.txt
@@ -243,7 +243,7 @@ check-slvt: $(FLOW_BUILD)/6_final.odb
 check-utilization: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/6_final.odb
 	$(call CHECK_TCL,,check_utilization.tcl)
 
-# Every check must fail on its broken case in tests/cases.
+# Broken cases from tests/cases
 CASES := $(CHECKS)/cases
 
 check-faults: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/6_final.odb \

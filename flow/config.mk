@@ -13,7 +13,7 @@ export DESIGN_NICKNAME         = raglan_einj
 export PLATFORM                = asap7
 export PLATFORM_DIR            = $(PROJECT_ROOT)/build/platform/asap7_m7
 
-# Sources in the order that design.json gives.
+# Sources from design.json
 export VERILOG_FILES           = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c \
                                  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                                 $(PROJECT_ROOT)/design.json))
@@ -28,29 +28,29 @@ MACRO_NAMES                    = fakeregfile_128x64 fakeram_256x64 fakeram7_256x
 export ADDITIONAL_LEFS         = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS         = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# The register files ship no GDS either.
+# Macros without GDS
 export GDS_ALLOW_EMPTY         = fake.*
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 
-# The slow corner sets the mapping. LVT comes first, so flops and clock
-# buffers are LVT. SLVT is loaded but barred from mapping by the Makefile's
-# DONT_USE_CELLS, which leaves it to timing repair.
+# LVT is listed first, so that flops and clock buffers map to LVT at the
+# slow corner. SLVT is loaded but barred from mapping by DONT_USE_CELLS in
+# the Makefile, which leaves it to timing repair.
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 
-# The stock full-adder map and synth's own ABC pass give slow adders and
-# comparators at this size, so both are left out and ABC runs once with the
-# speed script.
+# The stock full-adder map and the ABC pass inside synth are left out, and
+# ABC runs once with the speed script. Both gave slow adders and comparators
+# at this size.
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 
-# Every unit is kept as a module, so cell names carry their unit and the
-# lanes' identical registers are not merged across lanes.
+# Each unit is kept as a module, so that cell names carry their unit and
+# identical lane registers are not merged across lanes.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# corners.tcl : slow and fast views and reports for the back end
+# corners.tcl : slow and fast views and stage reports
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 
+# Corners and cell restrictions
 set corners      {slow SS fast FF}
 set clock_layer  M5
 set report_dir   $build/reports
@@ -15,11 +16,12 @@ file mkdir $report_dir
 # Views at both corners
 # ============================================================================
 
-# The macros have a typical view only, which serves both corners. The SDC
-# derates it by 10%.
+# The typical macro view is loaded at both corners, since the kit has no
+# other. The SDC derates it by 10%.
 proc read_corner_views {{only {}}} {
     global platform flavours macro_names corners
     set loaded [expr {[llength $only] ? [dict filter $corners key {*}$only] : $corners}]
+    # Technology, cells and macros
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour $flavours {
         read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -28,6 +30,7 @@ proc read_corner_views {{only {}}} {
         read_lef $platform/lef/$macro.lef
     }
 
+    # Liberty by corner
     source $platform/liberty_suppressions.tcl
     suppress_message STA 1111
     suppress_message STA 1140
@@ -48,13 +51,13 @@ proc read_corner_views {{only {}}} {
 }
 
 # ============================================================================
-# Stage input with constraints of one mode
+# Stage input by mode
 # ============================================================================
 
-# Parasitics are estimated before the SDC is read, so that the register
-# that at_mean_arrival picks as the port reference is chosen on real wire
-# loads. They are estimated again afterwards, when the clock nets are known
-# and take the clock layer's resistance. The caller sets ::clock_tree_built.
+# Parasitics are estimated before the SDC is read, so that at_mean_arrival
+# picks the port reference register on real wire loads, and again after it,
+# when the clock nets take the RC of the clock layer. The caller sets
+# ::clock_tree_built for the SDC.
 proc read_backend_stage {name mode {parasitics placement} {only {}}} {
     global build platform clock_layer
     read_corner_views $only
@@ -67,13 +70,14 @@ proc read_backend_stage {name mode {parasitics placement} {only {}}} {
     load_parasitics $parasitics
 }
 
+# Parasitics by source
 proc load_parasitics {source} {
     global build
     switch -glob $source {
         placement      { estimate_parasitics -placement }
         global_routing { estimate_parasitics -global_routing }
         spef:*         {
-            # CORNER in the path stands for the kit's corner, ss or ff.
+            # CORNER replaced by ss or ff
             foreach corner [get_scenes] {
                 set tag [string tolower [dict get $::corners $corner]]
                 read_spef -corner $corner [string map [list CORNER $tag] [string range $source 5 end]]
@@ -87,6 +91,7 @@ proc load_parasitics {source} {
 # Stage figures
 # ============================================================================
 
+# Slack in ps, or none
 proc ps {seconds} {
     if {abs($seconds) > 1e-6} {
         return "none"
@@ -94,6 +99,7 @@ proc ps {seconds} {
     return [format %.1f [expr {$seconds * 1e12}]]
 }
 
+# Total negative slack of a scene
 proc total_negative {corner side} {
     if {[catch {sta::total_negative_slack_scene_cmd $corner $side} total]} {
         set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
@@ -101,7 +107,7 @@ proc total_negative {corner side} {
     return $total
 }
 
-# Register clock arrivals per clock and corner: {clock {corner {min mean max count}}}.
+# Register clock arrivals
 proc clock_arrivals {} {
     set found {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -120,6 +126,7 @@ proc clock_arrivals {} {
     return $found
 }
 
+# Cell, area and SLVT figures
 proc design_figures {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -150,7 +157,7 @@ proc design_figures {} {
                 utilization_pct [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 }
 
-# One summary line per corner and the main reports, under the stage's name.
+# Summary lines and reports
 proc report_stage {label} {
     global report_dir
     set summary {}

@@ -4,12 +4,14 @@
 
 source flow/corners.tcl
 
+# Tree cells and clustering
 set tree_buffer   BUFx12f_ASAP7_75t_L
 set root_buffer   BUFx16f_ASAP7_75t_L
 set port_buffer   BUFx16f_ASAP7_75t_L
 set cluster_size  20
 set cluster_reach 25
 
+# Placed design in functional mode
 set ::clock_tree_built 0
 read_backend_stage 3_4_place func
 set block [ord::get_db_block]
@@ -20,9 +22,9 @@ set_dont_use $dont_use
 # Macro clock pins off the tree
 # ============================================================================
 
-# The tree builder would give the 13 macros a tree of their own, balanced
-# apart from the registers. Their clock pins are taken off the net here and
-# joined to the register tree's leaves once it is built.
+# The macro clock pins are taken off the net here and joined to the
+# register tree after it is built. The tree builder would otherwise give the
+# 13 macros a tree of their own, balanced apart from the registers.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -41,8 +43,8 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # ============================================================================
 
 repair_clock_inverters
-# Leaf clusters are kept small because long leaf wires set most of the
-# spread between registers, the lane input registers' most of all.
+# Leaf clusters are kept small, because long leaf wires set most of the
+# register spread, and the lane input registers see the worst of it.
 clock_tree_synthesis \
     -buf_list                     $tree_buffer \
     -root_buf                     $root_buffer \
@@ -52,9 +54,9 @@ clock_tree_synthesis \
     -apply_ndr                    none \
     -repair_clock_nets
 
-# The SDC drives each clock port with a small buffer, which would otherwise
-# drive the wire to the tree's root across half the block. A strong buffer
-# at each clock pin takes that wire.
+# A strong buffer is placed at each clock pin to drive the wire to the tree
+# root. The driving cell that the SDC sets on the port is small and would
+# otherwise drive that wire across half the block.
 foreach port {core_clk ring_clk} {
     set bterm [$block findBTerm $port]
     set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -71,10 +73,9 @@ foreach port {core_clk ring_clk} {
 # Registers on trunk nets
 # ============================================================================
 
-# The tree builder can leave a register on a trunk net that also feeds
-# several tree buffers across the block. Its clock pin then sees the trunk's
-# slew (63.8 ps at TT on one such pin, over the 60 ps limit), so each one
-# gets a leaf buffer of its own beside it.
+# A register left on a trunk net that also feeds several tree buffers gets a
+# leaf buffer beside it. Its clock pin would otherwise see the trunk slew
+# (63.8 ps at TT on one such pin, over the 60 ps limit).
 set trunk_leaves 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -113,10 +114,10 @@ puts "registers on trunk nets given leaf buffers: $trunk_leaves nets"
 # Macro clock pins on the register tree
 # ============================================================================
 
-# A leaf is a tree buffer's output net that reaches scan flops and is not
-# behind a clock gate. Each macro gets a buffer of its own, driven from the
-# same net as the leaf buffer nearest its clock pin, so it is clocked with
-# the registers around it without loading their leaf.
+# Each macro gets a buffer driven from the same net as the leaf buffer
+# nearest its clock pin, so that it is clocked with the registers around it
+# without loading their leaf. A leaf is an ungated tree buffer output that
+# reaches scan flops.
 proc ungated {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} {
@@ -135,6 +136,7 @@ proc ungated {net} {
     return 0
 }
 
+# Leaf buffers of one clock
 proc leaf_buffers {root_name} {
     global block
     set leaves {}
@@ -166,6 +168,7 @@ foreach entry $macro_clocks {
     dict set macro_root [[$iterm getInst] getName] $root_name
 }
 
+# Buffer beside the nearest leaf
 set leaves [dict create]
 set tree_master [[ord::get_db] findMaster $tree_buffer]
 set index 0
@@ -191,7 +194,7 @@ dict for {macro_name iterms} $by_macro {
         error "no register leaf of $root_name for $macro_name"
     }
 
-    # The buffer sits at the leaf buffer, and legalisation moves it.
+    # New buffer at the leaf
     set buffer [odb::dbInst_create $block $tree_master macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
@@ -212,19 +215,20 @@ dict for {macro_name iterms} $by_macro {
 # Gated branches level with the free tree
 # ============================================================================
 
-# The tree builder leaves the registers behind the clock gates about 30 ps
-# ahead of the free tree, which widens the spread, pulls the mean away from
-# the port registers and costs hold buffers at the macros. Buffers ahead of
-# each gate's clock pin take up the difference, one a pass.
+# Buffers are added ahead of each clock gate, one a pass, to delay the
+# gated registers. The tree builder leaves them about 30 ps ahead of the
+# free tree, which widens the spread, moves the mean away from the port
+# registers and costs hold buffers at the macros.
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_passes 4
 set balance_step   8e-12
 
+# Pin name without escapes
 proc sta_name {odb_name} {
     return [string map {\\[ [ \\] ]} $odb_name]
 }
 
-# Register clock pins reached from a clock gate's output through buffers.
+# Register clock pins behind a gate
 proc gated_pins {gate} {
     set found {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -248,6 +252,7 @@ proc gated_pins {gate} {
     return $found
 }
 
+# Clock gates and their registers
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -255,6 +260,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Balance passes
 set_propagated_clock [all_clocks]
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
     estimate_parasitics -placement
@@ -298,16 +304,18 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
 # Port registers near the mean
 # ============================================================================
 
-# Sign-off holds the registers on port paths within 30 ps of the mean clock
-# arrival. Those further than the window ahead of it are delayed together,
-# by one buffer ahead of their clock pins on each leaf.
+# Port registers that arrive further than the window ahead of the mean are
+# delayed by one buffer ahead of their clock pins on each leaf. Sign-off
+# holds the registers on port paths within 30 ps of the mean clock arrival.
 set port_window 12e-12
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 
+# Clock pin of an instance
 proc clock_pin_of {pin} {
     return [lindex [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"] 0]
 }
 
+# Registers on port paths
 set data_inputs [lmap port [all_inputs] {
     expr {[get_full_name $port] in {core_clk ring_clk scan_en test_mode} ? [continue] : $port}
 }]
@@ -330,6 +338,7 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 1000000 \
     }
 }
 
+# Early port registers
 estimate_parasitics -placement
 set arrival [dict create]
 dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
@@ -343,6 +352,7 @@ dict for {name flag} $port_pins {
         dict lappend early [get_full_name [get_nets -of_objects $pin]] [string map {[ \\[ ] \\]} $name]
     }
 }
+# One delay buffer per leaf
 set delayed 0
 dict for {net_name pins} $early {
     insert_buffer -net [string map {[ \\[ ] \\]} $net_name] -load_pins $pins \

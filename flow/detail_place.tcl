@@ -16,8 +16,8 @@ read_timing 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# buffer_ports passes over ports under case analysis, so the test controls
-# and the gated scan outputs get their port buffers here.
+# The test controls and the gated scan outputs get their port buffers here,
+# since buffer_ports skips ports under case analysis.
 set held_ports {scan_en test_mode}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend held_ports "scan_out\[$chain\]"
@@ -29,19 +29,19 @@ foreach port $held_ports {
         -buffer_name port_buffer_$name -net_name ${name}_port
 }
 
+# Electrical repair
 repair_design
 
 # ============================================================================
 # Setup repair
 # ============================================================================
 
-# Placement-stage optimization on ideal clocks, so that the tree starts from
-# a placement within a few percent of the period. The margin is half of the
-# later stages' (global_route.tcl), since the tree and its repair follow.
+# The setup margin is half that of global_route.tcl, since the clock tree
+# and the repair after it follow.
 set setup_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 30 -verbose
 
-# New buffers join the supply nets before placement is checked.
+# Supply connections
 global_connect
 
 # ============================================================================

@@ -8,6 +8,7 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set end_iteration 64
 
+# Global routes
 read_corner_views
 read_db $build/5_1_grt.odb
 if {![grt::have_routes]} {
@@ -30,11 +31,12 @@ detailed_route \
 # Antennas and checks
 # ============================================================================
 
-# The kit's technology LEF states no antenna rules, so the check is kept for
-# the record and repair has nothing to act on.
+# The antenna check is kept for the record only. The technology LEF states
+# no antenna rules, so repair has nothing to act on.
 set antenna_nets [check_antennas -report_file $report_dir/antennas_5_2.txt]
 puts "antenna violations: $antenna_nets"
 
+# Unrouted nets
 if {![design_is_routed -verbose]} {
     save_stage 5_2_route_failed
     error "nets are left unrouted"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : last slew, setup and hold fixes on the routed block
+# eco.tcl : slew, setup and hold repair on the routed block
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl
@@ -7,21 +7,19 @@ source flow/corners.tcl
 set mode         [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set tns_share    100
 
-# A wide slew margin here buffered over a hundred nets that then had no
-# extracted parasitics, and hold repair, timed on wire-load estimates for
-# them, left scan hold misses of up to 20 ps after rerouting. The margins
-# only clear the last few slew misses, and hold keeps 20 ps in hand.
+# The slew and capacitance margins only clear the last few misses, and hold
+# keeps up to 20 ps in hand. A wide slew margin buffered over a hundred nets that
+# then had no extracted parasitics, and hold repair timed on estimates for
+# them left scan hold misses of up to 20 ps after rerouting.
 set slew_margin  3
 set cap_margin   3
 set setup_margin 0
 set hold_margin  [dict get {func 20 shift 15 close 10} $mode]
 
-# The functional round repairs slew, setup and hold. The shift round then
-# repairs the hold of the scan paths, which only the shift SDC times, on a
-# fresh extraction of the functional result. A full reroute after the first
-# round moved setup by about 30 ps, so a closing round repairs the
-# functional mode once more on the extraction of the shift round's result,
-# with setup margin for the wires of new cells.
+# The shift round repairs the hold of the scan paths, which only the shift
+# SDC times, on an extraction of the functional round. A closing functional
+# round follows, with setup margin for the wires of new cells, because a
+# full reroute after the first round moved setup by about 30 ps.
 switch $mode {
     func    { set input 5_2_route;     set output 5_3_eco_func;  set sdc func }
     shift   { set input 5_3_eco_func;  set output 5_3_eco_shift; set sdc shift }
@@ -29,15 +27,15 @@ switch $mode {
     default { error "unknown mode $mode" }
 }
 
-# Parasitics come from an extraction of the routed database in a session
-# of its own, since extraction drops the router's patches.
+# Parasitics are extracted in a separate session, because extraction drops
+# the router's patches.
 set ::clock_tree_built 1
 read_backend_stage $input $sdc spef:$build/${input}_CORNER.spef
 set_dont_use $dont_use
 set block [ord::get_db_block]
 report_stage ${output}_before
 
-# Each net's pins, with their cells' masters and places.
+# Net signatures
 proc net_signatures {} {
     global block
     set signatures [dict create]
@@ -58,6 +56,7 @@ proc net_signatures {} {
 # Repair on extracted parasitics
 # ============================================================================
 
+# Signatures and masters before repair
 set before  [net_signatures]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -66,16 +65,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Each repair runs only where sign-off would see a miss, so that a clean
-# routed block passes through a round unchanged and is not routed again.
+# block passes a round unchanged and is not routed again.
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
 if {$mode ne "shift"} {
-    # The resizer skips nets held by case analysis, so the test_mode and
-    # scan_en nets kept the slew that sign-off's limit check flags (362 ps
-    # on the test_mode net to the reset synchronizers). The closing round
-    # releases them for the electrical repair only.
+    # The closing round releases test_mode and scan_en from case analysis
+    # for the electrical repair only. The resizer skips nets under case
+    # analysis, which left a slew that sign-off flags (362 ps on the
+    # test_mode net to the reset synchronizers).
     set test_ports [get_ports {scan_en test_mode}]
     if {$mode eq "close"} {
         unset_case_analysis $test_ports
@@ -94,6 +93,7 @@ if {$mode ne "shift"} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -verbose
     }
 }
+# Hold repair with delay cells
 set misses [sta::endpoint_violation_count min]
 puts "hold misses: $misses"
 if {$misses > 0} {
@@ -102,7 +102,7 @@ if {$misses > 0} {
     set_dont_use $delay_cells
 }
 
-# Only new and resized cells move in legalisation.
+# Legalisation of new and resized cells
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
@@ -110,9 +110,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-# New cells keep a site clear on each side. A buffer that abuts a scan
-# flop left the flop's SE pin without an access point in the ECO's pin
-# access (DRT-1231).
+# New cells keep a site clear on each side, because a buffer that abutted a
+# scan flop left its SE pin without an access point (DRT-1231).
 foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]]} {
         set_placement_padding -instances [$inst getName] -left 1 -right 1
@@ -142,7 +141,7 @@ dict for {name pins} [net_signatures] {
 }
 puts "nets rerouted by the ECO: $changed"
 
-# An unchanged round is not routed again (eco_route.tcl reads the marker).
+# Marker for an unchanged round
 set marker $build/${output}_unchanged
 file delete $marker
 if {$changed == 0} {
@@ -150,6 +149,6 @@ if {$changed == 0} {
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_${output}.rpt
 
-# Detailed routing runs in a session of its own (eco_route.tcl), so that a
-# router error can be retried on a clean database.
+# Detailed routing runs in eco_route.tcl, so that a router error can be
+# retried on a clean database.
 save_stage ${output}_grt

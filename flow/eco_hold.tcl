@@ -1,15 +1,14 @@
 # ----------------------------------------------------------------------------
-# eco_hold.tcl : last hold round at FF alone, as sign-off times it
+# eco_hold.tcl : last hold round at FF alone
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl
 
-# Sign-off refers each port's budget to the register nearest the mean clock
-# arrival, picked on its own extraction, one corner a session. On r11 its
-# reference at FF arrived 4.0 ps earlier than the one the flow picks, so it
-# read the hold of scan_in[0] at -1.4 ps where the flow, with FF alone,
-# read +2.7 ps. This round loads FF alone and repairs hold to 10 ps wherever
-# the worst slack is under a 5 ps guard for that difference.
+# This round loads FF alone and repairs hold to 10 ps when the worst slack
+# is under a 5 ps guard. Sign-off picks its port reference register on a
+# separate extraction, one corner a session. On r11 that register arrived
+# 4.0 ps earlier at FF than the one the flow picks, so sign-off read the hold
+# of scan_in[0] at -1.4 ps where the flow, with FF alone, read +2.7 ps.
 set mode        $::env(MODE)
 set hold_guard  5e-12
 set hold_margin 10
@@ -26,6 +25,7 @@ report_stage ${output}_before
 # Hold repair
 # ============================================================================
 
+# Signatures before repair
 set before [dict create]
 foreach net [$block getNets] {
     set pins {}
@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Repair below the guard
 set worst [sta::worst_slack_scene [lindex [get_scenes] 0] min]
 puts [format "worst hold at FF alone: %.1f ps" [expr {$worst * 1e12}]]
 if {$worst < $hold_guard} {
@@ -53,8 +54,8 @@ if {$worst < $hold_guard} {
 # Legal placement of new cells
 # ============================================================================
 
-# As in eco.tcl, only new and resized cells move, and each new one keeps a
-# site clear on both sides (DRT-1231 beside scan flops).
+# New cells keep a site clear on both sides, as in eco.tcl (DRT-1231 beside
+# scan flops).
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
@@ -94,6 +95,7 @@ foreach net [$block getNets] {
 }
 puts "nets rerouted by the hold round: $changed"
 
+# Unchanged marker
 set marker $build/${output}_unchanged
 file delete $marker
 if {$changed == 0} {

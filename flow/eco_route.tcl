@@ -12,12 +12,14 @@ read_corner_views
 read_db $build/${stem}_grt.odb
 set block [ord::get_db_block]
 
+# Unchanged round
 if {[file exists $build/${stem}_unchanged]} {
     puts "the ECO round changed no net, so the routed wires stand"
     save_stage $stem
     exit 0
 }
 
+# Signal wire removal
 proc destroy_wire {net} {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -28,8 +30,9 @@ proc destroy_wire {net} {
 # Nets released after DRT-1231
 # ============================================================================
 
-# A cell named by DRT-1231 in an earlier attempt has its nets, and those of
-# the cells beside it in its row, routed again.
+# The nets of a cell named by DRT-1231 in an earlier attempt, and of the
+# cells beside it in its row, are routed again. ROUTE_ALL releases all
+# signal nets.
 if {$route_all} {
     foreach net [$block getNets] {
         destroy_wire $net
@@ -78,6 +81,7 @@ set failed [catch {
 } message]
 set log [utl::teeStringEnd]
 
+# Cells for the next attempt
 if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {[string first DRT-1231 $message] < 0 || [llength $pins] == 0} {
@@ -92,6 +96,7 @@ if {$failed} {
     exit 3
 }
 
+# Routing violations
 set violations [drt::detailed_route_num_drvs]
 puts "routing violations after the ECO: $violations"
 if {$violations > 0 || ![design_is_routed]} {

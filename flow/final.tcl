@@ -4,9 +4,9 @@
 
 source flow/corners.tcl
 
-# Plain fillers only, in every threshold flavour, since a gap takes the
-# flavour of its neighbours. Decap cells placed after routing can break
-# spacing to the wires that pass over them.
+# Plain fillers are used in all three threshold flavours, since a gap takes
+# the flavour of its neighbours. Decap cells placed after routing can break
+# spacing to the wires above them.
 set fillers {}
 foreach flavour $flavours {
     lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour

@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 
+# Outline targets and grid steps
 set utilization  0.46
 set aspect       1.25
 set margin       2.16
@@ -13,28 +14,30 @@ set width_step   0.432
 set height_step  0.540
 set tap_distance 25.0
 
+# Synthesized netlist
 read_views
 read_verilog $build/1_2_yosys.v
 link_design $design
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ABC leaves chains of buffers that know nothing of placement, up to fifteen
-# deep on the configuration nets. They are removed before the outline is
-# sized, and repair buffers the placed nets again.
+# Synthesis buffers are removed before the outline is sized, and repair
+# buffers the placed nets again. ABC leaves buffer chains that ignore
+# placement, up to fifteen deep on the configuration nets.
 remove_buffers
 
 # ============================================================================
 # Area to place
 # ============================================================================
 
-# Plain flops are counted at their scan twin's area, since every one of them
-# is swapped before placement.
+# Master area in um2
 proc master_area {master} {
     global dbu
     return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# Plain flops are counted at the area of their scan version, since all of
+# them are swapped before placement.
 set db          [ord::get_db]
 set cell_area   0.0
 set macro_area  0.0
@@ -54,8 +57,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Taps: an end cap at both ends of each row and of each row segment that a
-# macro cuts, and one tap every tap distance along each row.
+# Tap and end cap estimate
 proc tap_area {core_width core_height} {
     global db row_height tap_distance macro_rows
     set rows [expr {floor($core_height / $row_height)}]
@@ -67,9 +69,9 @@ proc tap_area {core_width core_height} {
 # Outline
 # ============================================================================
 
-# The die is 1.25 times as tall as wide, and the core sits a fixed margin
-# inside it. Solve for the die width that gives the core area, then round
-# the core up to whole row pairs and a common site and track step.
+# The die width is solved from the core area with the 1.25 aspect and the
+# fixed margin, and the core is rounded up to whole row pairs and a common
+# site and track step.
 proc die_width_for {core_area} {
     global aspect margin
     set b [expr {-2.0 * $margin * (1 + $aspect)}]
@@ -77,6 +79,7 @@ proc die_width_for {core_area} {
     return [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 }
 
+# Outline from the area
 set core_width  0.0
 set core_height 0.0
 set placed_area [expr {$cell_area + $macro_area}]
@@ -87,9 +90,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_height [expr {ceil(($aspect * $die_width - 2 * $margin) / $height_step) * $height_step}]
 }
 
-# The outline is fixed at RTL freeze to the core that the frozen RTL's
-# synthesis gave at 46%, so netlist changes after the freeze keep the
-# floorplan, the pins and the feed points. The figures above still print.
+# The core is fixed at the size that the frozen RTL gave at 46%, so that
+# netlist changes after RTL freeze keep the floorplan, the pins and the feed
+# points. The computed outline is still printed.
 set frozen_core {201.744 253.260}
 if {[llength $frozen_core]} {
     puts [format "outline at 46%% of this netlist: core %.3f x %.3f um; the frozen core is used" \
@@ -97,6 +100,7 @@ if {[llength $frozen_core]} {
     lassign $frozen_core core_width core_height
 }
 
+# Floorplan figures
 set taps        [tap_area $core_width $core_height]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -108,6 +112,7 @@ puts [format "die: %.3f x %.3f um (height/width %.3f), core %.3f x %.3f um, util
           $die_width $die_height [expr {$die_height / $die_width}] \
           $core_width $core_height [expr {100 * $expected}]]
 
+# Rows and tracks
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \

@@ -9,9 +9,9 @@ set density 0.60
 read_stage 3_1_scan
 read_timing
 
-# Without timing weights the placer spread the event queue's broadcast
-# nets over the block, and placement repair started from -949 ps (r07).
-# The weights are taken from the slow corner's functional SDC.
+# Placement is timing-driven, on the functional SDC at the slow corner.
+# Without timing weights the placer spread the broadcast nets of the event
+# queue over the block, and placement repair started from -949 ps (r07).
 global_placement -density $density -timing_driven
 
 save_stage 3_2_global

@@ -6,17 +6,17 @@ source flow/corners.tcl
 
 set signal_layers  M2-M7
 set clock_layers   M4-M7
-# Detailed routing took 22.6 ps of setup slack on average from the worst
-# 200 endpoints of r07, after the estimate's layer capacitances were wrong
-# by up to 31%, and 16.6 ps of hold at FF. With the capacitances corrected
-# in the platform, these margins cover the rest.
+# On r07 detailed routing took 22.6 ps of setup slack on average from the
+# worst 200 endpoints and 16.6 ps of hold at FF, when the layer capacitances
+# of the estimate were wrong by up to 31%. With the capacitances corrected in
+# the platform, these margins cover the rest.
 set setup_margin   20
 set hold_margin    25
 set tns_share      30
 set slew_margin    10
 set cap_margin     10
 
-# Share of each layer's tracks held back from global routing
+# Tracks held back per layer
 set adjustments {
     M2  0.50
     M3  0.30
@@ -39,7 +39,7 @@ dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A failed route is kept for the congestion map before the stage stops.
+# Failed route saved
 if {[catch {global_route -congestion_report_file $report_dir/congestion_5_1.rpt -verbose} message]} {
     save_stage 5_1_grt_failed
     error "global route failed: $message"
@@ -52,11 +52,13 @@ report_stage 5_1_grt_before
 # Repair on routed parasitics
 # ============================================================================
 
+# Electrical repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_5_1_design.rpt
 
+# Setup and hold repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -verbose
 unset_dont_use $delay_cells

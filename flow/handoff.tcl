@@ -11,6 +11,7 @@ set stem     [expr {[info exists ::env(HANDOFF_STEM)] ? $::env(HANDOFF_STEM) : $
 set tags     {slow ss fast ff}
 file mkdir $handoff
 
+# One view per run
 switch $view {
     lef {
         read_corner_views slow
@@ -19,8 +20,8 @@ switch $view {
     }
 
     spef {
-        # The kit has one set of extraction rules, which sign-off also uses
-        # at both corners, so one extraction serves both files.
+        # One extraction is written for both corners, because the kit has
+        # one set of extraction rules and sign-off uses it at both.
         read_corner_views slow
         read_db $database
         define_process_corner -ext_model_index 0 X
@@ -31,17 +32,17 @@ switch $view {
     }
 
     lib {
-        # One corner a session: with both loaded, the fast view takes the
-        # slow clock-to-output delays.
+        # Only one corner is loaded, because with both loaded the fast view
+        # takes the slow clock-to-output delays.
         set corner $::env(CORNER)
         set tag    [dict get $tags $corner]
         read_corner_views $corner
         read_db $database
         load_parasitics spef:$handoff/${stem}_CORNER.spef
 
-        # The model counts an input's driving cell into every arc, the clock
-        # port's too, and set_drive does not remove it. The mode's constraints
-        # are therefore read from a copy without set_driving_cell.
+        # The constraints are read from a copy without set_driving_cell. The
+        # timing model counts the driving cell of each input, the clock port
+        # included, into each arc, and set_drive does not remove it.
         set channel [open constraints/func.sdc]
         set constraints [read $channel]
         close $channel
@@ -52,13 +53,13 @@ switch $view {
         read_sdc $view_sdc
         file delete $view_sdc
 
-        # The source latency stays the chip's.
+        # Source latency is left to the chip.
         set_clock_latency -source 0 [all_clocks]
         write_timing_model -library_name ${design}_$tag $handoff/${design}_$tag.lib
     }
 
     timing {
-        # Final figures of one mode at both corners on the extracted wires.
+        # Final timing of one mode
         set mode $::env(MODE)
         set ::clock_tree_built 1
         read_backend_stage $database $mode spef:$handoff/${stem}_CORNER.spef

@@ -14,13 +14,13 @@ file mkdir $handoff
 # Mode constraints on the routed block
 # ============================================================================
 
-# The project SDC picks its port reference registers on the routed clock
-# tree with procs of the sign-off tool, which the chip does not have. They
-# are resolved here at the slow corner on the hand-off parasitics and
-# written out as plain pin names.
+# The port reference registers are resolved here at the slow corner on the
+# hand-off parasitics and written as plain pin names. The project SDC picks
+# them with procs of the sign-off tool, which the chip does not have.
 set ::clock_tree_built 1
 read_backend_stage $database $mode spef:$handoff/${design}_CORNER.spef slow
 
+# Resolved constraints
 set written [file tempfile written_sdc $mode.sdc]
 close $written
 write_sdc -no_timestamp $written_sdc

@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 
+# Band widths and grid steps
 set west_strip     20.0
 set deskew_channel 30.0
 set east_band      20.0
@@ -23,12 +24,12 @@ set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
 
 # ============================================================================
-# Macros by master, ordered by the index in their instance name
+# Macros by master and index
 # ============================================================================
 
-# Each macro's instance path holds its pair or bank number as the last index
-# in brackets, such as g_pair[3].u_deskew/u_ram. OpenROAD
-# escapes the brackets in flat names.
+# The last bracketed index in the instance name of a macro is its pair or
+# bank number (gen_pair[3] or g_pattern[2]). OpenROAD escapes the brackets
+# in flat names.
 proc macros_of {master_name count} {
     global block
     set found {}
@@ -50,16 +51,19 @@ proc macros_of {master_name count} {
     return [lmap entry $found {lindex $entry 1}]
 }
 
+# Grid snapping
 proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# Macro size in um
 proc size_of {inst} {
     global dbu
     set master [$inst getMaster]
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# Fixed placement on the grid
 proc place {inst x y orientation} {
     global x_step y_step
     set x [snap_down $x $x_step]
@@ -72,6 +76,7 @@ proc place {inst x y orientation} {
     return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
 
+# Macros of each kind
 set deskew   [macros_of fakeregfile_128x64 8]
 set patterns [macros_of fakeram_256x64 4]
 set schedule [macros_of fakeram7_256x32 1]
@@ -80,10 +85,9 @@ set schedule [macros_of fakeram7_256x32 1]
 # Deskew column
 # ============================================================================
 
-# Two stacks of four register files face a channel that holds the deskew
-# logic: the west stack mirrored so its pins face east, the east stack
-# unmirrored so its pins face west. Row r from the north holds pairs 2r and
-# 2r+1, which carry lanes 4r to 4r+3, and is centred on those lanes' pins.
+# Two stacks of four register files face the deskew channel, the west stack
+# mirrored so that its pins face east. Row r from the north holds pairs 2r
+# and 2r+1, which carry lanes 4r to 4r+3, and is centred on their pins.
 lassign [size_of [lindex $deskew 0]] deskew_width deskew_height
 set row_pitch [expr {($core_uy - $core_ly) / 4.0}]
 set row_gap   [expr {$row_pitch - $deskew_height}]
@@ -106,9 +110,9 @@ set column_ux [lindex $east_box 2]
 # ============================================================================
 
 # Banks 0 and 1 face each other on the north edge, with the schedule table
-# east of them and its pins facing east. Banks 2 and 3 face each other on
-# the south edge below banks 0 and 1. The group is centred in the band
-# between the deskew column and the east band.
+# east of them and its pins facing east, and banks 2 and 3 do the same on
+# the south edge. The group is centred between the deskew column and the
+# east band.
 lassign [size_of [lindex $patterns 0]] bank_width bank_height
 lassign [size_of $schedule] table_width table_height
 set pair_width  [expr {2 * $bank_width + $bank_channel}]
@@ -124,6 +128,7 @@ set table_x [expr {$group_x + $pair_width + $table_gap}]
 set north_y [expr {$core_uy - $bank_height}]
 set south_y $core_ly
 
+# Bank placement
 place [lindex $patterns 0] $group_x $north_y MY
 place [lindex $patterns 1] $bank1_x $north_y R0
 place $schedule            $table_x [expr {$core_uy - $table_height}] MY

@@ -15,16 +15,17 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
+# Coordinate in um
 proc um {value} {
     return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
 # ============================================================================
-# Edge and position of every port
+# Port edges and positions
 # ============================================================================
 
-# The position along the edge sorts each edge from its north or west end.
-# Supply ports are the M7 straps, which the abstract gives.
+# Positions along each edge count from its north or west end. Supply ports
+# are left out, because the abstract gives the M7 straps.
 set edges {west {} east {} north {} south {}}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -65,7 +66,7 @@ foreach bterm [$block getBTerms] {
 # View
 # ============================================================================
 
-# The database path is kept relative to the checkout where it lies inside it.
+# Database path relative to the checkout
 set source $database
 if {[string first [pwd]/ $source] == 0} {
     set source [string range $source [string length [pwd]/] end]
@@ -87,6 +88,7 @@ puts $channel "# abstract and are not listed."
 puts $channel "#"
 puts $channel "# die [um [$die dx]] x [um [$die dy]] um"
 
+# Pins by edge
 set total 0
 dict for {edge ports} $edges {
     set ports [lsort -real -index 0 $ports]

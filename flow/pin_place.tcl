@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pin_place.tcl : lane pins by lane, ring north, clock and test south
+# pin_place.tcl : lane, ring, clock and test pins by edge
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -22,7 +22,7 @@ set die_uy  [expr {double([$die yMax]) / $dbu}]
 set core_ly [expr {double([$core yMin]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
 
-# The nearest track of a layer, from the die's track grid.
+# Nearest track of a layer
 proc on_track {layer value axis} {
     global block dbu
     set grid [$block findTrackGrid [$::tech findLayer $layer]]
@@ -37,6 +37,7 @@ proc on_track {layer value axis} {
     return [expr {($origin + $index * $pitch) / double($dbu)}]
 }
 
+# Minimum pin width
 proc pin_width {layer} {
     return [expr {double([[$::tech findLayer $layer] getWidth]) / $::dbu}]
 }
@@ -45,9 +46,9 @@ proc pin_width {layer} {
 # West and east lanes
 # ============================================================================
 
-# Lane l's 33 pins share one band of the core's height, lane 0 at the north,
-# so every lane enters and leaves at the height of its deskew row. Neighbours
-# alternate between M4 and M6.
+# The 33 pins of lane l share one band of the core height, lane 0 at the
+# north, so that each lane enters and leaves level with its deskew row.
+# Neighbouring pins alternate between M4 and M6.
 proc place_lane_edge {x valid_name data_name} {
     global lanes lane_layers pin_length core_ly core_uy
     set band [expr {($core_uy - $core_ly) / $lanes}]
@@ -76,6 +77,7 @@ place_lane_edge $die_ux out_valid out_data
 # North and south edges
 # ============================================================================
 
+# Pins centred on an edge
 proc place_edge_middle {y names} {
     global edge_layer edge_spacing pin_length die_ux
     set start [expr {$die_ux / 2.0 - ([llength $names] - 1) * $edge_spacing / 2.0}]
@@ -88,6 +90,7 @@ proc place_edge_middle {y names} {
     }
 }
 
+# Bus bit names
 proc bus {name width} {
     set bits {}
     for {set bit 0} {$bit < $width} {incr bit} {
@@ -96,10 +99,12 @@ proc bus {name width} {
     return $bits
 }
 
+# Ring pins north
 place_edge_middle $die_uy [concat ring_clk ring_rst_n [bus ring_node_id 3] \
                                ring_in_valid [bus ring_in_data 8] \
                                ring_out_valid [bus ring_out_data 8]]
 
+# Clock, reset and test pins south
 set south {core_clk core_rst_n scan_en test_mode}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -107,7 +112,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 place_edge_middle 0.0 $south
 
 # ============================================================================
-# Every port placed
+# Unplaced ports
 # ============================================================================
 
 set unplaced {}

@@ -17,8 +17,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Constraints that match nothing
 # ============================================================================
 
-# Every object query in the SDC must find something, so each one is checked
-# while the file is read.
+# Query wrappers
 set unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command sdc_$command
@@ -54,6 +53,7 @@ report_wns >> $timing_report
 report_worst_slack -max >> $timing_report
 report_worst_slack -min >> $timing_report
 
+# Worst setup by clock
 foreach clock {core_clk ring_clk} {
     set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -path_group $clock] 0]
     if {$path ne ""} {
@@ -70,9 +70,9 @@ puts [format "setup: worst %.1f ps, total %.1f ps; hold: worst %.1f ps" \
 # Unconstrained endpoints and unclocked registers
 # ============================================================================
 
-# An endpoint needs a check in one mode only: the first scan flops' SI pins,
-# for example, are timed in shift alone. The shift run therefore fails on
-# what neither mode constrains.
+# An endpoint needs a check in one mode only, since the SI pins of the first
+# scan flops are timed in shift alone. The shift run therefore fails on
+# endpoints that neither mode constrains.
 set loose {}
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     lappend loose {*}[lrange $finding 1 end]
@@ -99,6 +99,7 @@ if {$mode eq "shift"} {
         }
     }
 }
+# Unclocked registers
 foreach finding [sta::check_timing_cmd 0 0 0 1 0 0 0] {
     foreach name [lrange $finding 1 end] {
         lappend failures "register without clock: $name"
@@ -109,8 +110,7 @@ foreach finding [sta::check_timing_cmd 0 0 0 1 0 0 0] {
 # Macros and supplies
 # ============================================================================
 
-# The physical checks are the same in both modes, so only the functional
-# run makes them.
+# Physical checks, functional run only
 if {$mode eq "func"} {
     set core [$block getCoreArea]
     foreach inst [$block getInsts] {
@@ -134,6 +134,7 @@ if {$mode eq "func"} {
             }
         }
     }
+    # Placement and supply grid
     if {[catch {check_placement} message]} {
         lappend failures "illegal placement: $message"
     }

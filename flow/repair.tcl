@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# repair.tcl : timing repair on the built tree, one mode a run
+# repair.tcl : timing repair on the built clock tree
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl
 
 set mode          [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-# The same setup margin as global_route.tcl, so global-route repair starts
+# The setup margin matches global_route.tcl, so that repair there starts
 # from a tree that already holds it.
 set setup_margin  20
 set hold_margin   15
@@ -21,8 +21,8 @@ switch $mode {
     default { error "unknown mode $mode" }
 }
 
-# The SDC is read after the tree, so port budgets count from the registers'
-# mean clock arrival.
+# The SDC is read on the built tree, so that port budgets count from the
+# mean clock arrival of the registers.
 set ::clock_tree_built 1
 read_backend_stage $input $mode
 set_dont_use $dont_use
@@ -32,15 +32,15 @@ report_stage ${output}_before
 # Electrical and setup repair
 # ============================================================================
 
-# Both SDCs hold scan_en by case analysis, which hides its fanout of over
-# 13,000 SE pins from repair. The shift run frees it, so that the enable is
-# buffered and its paths, and the shift paths behind the clock gates, are
+# The shift run releases scan_en from case analysis, which in both SDCs
+# hides its fanout of over 13,000 SE pins from repair. The enable is then
+# buffered, and its paths and the shift paths behind the clock gates are
 # timed at 100 MHz.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 
-    # scan_en is timed on core_clk. It is held steady while either clock
-    # shifts, so its paths into the ring_clk chain are no crossing.
+    # The scan_en paths into the ring_clk chain are false, because scan_en is
+    # timed on core_clk and held steady while either clock shifts.
     set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -52,7 +52,7 @@ if {$mode eq "func"} {
 # Hold repair
 # ============================================================================
 
-# The delay cells give hold repair more delay per cell than buffers do.
+# Hold repair with delay cells
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $delay_cells
@@ -66,6 +66,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Stage figures
 estimate_parasitics -placement
 report_stage $output
 

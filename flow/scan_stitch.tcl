@@ -37,9 +37,9 @@ foreach inst [$block getInsts] {
 # First stages of synchronizers
 # ============================================================================
 
-# A flop whose D input is reached from a flop of the other clock, through a
-# few gates at most, is the first stage of a synchronizer. No chain may end
-# on one, since its output would then reach a port.
+# No chain may end on the first stage of a synchronizer, since its output
+# would then reach a port. Such a stage is a flop whose D input is reached
+# from a flop of the other clock through a few gates at most.
 proc is_first_stage {inst} {
     global clock_of trace_depth
     set own [dict get $clock_of [$inst getName]]
@@ -73,10 +73,10 @@ proc is_first_stage {inst} {
 # Chain order
 # ============================================================================
 
-# The flops of a clock are cut into strips of equal count from west to
-# east. Each strip's chain runs north through its west half and back south
-# through its east half, so it starts and ends near the south edge, where
-# the scan ports are.
+# The flops of a clock are cut into strips of equal count from west to east.
+# Each chain runs north through the west half of its strip and back south
+# through the east half, so that it starts and ends near the scan ports on
+# the south edge.
 proc order_chains {entries count} {
     set entries [lsort -real -index 1 $entries]
     set total   [llength $entries]
@@ -94,7 +94,7 @@ proc order_chains {entries count} {
     return $chains
 }
 
-# Move the last flop that is no synchronizer stage to the end of the chain.
+# Chain end off synchronizers
 proc safe_end {chain} {
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
         if {![is_first_stage [lindex $chain $index]]} {
@@ -105,6 +105,7 @@ proc safe_end {chain} {
     error "every flop of a chain is a synchronizer's first stage"
 }
 
+# Core and ring chains
 set chains [order_chains [dict get $flops core_clk] $core_chains]
 lappend chains {*}[order_chains [dict get $flops ring_clk] 1]
 set chains [lmap chain $chains {safe_end $chain}]
@@ -113,6 +114,7 @@ set chains [lmap chain $chains {safe_end $chain}]
 # Stitching
 # ============================================================================
 
+# Net of a port
 proc port_net {name} {
     global block
     set bterm [$block findBTerm $name]
@@ -124,6 +126,7 @@ proc port_net {name} {
     return $net
 }
 
+# Net of an output pin
 proc output_net {inst pin} {
     global block
     set iterm [$inst findITerm $pin]
@@ -135,9 +138,9 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Each scan output is the chain's last QN ANDed with test_mode, so it is
-# held low in the functional mode. The constant that drove the port before
-# is removed with its cell when nothing else uses it.
+# Each scan output is the last QN of its chain ANDed with test_mode, so that
+# it is held low in the functional mode. The constant that drove the port
+# before is removed with its cell when nothing else uses it.
 proc drive_scan_out {chain last} {
     global db block gate_master
     set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -166,6 +169,7 @@ proc drive_scan_out {chain last} {
     $gate setPlacementStatus PLACED
 }
 
+# Stitching and chain list
 set listing [open $build/scan_chains.txt w]
 set chain 0
 foreach order $chains {

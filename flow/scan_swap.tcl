@@ -8,15 +8,16 @@ read_stage 2_5_pdn
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# scan_replace crashes on ASAP7, so each DFFHQN (or DFFLQN) is rebuilt as the
-# SDFH (or SDFL) of the same drive and threshold under the same name. Both
-# give QN = !D with SE low. SI is left open until the chains are stitched by
-# placement. Flops with an asynchronous reset have no scan twin and stay.
+# Each DFFHQN or DFFLQN is rebuilt as the SDFH or SDFL of the same drive and
+# threshold under the same name, because scan_replace crashes on ASAP7. Both
+# give QN = !D with SE low.
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
     error "port scan_en has no net"
 }
 
+# SI stays open until the chains are stitched by placement. Flops with an
+# asynchronous reset have no scan version and are kept.
 set swapped [dict create]
 set kept    [dict create]
 foreach inst [$block getInsts] {
@@ -50,6 +51,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# Swap counts
 set total 0
 dict for {master_name count} $swapped {
     puts [format "swapped %6d %s" $count $master_name]

@@ -2,6 +2,7 @@
 # setup.tcl : views, paths and stage I/O shared by the flow
 # ----------------------------------------------------------------------------
 
+# Design and kit
 set platform     $::env(PLATFORM_DIR)
 set build        $::env(FLOW_BUILD)
 set design       raglan_einj
@@ -14,10 +15,11 @@ set func_sdc     constraints/func.sdc
 # Physical and timing views
 # ============================================================================
 
-# Only the slow corner is loaded up to placement, where the flow judges
-# setup. The macros have a typical view only.
+# The slow corner alone is loaded up to placement, where only setup is
+# judged. The macros have a typical view only.
 proc read_views {} {
     global platform flavours macro_names
+    # Technology, cells and macros
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour $flavours {
         read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -26,6 +28,7 @@ proc read_views {} {
         read_lef $platform/lef/$macro.lef
     }
 
+    # Slow-corner Liberty
     source $platform/liberty_suppressions.tcl
     foreach flavour $flavours {
         set vt ${flavour}VT
@@ -56,8 +59,7 @@ proc save_stage {name} {
     puts "saved $build/$name.odb"
 }
 
-# Timing setup for the functional mode at the slow corner, with wire
-# parasitics estimated from placement where there is one.
+# Functional SDC and wire RC
 proc read_timing {{placed 0}} {
     global platform func_sdc
     read_sdc $func_sdc
@@ -67,7 +69,7 @@ proc read_timing {{placed 0}} {
     }
 }
 
-# The clock port that reaches a net, through clock gates and buffers.
+# Clock port behind a net
 proc clock_root {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {

@@ -10,8 +10,7 @@ set macro_halo   2.0
 
 read_stage 2_3_pins
 
-# Rows are cut a halo's width around every macro, which keeps standard cells
-# 2 um clear of them, and each row segment gets end caps and taps.
+# Taps, end caps, 2 um halos
 tapcell \
     -distance       $tap_distance \
     -tapcell_master $tap_master \

@@ -10,7 +10,8 @@ set check_lines    {}
 set check_failures 0
 file mkdir $check_dir
 
-# Until the verdict is written the report says the check did not finish.
+# The report reads FAIL until the verdict is written, so that a check that
+# is cut short fails.
 proc start_check {name} {
     global check_dir
     set channel [open $check_dir/$name.txt w]
@@ -18,13 +19,14 @@ proc start_check {name} {
     close $channel
 }
 
-# A deliberately broken case edits the session here, after its inputs are read.
+# Broken test case edit
 proc apply_check_edit {} {
     if {[info exists ::env(CHECK_EDIT)]} {
         uplevel #0 [list source $::env(CHECK_EDIT)]
     }
 }
 
+# Report lines
 proc note {line} {
     lappend ::check_lines $line
     puts $line
@@ -35,8 +37,8 @@ proc fail {line} {
     incr ::check_failures
 }
 
-# Writes the report and leaves with the verdict. A check that stops on an
-# error fails too, through the shell's exit status.
+# The verdict is the exit status, so a check that stops on an error also
+# fails.
 proc finish_check {name} {
     global check_dir check_lines check_failures
     set verdict [expr {$check_failures ? "FAIL" : "PASS"}]

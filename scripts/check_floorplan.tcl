@@ -23,11 +23,12 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-# A deliberately broken case edits the database here, before any check.
+# Broken test case edit
 if {[info exists ::env(CHECK_EDIT)]} {
     source $::env(CHECK_EDIT)
 }
 
+# Failure count
 set failures 0
 proc fail {message} {
     global failures
@@ -35,6 +36,7 @@ proc fail {message} {
     incr failures
 }
 
+# Database units to um
 proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
@@ -48,6 +50,7 @@ if {abs($ratio - $aspect) > 0.01 * $aspect} {
     fail [format "die is %.3f times as tall as wide, not %.2f" $ratio $aspect]
 }
 
+# Placed area
 set placed_area 0.0
 set macros {}
 set cells {}
@@ -62,12 +65,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {$placed_area / $core_area}]
-# Utilization is held at the floorplan by check_utilization.tcl. Here it is
-# a figure only, since repair and hold buffers add to it after placement.
+# Utilization is only printed here, since repair and hold buffers add to it
+# after placement. The floorplan figure is held by check_utilization.tcl.
 puts [format "die %.3f x %.3f um, placed utilization %.1f%%" [um [$die dx]] [um [$die dy]] [expr {100 * $used}]]
 
 # ============================================================================
-# Macros: orientation, grid, edges and keep-outs
+# Macro orientation, grid and edges
 # ============================================================================
 
 set m4_pitch [[$tech findLayer M4] getPitchY]
@@ -94,8 +97,8 @@ foreach inst $macros {
     }
 }
 
-# Deskew stacks: the west stack mirrored with pins east, the east stack
-# unmirrored with pins west, and pair 2r and 2r+1 in row r from the north.
+# Row r from the north holds deskew pairs 2r and 2r+1, with the west stack
+# mirrored so that its pins face east.
 set deskew {}
 foreach inst $macros {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
@@ -121,7 +124,7 @@ if {[llength $deskew] != 8} {
     }
 }
 
-# No standard cell within the halo of a macro.
+# Cells inside macro halos
 set halo_dbu [expr {int($halo * $dbu) - 1}]
 set crowded 0
 foreach inst $macros {
@@ -141,9 +144,10 @@ foreach inst $macros {
 }
 
 # ============================================================================
-# Pins: sides, lane order and layers
+# Pin sides, bands and layers
 # ============================================================================
 
+# First pin box of a port
 proc pin_of {name} {
     global block
     set bterm [$block findBTerm $name]
@@ -155,6 +159,7 @@ proc pin_of {name} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
 }
 
+# Die edge of a pin
 proc side_of {pin} {
     global die
     lassign $pin lx ly ux uy
@@ -165,6 +170,7 @@ proc side_of {pin} {
     return inside
 }
 
+# Lane, ring and south pins
 set band [expr {double([$core dy]) / $lanes}]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -203,11 +209,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # ============================================================================
-# Scan chains: count, clocks and balance
+# Scan chain count and balance
 # ============================================================================
 
-# From a net, the scan inputs and chain ends that it reaches, through the
-# buffers and inverters that repair may have added.
+# Chain loads through repair buffers
 proc chain_loads {net} {
     set found {}
     set nets [list $net]
@@ -236,12 +241,14 @@ proc chain_loads {net} {
     return $found
 }
 
+# Scan flop count
 set scan_flops 0
 foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         incr scan_flops
     }
 }
+# Chain walk from each scan_in
 set stitched 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -284,6 +291,7 @@ puts "chains: [join $lengths { }]"
 if {$stitched != $scan_flops} {
     fail "$stitched of $scan_flops scan flops are stitched"
 }
+# Core chain balance
 set core_lengths [lrange $lengths 0 [expr {$ring_chain - 1}]]
 if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
     fail "core chains are not balanced: $core_lengths"
@@ -293,12 +301,14 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
 # Layers and strap shares
 # ============================================================================
 
+# No layer above M7
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
         fail "the technology has [$layer getName] above $top_layer"
     }
 }
+# Platform routing limit
 set channel [open $platform/config.mk r]
 if {![regexp -line {^export MAX_ROUTING_LAYER\s*\??=\s*(\S+)} [read $channel] -> max_layer] || $max_layer ne $top_layer} {
     fail "the platform's MAX_ROUTING_LAYER is not $top_layer"
@@ -350,6 +360,7 @@ proc strap_share {layer_name} {
     return [expr {double($taken) / $total}]
 }
 
+# Strap shares against limits
 foreach {layer limit} [list M6 $m6_share_limit M7 $m7_share_limit] {
     set share [strap_share $layer]
     puts [format "%s straps take %.1f%% of the tracks (limit %.1f%%)" $layer [expr {100 * $share}] [expr {100 * $limit}]]
@@ -357,6 +368,7 @@ foreach {layer limit} [list M6 $m6_share_limit M7 $m7_share_limit] {
         fail [format "%s straps take %.1f%% of the tracks" $layer [expr {100 * $share}]]
     }
 }
+# Supply shapes above M7
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {

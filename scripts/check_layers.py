@@ -8,17 +8,16 @@ import collections
 import pathlib
 import sys
 
-# GDS layer numbers of the kit's map, from M1 to M7 with their cuts, and the
-# layers that the cut stack removes.
+# GDS layers, kept and removed
 STACK = {"V0": 18, "M1": 19, "M2": 20, "V1": 21, "V2": 25, "M3": 30, "V3": 35, "M4": 40,
          "V4": 45, "M5": 50, "V5": 55, "M6": 60, "V6": 65, "M7": 70}
 REMOVED = {"V7": 75, "M8": 80, "V8": 85, "M9": 90, "V9": 95}
 
-# Names by which a LEF or DEF reaches the removed layers: the layers, the pad
-# layer and the kit's fixed vias onto them.
+# Removed layer and via names
 REMOVED_NAMES = set(REMOVED) | {"Pad", "VIA78", "VIA89", "VIA9Pad"}
 
 
+# Shape count by GDS layer
 def check_stream(path, top, lines):
     import klayout.db as db
 
@@ -50,8 +49,7 @@ def check_stream(path, top, lines):
     return failures
 
 
-# LEF and DEF name a layer or a via as a word of its own, so every word is
-# counted: geometry, pins, via definitions and routing alike.
+# Layer references in LEF or DEF
 def check_text(path, kind, lines):
     failures = 0
     counts = collections.Counter()

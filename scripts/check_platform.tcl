@@ -31,6 +31,7 @@ foreach layer [$tech getLayers] {
 }
 puts "layers: $names"
 
+# Removed layers
 set failures 0
 foreach name {V7 M8 V8 M9 V9 Pad} {
     if {$name in $names} {
@@ -38,10 +39,12 @@ foreach name {V7 M8 V8 M9 V9 Pad} {
         incr failures
     }
 }
+# Top routing level
 if {$top_level != 7 || [[$tech findRoutingLayer 7] getName] ne "M7"} {
     puts "FAIL: top routing level is $top_level, not M7"
     incr failures
 }
+# Vias and via rules
 foreach via [$tech getVias] {
     foreach box [$via getBoxes] {
         set layer [$box getTechLayer]

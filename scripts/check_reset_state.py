@@ -19,9 +19,9 @@ RESET_NS = 50.0
 CYCLES = 400
 TIMEOUT_S = 1800
 
-# First accesses after the idle cycles, 24 ring cycles apart: command, node,
-# address, data bytes in, then the status and data expected back. None keeps
-# the bytes as they arrived.
+# Ring accesses after the idle cycles, 24 ring cycles apart. Each frame gives
+# command, node, address and data, then the status and data expected back,
+# where None expects the bytes as sent.
 NODE = 0
 DATA_IN = 0xA5C3_3C5A
 FRAMES = (
@@ -43,8 +43,8 @@ FRAME_SPACING = 24
 # Outputs and testbench
 # ============================================================================
 
-# Every output is checked. out_data is zero while not valid, so no bit of it
-# may be unknown either. scan_out must also be low in functional mode.
+# out_data is zero while not valid, so none of its bits may be unknown.
+# scan_out must also be low in functional mode.
 GROUPS = (
     ("out_valid", 16, False),
     ("out_data", 512, False),
@@ -54,6 +54,7 @@ GROUPS = (
 )
 
 
+# Frame bytes sent and expected
 def frame_bytes(frame):
     command, node, address, data, _, _ = frame
     return [command << 4 | node, address >> 8, address & 0xFF,
@@ -71,6 +72,7 @@ def expected_bytes(frame):
     return sent
 
 
+# Four-state testbench
 def testbench(cycles, force):
     checks = ""
     for name, width, low in GROUPS:
@@ -100,7 +102,7 @@ def testbench(cycles, force):
                     for frame in FRAMES)
     total = cycles + (len(FRAMES) * FRAME_SPACING + 40) * int(RING_PERIOD_NS / CORE_PERIOD_NS)
 
-    # The bad input: a net forced unknown once the first frame has left
+    # Bad input case
     forcing = ""
     if force:
         forcing = f"""
@@ -220,6 +222,7 @@ def main():
         lines.append(f"bad input: dut.{arguments.force} forced unknown once the first frame has left")
     verdict = "FAIL"
     try:
+        # Cell models and testbench
         if "PLATFORM_DIR" not in os.environ:
             raise RuntimeError("PLATFORM_DIR is not set")
         stdcell = pathlib.Path(os.environ["PLATFORM_DIR"]) / "verilog" / "stdcell"
@@ -236,12 +239,14 @@ def main():
         sources = [f"cells_{flavour}.v" for flavour in FLAVOURS] + ["icg.v", "reset_state_tb.v"]
         sources += [str(pathlib.Path(path).resolve()) for path in arguments.models]
         sources.append(str(netlist))
+        # Icarus run
         subprocess.run(["iverilog", "-g2012", "-o", "reset_state.vvp", "-s", "reset_state_tb", *sources],
                        cwd=work, check=True, timeout=TIMEOUT_S, capture_output=True, text=True)
         run = subprocess.run(["vvp", "-n", "reset_state.vvp"], cwd=work, check=True, timeout=TIMEOUT_S,
                              capture_output=True, text=True)
         (work / "reset_state.log").write_text(run.stdout + run.stderr)
 
+        # Output groups
         results = re.findall(r"GROUP (\w+) width (\d+) samples (\d+) unknown (\d+) high (\d+) "
                              r"first_bit (-?\d+) first_ns ([\d.]+)", run.stdout)
         if len(results) != len(GROUPS):
@@ -260,7 +265,7 @@ def main():
                 line += f"  <- FAIL, first at {where}, {first_ns} ns"
             lines.append(line)
 
-        # Each frame leaves whole, with the status and data of its access
+        # Returned frames
         seen = {}
         for index, byte in re.findall(r"^BYTE (\d+) (\w+)$", run.stdout, flags=re.M):
             seen.setdefault(int(index), []).append(byte)

@@ -29,10 +29,12 @@ def cell_models(stdcell, flavour):
     text = ""
     for name in CELL_FILES:
         source = (stdcell / name).read_text()
+        # Specify blocks removed
         source = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", source, flags=re.S | re.M)
-        # Own clock gate model replaces the kit's
+        # Kit clock gate model removed
         source = re.sub(r"`celldefine\s*module ICG\w+.*?endmodule\s*`endcelldefine", "", source, flags=re.S)
-        # The delayed copies of the inputs are driven only by the specify block
+        # The delayed input copies are driven only by the specify block, so
+        # they are assigned here.
         def drive_delayed(module):
             text = module.group(0)
             inputs = set(re.findall(r"\w+", " ".join(re.findall(r"^\s*input\s+([^;]*);", text, flags=re.M))))
@@ -40,7 +42,8 @@ def cell_models(stdcell, flavour):
             assigns = "".join(f"\n\tassign delayed_{name} = {name};" for name in dict.fromkeys(names))
             return re.sub(r"^endmodule\b", lambda found: assigns.lstrip("\n") + "\nendmodule", text, count=1, flags=re.M)
         source = re.sub(r"^module\b.*?^endmodule\b", drive_delayed, source, flags=re.S | re.M)
-        # Flop outputs settle after the zero-delay clock tree has switched
+        # Flop outputs get a small delay, so that they change after the
+        # zero-delay clock tree has switched.
         if "SEQ" in name:
             source = re.sub(r"^(\s*)buf \((QN?),", rf"\1buf #{FLOP_OUTPUT_DELAY} (\2,", source, flags=re.M)
         text += source.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavour} ").replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavour}(")
@@ -51,6 +54,7 @@ def cell_models(stdcell, flavour):
 # Chains and testbench
 # ============================================================================
 
+# Chain lengths from the listing
 def chain_lengths(path):
     lengths = {}
     for line in path.read_text().split("\n"):
@@ -137,6 +141,7 @@ def main():
     lines = [f"netlist {arguments.netlist}"]
     verdict = "FAIL"
     try:
+        # Cell models and testbench
         stdcell = pathlib.Path(os.environ["PLATFORM_DIR"]) / "verilog" / "stdcell"
         lengths = chain_lengths(pathlib.Path(arguments.chains))
         if len(lengths) != 16:
@@ -154,6 +159,7 @@ def main():
         sources = [f"cells_{flavour}.v" for flavour in FLAVOURS] + ["icg.v", "scan_shift_tb.v"]
         sources += [str(pathlib.Path(path).resolve()) for path in arguments.models]
         sources.append(str(pathlib.Path(arguments.netlist).resolve()))
+        # Icarus run
         subprocess.run(["iverilog", "-g2012", "-o", "shift.vvp", "-s", "scan_shift_tb", *sources],
                        cwd=work, check=True, timeout=TIMEOUT_S, capture_output=True, text=True)
         run = subprocess.run(["vvp", "-n", "shift.vvp"], cwd=work, check=True, timeout=TIMEOUT_S,
@@ -161,6 +167,7 @@ def main():
         results = re.findall(r"CHAIN (\d+) length (\d+) checked (\d+) mismatches (\d+)", run.stdout)
         if len(results) != len(lengths):
             raise RuntimeError(f"simulation reported {len(results)} of {len(lengths)} chains")
+        # Verdict by chain
         failed = 0
         for chain, length, checked, mismatches in results:
             ok = int(checked) >= TAIL_CYCLES and int(mismatches) == 0

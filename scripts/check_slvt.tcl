@@ -11,7 +11,7 @@ read_corner_views slow
 read_db $check_database
 apply_check_edit
 
-# Cells are every instance but macros, taps and fill.
+# Cells by threshold flavour
 set counts [dict create L 0 R 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -24,6 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     dict incr counts $flavour
 }
+# Share against the limit
 set cells [tcl::mathop::+ {*}[dict values $counts]]
 dict for {flavour count} $counts {
     note [format "%-3s %7d cells  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]

@@ -60,6 +60,7 @@ proc strap_share {layer} {
     return [list $taken $total]
 }
 
+# Shares against the limits
 dict for {name divisor} $limits {
     lassign [strap_share [$tech findLayer $name]] taken total
     set share [expr {double($taken) / $total}]

@@ -4,11 +4,9 @@
 
 source scripts/check_common.tcl
 
-# The outline is sized for 46% of the frozen netlist, with cells at their
-# scan size, taps and macros over the core. The figure is stated as a whole
-# percent, so the floorplan must round to it. The scan swap is the first
-# database in which every flop has its scan size, and no placement buffer
-# has been added yet.
+# The floorplan must round to the 46% target, with cells at their scan size,
+# taps and macros over the core. It is measured after the scan swap, the
+# first database with all flops at scan size and no placement buffer yet.
 set target_pct         46.0
 set target_slack       0.5
 set floorplan_database [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$build/3_1_scan.odb"}]
@@ -16,7 +14,7 @@ set placed_database    [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_P
 
 start_check utilization
 
-# Cells, taps and macros over the core, as sign-off counts them.
+# Utilization as sign-off counts it
 proc outline_and_use {block} {
     set used 0.0
     foreach inst [$block getInsts] {
@@ -32,13 +30,14 @@ proc outline_and_use {block} {
     return [list $outline [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]]
 }
 
-# Earlier stages are read apart from the session's own database.
+# Earlier stage in a separate database
 proc read_apart {path} {
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
     return [[$db getChip] getBlock]
 }
 
+# Outline in um
 proc microns {outline dbu} {
     return [lmap value $outline {format %.3f [expr {double($value) / $dbu}]}]
 }

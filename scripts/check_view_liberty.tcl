@@ -9,8 +9,8 @@ set name    view_liberty_$::env(CHECK_CORNER)
 
 start_check $name
 
-# Every warning counts: a timing group whose related pin is missing is
-# dropped with a warning only.
+# Each warning fails the check, because a timing group whose related pin is
+# missing is dropped with a warning only.
 set read_error ""
 sta::redirect_string_begin
 if {[catch {read_liberty $liberty} message]} {
@@ -30,8 +30,7 @@ if {$read_error ne ""} {
 # Arcs of the lane ports
 # ============================================================================
 
-# Setup and hold from core_clk at each west lane input, clock to output
-# from core_clk at each east lane output.
+# Expected arcs from core_clk
 set cell [lindex [get_lib_cells */$design] 0]
 if {$cell eq ""} {
     fail "no cell $design in $liberty"

@@ -9,7 +9,7 @@ import re
 import sys
 
 
-# Signal pins of the macro; supply pins have no port in the netlist.
+# Signal pins of the abstract
 def lef_pins(path, top):
     pins = set()
     inside = False
@@ -35,7 +35,7 @@ def lef_pins(path, top):
     return pins
 
 
-# Ports of the top module, one name per bit.
+# Netlist ports by bit
 def netlist_ports(path, top):
     ports = set()
     declaration = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^\s;]+)\s*;")

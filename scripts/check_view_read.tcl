@@ -10,8 +10,7 @@ set view_def $::env(CHECK_DEF)
 
 start_check view_read
 
-# The cut stack's technology LEF, as the chip reads it, and the kit's cells
-# and macros.
+# Cut-stack technology LEF and kit cells
 set read_error ""
 sta::redirect_string_begin
 if {[catch {
@@ -29,8 +28,8 @@ if {[catch {
 }
 set messages [sta::redirect_string_end]
 
-# Every warning counts, because a pin, net or cell that the DEF names and the
-# LEFs lack is reported as a warning, after which the reader may go on.
+# Each warning fails the check, because the reader only warns about a pin,
+# net or cell that the DEF names and the LEFs lack, and then goes on.
 foreach line [split $messages "\n"] {
     if {[regexp {^\[(WARNING|ERROR)} $line]} {
         fail $line
@@ -40,6 +39,7 @@ if {$read_error ne ""} {
     fail "read stopped: $read_error"
 }
 
+# Abstract and design read
 set abstract [[ord::get_db] findMaster $design]
 set block    [ord::get_db_block]
 if {$abstract eq "NULL" || $block eq "NULL"} {
@@ -54,8 +54,8 @@ note [format "%s: %d instances, %d nets, %d ports" $view_def [llength [$block ge
 # Ports against the abstract
 # ============================================================================
 
-# A net that names a port missing from PINS gets a new port without a shape
-# and without a warning, so every port must have a shape and an abstract pin.
+# Each port must have a shape and an abstract pin, because a net that names
+# a port missing from PINS gets a new port without a shape or a warning.
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![llength [$bterm getBPins]]} {
@@ -65,6 +65,7 @@ foreach bterm [$block getBTerms] {
         fail "port $name of the DEF has no pin in the abstract"
     }
 }
+# Abstract pins in the DEF
 foreach mterm [$abstract getMTerms] {
     if {[$block findBTerm [$mterm getName]] eq "NULL"} {
         fail "pin [$mterm getName] of the abstract has no port in the DEF"

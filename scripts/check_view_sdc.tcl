@@ -15,8 +15,8 @@ start_check $name
 # Text of the SDC
 # ============================================================================
 
-# The chip reads the file with nothing else of this project, so no command
-# may load another file and no word may be an absolute path.
+# The chip reads the file alone, so no command may load another file and no
+# word may be an absolute path.
 set channel [open $sdc]
 set text [read $channel]
 close $channel
@@ -36,8 +36,9 @@ foreach line [split $text "\n"] {
 # Netlist and SDC
 # ============================================================================
 
-# The kit's slow cells and the macros' views. Some kit cells carry timing
-# groups on output pins, which sta reports and skips.
+# The slow kit cells and the macro views are read with message 1212
+# suppressed, because some kit cells carry timing groups on output pins,
+# which sta reports and skips.
 suppress_msg 1212
 foreach flavour $flavours {
     set vt ${flavour}VT
@@ -51,8 +52,8 @@ foreach macro $macro_names {
     read_liberty $kit/lib/NLDM/$macro.lib
 }
 
-# Every warning counts: an object that the SDC names and the netlist lacks
-# is skipped with a warning only, and the command goes on without it.
+# Each warning fails the check, because an object that the SDC names and the
+# netlist lacks is skipped with a warning only.
 set read_error ""
 sta::redirect_string_begin
 if {[catch {

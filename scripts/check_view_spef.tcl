@@ -11,8 +11,9 @@ set name    view_spef_$::env(CHECK_CORNER)
 
 start_check $name
 
-# The kit's slow cells and the macros' views. Some kit cells carry timing
-# groups on output pins, which sta reports and skips.
+# The slow kit cells and the macro views are read with message 1212
+# suppressed, because some kit cells carry timing groups on output pins,
+# which sta reports and skips.
 suppress_msg 1212
 foreach flavour $flavours {
     set vt ${flavour}VT
@@ -26,9 +27,9 @@ foreach macro $macro_names {
     read_liberty $kit/lib/NLDM/$macro.lib
 }
 
-# Every warning counts: a cell that the netlist names and no Liberty has is
-# linked as a black box, and a net or pin that the SPEF names and the netlist
-# lacks is skipped, each with a warning only.
+# Each warning fails the check, because a netlist cell that no Liberty has
+# is linked as a black box, and a SPEF net or pin that the netlist lacks is
+# skipped, each with a warning only.
 set read_error ""
 sta::redirect_string_begin
 if {[catch {
@@ -42,11 +43,11 @@ if {[catch {
 set messages [sta::redirect_string_end]
 
 # ============================================================================
-# Annotation of every loaded net
+# Annotation of loaded nets
 # ============================================================================
 
-# A driver whose net has no load has no wire to extract, such as the clock
-# tree's dummy loads, so only drivers of loaded nets count.
+# Only drivers of loaded nets count, because a driver without a load, such as
+# a clock tree dummy load, has no wire to extract.
 set unannotated {}
 set unloaded 0
 set listing 0

@@ -2,10 +2,8 @@
 # correlate_parasitics.tcl : worst endpoints at global and detailed route
 # ----------------------------------------------------------------------------
 
-# SIDE=routed reads a routed stage with its extracted SPEF and lists the
-# worst functional endpoints at the slow corner. SIDE=global reads the
-# global-route stage with its saved routes and times the same endpoints on
-# parasitics estimated from them. Both write one line a path and one line a net.
+# The routed side must run first, because the global side times the
+# endpoints that it lists (ENDS).
 
 source flow/corners.tcl
 
@@ -14,6 +12,7 @@ set stage     $::env(STAGE)
 set out       $::env(OUT)
 set count     [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 200}]
 
+# Routed or global-route parasitics
 set ::clock_tree_built 1
 switch $side {
     routed { read_backend_stage $stage func spef:$build/${stage}_CORNER.spef slow }
@@ -39,8 +38,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Endpoint list
 # ============================================================================
 
-# The global side times the routed side's endpoints, so both lists hold the
-# same paths.
 if {$side eq "routed"} {
     set ends {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
@@ -57,10 +54,12 @@ if {$side eq "routed"} {
 # Wire length by layer
 # ============================================================================
 
+# Length on one layer
 proc length_on {lengths layer} {
     return [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]
 }
 
+# Routed length by layer
 proc routed_lengths {net} {
     global dbu
     set lengths {}
@@ -91,6 +90,7 @@ proc routed_lengths {net} {
     return $lengths
 }
 
+# Guide length by layer
 proc guide_lengths {net} {
     global dbu
     set lengths {}
@@ -103,8 +103,7 @@ proc guide_lengths {net} {
     return $lengths
 }
 
-# Wire and total capacitance of a net at the slow corner, in fF, read
-# from OpenSTA's net report.
+# Net capacitance in fF
 proc net_cap {net} {
     utl::teeStringBegin
     report_net -digits 4 [get_full_name $net]
@@ -118,6 +117,7 @@ proc net_cap {net} {
 # Paths and nets
 # ============================================================================
 
+# Output tables
 set path_file [open $out.paths.tsv w]
 set net_file  [open $out.nets.tsv w]
 if {$side eq "routed"} {
@@ -125,6 +125,7 @@ if {$side eq "routed"} {
     puts $end_file [join $ends "\n"]
     close $end_file
 }
+# Wire and cell delay by path
 set seen [dict create]
 set rank 0
 foreach end $ends {

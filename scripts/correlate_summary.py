@@ -59,7 +59,7 @@ def main():
     if not common:
         sys.exit("no endpoint is timed on both sides")
 
-    # Paths
+    # Path slack changes
     deltas = [routed[end][1] - estimated[end][1] for end in common]
     wire_deltas = [routed[end][2] - estimated[end][2] for end in common]
     cell_deltas = [routed[end][3] - estimated[end][3] for end in common]
@@ -78,7 +78,7 @@ def main():
         print(f"{rank:4d}  {end[:56]:56s} {g_slack:+7.1f}  {slack:+7.1f}  {slack - g_slack:+7.1f}"
               f"  {wire - g_wire:+6.1f}  {cell - g_cell:+6.1f}")
 
-    # Nets
+    # Net length and capacitance
     estimated_nets = read_nets(args.global_stem + ".nets.tsv")
     routed_nets = read_nets(args.routed_stem + ".nets.tsv")
     shared = [name for name in routed_nets if name in estimated_nets
@@ -95,6 +95,7 @@ def main():
         print(f"  {side:6s} wire length {length:10.1f} um, wire capacitance {cap:9.1f} fF, "
               f"{1000 * cap / length:6.1f} aF/um")
 
+    # Length by layer
     print()
     print("layer  guide um  routed um   share of routed")
     routed_sum = sum(sum(routed_nets[name][2].values()) for name in shared)
@@ -103,6 +104,7 @@ def main():
         wire = sum(routed_nets[name][2].get(layer, 0.0) for name in shared)
         print(f"{layer:5s}  {guide:9.1f}  {wire:9.1f}   {100 * wire / routed_sum:5.1f}%")
 
+    # Worst capacitance misses
     print()
     print("nets whose extracted wire capacitance exceeds the estimate most")
     ranked = sorted(shared, key=lambda name: routed_nets[name][1] - estimated_nets[name][1], reverse=True)

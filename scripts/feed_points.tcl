@@ -7,6 +7,7 @@ set platform   $::env(PLATFORM_DIR)
 set database   $::env(FEED_DATABASE)
 set output     $::env(FEED_OUTPUT)
 
+# Views and grid database
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -40,7 +41,7 @@ proc straps_of {net_name} {
     return [lsort -real -index 0 $straps]
 }
 
-# The strap of the rail nearest to x, and that x on the strap's centre.
+# Nearest strap to x
 proc strap_near {straps x} {
     set best {}
     foreach strap $straps {

@@ -38,6 +38,7 @@ foreach macro $macro_names {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# Final database and constraints
 read_db $database
 read_spef $spef
 set ::clock_tree_built 1
@@ -48,20 +49,20 @@ set_propagated_clock [all_clocks]
 # Idle activity
 # ============================================================================
 
-# Both clocks toggle, every other input holds its value: no lane data, no
-# ring frames, resets released and injection off.
+# Clocks running, inputs held
 set held [lmap port [all_inputs] {
     expr {[get_full_name $port] in {core_clk ring_clk} ? [continue] : $port}
 }]
 set_power_activity -input_ports $held -activity 0 -duty 0
 
-# Registers then hold their values too, so what remains is the clock tree,
-# the clock pins of registers and macros, and leakage.
+# The registers then hold their values too, so the power reported is that of
+# the clock tree, the clock pins of registers and macros, and leakage.
 report_power -digits 4 > $report
 set channel [open $report]
 set text [read $channel]
 close $channel
 puts $text
+# Total in mW
 if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total] || ![string is double $total]} {
     error "idle power: no total in $report"
 }

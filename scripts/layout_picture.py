@@ -10,8 +10,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Routing layers from M2 up, lightest at the bottom, with the die outline.
-# Cell interiors are left out, since at this size they only grey the core.
+# Routing layers from M2 up, with the die outline. Cell interiors are left
+# out, since at this size they only grey the core.
 LAYERS = [
     ("M2", 20, 0xc8d8ec), ("M3", 30, 0x9dbbe0), ("M4", 40, 0x6f9bd1),
     ("M5", 50, 0x4f7fc0), ("M6", 60, 0xd9823b), ("M7", 70, 0xb03a2e),
@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--lyp", help="ignored, since the colours are set here")
     arguments = parser.parse_args()
 
+    # Layers and colours
     view = lay.LayoutView()
     index = view.load_layout(arguments.gds)
     layout = view.cellview(index).layout()
@@ -49,6 +50,7 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
 
+    # Image of the die
     die = layout.top_cell().dbbox_per_layer(layout.layer(DIE_AREA, 0))
     view.zoom_box(die.enlarged(1.0, 1.0))
     height = round(arguments.width * (die.height() + 2.0) / (die.width() + 2.0))

@@ -20,6 +20,7 @@ def numbers(text):
     return [float(value) for value in text.replace('"', "").split(",")]
 
 
+# Linear interpolation in load
 def at_load(index, values, load):
     if load <= index[0]:
         return values[0]

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set out   [open $::env(BOXES) w]
 
+# Box line in um
 proc put_box {channel kind box} {
     global dbu
     puts $channel [format "%s %.3f %.3f %.3f %.3f" $kind \
@@ -40,7 +41,7 @@ foreach inst [$block getInsts] {
 # Pins
 # ============================================================================
 
-# Signal pins only. The supply pins are the straps' ends on every edge.
+# Signal pins only
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {

@@ -10,7 +10,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Legend order, box kind, label and colour
+# Units in legend order
 UNITS = [
     ("gen_lane",       "lane_lock",      0x1f77b4),
     ("gen_pair",       "deskew_pair",    0x2ca02c),
@@ -90,7 +90,7 @@ def main():
         top.shapes(outline_layer).insert(text)
         legend_y -= LEGEND_PITCH
 
-    # Drawing
+    # Layer colours and image
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")

@@ -3,6 +3,7 @@
 # setup_platform.tcl : seven-metal copy of the ASAP7 platform
 # ----------------------------------------------------------------------------
 
+# Source and target
 set root     [file dirname [file dirname [file normalize [info script]]]]
 set source   [file join $::env(FLOW_HOME) platforms asap7]
 set target   [file join $root build platform asap7_m7]
@@ -27,7 +28,7 @@ proc write_file {path text} {
     close $channel
 }
 
-# Drop every line that names one of the words, as a whole word.
+# Lines without the given words
 proc drop_lines {text words} {
     set kept {}
     foreach line [split $text "\n"] {
@@ -52,7 +53,7 @@ proc drop_lines {text words} {
 file delete -force $target
 file mkdir $target
 
-# Liberty, GDS, models and the DRC deck are used unchanged, so link them.
+# Unchanged views as links
 foreach folder {lib gds verilog yoSys drc} {
     file link -symbolic [file join $target $folder] [file join $source $folder]
 }
@@ -60,6 +61,7 @@ foreach name {rcx_patterns.rules liberty_suppressions.tcl} {
     file link -symbolic [file join $target $name] [file join $source $name]
 }
 
+# Cell and macro LEF links
 file mkdir [file join $target lef]
 foreach path [glob [file join $source lef *.lef]] {
     set name [file tail $path]
@@ -72,8 +74,7 @@ foreach path [glob [file join $source lef *.lef]] {
 # Technology LEF without M8, M9 and their cuts
 # ============================================================================
 
-# A LAYER, VIA or VIARULE block is dropped when it is one of the removed
-# layers or draws on one of them. Everything else is copied as it stands.
+# Blocks on removed layers dropped
 set output {}
 set block {}
 set block_name {}
@@ -103,6 +104,7 @@ foreach line [split [read_file [file join $source lef $tech_name]] "\n"] {
         set block_name {}
     }
 }
+# Checks on the result
 if {$block_name ne ""} {
     error "technology LEF ends inside block $block_name"
 }
@@ -121,18 +123,19 @@ write_file [file join $target lef $tech_name] $tech_text
 write_file [file join $target openRoad make_tracks.tcl] \
     [drop_lines [read_file [file join $source openRoad make_tracks.tcl]] {M8 M9 Pad}]
 
+# Tapcell and PDN scripts
 file copy [file join $source openRoad tapcell.tcl] [file join $target openRoad tapcell.tcl]
 file mkdir [file join $target openRoad pdn]
 foreach path [glob [file join $source openRoad pdn *]] {
     file copy $path [file join $target openRoad pdn [file tail $path]]
 }
 
-# The stock capacitances of M5 to M7 and the mean signal wire are low
-# against the kit's extraction rules on this stack: on the critical nets of
-# the routed r07 layout the extraction gave 200, 230 and 230 aF/um on M5,
-# M6 and M7 where the stock figures are 172, 176 and 147, and 187 aF/um on
-# average. Global-route estimates then missed the crossbar's long M6 wires
-# by up to 98 ps. The measured values replace them, and resistance is kept.
+# The stock capacitances of M5 to M7 and the mean signal wire are replaced by
+# values measured on the critical nets of the routed r07 layout, and the
+# resistances are kept. Extraction gave 200, 230 and 230 aF/um on M5, M6 and
+# M7 against the stock 172, 176 and 147, and 187 aF/um on average, and the
+# stock values made global-route estimates miss the long M6 crossbar wires
+# by up to 98 ps.
 set layer_capacitance {M5 2.00E-01 M6 2.30E-01 M7 2.30E-01}
 set signal_capacitance 1.87E-01
 
@@ -149,8 +152,8 @@ if {![regsub -line {^(set_wire_rc -signal -resistance \S+ -capacitance )\S+} $rc
 }
 write_file [file join $target setRC.tcl] $rc
 
-# The stock script routes from MIN_ROUTING_LAYER to MAX_ROUTING_LAYER, which
-# the copied config pins at M7.
+# The stock global-route script is copied unchanged, since it routes up to
+# MAX_ROUTING_LAYER, which the copied config sets to M7.
 write_file [file join $target fastroute.tcl] \
     [read_file [file join $source fastroute.tcl]]
 
@@ -172,9 +175,9 @@ write_file [file join $target config.mk] $config
 # KLayout technology
 # ============================================================================
 
-# LEF paths in a .lyt are read relative to the DEF's folder, so they are
-# written absolute here. The cell and macro LEFs are listed too, so that a
-# DEF streamed from any folder keeps its vias and pins.
+# LEF paths are written absolute, because KLayout reads those in a .lyt
+# relative to the folder of the DEF. The cell and macro LEFs are listed too,
+# so that a DEF streamed from any folder keeps its vias and pins.
 set lef_files [list [file join $target lef $tech_name]]
 foreach vt {L R SL} {
     lappend lef_files [file join $target lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
@@ -192,7 +195,7 @@ set lyt [regsub {<base-path>[^<]*</base-path>} $lyt \
     "<base-path>[file join $target KLayout]</base-path>"]
 set lyt [regsub {<lef-files>[^<]*</lef-files>} $lyt $lef_xml]
 
-# No layer above M7 is mapped or connected.
+# Layers above M7 removed
 set lyt [regsub -all {;?'(M8|M9|V7|V8|V9)(\.[A-Z]+)? : [0-9]+/[0-9]+'} $lyt {}]
 set lyt [regsub {layer_map\(;} $lyt {layer_map(}]
 set lyt [drop_lines $lyt {V7 V8 V9 M8 M9}]

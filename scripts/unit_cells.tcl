@@ -47,9 +47,10 @@ foreach unit $units {
     dict set unit_cells $unit 0
     dict set unit_copies $unit 0
 }
-# The statistics list each module's own cells, indented under its parent.
-# A module's cells go to the nearest unit at or above it, so a unit inside
-# another (the tracker inside the event engine) is counted on its own.
+# The statistics list the cells of each module indented under its parent.
+# The cells of a module go to the nearest unit at or above it, so that a
+# unit inside another (the tracker inside the event engine) is counted
+# separately.
 set total 0
 set in_hierarchy 0
 set ancestors {}
@@ -65,7 +66,7 @@ foreach line $lines {
         set total $count
         continue
     }
-    # A module keeps its name, or its name and the instance path after a '$'.
+    # A module name may carry the instance path after a '$'.
     set depth [expr {([string length $indent] + 1) / 2}]
     set base  [lindex [split $module {$}] 0]
     while {[llength $ancestors] && [lindex $ancestors end 0] >= $depth} {
@@ -81,6 +82,7 @@ foreach line $lines {
     lappend ancestors [list $depth $owner]
 }
 
+# Table by unit
 puts [format "%-18s %7s %9s" unit copies cells]
 set counted 0
 foreach unit $units {
@@ -90,6 +92,7 @@ foreach unit $units {
 puts [format "%-18s %7s %9d" "top and wrappers" "" [expr {$total - $counted}]]
 puts [format "%-18s %7s %9d" total "" $total]
 puts ""
+# Flops and threshold shares
 set cells [expr {[dict get $flavour_count L] + [dict get $flavour_count R] + [dict get $flavour_count SL]}]
 puts [format "flops %d, macros %d" $flops [dict get $flavour_count other]]
 foreach flavour {L R SL} {
