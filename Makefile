@@ -118,7 +118,7 @@ $(FLOW_BUILD)/3_2_global.odb: $(call sums,flow/global_place.tcl $(SETUP_TCL) con
                             $(FLOW_BUILD)/3_1_scan.odb
 	$(call STAGE,global_place)
 
-$(FLOW_BUILD)/3_3_stitched.odb: $(call sums,flow/scan_stitch.tcl $(SETUP_TCL)) $(FLOW_BUILD)/3_2_global.odb
+$(FLOW_BUILD)/3_3_stitched.odb $(FLOW_BUILD)/scan_chains.txt &: $(call sums,flow/scan_stitch.tcl $(SETUP_TCL)) $(FLOW_BUILD)/3_2_global.odb
 	$(call STAGE,scan_stitch)
 
 $(FLOW_BUILD)/3_4_place.odb: $(call sums,flow/detail_place.tcl $(SETUP_TCL) constraints/func.sdc) \

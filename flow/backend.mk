@@ -47,8 +47,8 @@ $(FLOW_BUILD)/5_2_route.odb: $(call sums,flow/detail_route.tcl $(BACKEND_TCL)) $
 	$(call STAGE,detail_route)
 
 # Extraction for each ECO round
-.PRECIOUS: $(FLOW_BUILD)/%_ss.spef
-$(FLOW_BUILD)/%_ss.spef: $(call sums,flow/handoff.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/%.odb
+.PRECIOUS: $(FLOW_BUILD)/%_ss.spef $(FLOW_BUILD)/%_ff.spef
+$(FLOW_BUILD)/%_ss.spef $(FLOW_BUILD)/%_ff.spef: $(call sums,flow/handoff.tcl $(BACKEND_TCL)) $(FLOW_BUILD)/%.odb
 	cd $(ROOT) && VIEW=spef HANDOFF_DATABASE=$(FLOW_BUILD)/$*.odb HANDOFF_DIR=$(FLOW_BUILD) \
 	    HANDOFF_STEM=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
 	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/spef_$*.log
@@ -219,7 +219,7 @@ CHECK_TCL = cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) 
 checks: check-scan check-layers check-straps check-slvt check-utilization check-reset-state check-views
 
 # Simulation checks
-check-scan: $(FLOW_BUILD)/6_final.v
+check-scan: $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt
 	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_scan_shift.py \
 	    --netlist $< --chains $(FLOW_BUILD)/scan_chains.txt --models rtl/models/*.v \
 	    --report $(CHECKS)/scan_shift.txt --work $(CHECKS)/scan_shift
@@ -308,4 +308,4 @@ layout-picture: runs/layout.png
 
 runs/layout.png: $(call sums,scripts/layout_picture.py) $(FLOW_BUILD)/6_final.gds
 	cd $(ROOT) && $(PYTHON_EXE) scripts/layout_picture.py --gds $(FLOW_BUILD)/6_final.gds \
-	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --output $@
+	    --output $@

@@ -85,6 +85,8 @@ def main():
               and routed_nets[name][1] is not None and estimated_nets[name][1] is not None]
     print()
     print(f"nets on these paths with both figures: {len(shared)}")
+    if not shared:
+        sys.exit("no net on these paths has both a global-route estimate and a routed extraction")
     total = {"global": [0.0, 0.0], "routed": [0.0, 0.0]}
     for name in shared:
         for side, table in (("global", estimated_nets), ("routed", routed_nets)):

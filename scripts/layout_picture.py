@@ -7,7 +7,6 @@ import argparse
 import pathlib
 import sys
 
-import klayout.db as db
 import klayout.lay as lay
 
 # Routing layers from M2 up, with the die outline. Cell interiors are left
@@ -24,7 +23,6 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=560)
-    parser.add_argument("--lyp", help="ignored, since the colours are set here")
     arguments = parser.parse_args()
 
     # Layers and colours
