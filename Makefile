@@ -55,7 +55,7 @@ SETUP_TCL      := flow/setup.tcl
 
 # Everything from the RTL to the routed GDS, the hand-off views, the final
 # timing reports and the project's own checks.
-all: handoff timing-report idle-power checks
+all: handoff timing-report idle-power output-spread checks
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # Sign-off's routing and extraction checks take about 16 GB each, so its

@@ -41,7 +41,10 @@ the timing model counts the clock port's driving cell into every arc. The
 chip's own driver and wire to each pin are therefore timed at the chip.
 Each output has one clock-to-output arc, the late one, so a hold check at
 the chip on the east lanes must allow for outputs that arrive earlier than
-their arcs. On the r08 layout they could arrive up to 42 ps earlier at FF.
+their arcs. On the r13 layout at FF, with the functional constraints and
+their 5% OCV, each lane output's early arrival lies up to 47.5 ps before
+its late one (``out_data[267]``), as printed by ``make output-spread``
+(``scripts/output_spread.tcl``).
 
 The lane-port arcs of the r13 views are summarised in Table 2, as printed by
 ``scripts/liberty_arcs.py`` on ``build/handoff/raglan_einj_ss.lib`` and

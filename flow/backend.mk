@@ -9,7 +9,7 @@ CELL_GDS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fla
 BACKEND_TCL := flow/corners.tcl $(SETUP_TCL)
 DESIGN      := raglan_einj
 
-.PHONY: cts repair grt route eco final gds handoff timing-report idle-power checks check-faults layout-picture \
+.PHONY: cts repair grt route eco final gds handoff timing-report idle-power output-spread checks check-faults layout-picture \
         check-scan check-layers check-straps check-slvt check-utilization check-reset-state \
         check-views check-view-read check-view-spef check-view-liberty check-view-ports
 
@@ -207,6 +207,16 @@ $(FLOW_BUILD)/reports/idle_power.txt: $(call sums,scripts/idle_power.tcl $(SETUP
 	    POWER_SPEF=$(HANDOFF)/$(DESIGN)_ss.spef POWER_SDC=$(HANDOFF)/$(DESIGN)_func.sdc POWER_REPORT=$@.part \
 	    $(OPENROAD) scripts/idle_power.tcl
 	mv $@.part $@
+
+# Early and late lane output arrivals at FF
+output-spread: $(FLOW_BUILD)/reports/output_spread.txt
+
+$(FLOW_BUILD)/reports/output_spread.txt: $(call sums,scripts/output_spread.tcl $(BACKEND_TCL)) \
+                                         $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_ff.spef
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) \
+	    $(OPENROAD) scripts/output_spread.tcl > $@.part
+	mv $@.part $@
+	grep -A4 '^lane outputs' $@
 
 # ============================================================================
 # Project checks
