@@ -42,4 +42,6 @@ does not give.
    r13   routed       4         +4.6        0             -15.4 (FF)   0         0          19,843               ``r13_clean_run.rst``
    r13   final        4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_clean_run.rst``
    r13   sign-off     4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_clean_run.rst``
+   r13   make sign.   4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_release.rst``
+   r13   release      4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_release.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

@@ -34,9 +34,21 @@ after 6 h 34 min, every own check passed, and `runs/signoff.csv` holds its
 figures. Nothing is pending (`signoff/pending` is empty). The record is
 `runs/r13_clean_run.rst`.
 
-Release 1.0 is the earlier layout of run r12 (section "Release 1.0"). The
-layout of r13 differs from r12's from global route on, although no input
-changed, and no release run has been made on it.
+Release 1.0.1 is commit `cc7ec05` with the layout of r13 (section
+"Release 1.0"). From a clean checkout of it over r13's build, `make
+signoff` and then `signoff run signoff/raglan_einj.toml --release` each
+ended `SIGNOFF PASS raglan_einj: 29 passed`, the release run with nothing
+open. The record is `runs/r13_release.rst`.
+
+Commit `cc7ec05` differs from `f260996` only in the README, the
+integration notes and `runs/`. The commits after `cc7ec05` change the
+comments of `flow/` and `scripts/`, the Makefile's dependencies, the picture
+and correlation scripts, and add `make output-spread`. No stage script's code, constraint,
+RTL or testbench line differs from the release
+(`git diff -I '^\s*#' --ignore-blank-lines cc7ec05 -- 'flow/*.tcl'
+flow/config.mk constraints rtl tb signoff` prints nothing). The stage
+checksums cover comments too, so `make` at a later commit rebuilds every
+stage.
 
 The RTL was frozen at commit `526a340`, and the outline was fixed at the
 same point. Earlier runs are listed in `runs/runs.rst`.
@@ -82,20 +94,16 @@ placement, parasitics, the corners, the SDC and constraint checks, and the
 throughput, latency and die-area goals. The project's own scan shift,
 layer, strap, SLVT, utilization, reset-state and view checks pass on r13.
 
-Open:
-
-- A release run on r13's build. Release 1.0 stands on r12's layout, whose
-  build is no longer on the build machine.
-
-Known weaknesses that do not fail a check:
+Nothing is open. Known weaknesses that do not fail a check:
 
 - The same thread count did not give the same layout on a new machine:
   r13 equals r11 up to the tree repair and differs from global route on
   (-2.6 ps and 147,918 cells against +0.4 ps and 147,903). The cause is
   not traced.
 - The bench's simulation time follows the machine's load: 34.7 s in r11's
-  sign-off run, 49 s in r13's and 52.3 s in r12's release run, against the
-  40 s that the function rules ask for.
+  sign-off run, 49.2 s in r13's, 47.6 s in the make signoff of release
+  1.0.1 and 43.1 s in its release run, against the 40 s that the function
+  rules ask for.
 - The mutant survivor 13 (a tracker constant) is shown unobservable by
   `make prove-tracker`, not caught by a test.
 - The flow's port reference for hold at FF can differ from sign-off's by a
@@ -111,29 +119,49 @@ Known weaknesses that do not fail a check:
   estimate (23 ps on r13), which the first ECO round repairs with some 700
   hold buffers (664 on r13).
 - The block Liberty has one clock-to-output arc per output, the late one.
-  Lane outputs can arrive earlier than their arcs at FF (42 ps on r08).
+  Lane outputs can arrive earlier than their arcs at FF. On r13 a lane
+  output's early arrival lies up to 47.5 ps before its late one, with the
+  5% OCV (`make output-spread`).
 - `flow/eco_hold.tcl` repeats the net-signature and legalisation steps of
   `flow/eco.tcl`, to leave the earlier rounds' checksums as they were.
-- The style pass covered `doc/` and `scripts/`, not `flow/`, whose files
-  feed the stage checksums.
-- CI passed on commit `f260996` in 28 min 41 s beside the first half hour
-  of run r13's flow, an upper bound. Alone it took 26 min 16 s on commit
-  `457669e` (function part 720 s, flow part 1,572 s, side by side),
-  against an aim of 20 minutes. Synthesis (8 minutes) and timing-driven
-  global placement (12 to 13 minutes) take most of the flow part.
+- The net signature of `flow/eco_hold.tcl` records each pin's instance,
+  name and location, but not the cell's master and orientation as
+  `flow/eco.tcl` does. A cell resized or flipped in place by the hold round
+  would keep its old wires. r13's hold round only inserted buffers, and
+  sign-off's routing, DRC and LVS passed on it.
+- `flow/floorplan.tcl` sizes the outline with scan-sized DFFHQN flops but
+  not DFFLQN flops, which `flow/scan_swap.tcl` also swaps. The r13 netlist
+  has no DFFLQN flop, so its outline is not affected.
+- The CI floorplan check (`scripts/check_floorplan.tcl`) and the final
+  strap check (`scripts/check_straps.tcl`) measure the strap share with
+  different net selections and spacing rounding, so they can differ
+  slightly on one grid. On this grid both read M6 15.5% and M7 19.4%
+  (CI on commit `2423ba0` and r13's final check).
+- `flow/detail_place.tcl` repeats the dont-use list of `flow/corners.tcl`,
+  so the two can drift apart.
+- CI passed on commit `2423ba0` in 26 min 41 s (function part 803 s, flow
+  part 1,598 s, side by side), its first 12 minutes beside `make
+  check-faults`, against an aim of 20 minutes. Synthesis (8 minutes) and
+  timing-driven global placement (12 to 13 minutes) take most of the flow
+  part.
 
 ## Release 1.0
 
-Release 1.0 is commit `16ac6ab` with the layout of run r12. Its release
-run (`signoff run signoff/raglan_einj.toml -j 8 --release`) ended `SIGNOFF
-PASS raglan_einj: 29 passed` with nothing open. It ran beside the sign-off
-run of the same build instead of after it, and compared its figures with
-r11's record, because that run was killed by the out-of-memory killer
-before it wrote r12's. The record is `runs/r12_release.rst`. The `make
-signoff` that the release procedure asks for was later run in full from a
-clean checkout of commit `f260996` (run r13, above), which differs from
-`16ac6ab` only in the sign-off job count and the records, and passed. No
-release run has been made on r13's build.
+Release 1.0.1 is commit `cc7ec05` (tag `v1.0.1`) with the layout and
+hand-off views of run r13. In a clean clone of `cc7ec05` over r13's build,
+`make -n signoff` found every stage and view up to date, `make signoff
+THREADS=12 SIGNOFF_JOBS=8` passed every own check and ended `SIGNOFF PASS
+raglan_einj: 29 passed` (6,693 s, record check against r13's 18 figures
+passed), and `signoff run signoff/raglan_einj.toml -j 8 --release --out
+build/signoff/release` then ended `SIGNOFF PASS raglan_einj: 29 passed`
+with nothing open (5,004 s). `make check-faults` on the same build showed
+every own check failing on its broken case. The record is
+`runs/r13_release.rst`.
+
+Release 1.0.1 replaces release 1.0 (commit `16ac6ab`, tag `v1.0`, run
+r12's layout, `runs/r12_release.rst`), whose release run ran beside its
+sign-off run and compared against r11's record, and whose build is no
+longer on the build machine.
 
 ## Hand-off views
 
@@ -155,7 +183,8 @@ written by `flow/pin_order.tcl`). The integration notes
 
 ## Build and test
 
-    make             # RTL to routed GDS, hand-off views, final timing, idle power, own checks
+    make             # RTL to routed GDS, hand-off views, final timing, idle power,
+                     # output arrivals at FF, own checks
     make signoff     # the same, then the whole sign-off run
     make ci          # what CI runs
     make check-faults
