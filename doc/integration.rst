@@ -178,6 +178,14 @@ maximum clock-tree-path arcs on each clock pin.
    ``ring_clk``  FF      55.8 to 63.9          59.2      8.0
    ============  ======  ====================  ========  ========
 
+The worst hold slack inside the block is +6.6 ps at FF in both modes (r13
+sign-off), after the 8 ps hold uncertainty of the specification. The block
+was timed with every input, the clock pins included, driven by a BUFx2
+cell. Flat timing at the chip, with the block's netlist and SPEF read into
+the chip's, can read internal hold a few picoseconds worse than the block
+alone, so a chip whose clock driver is weaker than that cell must check
+the block's internal hold in flat timing.
+
 6 Resets
 ========
 
