@@ -74,8 +74,8 @@ The block is in one of three states, which the STATUS register shows.
 
 A word that is not valid at the west pins is skipped, and the lane's bit
 stream is the sequence of its valid words. Word r of every lane, counted from
-its AM word (word 0), leaves the east pins 8 cycles after the last lane's
-word r was presented. Other lanes' words wait in the deskew buffer. Lane framing is
+its AM word (word 0), leaves the east pins 8 cycles after the last lane's word
+r was presented. Other lanes' words wait in the deskew buffer. Lane framing is
 kept. Each lane's 32-bit word leaves as it arrived, and the receiver removes
 the residual skew of less than one word.
 
@@ -84,7 +84,8 @@ block enters the aligning state, the pass-through words still in the pipeline
 leave normally. When alignment is lost, the words already released still
 leave, but only those that had reached stage 7 carry their events (see 3.4),
 and later words pass through unchanged. A change of state reaches the east
-pins within 20 cycles of the word that decides it.
+pins within 20 cycles of the word that decides it, which for a lock or an
+unlock is the third valid lane word after the AM word.
 
 2.2 Lane lock
 -------------
@@ -123,13 +124,13 @@ registers. They are valid while the lane is locked.
 ----------
 
 While aligning, each lane starts numbering at its next AM word. When every
-lane has received word 0, the block is aligned. A lane's lead is the number
-of its words received but not yet released. The buffer holds 124 words of lead
+lane has received word 0, the block is aligned. A lane's lead is the number of
+its words received but not yet released. The buffer holds 124 words of lead
 for every lane, which is 124 ns of skew at one word per cycle and more at the
 lane rate of 26.5625 Gb/s. If any lane's lead reaches 125 words, or a released
-word is an AM word on some lanes but not on all, the SKEW error bit is set and
-the block returns to aligning. AM_PERIOD must be at least 255 words so that
-each lane's next marker is found within one retry.
+word is an expected AM word (found or not) on some lanes but not on all, the
+SKEW error bit is set and the block returns to aligning. AM_PERIOD must be at
+least 255 words so that each lane's next marker is found within one retry.
 
 The greatest lead of any lane since the last write to MAX_LEAD is held in
 MAX_LEAD.
@@ -167,8 +168,8 @@ has LAST set. Positions 544 to 1023 are invalid. An event with an invalid
 position ends the pattern, and neither it nor the events after it are applied
 or counted. The tables keep their contents through a core reset.
 
-The four pattern banks are read together as one row set of NUM_SLOTS events
-(4 in this build, read in CONFIG). Event e of a pattern that starts at row a lies
+The four pattern banks are read together as one row set of NUM_SLOTS events (4
+in this build, read in CONFIG). Event e of a pattern that starts at row a lies
 in row (a + e div NUM_SLOTS) mod 256, bank e mod 4, slot (e div 4) mod
 (NUM_SLOTS/4), at bits 21 x slot + 20 to 21 x slot of the 64-bit bank row.
 Unused bits are ignored.
@@ -212,14 +213,15 @@ pattern can carry fewer, and a row set that does not fit its queue is read
 again for the rest. An event that reaches its queue after its word has been
 released is late. It is discarded, never applied, and counted in LATE.
 
-A pattern of n events takes ceil(n / NUM_SLOTS) reads, and two more cycles
-are lost at its end. No event is late when, for every codeword group, these
-reads summed over the ways are at most the number of whole words in the
-group (21 at two-way, 42 at four-way). A single word can then hold as many
-events of one way as its lanes can start (32 at two-way, 16 at four-way),
+A pattern of n events takes ceil(n / NUM_SLOTS) reads, and two more cycles are
+lost at its end. No event is late when, for every codeword group, these reads
+and lost cycles, summed over the ways, are at most the number of whole words
+in the group (21 at two-way, 42 at four-way). A single word can then hold as
+many events of one way as its lanes can start (32 at two-way, 16 at four-way),
 and the events over NUM_SLOTS are counted in OVER_SLOTS, not in LATE. Beyond
-this load events can be late, and which of them are applied is not
-specified.
+this load events can be late, and which of them are applied is not specified.
+Beyond this load, an event discarded by a cut (section 5) can also be counted
+in LATE.
 
 3.4 Starting and stopping
 -------------------------
@@ -239,12 +241,14 @@ group is the last one, and group 0 of the new AM period receives no events.
 The events of the last group are applied in full, with their carries
 into the two words that follow it. STATUS.BUSY stays set until the second
 word released after the group's last word, and the tables cannot be accessed
-until then. The last codeword group of a run is therefore complete and
-repeatable.
+until then. STATUS.ACTIVE clears when the group's last word is released.
+The last codeword group of a run is therefore complete and repeatable.
 
 Loss of alignment or a core reset stops injection at once. Queued events,
 placed events and carries are cleared, nothing is applied to a pass-through
-word or after a relock, and the cleared events are counted nowhere. If
+word or after a relock, and the cleared events are counted nowhere. Whether an
+event whose bits all fall into words cleared by the loss is counted in APPLIED
+is not specified. If
 CTRL.ENABLE is still set, injection starts again after the block is aligned
 again, by the rule above.
 
@@ -265,7 +269,7 @@ seen low. The bytes are listed in Table 4.
    ====  ===============================================================
    byte  content
    ====  ===============================================================
-   0     command (bits 7:4: 1 read, 2 write, others none) and node (bits 2:0)
+   0     command (bits 7:4: 1 read, 2 write, others none), bit 3 ignored, node (bits 2:0)
    1     address bits 15:8
    2     address bits 7:0
    3     data bits 31:24
@@ -301,7 +305,8 @@ The node passes one request at a time to the core domain and waits for its
 acknowledge. At the 1.0 GHz core clock the answer returns well within the
 time before byte 3 leaves. If it has not returned by then, the frame leaves
 with TIMEOUT and its data unchanged. The access is still performed when the
-core answers, and frames for this node get TIMEOUT until it has. Frames are at
+core answers, and frames for this node get TIMEOUT and are not performed
+until it has. Frames are at
 least nine ring cycles apart, so two frames back to back for the same node
 are both performed, in order.
 
@@ -326,7 +331,9 @@ handshake is held in reset on both sides while either reset is asserted.
   alignment, injection and registers are not affected.
 
 After a core reset, a frame whose first byte arrives in the first
-``ring_clk`` cycle after ``core_rst_n`` rises is acted on normally. After a
+``ring_clk`` cycle after ``core_rst_n`` rises is acted on normally. Lane words
+are taken from the fifth rising edge of ``core_clk`` after ``core_rst_n``
+rises, and earlier words are dropped. After a
 ring reset, the node takes bytes from the fourth rising edge of ``ring_clk``
 after ``ring_rst_n`` rises (two synchronizer edges and one distribution
 stage), and a frame whose first byte arrives in that cycle is acted on
@@ -351,7 +358,7 @@ The registers are listed in Table 6.
    0x0003             LOCK          RO      0           15:0 lane l locked
    0x0004             AM_PERIOD     RW      255         19:0 AM spacing in lane words, 255 or more, a multiple of 85
    0x0005             SCHED_START   RW      0           8 bits per way: way w at 8w+7..8w
-   0x0006             ERRORS        W1C     0           0 SKEW, 1 LANE_ID (all locked, a lane number twice)
+   0x0006             ERRORS        W1C     0           0 SKEW, 1 LANE_ID (set when all lanes become locked with a lane number twice)
    0x0007             CONFIG        RO      NUM_SLOTS   7:0 NUM_SLOTS
    0x0008 - 0x0009    LANE_ID       RO      0           4 bits per lane: lane 8i+j at 4j+3..4j of word i
    0x000A - 0x000D    AM_OFFSET     RO      0           8 bits per lane: lane 4i+j at 8j+4..8j of word i
@@ -363,14 +370,17 @@ The registers are listed in Table 6.
    0x2000 - 0x20FF    SCHEDULE      RW      -           schedule entry at 0x2000 + entry
    =================  ============  ======  ==========  =====================================================
 
-ALIGNING in STATUS is set while all lanes are locked and the block is not yet
-aligned. AM_PERIOD must be a multiple of 85 words, so that every AM starts a
-codeword group at both interleaves. With another value, the AM word that cuts
-a group short receives no events. The events of the cut group that fall at or
-after that AM word, and the events due in it, are discarded and counted in no
-counter, and the cut group counts as one codeword of every way's schedule
-entry. BAD_ADDRESS, REFUSED, IN_RESET and TIMEOUT frames leave with their data
-bytes unchanged. BUSY is set while injection is enabled or stopping. The
+ALIGNING in STATUS is set while all lanes are locked with sixteen different
+lane numbers and the block is not yet aligned. AM_PERIOD must be a multiple of
+85 words, so that every AM starts a codeword group at both interleaves. With
+another value, the AM word that cuts a group short receives no events. The
+events of the cut group that fall at or after that AM word, and the events due
+in it, are discarded and counted in no counter, and the cut group counts as
+one codeword of every way's schedule entry. The AM word at which a run starts
+receives its events. An event of the cut group that starts before the AM word
+is applied in full. Events in a cut group can make events of the group after
+it late. BAD_ADDRESS, REFUSED, IN_RESET and TIMEOUT frames leave with their
+data bytes unchanged. BUSY is set while injection is enabled or stopping. The
 counters saturate at 2^32 - 1. The ERRORS bits are set by the event and
 cleared by writing one. LOCK, LANE_ID and AM_OFFSET refer to the west
 (physical) lanes.
@@ -398,7 +408,7 @@ as Table 7 lists.
    write to ID, STATUS, LOCK, CONFIG, LANE_ID or AM_OFFSET    REFUSED, nothing changes
    counter or MAX_LEAD write in a cycle with an increment     the register clears and that cycle's increment is lost
    ERRORS write in a cycle in which an error is detected      the bit stays set
-   ENABLE cleared and set again while BUSY                    the stop completes, then injection restarts by the rule of section 3.4
+   ENABLE cleared and set again while BUSY                    the stop completes, then injection restarts by the rule of section 3.4, with the 32 words counted from the end of the stop
    ring access during core reset                              IN_RESET, nothing changes
    ring access during ring reset                              the frame is lost
    two frames back to back for this node                      both performed in arrival order
