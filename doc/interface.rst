@@ -66,8 +66,8 @@ The block is in one of three states, which the STATUS register shows.
   lane l and ``in_valid[l]`` in cycle c (``out_data`` lane l is zero where
   ``in_valid[l]`` was low). No error is injected.
 - Aligning. All sixteen lanes are locked with sixteen different lane numbers.
-  Every ``out_valid`` bit is low. Each lane waits for its next alignment
-  marker (AM) word.
+  Every ``out_valid`` bit is low. The lanes wait to start at one alignment
+  marker (AM) generation (see 2.3).
 - Aligned. Lane words are released in PCS lane order. East lane n carries the
   west lane whose AM holds PCS lane number n. All ``out_valid`` bits are equal.
   The first word released is the AM word of every lane.
@@ -122,14 +122,20 @@ registers. They are valid while the lane is locked.
 2.3 Deskew
 ----------
 
-While aligning, each lane starts numbering at its next AM word. When every
+While aligning, every lane starts numbering at the same marker generation.
+Each lane counts its valid words after its last AM word, or after it locked
+if it has had no AM word since. When every lane has counted at least 124
+words and none is at an AM word, each lane starts numbering at its next AM
+word (word 0). With a skew of at most 124 words the lanes' last AM words then
+belong to one generation, so every word 0 belongs to the next. When every
 lane has received word 0, the block is aligned. A lane's lead is the number
 of its words received but not yet released. The buffer holds 124 words of lead
 for every lane, which is 124 ns of skew at one word per cycle and more at the
 lane rate of 26.5625 Gb/s. If any lane's lead reaches 125 words, or a released
 word is an AM word on some lanes but not on all, the SKEW error bit is set and
-the block returns to aligning. AM_PERIOD must be at least 255 words so that
-each lane's next marker is found within one retry.
+the block returns to aligning. AM_PERIOD must be at least 255 words, so that
+at a skew of 124 words every lane has counted 124 words before the first AM
+word of the next generation arrives.
 
 The greatest lead of any lane since the last write to MAX_LEAD is held in
 MAX_LEAD.

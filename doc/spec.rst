@@ -196,6 +196,20 @@ is built in ``deskew_ctrl`` while unlocked, by scanning one lane a cycle, and
 is frozen at alignment. A lane number is stable for at least AM_PERIOD
 cycles before its lane locks, so the scan is always complete in time.
 
+Every lane starts at the same marker generation. Each lane counts its valid
+words after its last AM word in a 7-bit counter that stops at 124 and is held
+at zero while the lane is unlocked, so the count starts three words after the
+marker that locked the lane and never runs ahead of it. A lane is quiet while
+its count is 124 and its stage 2 word is not an AM word. While aligning,
+``deskew_ctrl`` arms the start in the cycle after all sixteen lanes are quiet,
+and each lane then takes its next AM word as word 0. With at most 124 words of
+skew, a lane that is 124 words past an AM word that another lane has not yet
+received would lead by 125, so when all lanes are quiet their last AM words
+belong to one generation. Generations are at least AM_PERIOD - 124 = 131 words
+apart on every lane, so all lanes are quiet for at least 5 words before the
+next generation's first AM word, also when a lane has just locked. A skew
+error and every exit from aligning clear the arm.
+
 6 Lane reorder
 ==============
 

@@ -16,9 +16,11 @@ module deskew_ctrl
     input  logic [15:0]  lane_hold,
     input  logic [15:0]  lane_am,
     input  logic [111:0] lane_lead,
+    input  logic [15:0]  lane_quiet,
 
     // deskew pairs and reorder
     output logic         buffering,
+    output logic         start_armed,
     output logic         restart,
     output logic [7:0]   read_index,
     output logic         s3_release,
@@ -102,6 +104,17 @@ module deskew_ctrl
             aligned  <= 1'b1;
         end else if (!buffering & distinct) begin
             aligning <= 1'b1;
+        end
+    end
+
+    // Lanes start at their next AM word once every lane is quiet. The skew
+    // is at most 124 words, so the lanes' last AM words then belong to one
+    // marker generation and their next AM words to the following one.
+    always_ff @(posedge core_clk) begin
+        if (core_rst || restart || !aligning) begin
+            start_armed <= 1'b0;
+        end else if (&lane_quiet) begin
+            start_armed <= 1'b1;
         end
     end
 

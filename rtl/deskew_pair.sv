@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------------
 // deskew_pair.sv : deskew buffer of two lanes on one register file
 // ----------------------------------------------------------------------------
-module deskew_pair (
+module deskew_pair
+    import einj_pkg::*;
+(
     input  logic        core_clk,
     input  logic        core_rst,
     input  logic        scan_en,
@@ -10,9 +12,11 @@ module deskew_pair (
     input  logic [63:0] s2_data,
     input  logic [1:0]  s2_valid,
     input  logic [1:0]  s2_am,
+    input  logic [1:0]  lane_locked,
 
     // from deskew_ctrl
     input  logic        buffering,
+    input  logic        start_armed,
     input  logic        restart,
     input  logic [7:0]  read_index,
     input  logic        s3_release,
@@ -21,6 +25,7 @@ module deskew_pair (
     output logic [1:0]  lane_hold,
     output logic [1:0]  lane_am,
     output logic [13:0] lane_lead,
+    output logic [1:0]  lane_quiet,
 
     // stage 4
     output logic [63:0] s4_data,
@@ -122,6 +127,7 @@ module deskew_pair (
         logic        am_pending;
         logic [6:0]  am_word;
         logic        am_matched;
+        logic [6:0]  since_am;
 
         logic        pass_valid;
         logic [4:0]  from_window;
@@ -139,10 +145,10 @@ module deskew_pair (
         // Word count and lead
         // ====================================================================
 
-        // A lane joins at its AM word while the block is aligning. Its lead
+        // A lane joins at its AM word once the start is armed. Its lead
         // counts words that have left stage 2 and whose release has not
         // taken effect at stage 3.
-        assign take       = s2_valid[h] & (started | s2_am[h]) & buffering;
+        assign take       = s2_valid[h] & (started | (s2_am[h] & start_armed)) & buffering;
         assign beyond_one = |lead_count[6:1];
         assign lead_zero  = ~beyond_one & (lead_count[0] == s3_release);
 
@@ -178,6 +184,23 @@ module deskew_pair (
                 read_row       <= read_slot ? read_row_next[h] + 7'(read_request[h]) : read_row;
             end
         end
+
+        // ====================================================================
+        // Words since the last AM word
+        // ====================================================================
+
+        // The count starts at lock, a few words after the marker that
+        // locked the lane, so it never runs ahead of the marker. A lane is
+        // quiet from 124 words on, except in the cycle of its next AM word.
+        always_ff @(posedge core_clk) begin
+            if (core_rst || !lane_locked[h]) begin
+                since_am <= '0;
+            end else if (s2_valid[h]) begin
+                since_am <= s2_am[h] ? 7'd0 : since_am + 7'(since_am != 7'(MAX_LEAD_WORDS));
+            end
+        end
+
+        assign lane_quiet[h] = (since_am == 7'(MAX_LEAD_WORDS)) & ~s2_am[h];
 
         // ====================================================================
         // AM word awaiting release

@@ -52,7 +52,9 @@ module raglan_einj
     logic [15:0]  lane_hold;
     logic [15:0]  lane_am;
     logic [111:0] lane_lead;
+    logic [15:0]  lane_quiet;
     logic         buffering;
+    logic         start_armed;
     logic         restart;
     logic [7:0]   read_index;
     logic         s3_release;
@@ -149,21 +151,24 @@ module raglan_einj
 
     for (genvar pair = 0; pair < NUM_LANES / 2; pair++) begin : gen_pair
         deskew_pair u_deskew_pair (
-            .core_clk   (core_clk),
-            .core_rst   (core_rst),
-            .scan_en    (scan_en),
-            .s2_data    (s2_data[64*pair +: 64]),
-            .s2_valid   (s2_valid[2*pair +: 2]),
-            .s2_am      (s2_am[2*pair +: 2]),
-            .buffering  (buffering),
-            .restart    (restart),
-            .read_index (read_index),
-            .s3_release (s3_release),
-            .lane_hold  (lane_hold[2*pair +: 2]),
-            .lane_am    (lane_am[2*pair +: 2]),
-            .lane_lead  (lane_lead[14*pair +: 14]),
-            .s4_data    (s4_data[64*pair +: 64]),
-            .s4_valid   (s4_valid[2*pair +: 2])
+            .core_clk    (core_clk),
+            .core_rst    (core_rst),
+            .scan_en     (scan_en),
+            .s2_data     (s2_data[64*pair +: 64]),
+            .s2_valid    (s2_valid[2*pair +: 2]),
+            .s2_am       (s2_am[2*pair +: 2]),
+            .lane_locked (lane_locked[2*pair +: 2]),
+            .buffering   (buffering),
+            .start_armed (start_armed),
+            .restart     (restart),
+            .read_index  (read_index),
+            .s3_release  (s3_release),
+            .lane_hold   (lane_hold[2*pair +: 2]),
+            .lane_am     (lane_am[2*pair +: 2]),
+            .lane_lead   (lane_lead[14*pair +: 14]),
+            .lane_quiet  (lane_quiet[2*pair +: 2]),
+            .s4_data     (s4_data[64*pair +: 64]),
+            .s4_valid    (s4_valid[2*pair +: 2])
         );
     end
 
@@ -176,7 +181,9 @@ module raglan_einj
         .lane_hold      (lane_hold),
         .lane_am        (lane_am),
         .lane_lead      (lane_lead),
+        .lane_quiet     (lane_quiet),
         .buffering      (buffering),
+        .start_armed    (start_armed),
         .restart        (restart),
         .read_index     (read_index),
         .s3_release     (s3_release),
