@@ -187,6 +187,7 @@ package einj_model;
         longint      word_cycle [3];
         longint      quiet_from;
         longint      quiet_to;
+        int          since_am;
 
         function new();
             clear();
@@ -210,6 +211,7 @@ package einj_model;
             word_cycle[2]  = 0;
             quiet_from     = -1;
             quiet_to       = -1;
+            since_am       = 0;
         endfunction
 
         // One valid word. Returns 1 on lock and -1 on loss of lock.
@@ -222,6 +224,8 @@ package einj_model;
             problem = "";
             result  = 0;
             am      = locked && (count == expected_word);
+            if (locked)
+                since_am = am ? 0 : (since_am < LEAD_LIMIT ? since_am + 1 : since_am);
 
             window        = {word, window[95:32]};
             word_cycle[0] = word_cycle[1];
@@ -254,6 +258,7 @@ package einj_model;
                         number        = pending_number;
                         missing       = 0;
                         expected_word = n + period;
+                        since_am      = 0;
                         result        = 1;
                     end
                     pending = 0;
@@ -288,6 +293,7 @@ package einj_model;
     class align_context;
         block_state_t state;
         longint       enter_cycle;
+        bit           armed;
         bit           started [LANES];
         lane_word_t   queue [LANES][$];
         longint       released;
@@ -314,6 +320,7 @@ package einj_model;
         function new();
             state         = BLOCK_ALIGNING;
             enter_cycle   = 0;
+            armed         = 0;
             released      = 0;
             period        = MIN_AM_PERIOD;
             way_count     = 2;
@@ -1154,7 +1161,7 @@ package einj_model;
                     continue;
                 if (!x.started[l] && is_shadow)
                     continue;
-                if (!x.started[l] && am[l])
+                if (!x.started[l] && am[l] && x.armed)
                     x.started[l] = 1;
                 if (x.started[l])
                     x.queue[l].push_back('{data[32*l +: 32], cycle, am[l]});
@@ -1256,6 +1263,7 @@ package einj_model;
         function void step(longint now, logic [511:0] data, logic [15:0] valid, bit reset_low);
             bit           am [LANES];
             bit           none [LANES];
+            bit           quiet [LANES];
             string        text;
             bit           all_locked;
             bit           distinct;
@@ -1301,14 +1309,16 @@ package einj_model;
 
             // ---------------- lane lock ----------------
             for (int l = 0; l < LANES; l++) begin
-                am[l]   = 0;
-                none[l] = 0;
+                am[l]    = 0;
+                none[l]  = 0;
+                quiet[l] = lock[l].since_am >= LEAD_LIMIT;
                 if (!valid[l])
                     continue;
                 void'(lock[l].push(data[32*l +: 32], now, am_period, am[l], text));
                 if (text != "")
                     problem($sformatf("lane %0d: %s", l, text));
                 am_recent[0][l] = am[l];
+                quiet[l]        = quiet[l] && !am[l];
             end
 
             all_locked = 1;
@@ -1353,7 +1363,20 @@ package einj_model;
                     error_lane_id = 1;
                 end
             end
-            if (current != null && current.state == BLOCK_ALIGNING && now <= current.enter_cycle + CHANGE_LIMIT - LATENCY)
+
+            // ---------------- start at one marker generation ----------------
+            // Lanes start at their next AM word once every lane has passed
+            // LEAD_LIMIT words since its last AM word or its lock. An AM word
+            // near the arming decision of a new context may or may not become
+            // word 0, because the block decides later than the model.
+            if (current != null && current.state == BLOCK_ALIGNING && !current.armed) begin
+                current.armed = 1;
+                for (int l = 0; l < LANES; l++)
+                    if (!quiet[l])
+                        current.armed = 0;
+            end
+            if (current != null && current.state == BLOCK_ALIGNING && current.armed
+                && now <= current.enter_cycle + CHANGE_LIMIT - LATENCY)
                 check_quiet("the start of aligning");
 
             // ---------------- deskew and release ----------------
@@ -1385,7 +1408,6 @@ package einj_model;
                     released = 0;
                     state    = BLOCK_ALIGNING;
                     start_context();
-                    check_quiet("a skew error");
                     notes.push_back("model: lead over the limit, skew error, aligning");
                 end
             end

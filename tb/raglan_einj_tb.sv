@@ -1180,6 +1180,74 @@ module raglan_einj_tb;
         wait_active(1000);
         wait_core(1200);
         check_counters(1, 0, 0);
+
+        // leading lanes that lock after the lagging lane
+        generation_start(92, 1);
+        foreach (errored_lags[i])
+            generation_start(errored_lags[i], 0);
+    endtask
+
+    // ========================================================================
+    // Leading lanes that lock last, just after a marker generation that
+    // the lagging lane has still to receive
+    // ========================================================================
+    int          errored_lags [3] = '{5, 31, 60};
+    int          aligning_entries;
+    logic [15:0] previous_out_valid;
+
+    // at full rate only the entry into aligning takes every out_valid bit low
+    always @(negedge core_clk) begin
+        if (previous_out_valid === 16'hFFFF && out_valid === 16'h0000)
+            aligning_entries++;
+        previous_out_valid = out_valid;
+    end
+
+    // With by_reset, both resets are released while the lanes run, between
+    // the leading lanes' first markers and the lagging lane's, so the
+    // leading lanes lock on their second and third. Otherwise one leading
+    // lane loses its first two markers to bit errors and locks on its third
+    // and fourth. Every lane must still start at one marker generation.
+    task automatic generation_start(int lag, bit by_reset);
+        int offsets [LANES];
+        int leads [LANES];
+        int lagging;
+        int errored;
+
+        run_lanes(0);
+        wait_core(20);
+        random_offsets(offsets);
+        lagging = random.below(LANES);
+        errored = (lagging + 1 + random.below(LANES - 1)) % LANES;
+        for (int l = 0; l < LANES; l++)
+            leads[l] = lag;
+        leads[lagging] = 0;
+        setup_lanes(1, offsets, leads, 0);
+        note($sformatf("lane %0d lags by %0d words, %s", lagging, lag,
+                       by_reset ? "resets released while the lanes run" : $sformatf("lane %0d misses two markers", errored)));
+
+        // the leading lanes' first marker word is 155 - lag words ahead
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        if (by_reset) begin
+            run_lanes(1);
+            wait_core(155 - lag / 2);
+            @(ring_done);
+        end else begin
+            source[errored].miss_markers = 2;
+            wait_core(60);
+        end
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        wait_ring(2);
+        aligning_entries = 0;
+        run_lanes(1);
+
+        wait_state(BLOCK_ALIGNED, 3000, "alignment at one marker generation");
+        wait_core(3 * MIN_AM_PERIOD);
+        reg_expect(REG_ERRORS, 32'h0);
+        reg_expect(REG_STATUS, 32'h1);
+        if (aligning_entries != 1)
+            fail($sformatf("block entered aligning %0d times, expected once", aligning_entries));
     endtask
 
     // ========================================================================
