@@ -192,7 +192,8 @@ the block's internal hold in flat timing.
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in each clock domain. Each must be held low for at
 least 50 ns with both clocks running, which is derived in the design
-specification, section 3. Either reset also holds the ring-to-core request
+specification, section 3. No request crosses to the core domain during
+either reset, and the ring reset also holds the ring-to-core request
 handshake on both sides. What each reset does alone is given in Table 6.
 
 .. table:: Table 6. Resets

@@ -310,13 +310,19 @@ are both performed, in order.
 
 Both resets are asserted asynchronously and released through a synchronizer.
 Each must be held low for at least 50 ns, with both clocks running. Each is
-also synchronized into the other domain, and the ring-to-core request
-handshake is held in reset on both sides while either reset is asserted.
+also synchronized into the other domain. No request is raised while either
+reset is asserted, and the ring-to-core request handshake is held in reset on
+both sides while the ring reset is asserted.
 
 - Core reset alone. The lanes stop (``out_valid`` low) until the reset is
   released, every lane loses lock, every register returns to its reset value
   and the counters clear. Frames for this node get IN_RESET and change
-  nothing. An open request is dropped and its frame gets IN_RESET.
+  nothing. The core domain answers a request within about 5 ns of the
+  request being raised in ring cycle 9 of the frame, and a table read within
+  about 7 ns. A request that it answers up to the second rising edge of
+  ``core_clk`` after ``core_rst_n`` falls gets its own status, and a table
+  write so answered is kept. An open request not answered by then is dropped,
+  changes nothing and its frame gets IN_RESET.
 - Ring reset alone. ``ring_out_valid`` falls within two ``ring_clk`` cycles
   of ``ring_rst_n`` falling, so a frame that is leaving may be cut short, and
   arriving bytes are lost. An open request is dropped on both sides and not

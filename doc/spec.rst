@@ -101,15 +101,19 @@ it on the second edge of its clock. In the core domain the synchronized reset
 is distributed through two registered stages as ``core_rst`` (active high,
 synchronous), because no ASAP7 scan flop has an asynchronous reset. The ring
 domain uses one stage. The request handshake is held in reset on both sides
-while either reset is asserted.
+while the ring reset is asserted. While the core reset is asserted no request
+is raised, and an open request is answered without being performed
+(section 8).
 
 The minimum reset length follows from the request handshake. Assertion is
 asynchronous, so every flop of a domain is reset within three edges of its
-clock. The binding condition is that the core side must stay in reset until
-the ring side's request toggle has been cleared and synchronized back, which
-takes three ``ring_clk`` edges (30 ns, allowing one late capture), 1 ns of
-crossing and two core cycles, less the four core cycles in which the core
-side releases, about 29 ns. Each reset must therefore be held for at least
+clock. The binding condition is that in a ring reset the core side must stay
+in reset until the ring side's request toggle has been cleared and
+synchronized back, which takes three ``ring_clk`` edges (30 ns, allowing one
+late capture), 1 ns of crossing and two core cycles, less the four core
+cycles in which the core side releases, about 29 ns. A core reset needs less,
+because the last request raised before the ring side sees it reaches the core
+side within one ``ring_clk`` edge, 1 ns and two core cycles. Each reset must therefore be held for at least
 50 ns with both clocks running, which leaves about 21 ns of margin.
 
 Six registers of the request path have no reset: ``perform_code``,
@@ -296,9 +300,17 @@ cycle 14, so 3 cycles remain.
 
 The toggles are synchronized signals, and the held request and response
 words are qualified by them. Both sides of the handshake are held in reset
-while either reset is asserted, so the toggles restart equal, an open
-request is dropped on both sides, and no held word is performed twice or
-performed from reset values.
+while the ring reset is asserted, so the toggles restart equal and an open
+request is dropped on both sides. A core reset leaves the toggles running.
+``ring_node`` raises no request while it sees either reset, and in reset the
+seen and response toggles of ``reg_bank`` follow the request toggle. A
+request that the core side takes then, or has taken without answering, is
+answered with the dropped code, which the node sends as IN_RESET. A perform
+cycle that sees the core reset cancels its table access as the reset cancels
+a register write, and an answer given before the reset stands. A frame
+therefore gets IN_RESET only when nothing changed. After either reset the
+toggles restart equal, and no held word is performed twice or performed from
+reset values.
 
 9 Memories
 ==========

@@ -45,6 +45,9 @@ package einj_pkg;
     localparam logic [7:0] STATUS_IN_RESET    = 8'h04;
     localparam logic [7:0] STATUS_TIMEOUT     = 8'h05;
 
+    // core answer to a request dropped by a reset
+    localparam logic [1:0] RESPONSE_DROPPED   = 2'd0;
+
     localparam logic [31:0] BLOCK_ID = 32'h45494E4A;
 
 endpackage

@@ -124,6 +124,7 @@ module reg_bank
     logic        sched_start_write;
     logic        staging_write;
     logic        errors_write;
+    logic        table_issue;
     logic        table_waiting;
     logic        table_answer;
     logic        upper_half;
@@ -165,12 +166,13 @@ module reg_bank
 
     assign request_new = request_sync ^ request_seen;
 
+    // In reset the seen toggle still follows the request toggle, so that a
+    // request open or arriving then is taken without being performed.
     always_ff @(posedge register_clk) begin
+        request_seen <= request_sync;
         if (core_handshake_rst) begin
-            request_seen <= 1'b0;
             decode_valid <= 1'b0;
         end else begin
-            request_seen <= request_sync;
             decode_valid <= request_new;
         end
     end
@@ -278,7 +280,7 @@ module reg_bank
             errors_write      <= 1'b0;
             max_lead_clear    <= 1'b0;
             count_clear       <= '0;
-            table_request     <= 1'b0;
+            table_issue       <= 1'b0;
             table_waiting     <= 1'b0;
         end else begin
             respond_now       <= decode_valid && !(table_go && !capture_write);
@@ -291,7 +293,7 @@ module reg_bank
             count_clear[0]    <= write_accepted && register_index == REG_APPLIED;
             count_clear[1]    <= write_accepted && register_index == REG_OVER_SLOTS;
             count_clear[2]    <= write_accepted && register_index == REG_LATE;
-            table_request     <= table_go;
+            table_issue       <= table_go;
             if (table_go && !capture_write) begin
                 table_waiting <= 1'b1;
             end else if (table_done) begin
@@ -358,12 +360,15 @@ module reg_bank
     // Table port
     // ========================================================================
 
-    assign table_write  = capture_write;
-    assign table_select = pattern_space ? {1'b0, capture_address[10:9]} : SCHEDULE_SELECT;
-    assign table_row    = pattern_space ? capture_address[8:1] : capture_address[7:0];
-    assign table_wdata  = {capture_wdata, pattern_space ? staging : capture_wdata};
-    assign table_answer = table_waiting && table_done;
-    assign upper_half   = pattern_space && capture_address[0];
+    // A core reset in the perform cycle cancels a table access as it cancels
+    // a register write, so no access is performed without its answer.
+    assign table_request = table_issue && !core_rst;
+    assign table_write   = capture_write;
+    assign table_select  = pattern_space ? {1'b0, capture_address[10:9]} : SCHEDULE_SELECT;
+    assign table_row     = pattern_space ? capture_address[8:1] : capture_address[7:0];
+    assign table_wdata   = {capture_wdata, pattern_space ? staging : capture_wdata};
+    assign table_answer  = table_waiting && table_done;
+    assign upper_half    = pattern_space && capture_address[0];
 
     // ========================================================================
     // Response
@@ -398,16 +403,23 @@ module reg_bank
     end
 
     // The response words change only in the cycle in which the toggle flips.
+    // In reset the toggle follows the request toggle, and a request taken
+    // then is answered as dropped. One answered before the reset keeps its
+    // answer.
     always_ff @(posedge register_clk) begin
         if (core_handshake_rst) begin
-            response_toggle <= 1'b0;
+            response_toggle <= request_sync;
         end else if (respond_now || table_answer) begin
             response_toggle <= !response_toggle;
         end
     end
 
     always_ff @(posedge register_clk) begin
-        if (respond_now) begin
+        if (core_handshake_rst) begin
+            if (response_toggle != request_sync) begin
+                response_status <= RESPONSE_DROPPED;
+            end
+        end else if (respond_now) begin
             response_rdata  <= read_word;
             response_status <= perform_code;
         end else if (table_answer) begin

@@ -154,11 +154,13 @@ module ring_node
         .q   (response_sync)
     );
 
+    // A core reset blocks new requests but leaves an open one to its answer,
+    // which the core domain gives in reset if it has not performed it.
     assign raise  = frame_mine && !request_pending && !ring_handshake_rst;
     assign answer = request_pending && response_sync == request_toggle;
 
     always_ff @(posedge ring_clk) begin
-        if (ring_handshake_rst) begin
+        if (ring_rst) begin
             request_toggle  <= 1'b0;
             request_pending <= 1'b0;
         end else if (raise) begin
@@ -183,13 +185,10 @@ module ring_node
     // ========================================================================
 
     // An answer counts in the cycle in which it is seen, so one that arrives
-    // while byte 3 is at stage 11 is still in time. A reset that holds the
-    // handshake wins over an answer in the same cycle.
+    // while byte 3 is at stage 11 is still in time.
     always_comb begin
         track_now = track;
-        if (track == TRACK_WAIT && ring_handshake_rst) begin
-            track_now = TRACK_IN_RESET;
-        end else if (track == TRACK_WAIT && answer) begin
+        if (track == TRACK_WAIT && answer) begin
             track_now = TRACK_DONE;
         end
     end
@@ -228,7 +227,9 @@ module ring_node
 
     always_comb begin
         unique case (track_now)
-            TRACK_DONE:     reply_code_now = {1'b0, response_status};
+            TRACK_DONE:     reply_code_now = response_status == RESPONSE_DROPPED
+                                           ? STATUS_IN_RESET[2:0]
+                                           : {1'b0, response_status};
             TRACK_IN_RESET: reply_code_now = STATUS_IN_RESET[2:0];
             default:        reply_code_now = STATUS_TIMEOUT[2:0];
         endcase
