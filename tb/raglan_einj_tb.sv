@@ -117,6 +117,10 @@ module raglan_einj_tb;
     int             handshakes;
     int             next_row;
 
+    // table contents before a write that the model performed, by frame
+    logic [63:0]    table_before [int];
+    bit             known_before [int];
+
     // frames queued back to back and waited for together
     bit             burst_on;
     int             burst_depth;
@@ -331,11 +335,50 @@ module raglan_einj_tb;
             f.deferred = 1;
             return;
         end
+        table_save(f);
         model.access(f.write, f.address, f.data, status, read_data, exact, from_history);
         f.expect_status  = status;
         f.expect_data    = read_data;
         f.expect_exact   = exact;
         f.expect_history = from_history;
+    endfunction
+
+    // table row or entry that a write changes, or -1
+    function automatic int table_slot(ring_frame f);
+        if (!f.write)
+            return -1;
+        if (f.address >= REG_PATTERN && f.address < REG_PATTERN + 16'h0800 && f.address[0])
+            return (f.address - REG_PATTERN) / 2;
+        if (f.address >= REG_SCHEDULE && f.address < REG_SCHEDULE + 16'h0100)
+            return 1024 + f.address - REG_SCHEDULE;
+        return -1;
+    endfunction
+
+    function automatic void table_save(ring_frame f);
+        int slot = table_slot(f);
+        if (slot < 0)
+            return;
+        if (slot >= 1024) begin
+            table_before[f.id] = {32'h0, model.schedule[slot - 1024]};
+            known_before[f.id] = model.schedule_known[slot - 1024];
+        end else begin
+            table_before[f.id] = model.pattern[slot / 256][slot % 256];
+            known_before[f.id] = model.pattern_known[slot / 256][slot % 256];
+        end
+    endfunction
+
+    // IN_RESET: the write that the model performed did not happen
+    function automatic void table_undo(ring_frame f);
+        int slot = table_slot(f);
+        if (slot < 0 || !table_before.exists(f.id))
+            return;
+        if (slot >= 1024) begin
+            model.schedule[slot - 1024]       = table_before[f.id][31:0];
+            model.schedule_known[slot - 1024] = known_before[f.id];
+        end else begin
+            model.pattern[slot / 256][slot % 256]       = table_before[f.id];
+            model.pattern_known[slot / 256][slot % 256] = known_before[f.id];
+        end
     endfunction
 
     function automatic void check_read_data(ring_frame f, longint from_cycle, longint to_cycle);
@@ -387,6 +430,11 @@ module raglan_einj_tb;
                            f.id, f.write ? "write" : "read", f.address, f.data, status, f.expect_status));
             return;
         end
+        // a core reset dropped the request, so the tables must read as before
+        if (status == STATUS_IN_RESET && status != f.expect_status)
+            table_undo(f);
+        table_before.delete(f.id);
+        known_before.delete(f.id);
         if (status == STATUS_OK && !f.write)
             check_read_data(f, from_cycle, to_cycle);
     endfunction
@@ -493,8 +541,6 @@ module raglan_einj_tb;
                     inflight[i].cut = 1;
             handshakes = 0;
         end
-        if (!core_rst_n)
-            handshakes = 0;
 
         ring_check_output();
 
@@ -2026,6 +2072,96 @@ module raglan_einj_tb;
             handshakes++;
     endtask
 
+    // A table write whose request meets a core reset that falls delay_ns
+    // after the request edge, held 52 ns. The status and the contents read
+    // back must agree: IN_RESET with the old contents, OK with the new.
+    task automatic reset_after_request(bit schedule, int delay_ns);
+        int          bank;
+        int          row;
+        logic [15:0] address;
+        logic [63:0] old_value;
+        logic [63:0] new_value;
+        logic [63:0] seen_value;
+        logic [31:0] value;
+        logic [7:0]  status;
+        logic [7:0]  read_status;
+        longint      start;
+        ring_frame   f;
+
+        bank      = random.below(4);
+        row       = random.below(256);
+        old_value = {random.word(), random.word()};
+        new_value = ~old_value ^ {random.word() & 32'h00FF_00FF, random.word() & 32'h00FF_00FF};
+        if (schedule) begin
+            address   = 16'(REG_SCHEDULE + row);
+            old_value = {32'h0, old_value[31:0]};
+            new_value = {32'h0, new_value[31:0]};
+            reg_write(address, old_value[31:0]);
+        end else begin
+            address = 16'(REG_PATTERN + 512 * bank + 2 * row + 1);
+            reg_write(address - 16'd1, old_value[31:0]);
+            reg_write(address, old_value[63:32]);
+            reg_write(address - 16'd1, new_value[31:0]);
+        end
+
+        // request raised at the rising ring edge of the frame's ninth cycle
+        f = new_frame(COMMAND_WRITE, ring_node_id, address, schedule ? new_value[31:0] : new_value[63:32]);
+        f.custom     = 1;
+        start        = ring_cycle + 3;
+        f.not_before = start;
+        send_frame(f);
+        while (ring_cycle < start + 8)
+            @(ring_done);
+        if (f.start != start)
+            fail("bench: frame did not start on time");
+        @(posedge ring_clk);
+        #(delay_ns);
+        core_rst_n = 1'b0;
+        #(52);
+        core_rst_n = 1'b1;
+        finish_frame(f);
+        status = f.seen[7];
+        handshakes++;
+
+        if (schedule) begin
+            first_read(address, value, read_status);
+            seen_value = {32'h0, value};
+        end else begin
+            first_read(address - 16'd1, value, read_status);
+            seen_value[31:0] = value;
+            if (read_status == STATUS_OK)
+                read_again(address, value, read_status);
+            seen_value[63:32] = value;
+        end
+        if (read_status != STATUS_OK) begin
+            fail($sformatf("read of %04h after a core reset %0d ns after the request: status %02h",
+                           address, delay_ns, read_status));
+            return;
+        end
+
+        note($sformatf("%s write, core reset %0d ns after the request: status %02h, row %s",
+                       schedule ? "SCHEDULE" : "PATTERN", delay_ns, status,
+                       seen_value == new_value ? "written" : seen_value == old_value ? "unchanged" : "other"));
+        if (!((status == STATUS_IN_RESET && seen_value == old_value) ||
+              (status == STATUS_OK && seen_value == new_value)))
+            fail($sformatf("%s write of %04h, core reset %0d ns after the request: status %02h, reads %016h (before %016h, written %016h)",
+                           schedule ? "SCHEDULE" : "PATTERN", address, delay_ns, status, seen_value, old_value, new_value));
+        else if (delay_ns >= 8 && status != STATUS_OK)
+            fail($sformatf("%s write of %04h not performed before a core reset %0d ns after the request",
+                           schedule ? "SCHEDULE" : "PATTERN", address, delay_ns));
+
+        // the model saw neither the frame nor its outcome
+        if (seen_value == new_value) begin
+            if (schedule) begin
+                model.schedule[row]       = new_value[31:0];
+                model.schedule_known[row] = 1;
+            end else begin
+                model.pattern[bank][row]       = new_value;
+                model.pattern_known[bank][row] = 1;
+            end
+        end
+    endtask
+
     task automatic test_core_reset();
         int          offsets [LANES];
         int          leads [LANES];
@@ -2070,6 +2206,12 @@ module raglan_einj_tb;
         read_all_registers();
         reg_expect(REG_LOCK, 32'h0);
         reg_expect(REG_STATUS, 32'h0);
+
+        // table writes whose request meets a core reset, lanes idle
+        for (int schedule = 0; schedule < 2; schedule++)
+            for (int delay_ns = 2; delay_ns <= 10; delay_ns++)
+                reset_after_request(schedule, delay_ns);
+        note("table writes against a core reset done");
         run_lanes(1);
         wait_state(BLOCK_ALIGNED, 6000, "relock after the idle core reset");
 
