@@ -31,9 +31,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ============================================================================
 
-# Scan shift: every scan flop takes its SI input and the reset synchronizers
-# are bypassed, so the chains are the only register paths.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: test_mode bypasses the reset synchronizers and enables the scan
+# outputs. scan_en is left free, so that its changes between shift and capture
+# are timed at every SE and clock-gate test-enable pin as a core_clk input.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
@@ -101,6 +101,14 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] 
 set_false_path -hold                                -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold                                -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan_en is a core_clk input, so its paths to the SE pins of the ring_clk
+# chain would be core-to-ring crossings, which its 4.0 ns port budget alone
+# puts over the 1.0 ns bound. The tester changes scan_en only while ring_clk is
+# stopped and at least 10 ns from any ring_clk edge (Raglan-EINJ integration
+# notes, section 8), so no ring_clk edge samples it changing. These paths are
+# false for setup and hold.
+set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # ============================================================================
 # Asynchronous inputs
