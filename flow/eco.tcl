@@ -16,10 +16,11 @@ set cap_margin   3
 set setup_margin 0
 set hold_margin  [dict get {func 20 shift 15 close 10} $mode]
 
-# The shift round repairs the hold of the scan paths, which only the shift
-# SDC times, on an extraction of the functional round. A closing functional
-# round follows, with setup margin for the wires of new cells, because a
-# full reroute after the first round moved setup by about 30 ps.
+# The shift round repairs the hold of the scan paths and the scan_en paths,
+# which only the shift SDC times, on an extraction of the functional round.
+# A closing functional round follows, with setup margin for the wires of new
+# cells, because a full reroute after the first round moved setup by about
+# 30 ps.
 switch $mode {
     func    { set input 5_2_route;     set output 5_3_eco_func;  set sdc func }
     shift   { set input 5_3_eco_func;  set output 5_3_eco_shift; set sdc shift }

@@ -13,8 +13,8 @@ set tns_share     30
 set slew_margin   10
 set cap_margin    10
 
-# Scan shift paths (QN to SI) are timed in the shift mode alone, so a
-# second run repairs their hold on the functional result.
+# Scan shift paths (QN to SI) and the scan_en paths are timed in the shift
+# mode alone, so a second run repairs their hold on the functional result.
 switch $mode {
     func    { set input 4_1_cts;         set output 4_2_repair_func }
     shift   { set input 4_2_repair_func; set output 4_2_repair }
@@ -32,17 +32,9 @@ report_stage ${output}_before
 # Electrical and setup repair
 # ============================================================================
 
-# The shift run releases scan_en from case analysis, which in both SDCs
-# hides its fanout of over 13,000 SE pins from repair. The enable is then
-# buffered, and its paths and the shift paths behind the clock gates are
-# timed at 100 MHz.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-
-    # The scan_en paths into the ring_clk chain are false, because scan_en is
-    # timed on core_clk and held steady while either clock shifts.
-    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
-}
+# The functional SDC holds scan_en by case analysis, which hides its fanout
+# of over 13,000 SE pins from repair. The shift SDC leaves it free, so the
+# shift run buffers it and repairs the hold of its paths.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_share -verbose
