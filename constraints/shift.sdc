@@ -99,16 +99,17 @@ set_output_delay {*}$ring_outside -min 0            $ring_outputs
 # functional mode, with hold not checked.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold                                -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold                                -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# scan_en is a core_clk input, so its paths to the SE pins of the ring_clk
-# chain would be core-to-ring crossings, which its 4.0 ns port budget alone
-# puts over the 1.0 ns bound. The tester changes scan_en only while ring_clk is
-# stopped and at least 10 ns from any ring_clk edge (Raglan-EINJ integration
-# notes, section 8), so no ring_clk edge samples it changing. These paths are
-# false for setup and hold.
-set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+# The core-to-ring bound starts at the core_clk registers. scan_en, a core_clk
+# input, also reaches the SE pins of the ring_clk chain, where its 4.0 ns port
+# budget alone would exceed the 1.0 ns bound. The tester changes scan_en only
+# while ring_clk is stopped, at least 10 ns from any ring_clk edge (Raglan-EINJ
+# integration notes, section 8). Those paths are therefore timed against a
+# ring_clk edge in phase with core_clk, which asks more than that requirement
+# for setup and for hold.
+set core_registers [all_registers -clock core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
+set_false_path -hold                                -from $core_registers -to [get_clocks ring_clk]
 
 # ============================================================================
 # Asynchronous inputs

@@ -248,9 +248,9 @@ the functional mode ``scan_en`` and ``test_mode`` are tied low and
 
 The block has 16 scan chains, which shift while ``scan_en`` is high and
 ``test_mode`` is high. Both clocks run at 100 MHz in the shift mode.
-``scan_en`` is timed against ``core_clk`` alone, so the tester must change it
-only while ``ring_clk`` is stopped, at least 10 ns from any rising edge of
-``ring_clk``.
+The tester must change ``scan_en`` only while ``ring_clk`` is stopped, at
+least 10 ns from any rising edge of ``ring_clk``, because ``scan_en`` is a
+``core_clk`` input and also drives the scan enables of the ``ring_clk`` chain.
 ``test_mode`` bypasses the four reset synchronizers, whose flops are the
 only ones outside the chains, and enables the ``scan_out`` ports, which are
 held low while it is low. The chains are stitched in placement order, so
