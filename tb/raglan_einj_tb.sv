@@ -1568,6 +1568,72 @@ module raglan_einj_tb;
     endtask
 
     // ========================================================================
+    // late_bound: the read bound of the interface specification, section 3.3
+    // ========================================================================
+    // Every way alternates a codeword with 8 x NUM_SLOTS events at its last
+    // positions and one with as many at its first positions. That is 10
+    // reads a codeword with the two lost cycles, 40 of 42 at four-way and
+    // 20 of 21 at two-way, so no event may be late. The east pins are
+    // checked against the model, which applies the first NUM_SLOTS due
+    // events of each word in ascending way and stream order.
+    task automatic late_bound_run(bit four, string what);
+        logic [15:0] address [3] = '{REG_APPLIED, REG_OVER_SLOTS, REG_LATE};
+        logic [31:0] count [3];
+        logic [31:0] applied;
+        logic [31:0] over;
+        logic [31:0] late;
+        logic [7:0]  status;
+
+        model.allow_crowded = 1;
+        write_ctrl_quiet({30'b0, four, 1'b1});
+        wait_active(2000);
+        wait_core(3 * MIN_AM_PERIOD);
+        stop_injection();
+        model.allow_crowded = 0;
+        wait_core(40);
+        foreach (address[i]) begin
+            read_again(address[i], count[i], status);
+            if (status != STATUS_OK)
+                fail($sformatf("%s: read of %04h status %02h", what, address[i], status));
+        end
+        applied = count[0];
+        over    = count[1];
+        late    = count[2];
+        note($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, the rule gives %0d, %0d and 0",
+                       what, applied, over, late, model.applied, model.over_slots));
+        if (applied != model.applied || over != model.over_slots || late != 0)
+            fail($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, expected %0d, %0d and 0",
+                           what, applied, over, late, model.applied, model.over_slots));
+    endtask
+
+    task automatic test_late_bound();
+        int offsets [LANES];
+        int leads [LANES];
+        int events;
+        int row_end;
+        int row_start;
+
+        for (int l = 0; l < LANES; l++)
+            offsets[l] = 0;
+        random_leads(10, leads);
+        start_run(6, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        events = 8 * model.num_slots;
+        burst_begin();
+        load_span(SYMBOLS - events, SYMBOLS - 1, row_end);
+        load_span(0, events - 1, row_start);
+        load_schedule(0, row_end, 0, 1, 1);
+        load_schedule(1, row_start, 0, 1, 0);
+        reg_write(REG_SCHED_START, 32'h0000_0000);
+        burst_end();
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+
+        late_bound_run(1, "four-way");
+        late_bound_run(0, "four-way and two-way");
+    endtask
+
+    // ========================================================================
     // offsets: AM offsets differing between lanes, carries two words on
     // ========================================================================
     task automatic test_offsets();
@@ -2667,6 +2733,7 @@ module raglan_einj_tb;
             "ring_reset": test_ring_reset();
             "registers":  test_registers();
             "races":      test_races();
+            "late_bound": test_late_bound();
             default:      fail($sformatf("no run named %s", test_name));
         endcase
 
