@@ -45,7 +45,7 @@ The findings and their coverage are listed in Table 1.
    * - R-4
      - A one-sided reset breaks the toggle handshake: a core reset replays the held write, and a ring reset makes the core act on reset values.
      - serious
-     - Both sides are held in reset while either reset is asserted, the toggles restart equal and an open request is dropped on both sides.
+     - No request is raised while either reset is asserted. The ring reset holds both sides of the handshake, so the toggles restart equal. In a core reset the core domain answers an open request that it has not performed as dropped, and the frame gets IN_RESET.
      - bench ``core_reset``, ``ring_reset``
    * - R-5
      - Static IR drop of 3% is out of reach with M7 feed points every 50 um (3.7 to 5.2% estimated).
