@@ -51,7 +51,8 @@ platform_sums  = $(eval PLATFORM_SUMMED += $(1))$(patsubst %,$(PLATFORM_SUMS)/%.
 SETUP_TCL      := flow/setup.tcl
 
 .PHONY: all signoff platform synth floorplan place feed-points check-feed-points check-floorplan \
-        check-floorplan-faults ci-function function-checks prove-tracker ci-flow early ci clean-flow
+        check-floorplan-faults ci-function function-checks prove-tracker ci-flow early ci clean-flow \
+        check-late-bound
 
 # Everything from the RTL to the routed GDS, the hand-off views, the final
 # timing reports and the project's own checks.
@@ -223,6 +224,23 @@ ci:
 	done; \
 	echo "ci: function part exit $$function_status, flow part exit $$flow_status"; \
 	test $$function_status -eq 0 && test $$flow_status -eq 0
+
+# The load bound of interface specification 3.3 is not met at four-way, so
+# the late_bound run fails and is kept out of design.json, where it would
+# stop sign-off's coverage and mutant checks. It stands in signoff/pending.
+BENCH          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LATE_BOUND     := $(BUILD)/late_bound
+
+check-late-bound:
+	mkdir -p $(LATE_BOUND)
+	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench -o bench \
+	    --Mdir $(LATE_BOUND)/obj --top-module raglan_einj_tb -Irtl -Itb \
+	    scripts/icg_model.v rtl/models/*.v $(RTL) $(BENCH) > $(LATE_BOUND)/build.log 2>&1
+	$(MAKE) -s -C $(LATE_BOUND)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(LATE_BOUND)/build.log 2>&1
+	$(LATE_BOUND)/obj/bench +test=late_bound +period_ns=1 > $(LATE_BOUND)/run.log; \
+	verdict=$$(grep -v '^- ' $(LATE_BOUND)/run.log | tail -n 1); \
+	echo "$$verdict"; test "$$verdict" = "BENCH PASS"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/platform
