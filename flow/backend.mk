@@ -37,7 +37,7 @@ $(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_2_repair_func.odb $(call sums,cons
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_4_eco_hold.odb
+eco: $(FLOW_BUILD)/5_5_eco_setup.odb
 
 $(FLOW_BUILD)/5_1_grt.odb: $(call sums,flow/global_route.tcl $(BACKEND_TCL) constraints/func.sdc) \
                             $(FLOW_BUILD)/4_2_repair.odb
@@ -87,6 +87,14 @@ $(FLOW_BUILD)/5_4_eco_hold_grt.odb: $(call sums,flow/eco_hold.tcl $(BACKEND_TCL)
 $(FLOW_BUILD)/5_4_eco_hold.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_4_eco_hold_grt.odb
 	$(call ECO_ROUTE,5_4_eco_hold)
 
+# Last setup round at SS
+$(FLOW_BUILD)/5_5_eco_setup_grt.odb: $(call sums,flow/eco_setup.tcl $(BACKEND_TCL) constraints/func.sdc) \
+                                      $(FLOW_BUILD)/5_4_eco_hold_ss.spef
+	$(call STAGE,eco_setup,func)
+
+$(FLOW_BUILD)/5_5_eco_setup.odb: $(call sums,$(ECO_ROUTE_SCRIPTS)) $(FLOW_BUILD)/5_5_eco_setup_grt.odb
+	$(call ECO_ROUTE,5_5_eco_setup)
+
 # ============================================================================
 # Final database, DEF, netlist and stream
 # ============================================================================
@@ -95,7 +103,7 @@ final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(call sums,flow/final.tcl $(BACKEND_TCL)) \
-                                                                             $(FLOW_BUILD)/5_4_eco_hold.odb
+                                                                             $(FLOW_BUILD)/5_5_eco_setup.odb
 	$(call STAGE,final)
 
 # The register files have no layout, so their cells stay empty in the

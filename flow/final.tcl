@@ -14,7 +14,7 @@ foreach flavour $flavours {
 set physical [concat TAPCELL_ASAP7_75t_L $fillers]
 
 read_corner_views
-read_db $build/5_4_eco_hold.odb
+read_db $build/5_5_eco_setup.odb
 
 # ============================================================================
 # Fill and supplies
