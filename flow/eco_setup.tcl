@@ -8,10 +8,11 @@ source flow/corners.tcl
 # not time it at all. On r14 those two routes took setup at SS from +14.9 ps
 # to -10.9 ps on three lane-lock check_pass paths. This round loads SS and
 # FF with the functional SDC, repairs setup to 10 ps when the worst slack is
-# under a 5 ps guard, and then repairs any hold miss that this made.
+# under a 5 ps guard, and then repairs hold to 10 ps under the same guard.
 set mode          $::env(MODE)
 set setup_guard   5e-12
 set setup_margin  10
+set hold_guard    5e-12
 set hold_margin   10
 set input         5_4_eco_hold
 set output        5_5_eco_setup
@@ -49,10 +50,12 @@ if {$worst < $setup_guard} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 
-# Hold left as it was
-set misses [sta::endpoint_violation_count min]
-puts "hold misses after the setup repair: $misses"
-if {$misses > 0} {
+# Hold kept above the guard of eco_hold.tcl. On r14 the threshold swaps
+# took one lane-lock hold path at FF to -0.08 ps in sign-off, where the
+# flow read it just above zero.
+set worst_hold [sta::worst_slack_cmd min]
+puts [format "worst hold after the setup repair: %.1f ps" [expr {$worst_hold * 1e12}]]
+if {$worst_hold < $hold_guard} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_margin -verbose
     set_dont_use $delay_cells

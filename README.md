@@ -12,7 +12,7 @@ level, `raglan_einj`, on ASAP7 with the metal stack cut to M1 to M7, at a
 
 ![Placed units, macros and pins of raglan_einj](runs/placement.png)
 
-*The r13 layout (206.064 x 257.580 um, north up), drawn from its
+*The r14 layout (206.064 x 257.580 um, north up), drawn from its
 `build/flow/6_final.odb`. Lane lock (blue) and the deskew pairs (green)
 fill the west third around the two stacks of deskew register files. The
 event engine (red) and the reorder crossbar (orange) take the centre, with
@@ -24,78 +24,108 @@ metal of the same layout is drawn in `runs/layout.png`.*
 
 ## Status
 
-**Signed off.** Run r13 rebuilt the frozen RTL from a clean checkout of
-commit `f260996` on a newly provisioned build machine, from synthesis to
-the routed GDS, the hand-off views and the own checks, and then ran the
-whole sign-off, with `make signoff THREADS=12 SIGNOFF_JOBS=8
-SIGNOFF_ARGS=--record`. It ended `SIGNOFF PASS raglan_einj: 28 passed`
-(frozen, antenna, rebuilt, levels, faults and record not applicable)
-after 6 h 34 min, every own check passed, and `runs/signoff.csv` holds its
-figures. Nothing is pending (`signoff/pending` is empty). The record is
-`runs/r13_clean_run.rst`.
+**Not signed off.** Run r14 laid out the RTL, constraints and flow of
+commit `46a8009`, which mend three faults found after release 1.0.1: a
+table write answered IN_RESET although it was performed, a SKEW error at a
+legal skew when the lanes lock in different marker generations, and
+`scan_en` untimed in the shift mode. Every stage ran on an empty build,
+with `make all THREADS=12`, and then `signoff run signoff/raglan_einj.toml
+-j 8 --record` on its final database. @VERDICT@ The record is
+`runs/r14_fault_repairs.rst`.
 
-Release 1.0.1 is commit `cc7ec05` with the layout of r13 (section
-"Release 1.0"). From a clean checkout of it over r13's build, `make
-signoff` and then `signoff run signoff/raglan_einj.toml --release` each
-ended `SIGNOFF PASS raglan_einj: 29 passed`, the release run with nothing
-open. The record is `runs/r13_release.rst`.
+Three items are open, each in `signoff/pending` with its figure:
 
-Commit `cc7ec05` differs from `f260996` only in the README, the
-integration notes and `runs/`. The commits after `cc7ec05` change the
-comments of `flow/` and `scripts/`, the Makefile's dependencies, the picture
-and correlation scripts, and add `make output-spread`. No stage script's code, constraint,
-RTL or testbench line differs from the release
-(`git diff -I '^\s*#' --ignore-blank-lines cc7ec05 -- 'flow/*.tcl'
-flow/config.mk constraints rtl tb signoff` prints nothing). The stage
-checksums cover comments too, so `make` at a later commit rebuilds every
-stage.
+- Setup at SS in the functional mode misses by 10.9 ps on three lane-lock
+  `check_pass` paths of r14's database. The routes of the last two ECO
+  rounds took it from +14.9 ps. The setup round on the routed database
+  (`flow/eco_setup.tcl`, stage `5_5_eco_setup`, commit `5b00818`) swaps 6
+  cells to a faster threshold with the same footprint and pins, so no wire
+  changes, and on r14's database @ECOSLACK@ It has not been through a whole
+  sign-off run.
+- The load bound of interface specification section 3.3 is not met at
+  four-way: `make check-late-bound` reads LATE 1080 where the bound gives 0
+  (section "Closed and open").
+- The floorplan utilization is 45.2% against the 46% of the requirements,
+  because the repaired RTL synthesizes to 2,091 fewer cells than r13's and
+  the outline is held by the die-area goal.
 
-The RTL was frozen at commit `526a340`, and the outline was fixed at the
-same point. Earlier runs are listed in `runs/runs.rst`.
+Release 1.0.1 (commit `cc7ec05`, layout of r13, section "Release 1.0") was
+signed off but carries the three mended faults. Its build is no longer on
+the build machine. Earlier runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
-The targets of the specification are set against the figures of run r13
-(commit `f260996`) in the table below. Sign-off figures are those of its
-sign-off run.
+The targets of the specification are set against the figures of run r14
+(commit `46a8009`) in the table below. Sign-off figures are those of its
+sign-off run, and the others come from the flow and the own checks.
 
-| target | specification | r13 | judged by |
+| target | specification | r14 | judged by |
 |---|---|---|---|
-| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS +6.9 ps (func, SS); shift +499.6 ps | sign-off |
-| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | worst +6.6 ps at FF (both modes) | sign-off |
+| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS -10.9 ps (func, SS, 3 endpoints), open; shift @SHIFTSETUP@ | sign-off |
+| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | worst @HOLD@ at FF (both modes) | sign-off |
 | throughput | at least 425 Gb/s | 512 Gb/s | sign-off goal |
 | latency | at most 9 core cycles, equal after relock | 8 cycles in every run | sign-off goal |
 | die area | 53,000 to 53,100 um2 | 53,078 um2 (206.064 x 257.580 um) | sign-off goal |
-| utilization | 46% at the floorplan | 45.6% at the floorplan; 47.1% placed and 50.0% routed (figures) | own check |
-| cells | at most 285,000 | 142,433 synthesized at NUM_SLOTS 4, 148,602 routed | sign-off |
+| utilization | 46% at the floorplan | 45.2% at the floorplan, open; 46.8% placed and 49.7% routed (figures) | own check |
+| cells | at most 285,000 | 140,279 synthesized at NUM_SLOTS 4, 146,942 routed | sign-off |
 | layers | M1 to M7, no shape above M7 | nothing above M7 in the GDS, LEF and DEF | own check, sign-off |
-| clock slew | at most 60 ps at every clock pin | 39.7 ps at the worst of 17,247 pins, at TT | sign-off |
-| DRC | clean | 0 markers judged (110 of 546 windows) | sign-off |
+| clock slew | at most 60 ps at every clock pin | @SLEW@ | sign-off |
+| DRC | clean | @DRC@ | sign-off |
 | strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | M7 19.4%, M6 15.5% | own check |
-| static IR drop | at most 3% per rail | VSS 2.63% (18.4 mV), VDD 2.42% (17.0 mV) | sign-off |
-| power | reported | 158.2 mW at TT on the workload; 82.3 mW idle | sign-off; `make idle-power` |
+| static IR drop | at most 3% per rail | @IR@ | sign-off |
+| power | reported | @POWER@ at TT on the workload; 82.6 mW idle | sign-off; `make idle-power` |
 | SLVT share | at most 28% of cells | 1.2% of cells | own check |
-| scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | all 16 shift through | own check |
-| bench | every run passes | 10 of 10 runs pass; 49 s of simulation beside the sign-off run's other checks (34.7 s in r11's) | sign-off |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | sign-off |
-| mutants | 85% of all, 70% of control mutants caught | 29 of 30 and 20 of 20 | sign-off |
+| scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | all 16 shift through (1,209 cycles) | own check |
+| bench | every run passes | 10 of 10 listed runs pass (@BENCHTIME@ of simulation); the late_bound run fails, open | sign-off; `make check-late-bound` |
+| coverage | 90% of lines and branches | @COVERAGE@ | sign-off |
+| mutants | 85% of all, 70% of control mutants caught | @MUTANTS@ | sign-off |
 
 Power, clock insertion, the Liberty arcs of the lane ports and the scan
 chain lengths are given in the integration notes (`doc/integration.rst`),
-all from r13.
+from r14.
 
 ## Closed and open
 
-Closed on r13: every sign-off check, that is setup and hold at every
-corner in both modes, slew and capacitance, clock slew and port skew,
-static IR drop, DRC, LVS, routing, the power grid, power, the bench,
-coverage, gate-level simulation, mutants, equivalence, crossings,
-placement, parasitics, the corners, the SDC and constraint checks, and the
-throughput, latency and die-area goals. The project's own scan shift,
-layer, strap, SLVT, utilization, reset-state and view checks pass on r13.
+Closed on r14: @CLOSED@ The project's own scan shift, layer, strap, SLVT,
+reset-state and view checks pass on r14.
 
-Nothing is open. Known weaknesses that do not fail a check:
+Open:
 
+- Setup at SS (section "Status"). The repaired database of stage
+  `5_5_eco_setup` is the next sign-off run's input.
+- The load bound of interface specification 3.3. With every way's events
+  of one codeword at its last positions and those of the next codeword at
+  its first positions (8 x NUM_SLOTS each), which takes 40 of the 42 reads
+  that the bound allows at four-way, `make check-late-bound` reads APPLIED
+  120, OVER_SLOTS 1232 and LATE 1080 at four-way, where the rule gives 192,
+  2240 and 0. A way's queue (32 entries at four-way) holds one codeword's
+  share of the events, so no row of the next codeword can be read until the
+  last events of the current one are due, and at one row set a cycle the
+  reads cannot catch up. A cycle model of the fill puts the worst legal
+  case at more than 200 entries a way at four-way in every slot count,
+  against about ten entries that the area left by the fixed outline would
+  buy (38 um2 an entry), so the queues were not changed. The run
+  `+test=late_bound` stays in the bench, outside `design.json`, because
+  with a failing run listed sign-off's coverage and mutant checks cannot
+  run. Doubling BANK_ROWS at 4 slots adds 4,599 um2 (23.5% of the standard
+  cells) and still leaves 12 slots four-way late.
+- The floorplan utilization (section "Status").
+
+Known weaknesses that do not fail a check:
+
+- The deskew start rule was simulated at full lane rate only. At the lane
+  rate with idle cycles it rests on counting valid words, not cycles.
+- Alignment can take one AM period longer than before, because the start
+  waits until every lane has counted 124 words since its last expected AM
+  word.
+- After the core reset repair the bench's handshake parity count is
+  approximate, because a request that is raised and then dropped flips the
+  toggles like a performed one.
+- The shift mode's placement report reads about -97 ns on the SE pins,
+  because `scan_en` is buffered only by the shift repair after the tree.
+  From that stage on it is timed as the other inputs.
+- The hand-off shift SDC is about 2.9 MB, because `write_sdc` lists the
+  core_clk registers of the core-to-ring bound one by one.
 - The same thread count did not give the same layout on a new machine:
   r13 equals r11 up to the tree repair and differs from global route on
   (-2.6 ps and 147,918 cells against +0.4 ps and 147,903). The cause is
@@ -112,38 +142,41 @@ Nothing is open. Known weaknesses that do not fail a check:
   hold round (`flow/eco_hold.tcl`) repairs to 10 ps under a 5 ps guard for
   that reason.
 - `DRT-1231` (a register pin without an access point, on a net that the
-  ECO did not touch) stopped the ECO route in r11 and in two of r13's
-  three routed rounds. The retries route it, but r13's first round needed
-  all three attempts (70 minutes). The cause is not found.
-- Routing takes about 20 to 25 ps of hold at FF from the global-route
-  estimate (23 ps on r13), which the first ECO round repairs with some 700
-  hold buffers (664 on r13).
+  ECO did not touch) stopped the ECO route in r11, in two of r13's three
+  routed rounds and in r14's first round (on the SE pin of
+  `u_lane_reorder/s5_valid[3]`). The retries route it, but r13's first
+  round needed all three attempts (70 minutes). The cause is not found.
+- Routing takes hold at FF below the global-route estimate (by 23 ps on
+  r13 and 13.6 ps on r14), which the first ECO round repairs with hold
+  buffers (664 on r13, about 300 cells on r14).
 - The block Liberty has one clock-to-output arc per output, the late one.
-  Lane outputs can arrive earlier than their arcs at FF. On r13 a lane
-  output's early arrival lies up to 47.5 ps before its late one, with the
-  5% OCV (`make output-spread`).
-- `flow/eco_hold.tcl` repeats the net-signature and legalisation steps of
-  `flow/eco.tcl`, to leave the earlier rounds' checksums as they were.
-- The net signature of `flow/eco_hold.tcl` records each pin's instance,
-  name and location, but not the cell's master and orientation as
-  `flow/eco.tcl` does. A cell resized or flipped in place by the hold round
-  would keep its old wires. r13's hold round only inserted buffers, and
-  sign-off's routing, DRC and LVS passed on it.
+  Lane outputs can arrive earlier than their arcs at FF. On r14 a lane
+  output's early arrival lies up to 50.0 ps before its late one
+  (`out_data[322]`), with the 5% OCV (`make output-spread`).
+- `flow/eco_hold.tcl` and `flow/eco_setup.tcl` repeat the net-signature
+  and legalisation steps of `flow/eco.tcl`, to leave the earlier rounds'
+  checksums as they were.
+- The net signatures of `flow/eco_hold.tcl` and `flow/eco_setup.tcl`
+  record each pin's instance, name and location, but not the cell's master
+  and orientation as `flow/eco.tcl` does. A cell resized or flipped in
+  place by those rounds would keep its old wires. The hold rounds of r13
+  and r14 only inserted buffers. The setup round on r14 only swapped
+  threshold flavours, which have the same size and pin shapes in the
+  kit's R, L and SL LEF files, so the wires stand.
 - `flow/floorplan.tcl` sizes the outline with scan-sized DFFHQN flops but
-  not DFFLQN flops, which `flow/scan_swap.tcl` also swaps. The r13 netlist
-  has no DFFLQN flop, so its outline is not affected.
+  not DFFLQN flops, which `flow/scan_swap.tcl` also swaps. The r13 and r14
+  netlists have no DFFLQN flop, so the outline is not affected.
 - The CI floorplan check (`scripts/check_floorplan.tcl`) and the final
   strap check (`scripts/check_straps.tcl`) measure the strap share with
   different net selections and spacing rounding, so they can differ
   slightly on one grid. On this grid both read M6 15.5% and M7 19.4%
-  (CI on commit `2423ba0` and r13's final check).
+  (CI on commit `f032b96` and r14's final check).
 - `flow/detail_place.tcl` repeats the dont-use list of `flow/corners.tcl`,
   so the two can drift apart.
-- CI passed on commit `2423ba0` in 26 min 41 s (function part 803 s, flow
-  part 1,598 s, side by side), its first 12 minutes beside `make
-  check-faults`, against an aim of 20 minutes. Synthesis (8 minutes) and
-  timing-driven global placement (12 to 13 minutes) take most of the flow
-  part.
+- CI passed on commit `f032b96` in 28 min 10 s (function part 875 s,
+  flow part 1,686 s, side by side), beside the ECO rounds of r14, against
+  an aim of 20 minutes. Synthesis (8 minutes) and timing-driven global
+  placement (11 to 13 minutes) take most of the flow part.
 
 ## Release 1.0
 
@@ -157,6 +190,10 @@ build/signoff/release` then ended `SIGNOFF PASS raglan_einj: 29 passed`
 with nothing open (5,004 s). `make check-faults` on the same build showed
 every own check failing on its broken case. The record is
 `runs/r13_release.rst`.
+
+Release 1.0.1 has the three faults that r14 mends (section "Status") and
+the late events of section 3.3, which r14 still has. No later release has
+been made.
 
 Release 1.0.1 replaces release 1.0 (commit `16ac6ab`, tag `v1.0`, run
 r12's layout, `runs/r12_release.rst`), whose release run ran beside its
@@ -188,6 +225,7 @@ written by `flow/pin_order.tcl`). The integration notes
     make signoff     # the same, then the whole sign-off run
     make ci          # what CI runs
     make check-faults
+    make check-late-bound   # the load bound of interface specification 3.3 (fails, open)
 
 `make ci` runs `signoff run signoff/raglan_einj.toml --only
 lock,design,bench,coverage,mutants`, the induction proof of the tracker's
