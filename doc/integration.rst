@@ -41,29 +41,29 @@ the timing model counts the clock port's driving cell into every arc. The
 chip's own driver and wire to each pin are therefore timed at the chip.
 Each output has one clock-to-output arc, the late one, so a hold check at
 the chip on the east lanes must allow for outputs that arrive earlier than
-their arcs. On the r13 layout at FF, with the functional constraints and
-their 5% OCV, each lane output's early arrival lies up to 47.5 ps before
-its late one (``out_data[267]``), as printed by ``make output-spread``
+their arcs. On the r14 layout at FF, with the functional constraints and
+their 5% OCV, each lane output's early arrival lies up to 50.3 ps before
+its late one (``out_data[289]``), as printed by ``make output-spread``
 (``scripts/output_spread.tcl``).
 
-The lane-port arcs of the r13 views are summarised in Table 2, as printed by
+The lane-port arcs of the r14 views are summarised in Table 2, as printed by
 ``scripts/liberty_arcs.py`` on ``build/handoff/raglan_einj_ss.lib`` and
 ``build/handoff/raglan_einj_ff.lib``. Each constraint is the larger of its
 rise and fall values, and each clock-to-output delay is read at the 4 fF
 load of the functional SDC. All arcs refer to the ``core_clk`` pin, so they
 contain the clock insertion delay of section 5.
 
-.. table:: Table 2. Lane-port arcs of the block Liberty (r13, ps)
+.. table:: Table 2. Lane-port arcs of the block Liberty (r14, ps)
 
    ===============  ================  ==================  ==================
    ports            arc               SS                  FF
    ===============  ================  ==================  ==================
-   ``in_data``      setup             -196.3 to -8.4      -154.9 to -81.9
-   ``in_data``      hold              125.4 to 254.5      127.5 to 182.1
-   ``in_valid``     setup             -172.3 to -134.9    -147.0 to -119.9
-   ``in_valid``     hold              192.1 to 234.2      148.0 to 176.2
-   ``out_data``     clock-to-output   484.7 to 594.3      296.6 to 347.3
-   ``out_valid``    clock-to-output   486.3 to 513.0      297.6 to 311.2
+   ``in_data``      setup             -175.4 to -48.3     -165.2 to -107.9
+   ``in_data``      hold              164.8 to 266.8      154.0 to 202.7
+   ``in_valid``     setup             -262.8 to -183.8    -178.6 to -146.7
+   ``in_valid``     hold              240.1 to 315.3      174.9 to 207.1
+   ``out_data``     clock-to-output   531.5 to 618.1      323.3 to 364.3
+   ``out_valid``    clock-to-output   533.8 to 580.9      324.1 to 346.4
    ===============  ================  ==================  ==================
 
 The constraint views are self-contained and source no other file. They are
@@ -116,27 +116,27 @@ sources.
 The static IR-drop budget of 3% per rail is spent entirely inside the
 block, from the feed points to the cells. The chip must therefore deliver
 the nominal supply at every feed point. With the workload's power, sign-off
-reads a drop of 2.63% on VSS (18.4 mV) and 2.42% on VDD (17.0 mV) on the
-r13 layout, at the west deskew register files.
+reads a drop of 2.64% on VSS (18.5 mV) and 2.44% on VDD (17.1 mV) on the
+r14 layout, at the west deskew register files.
 
 4 Power
 =======
 
-Power is given in Table 3 for the functional mode at the typical corner on
-the r13 layout. The workload figure is sign-off's, from the bench's
-sustained run with the activity of a simulation without cell delays, so
-glitch power is not included. The idle figure is written by ``make
-idle-power`` (``scripts/idle_power.tcl``) with both clocks running and every
-other input held, so that only the clock tree, the clock pins and leakage
-draw power.
+Power is given in Table 3 for the functional mode at the typical corner,
+with each figure's layout named in its source column. The workload figure
+is sign-off's, from the bench's sustained run with the activity of a
+simulation without cell delays, so glitch power is not included. The idle
+figure is written by ``make idle-power`` (``scripts/idle_power.tcl``) with
+both clocks running and every other input held, so that only the clock
+tree, the clock pins and leakage draw power.
 
 .. table:: Table 3. Power
 
    ========  ============================================================  ========  ===============
    state     activity                                                      power     source
    ========  ============================================================  ========  ===============
-   workload  every lane at full rate, two-way injection on every codeword  158.2 mW  r13 sign-off
-   idle      clocks running, no lane data, no ring frames, injection off   82.3 mW   r13 idle-power
+   workload  every lane at full rate, two-way injection on every codeword  158.6 mW  r14 sign-off
+   idle      clocks running, no lane data, no ring frames, injection off   82.6 mW   r14 idle-power
    ========  ============================================================  ========  ===============
 
 Of the workload figure, 100.4 mW is the 13 macros and 1.8 mW is leakage. The
@@ -163,28 +163,30 @@ the shift mode both run at 100 MHz.
    ============  =============  ==============================================================
 
 The insertion delay from each clock pin to the register clock pins is given
-in Table 5. It is measured on the r13 layout with extracted parasitics in
-the functional mode (``build/flow/reports/6_final_func.txt``). The Liberty views carry the same tree as minimum and
-maximum clock-tree-path arcs on each clock pin.
+in Table 5. It is measured on the r14 layout with extracted parasitics in
+the functional mode (``build/flow/reports/6_final_func.txt``). The Liberty
+views carry the same tree as minimum and maximum clock-tree-path arcs on
+each clock pin.
 
-.. table:: Table 5. Clock insertion delay (r13)
+.. table:: Table 5. Clock insertion delay (r14)
 
    ============  ======  ====================  ========  ========
    clock         corner  range (ps)            mean      spread
    ============  ======  ====================  ========  ========
-   ``core_clk``  SS      329.5 to 396.0        356.9     66.5
-   ``core_clk``  FF      212.4 to 254.0        230.8     41.7
-   ``ring_clk``  SS      92.4 to 100.4         95.7      8.0
-   ``ring_clk``  FF      55.8 to 63.9          59.2      8.0
+   ``core_clk``  SS      391.8 to 475.0        415.3     83.1
+   ``core_clk``  FF      241.7 to 292.6        261.9     51.0
+   ``ring_clk``  SS      90.2 to 102.5         96.1      12.2
+   ``ring_clk``  FF      53.8 to 66.3          59.9      12.5
    ============  ======  ====================  ========  ========
 
-The worst hold slack inside the block is +6.6 ps at FF in both modes (r13
-sign-off), after the 8 ps hold uncertainty of the specification. The block
-was timed with every input, the clock pins included, driven by a BUFx2
-cell. Flat timing at the chip, with the block's netlist and SPEF read into
-the chip's, can read internal hold a few picoseconds worse than the block
-alone, so a chip whose clock driver is weaker than that cell must check
-the block's internal hold in flat timing.
+The worst hold slack inside the block is +0.6 ps at FF in both modes (r14
+sign-off), after the 8 ps hold uncertainty of the specification. The r14
+layout is not signed off, because setup at SS misses by 10.9 ps on three
+internal paths. The block was timed with every input, the clock pins
+included, driven by a BUFx2 cell. Flat timing at the chip, with the block's
+netlist and SPEF read into the chip's, can read internal hold a few
+picoseconds worse than the block alone, so a chip whose clock driver is
+weaker than that cell must check the block's internal hold in flat timing.
 
 6 Resets
 ========
@@ -255,15 +257,15 @@ least 10 ns from any rising edge of ``ring_clk``, because ``scan_en`` is a
 ``test_mode`` bypasses the four reset synchronizers, whose flops are the
 only ones outside the chains, and enables the ``scan_out`` ports, which are
 held low while it is low. The chains are stitched in placement order, so
-their lengths follow the layout. Table 8 gives them for the r13 layout.
+their lengths follow the layout. Table 8 gives them for the r14 layout.
 
-.. table:: Table 8. Scan chains (r13)
+.. table:: Table 8. Scan chains (r14)
 
    ==========  ==================  ==================  ============  ========
    chains      input               output              clock         flops
    ==========  ==================  ==================  ============  ========
-   0 to 5      ``scan_in[n]``      ``scan_out[n]``     ``core_clk``  1,138
-   6 to 14     ``scan_in[n]``      ``scan_out[n]``     ``core_clk``  1,137
+   0 to 13     ``scan_in[n]``      ``scan_out[n]``     ``core_clk``  1,145
+   14          ``scan_in[14]``     ``scan_out[14]``    ``core_clk``  1,144
    15          ``scan_in[15]``     ``scan_out[15]``    ``ring_clk``  178
    ==========  ==================  ==================  ============  ========
 

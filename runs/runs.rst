@@ -44,4 +44,9 @@ does not give.
    r13   sign-off     4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_clean_run.rst``
    r13   make sign.   4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_release.rst``
    r13   release      4         +6.9        0             +6.6 (FF)    -         0          19,913               ``r13_release.rst``
+   r14   global rte   4         -0.9        -0.001        +8.0 (FF)    0         -          19,725               ``r14_fault_repairs.rst``
+   r14   routed       4         +20.5       0             -5.6 (FF)    0         0          19,725               ``r14_fault_repairs.rst``
+   r14   final        4         -10.9       -0.032        +0.6 (FF)    -         0          19,758               ``r14_fault_repairs.rst``
+   r14   sign-off     4         -10.9       -0.032        +0.6 (FF)    -         0          19,758               ``r14_fault_repairs.rst``
+   r14   ECO setup    4         +18.7       0             -0.08 (FF)   -         -          19,758               ``r14_fault_repairs.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

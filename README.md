@@ -30,18 +30,22 @@ table write answered IN_RESET although it was performed, a SKEW error at a
 legal skew when the lanes lock in different marker generations, and
 `scan_en` untimed in the shift mode. Every stage ran on an empty build,
 with `make all THREADS=12`, and then `signoff run signoff/raglan_einj.toml
--j 8 --record` on its final database. @VERDICT@ The record is
+-j 8 --record` on its final database. That run ended `SIGNOFF FAIL raglan_einj: 27 passed; failed: slack` (frozen, antenna, rebuilt, levels, faults and record not applicable) after 92 minutes, on setup at SS alone. Its figures are in `runs/signoff.csv`. The record is
 `runs/r14_fault_repairs.rst`.
 
 Three items are open, each in `signoff/pending` with its figure:
 
 - Setup at SS in the functional mode misses by 10.9 ps on three lane-lock
   `check_pass` paths of r14's database. The routes of the last two ECO
-  rounds took it from +14.9 ps. The setup round on the routed database
-  (`flow/eco_setup.tcl`, stage `5_5_eco_setup`, commit `5b00818`) swaps 6
-  cells to a faster threshold with the same footprint and pins, so no wire
-  changes, and on r14's database @ECOSLACK@ It has not been through a whole
-  sign-off run.
+  rounds took it from +14.9 ps. A setup round on the routed database
+  (`flow/eco_setup.tcl`, stage `5_5_eco_setup`) now follows the hold round.
+  On a copy of r14's database its first version (commit `5b00818`) swapped
+  6 cells to a faster threshold, with the same footprint and pins, so no
+  wire changed. Sign-off's slack check then read setup +18.7 ps at SS but
+  hold -0.08 ps at FF on one lane-lock path. The second version (commit
+  `843edc3`) also repairs hold under the hold round's 5 ps guard. Its
+  database has no sign-off reading yet, and neither version has been
+  through a whole sign-off run.
 - The load bound of interface specification section 3.3 is not met at
   four-way: `make check-late-bound` reads LATE 1080 where the bound gives 0
   (section "Closed and open").
@@ -61,24 +65,24 @@ sign-off run, and the others come from the flow and the own checks.
 
 | target | specification | r14 | judged by |
 |---|---|---|---|
-| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS -10.9 ps (func, SS, 3 endpoints), open; shift @SHIFTSETUP@ | sign-off |
-| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | worst @HOLD@ at FF (both modes) | sign-off |
+| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS -10.9 ps (func, SS, 3 endpoints), open; shift +478.9 ps | sign-off |
+| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | worst +0.6 ps at FF (both modes) | sign-off |
 | throughput | at least 425 Gb/s | 512 Gb/s | sign-off goal |
 | latency | at most 9 core cycles, equal after relock | 8 cycles in every run | sign-off goal |
 | die area | 53,000 to 53,100 um2 | 53,078 um2 (206.064 x 257.580 um) | sign-off goal |
 | utilization | 46% at the floorplan | 45.2% at the floorplan, open; 46.8% placed and 49.7% routed (figures) | own check |
 | cells | at most 285,000 | 140,279 synthesized at NUM_SLOTS 4, 146,942 routed | sign-off |
 | layers | M1 to M7, no shape above M7 | nothing above M7 in the GDS, LEF and DEF | own check, sign-off |
-| clock slew | at most 60 ps at every clock pin | @SLEW@ | sign-off |
-| DRC | clean | @DRC@ | sign-off |
+| clock slew | at most 60 ps at every clock pin | 50.8 ps at the worst of 17,360 pins, at TT | sign-off |
+| DRC | clean | 0 markers judged (110 of 546 windows) | sign-off |
 | strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | M7 19.4%, M6 15.5% | own check |
-| static IR drop | at most 3% per rail | @IR@ | sign-off |
-| power | reported | @POWER@ at TT on the workload; 82.6 mW idle | sign-off; `make idle-power` |
+| static IR drop | at most 3% per rail | VSS 2.64% (18.5 mV), VDD 2.44% (17.1 mV) | sign-off |
+| power | reported | 158.6 mW at TT on the workload; 82.6 mW idle | sign-off; `make idle-power` |
 | SLVT share | at most 28% of cells | 1.2% of cells | own check |
 | scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | all 16 shift through (1,209 cycles) | own check |
-| bench | every run passes | 10 of 10 listed runs pass (@BENCHTIME@ of simulation); the late_bound run fails, open | sign-off; `make check-late-bound` |
-| coverage | 90% of lines and branches | @COVERAGE@ | sign-off |
-| mutants | 85% of all, 70% of control mutants caught | @MUTANTS@ | sign-off |
+| bench | every run passes | 10 of 10 listed runs pass (30.9 s of simulation); the late_bound run fails, open | sign-off; `make check-late-bound` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | sign-off |
+| mutants | 85% of all, 70% of control mutants caught | 29 of 30 and 20 of 20 | sign-off |
 
 Power, clock insertion, the Liberty arcs of the lane ports and the scan
 chain lengths are given in the integration notes (`doc/integration.rst`),
@@ -86,7 +90,13 @@ from r14.
 
 ## Closed and open
 
-Closed on r14: @CLOSED@ The project's own scan shift, layer, strap, SLVT,
+Closed on r14: every sign-off check except setup at SS, that is hold at
+every corner in both modes, setup at TT and FF and in the shift mode, slew
+and capacitance, clock slew and port skew, static IR drop, DRC, LVS,
+routing, the power grid, power, the bench, coverage, gate-level
+simulation, mutants, equivalence, crossings, placement, parasitics, the
+corners, the SDC and constraint checks, and the throughput, latency and
+die-area goals. The project's own scan shift, layer, strap, SLVT,
 reset-state and view checks pass on r14.
 
 Open:
@@ -151,8 +161,8 @@ Known weaknesses that do not fail a check:
   buffers (664 on r13, about 300 cells on r14).
 - The block Liberty has one clock-to-output arc per output, the late one.
   Lane outputs can arrive earlier than their arcs at FF. On r14 a lane
-  output's early arrival lies up to 50.0 ps before its late one
-  (`out_data[322]`), with the 5% OCV (`make output-spread`).
+  output's early arrival lies up to 50.3 ps before its late one
+  (`out_data[289]`), with the 5% OCV (`make output-spread`).
 - `flow/eco_hold.tcl` and `flow/eco_setup.tcl` repeat the net-signature
   and legalisation steps of `flow/eco.tcl`, to leave the earlier rounds'
   checksums as they were.
