@@ -30,7 +30,10 @@ table write answered IN_RESET although it was performed, a SKEW error at a
 legal skew when the lanes lock in different marker generations, and
 `scan_en` untimed in the shift mode. Every stage ran on an empty build,
 with `make all THREADS=12`, and then `signoff run signoff/raglan_einj.toml
--j 8 --record` on its final database. That run ended `SIGNOFF FAIL raglan_einj: 27 passed; failed: slack` (frozen, antenna, rebuilt, levels, faults and record not applicable) after 92 minutes, on setup at SS alone. Its figures are in `runs/signoff.csv`. The record is
+-j 8 --record` on its final database. That run ended `SIGNOFF FAIL
+raglan_einj: 27 passed; failed: slack` (frozen, antenna, rebuilt, levels,
+faults and record not applicable) after 92 minutes, on setup at SS alone.
+Its figures are in `runs/signoff.csv`. The record is
 `runs/r14_fault_repairs.rst`.
 
 Three items are open, each in `signoff/pending` with its figure:
@@ -50,8 +53,8 @@ Three items are open, each in `signoff/pending` with its figure:
   four-way: `make check-late-bound` reads LATE 1080 where the bound gives 0
   (section "Closed and open").
 - The floorplan utilization is 45.2% against the 46% of the requirements,
-  because the repaired RTL synthesizes to 2,091 fewer cells than r13's and
-  the outline is held by the die-area goal.
+  because the repaired RTL synthesizes to fewer cells than r13's (140,279
+  against 142,433) and the outline is held by the die-area goal.
 
 Release 1.0.1 (commit `cc7ec05`, layout of r13, section "Release 1.0") was
 signed off but carries the three mended faults. Its build is no longer on
