@@ -205,7 +205,18 @@ read
 The second version (commit ``843edc3``) also repairs hold to 10 ps under
 the hold round's 5 ps guard. It made the same 6 swaps, inserted hold
 buffers on 19 endpoints below 10 ps, rerouted 4 nets (913 s) and wrote a
-final database. Sign-off's slack check on that database had not ended when this record was committed, so its setup and hold are not known.
+final database. Sign-off's slack check (``--only slack -j 4`` on that
+copy) passed 42 of its 43 items, with setup +17.6 ps at SS and hold
++0.6 ps at FF:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 1417 s
+           fail pending/setup/func/SS: nothing fails under the pending row raglan_einj:slack:setup/func/SS: remove the row
+   figures: period_ns=1 setup_slack_ns=0.017571 hold_slack_ns=0.00064
+
+The pending row stays, because it is true of r14's database, and is to be
+removed with the sign-off run of the repaired one.
 
 6 CI
 ====

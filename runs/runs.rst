@@ -49,4 +49,5 @@ does not give.
    r14   final        4         -10.9       -0.032        +0.6 (FF)    -         0          19,758               ``r14_fault_repairs.rst``
    r14   sign-off     4         -10.9       -0.032        +0.6 (FF)    -         0          19,758               ``r14_fault_repairs.rst``
    r14   ECO setup    4         +18.7       0             -0.08 (FF)   -         -          19,758               ``r14_fault_repairs.rst``
+   r14   ECO setup 2  4         +17.6       0             +0.6 (FF)    -         -          19,758               ``r14_fault_repairs.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

@@ -46,9 +46,11 @@ Three items are open, each in `signoff/pending` with its figure:
   6 cells to a faster threshold, with the same footprint and pins, so no
   wire changed. Sign-off's slack check then read setup +18.7 ps at SS but
   hold -0.08 ps at FF on one lane-lock path. The second version (commit
-  `843edc3`) also repairs hold under the hold round's 5 ps guard. Its
-  database has no sign-off reading yet, and neither version has been
-  through a whole sign-off run.
+  `843edc3`) also repairs hold under the hold round's 5 ps guard, and on
+  its database sign-off's slack check passes every mode and corner (setup
+  +17.6 ps at SS, hold +0.6 ps at FF), failing only on the pending row,
+  which no longer matches a miss there. That database has not been through
+  a whole sign-off run, and `build/` still holds r14's.
 - The load bound of interface specification section 3.3 is not met at
   four-way: `make check-late-bound` reads LATE 1080 where the bound gives 0
   (section "Closed and open").
