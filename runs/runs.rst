@@ -50,4 +50,6 @@ does not give.
    r14   sign-off     4         -10.9       -0.032        +0.6 (FF)    -         0          19,758               ``r14_fault_repairs.rst``
    r14   ECO setup    4         +18.7       0             -0.08 (FF)   -         -          19,758               ``r14_fault_repairs.rst``
    r14   ECO setup 2  4         +17.6       0             +0.6 (FF)    -         -          19,758               ``r14_fault_repairs.rst``
+   r15   final        4         +17.6       0             +0.6 (FF)    -         0          19,758               ``r15_setup_round_signoff.rst``
+   r15   sign-off     4         +17.6       0             +0.6 (FF)    -         0          19,758               ``r15_setup_round_signoff.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

@@ -24,33 +24,22 @@ metal of the same layout is drawn in `runs/layout.png`.*
 
 ## Status
 
-**Not signed off.** Run r14 laid out the RTL, constraints and flow of
-commit `46a8009`, which mend three faults found after release 1.0.1: a
-table write answered IN_RESET although it was performed, a SKEW error at a
-legal skew when the lanes lock in different marker generations, and
-`scan_en` untimed in the shift mode. Every stage ran on an empty build,
-with `make all THREADS=12`, and then `signoff run signoff/raglan_einj.toml
--j 8 --record` on its final database. That run ended `SIGNOFF FAIL
-raglan_einj: 27 passed; failed: slack` (frozen, antenna, rebuilt, levels,
-faults and record not applicable) after 92 minutes, on setup at SS alone.
-Its figures are in `runs/signoff.csv`. The record is
-`runs/r14_fault_repairs.rst`.
+**Signed off at commit `558b991`, with two project checks open.** Run r15
+rebuilt, on r14's build, the stages that the setup round on the routed
+database (`flow/eco_setup.tcl`, stage `5_5_eco_setup`) added after r14,
+and `signoff run signoff/raglan_einj.toml -j 8 --record` on its final
+database ended `SIGNOFF PASS raglan_einj: 28 passed` (frozen, antenna,
+rebuilt, levels, faults and record not applicable) after 97 minutes. Setup
+at SS is +17.6 ps and hold at FF +0.6 ps. The RTL is that of r14 (commit
+`46a8009`), which mends three faults found after release 1.0.1: a table
+write answered IN_RESET although it was performed, a SKEW error at a legal
+skew when the lanes lock in different marker generations, and `scan_en`
+untimed in the shift mode. Its figures are in `runs/signoff.csv`, and the
+record is `runs/r15_setup_round_signoff.rst` (r14's is
+`runs/r14_fault_repairs.rst`).
 
-Three items are open, each in `signoff/pending` with its figure:
+Two items are open, each in `signoff/pending` with its figure:
 
-- Setup at SS in the functional mode misses by 10.9 ps on three lane-lock
-  `check_pass` paths of r14's database. The routes of the last two ECO
-  rounds took it from +14.9 ps. A setup round on the routed database
-  (`flow/eco_setup.tcl`, stage `5_5_eco_setup`) now follows the hold round.
-  On a copy of r14's database its first version (commit `5b00818`) swapped
-  6 cells to a faster threshold, with the same footprint and pins, so no
-  wire changed. Sign-off's slack check then read setup +18.7 ps at SS but
-  hold -0.08 ps at FF on one lane-lock path. The second version (commit
-  `843edc3`) also repairs hold under the hold round's 5 ps guard, and on
-  its database sign-off's slack check passes every mode and corner (setup
-  +17.6 ps at SS, hold +0.6 ps at FF), failing only on the pending row,
-  which no longer matches a miss there. That database has not been through
-  a whole sign-off run, and `build/` still holds r14's.
 - The load bound of interface specification section 3.3 is not met at
   four-way: `make check-late-bound` reads LATE 1080 where the bound gives 0
   (section "Closed and open").
@@ -64,13 +53,14 @@ the build machine. Earlier runs are listed in `runs/runs.rst`.
 
 ## Targets and results
 
-The targets of the specification are set against the figures of run r14
-(commit `46a8009`) in the table below. Sign-off figures are those of its
-sign-off run, and the others come from the flow and the own checks.
+The targets of the specification are set against the figures of run r15
+(commit `558b991`, the RTL of `46a8009`) in the table below. Sign-off
+figures are those of its sign-off run, and the others come from the flow
+and the own checks of r15, or of r14 where the table says so.
 
-| target | specification | r14 | judged by |
+| target | specification | r15 | judged by |
 |---|---|---|---|
-| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS -10.9 ps (func, SS, 3 endpoints), open; shift +478.9 ps | sign-off |
+| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS +17.6 ps (func, SS); shift +478.9 ps | sign-off |
 | hold | met at SS, TT and FF in both modes, 8 ps uncertainty | worst +0.6 ps at FF (both modes) | sign-off |
 | throughput | at least 425 Gb/s | 512 Gb/s | sign-off goal |
 | latency | at most 9 core cycles, equal after relock | 8 cycles in every run | sign-off goal |
@@ -95,19 +85,17 @@ from r14.
 
 ## Closed and open
 
-Closed on r14: every sign-off check except setup at SS, that is hold at
-every corner in both modes, setup at TT and FF and in the shift mode, slew
+Closed on r15: every sign-off check, that is setup and hold at every
+corner in both modes, slew
 and capacitance, clock slew and port skew, static IR drop, DRC, LVS,
 routing, the power grid, power, the bench, coverage, gate-level
 simulation, mutants, equivalence, crossings, placement, parasitics, the
 corners, the SDC and constraint checks, and the throughput, latency and
 die-area goals. The project's own scan shift, layer, strap, SLVT,
-reset-state and view checks pass on r14.
+reset-state and view checks pass on r15.
 
 Open:
 
-- Setup at SS (section "Status"). The repaired database of stage
-  `5_5_eco_setup` is the next sign-off run's input.
 - The load bound of interface specification 3.3. With every way's events
   of one codeword at its last positions and those of the next codeword at
   its first positions (8 x NUM_SLOTS each), which takes 40 of the 42 reads
