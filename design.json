@@ -15,9 +15,10 @@
     "rtl/lane_reorder.sv",
     "rtl/codeword_tracker.sv",
     "rtl/event_counter.sv",
+    "rtl/group_map.sv",
     "rtl/event_fill.sv",
-    "rtl/event_queue.sv",
-    "rtl/slot_select.sv",
+    "rtl/table_row.sv",
+    "rtl/event_table.sv",
     "rtl/event_engine.sv",
     "rtl/symbol_steer.sv",
     "rtl/reg_bank.sv",

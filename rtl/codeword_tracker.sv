@@ -18,11 +18,6 @@ module codeword_tracker (
     output logic [3:0]      start_offset,
     output logic [2:0]      cut_tag,
 
-    // the starts and cut codeword again, one copy for each queue bank
-    output logic [3:0][2:0][2:0] bank_tag,
-    output logic [3:0][2:0][7:0] bank_symbol,
-    output logic [3:0][2:0]      bank_cut_tag,
-
     // codeword of the next start after this cycle
     output logic [2:0]      next_tag
 );
@@ -45,7 +40,6 @@ module codeword_tracker (
     logic [2:0]      am_tag;
     logic            at_boundary;
     logic            group_unstarted;
-    logic [3:0]      bank_unstarted;
 
     // Static configuration, copied beside its loads
     always_ff @(posedge core_clk) begin
@@ -82,8 +76,7 @@ module codeword_tracker (
     // Group 0 starts at the first bit of every AM. An AM at a group boundary
     // changes nothing. An AM inside a group cuts it short, and its codeword
     // number moves on unless no symbol of the group has started yet. Both
-    // tests are registered with the next start, because the cut feeds the
-    // due marking of every queued event.
+    // tests are registered with the next start.
     assign am_cut = am & ~at_boundary;
     assign am_tag = group_unstarted ? tag[0] : (tag[0] + 3'd1);
 
@@ -124,25 +117,6 @@ module codeword_tracker (
             at_boundary     <= (symbol_d[0] == 8'd0) & (offset_d[0] == 4'd0);
             group_unstarted <= (symbol_d[0] == 8'd0);
         end
-    end
-
-    // Every stored event is compared with the starts, so each queue bank
-    // gets copies of its own, placed beside it and kept apart in synthesis,
-    // to keep the fanout off the marking path.
-    for (genvar b = 0; b < 4; b++) begin : g_bank_copy
-        (* keep *) always_ff @(posedge core_clk) begin
-            if (core_rst) begin
-                bank_tag[b]       <= '0;
-                bank_symbol[b]    <= {8'd7, 8'd4, 8'd0};
-                bank_unstarted[b] <= 1'b1;
-            end else begin
-                bank_tag[b]       <= tag_d;
-                bank_symbol[b]    <= symbol_d;
-                bank_unstarted[b] <= (symbol_d[0] == 8'd0);
-            end
-        end
-
-        assign bank_cut_tag[b] = bank_unstarted[b] ? bank_tag[b][0] : (bank_tag[b][0] + 3'd1);
     end
 
     // ========================================================================

@@ -16,6 +16,7 @@ module event_engine #(
     // configuration
     input  logic                      inject_enable,
     input  logic                      four_way,
+    input  logic [19:0]               am_period,
     input  logic [31:0]               sched_start,
 
     // table port
@@ -43,20 +44,12 @@ module event_engine #(
     output logic [3:0]                slot_offset
 );
 
-    // A way's queue holds 32 events at four-way and 64 at two-way, twice
-    // the most that one word can start on its lanes. A row set that does
-    // not fit is read again, and a pattern's first row is read only after
-    // the end of the previous one has arrived, so a queue of one word's
-    // worst case runs dry at codeword boundaries of a dense way.
+    // The slot table holds 64 rows, one for each word and group that a
+    // group touches, which covers the most that the fill must read ahead
+    // under the load bound at every slot count and interleave.
     localparam int NS         = NUM_SLOTS;
-    localparam int BANK_ROWS  = (NS > 4) ? 4 : 8;
-    localparam int BANK_SIZE  = BANK_ROWS * NS;
-    localparam int PTR_BITS   = $clog2(4 * BANK_SIZE);
-    localparam int OCC_BITS   = $clog2(2 * BANK_SIZE + 1);
-    localparam int PLACE_BITS = $clog2(2 * BANK_SIZE);
-    localparam int COL_BITS   = (NS > 1) ? $clog2(NS) : 1;
+    localparam int ROWS       = 128;
     localparam int SLOT_BITS  = $clog2(NS + 1);
-    localparam int TOTAL_BITS = $clog2(4 * BANK_SIZE + NS + 1);
 
     typedef enum logic [2:0] {
         IDLE,
@@ -88,15 +81,24 @@ module event_engine #(
     logic                          stop_held;
     logic [3:0]                    start_offset;
     logic [2:0]                    next_tag;
-    logic [3:0][2:0][2:0]          bank_tag;
-    logic [3:0][2:0][7:0]          bank_symbol;
-    logic [3:0][2:0]               bank_cut_tag;
+
+    logic [7:0][8:0]               map_row;
+    logic [7:0][5:0]               map_length;
+    logic [7:0][4:0]               map_offset;
+    logic [7:0]                    map_blocked;
+    logic [7:0]                    map_straddle;
 
     logic                          arrive_valid;
     logic [1:0]                    arrive_way;
     logic [2:0]                    arrive_tag;
     logic [21*NS-1:0]              arrive_events;
     logic [NS-1:0]                 arrive_keep;
+    logic [SLOT_BITS-1:0]          arrive_kept;
+    logic [SLOT_BITS-1:0]          arrive_taken;
+    logic                          arrive_short;
+    logic [8:0]                    arrive_frontier;
+    logic [SLOT_BITS-1:0]          arrive_late;
+    logic [8:0]                    release_row;
 
     logic [3:0]                    pattern_enable;
     logic                          pattern_write;
@@ -109,48 +111,13 @@ module event_engine #(
     logic [31:0]                   schedule_wdata;
     logic [31:0]                   schedule_rdata;
 
-    logic [3:0]                    head_load;
-    logic [3:0][PTR_BITS-1:0]      head_value;
-    logic [3:0][PTR_BITS-1:0]      tail;
-    logic [3:0][OCC_BITS-1:0]      occupancy;
-    logic [3:0][OCC_BITS-1:0]      occupancy_after;
-    logic                          remain_go;
-    logic [3:0][OCC_BITS-1:0]      remain;
-    logic [4*BANK_SIZE-1:0][14:0]  entry_data;
-    logic [3:0][2:0][PLACE_BITS-1:0] mark_bound;
-    logic [3:0][2:0]               mark_found;
-    logic [3:0][2:0]               mark_full;
-    logic [3:0][NS-1:0]            mark_level;
-    logic [3:0][PTR_BITS-1:0]      mark_head;
-    logic [3:0][PLACE_BITS-1:0]    mark_place;
-    logic [3:0][PLACE_BITS-1:0]    mark_tail;
-    logic [3:0]                    mark_empty;
-    logic [SLOT_BITS-1:0]          arrive_kept;
-    logic [SLOT_BITS-1:0]          arrive_taken;
-    logic                          arrive_short;
-    logic                          mark_written;
-    logic [1:0]                    mark_way;
-    logic [SLOT_BITS-1:0]          mark_written_stale;
-    logic [SLOT_BITS-1:0]          mark_written_due;
-    logic [SLOT_BITS-1:0]          mark_written_remove;
-    logic                          land_valid;
-    logic [1:0]                    land_way;
-    logic [PTR_BITS-1:0]           land_tail;
-    logic [SLOT_BITS-1:0]          land_written;
-    logic [SLOT_BITS-1:0]          land_kept;
-    logic [NS-1:0][14:0]           land_data;
-    logic [SLOT_BITS-1:0]          land_late;
-    logic [SLOT_BITS-1:0]          land_remove;
-    logic [SLOT_BITS-1:0]          land_due;
-    logic                          choosing;
-
     logic                          chosen_valid;
     logic [SLOT_BITS-1:0]          chosen_applied;
-    logic [TOTAL_BITS-1:0]         chosen_over;
+    logic [7:0]                    chosen_over;
     logic [SLOT_BITS-1:0]          late_step;
     logic                          count_valid;
     logic [SLOT_BITS-1:0]          count_applied_step;
-    logic [TOTAL_BITS-1:0]         count_over_step;
+    logic [7:0]                    count_over_step;
 
     // ========================================================================
     // Start and stop
@@ -253,15 +220,27 @@ module event_engine #(
         .start_symbol (start_symbol),
         .start_offset (start_offset),
         .cut_tag      (cut_tag),
-        .bank_tag     (bank_tag),
-        .bank_symbol  (bank_symbol),
-        .bank_cut_tag (bank_cut_tag),
         .next_tag     (next_tag)
+    );
+
+    group_map u_map (
+        .core_clk     (core_clk),
+        .core_rst     (core_rst),
+        .four_way     (four_way),
+        .am_period    (am_period),
+        .map_reset    (state == IDLE),
+        .am_step      (s3_release & s3_am),
+        .current_tag  (start_tag[0]),
+        .map_row      (map_row),
+        .map_length   (map_length),
+        .map_offset   (map_offset),
+        .map_blocked  (map_blocked),
+        .map_straddle (map_straddle)
     );
 
     event_fill #(
         .NUM_SLOTS (NS),
-        .BANK_ROWS (BANK_ROWS)
+        .ROWS      (ROWS)
     ) u_fill (
         .core_clk        (core_clk),
         .core_rst        (core_rst),
@@ -272,7 +251,9 @@ module event_engine #(
         .current_tag     (start_tag[0]),
         .stop_held       (stop_held),
         .stop_tag        (stop_tag),
-        .occupancy_after (occupancy_after),
+        .map_row         (map_row),
+        .release_row     (release_row),
+        .arrive_frontier (arrive_frontier),
         .arrive_valid    (arrive_valid),
         .arrive_way      (arrive_way),
         .arrive_tag      (arrive_tag),
@@ -331,120 +312,46 @@ module event_engine #(
         .gated_clk   (queue_clk)
     );
 
-    event_queue #(
+    event_table #(
         .NUM_SLOTS (NS),
-        .BANK_ROWS (BANK_ROWS)
-    ) u_queue (
-        .core_clk            (core_clk),
-        .queue_clk           (queue_clk),
-        .core_rst            (core_rst),
-        .four_way            (four_way),
-        .flush               (state == IDLE),
-        .arrive_valid        (arrive_valid),
-        .arrive_way          (arrive_way),
-        .arrive_tag          (arrive_tag),
-        .arrive_events       (arrive_events),
-        .arrive_keep         (arrive_keep),
-        .arrive_kept         (arrive_kept),
-        .arrive_taken        (arrive_taken),
-        .arrive_short        (arrive_short),
-        .remain_go           (remain_go),
-        .remain              (remain),
-        .occupancy_after     (occupancy_after),
-        .start_tag           (start_tag),
-        .start_symbol        (start_symbol),
-        .step                (track_step),
-        .cut                 (am_cut),
-        .cut_tag             (cut_tag),
-        .bank_tag            (bank_tag),
-        .bank_symbol         (bank_symbol),
-        .bank_cut_tag        (bank_cut_tag),
-        .stop_now            (stop_now),
-        .stop_tag_now        (stop_tag_now),
-        .stop_next           (stop_next),
-        .stop_held           (stop_held),
-        .stop_tag            (stop_tag),
-        .remove_now          (choosing),
-        .head_load           (head_load),
-        .head_value          (head_value),
-        .tail                (tail),
-        .occupancy           (occupancy),
-        .entry_data          (entry_data),
-        .mark_bound          (mark_bound),
-        .mark_found          (mark_found),
-        .mark_full           (mark_full),
-        .mark_level          (mark_level),
-        .mark_head           (mark_head),
-        .mark_place          (mark_place),
-        .mark_tail           (mark_tail),
-        .mark_empty          (mark_empty),
-        .mark_written        (mark_written),
-        .mark_way            (mark_way),
-        .mark_written_stale  (mark_written_stale),
-        .mark_written_due    (mark_written_due),
-        .mark_written_remove (mark_written_remove),
-        .land_valid          (land_valid),
-        .land_way            (land_way),
-        .land_tail           (land_tail),
-        .land_written        (land_written),
-        .land_kept           (land_kept),
-        .land_data           (land_data),
-        .land_late           (land_late),
-        .land_remove         (land_remove),
-        .land_due            (land_due)
-    );
-
-    slot_select #(
-        .NUM_SLOTS (NS),
-        .BANK_ROWS (BANK_ROWS)
-    ) u_select (
-        .core_clk            (core_clk),
-        .core_rst            (core_rst),
-        .aligned             (aligned),
-        .four_way            (four_way),
-        .go                  (go),
-        .word_offset         (start_offset),
-        .word_symbol         (start_symbol[0][1:0]),
-        .arrive_valid        (arrive_valid),
-        .arrive_way          (arrive_way),
-        .mark_bound          (mark_bound),
-        .mark_found          (mark_found),
-        .mark_full           (mark_full),
-        .mark_level          (mark_level),
-        .mark_head           (mark_head),
-        .mark_place          (mark_place),
-        .mark_tail           (mark_tail),
-        .mark_empty          (mark_empty),
-        .mark_written        (mark_written),
-        .mark_way            (mark_way),
-        .mark_written_stale  (mark_written_stale),
-        .mark_written_due    (mark_written_due),
-        .mark_written_remove (mark_written_remove),
-        .tail                (tail),
-        .occupancy           (occupancy),
-        .entry_data          (entry_data),
-        .land_valid          (land_valid),
-        .land_way            (land_way),
-        .land_tail           (land_tail),
-        .land_kept           (land_kept),
-        .land_data           (land_data),
-        .land_late           (land_late),
-        .land_remove         (land_remove),
-        .land_due            (land_due),
-        .choosing            (choosing),
-        .head_load           (head_load),
-        .head_value          (head_value),
-        .occupancy_after     (occupancy_after),
-        .remain_go           (remain_go),
-        .remain              (remain),
-        .chosen_valid        (chosen_valid),
-        .chosen_applied      (chosen_applied),
-        .chosen_over         (chosen_over),
-        .slot_valid          (slot_valid),
-        .slot_value          (slot_value),
-        .slot_lane           (slot_lane),
-        .slot_symbol         (slot_symbol),
-        .slot_offset         (slot_offset)
+        .ROWS      (ROWS)
+    ) u_table (
+        .core_clk        (core_clk),
+        .queue_clk       (queue_clk),
+        .core_rst        (core_rst),
+        .four_way        (four_way),
+        .flush           (state == IDLE),
+        .map_row         (map_row),
+        .map_length      (map_length),
+        .map_offset      (map_offset),
+        .map_blocked     (map_blocked),
+        .map_straddle    (map_straddle),
+        .arrive_valid    (arrive_valid),
+        .arrive_way      (arrive_way),
+        .arrive_tag      (arrive_tag),
+        .arrive_events   (arrive_events),
+        .arrive_keep     (arrive_keep),
+        .arrive_kept     (arrive_kept),
+        .arrive_taken    (arrive_taken),
+        .arrive_short    (arrive_short),
+        .arrive_frontier (arrive_frontier),
+        .arrive_late     (arrive_late),
+        .release_row     (release_row),
+        .aligned         (aligned),
+        .hold            (track_hold),
+        .step            (track_step),
+        .go              (go),
+        .word_offset     (start_offset),
+        .stop_now        (stop_now),
+        .stop_tag_now    (stop_tag_now),
+        .chosen_valid    (chosen_valid),
+        .chosen_applied  (chosen_applied),
+        .chosen_over     (chosen_over),
+        .slot_valid      (slot_valid),
+        .slot_value      (slot_value),
+        .slot_lane       (slot_lane),
+        .slot_symbol     (slot_symbol),
+        .slot_offset     (slot_offset)
     );
 
     // ========================================================================
@@ -469,13 +376,13 @@ module event_engine #(
         count_over_step    <= chosen_over;
     end
 
-    // Late events are counted one cycle after they land, to keep the count
-    // of the landing register apart from the counter's adder.
+    // Late events are counted one cycle after they arrive, to keep the
+    // arrival's row compares apart from the counter's adder.
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
             late_step <= '0;
         end else begin
-            late_step <= land_valid ? land_late : '0;
+            late_step <= arrive_late;
         end
     end
 
@@ -490,7 +397,7 @@ module event_engine #(
     );
 
     event_counter #(
-        .STEP_BITS (TOTAL_BITS)
+        .STEP_BITS (8)
     ) u_over_slots (
         .core_clk (core_clk),
         .core_rst (core_rst),

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module event_fill #(
     parameter int NUM_SLOTS = 8,
-    parameter int BANK_ROWS = 2
+    parameter int ROWS      = 64
 ) (
     input  logic                                            core_clk,
     input  logic                                            core_rst,
@@ -17,8 +17,11 @@ module event_fill #(
     input  logic                                            stop_held,
     input  logic [2:0]                                      stop_tag,
 
-    // events queued per way once this cycle's word is removed
-    input  logic [3:0][$clog2(2*BANK_ROWS*NUM_SLOTS+1)-1:0] occupancy_after,
+    // table rows of each group, the next row to be released, and where
+    // the arriving way's next read starts
+    input  logic [7:0][8:0]                                 map_row,
+    input  logic [8:0]                                      release_row,
+    input  logic [8:0]                                      arrive_frontier,
 
     // row set to the queues
     output logic                                            arrive_valid,
@@ -55,11 +58,8 @@ module event_fill #(
 );
 
     localparam int NS        = NUM_SLOTS;
-    localparam int BANK_SIZE = BANK_ROWS * NS;
-    localparam int OCC_BITS  = $clog2(2 * BANK_SIZE + 1);
     localparam int SLOT_BITS = $clog2(NS + 1);
     localparam int SKIP_BITS = (NS > 1) ? $clog2(NS) : 1;
-    localparam int CNT_BITS  = $clog2(2 * BANK_SIZE + 4 * NS + 1);
 
     // schedule entry fields
     localparam int PATTERN_LSB = 0;
@@ -129,7 +129,6 @@ module event_fill #(
     logic [SLOT_BITS-1:0]    fresh_kept;
     logic                    arrive_end;
 
-    logic [CNT_BITS-1:0]     way_depth;
     logic                    overflow;
     logic                    end_seen;
     logic                    cutting;
@@ -149,9 +148,10 @@ module event_fill #(
     logic [2:0]              want_tag        [4];
     logic [SKIP_BITS-1:0]    want_skip       [4];
 
-    logic [CNT_BITS-1:0]     way_count       [4];
-    logic [CNT_BITS-1:0]     way_count_d     [4];
-    logic [CNT_BITS-1:0]     way_limit;
+    logic [3:0]              frontier_valid;
+    logic [2:0]              frontier_tag    [4];
+    logic [8:0]              frontier_row    [4];
+    logic [6:0]              lead            [4];
     logic [3:0]              eligible;
     logic [3:0]              chosen;
     logic                    issue;
@@ -497,18 +497,33 @@ module event_fill #(
     // Row set choice
     // ========================================================================
 
-    // One row set a cycle goes to the way with the fewest events queued or
-    // in flight, lowest way first. A way is left out once its queue and its
-    // reads in flight, at NUM_SLOTS each, exceed its depth by more than one
-    // row set. Reads overlap the removal of four words, and a row set that
-    // then does not fit is read again. The counts are registered, so the
-    // choice in cycle x sees the queues after the removal of x - 1.
-    assign way_depth = four_way_q ? CNT_BITS'(BANK_SIZE) : CNT_BITS'(2 * BANK_SIZE);
-    assign way_limit = way_depth + CNT_BITS'(NS);
+    // One row set a cycle goes to the way whose next read starts in the
+    // earliest table row, lowest way first. That row is the one after the
+    // way's last arriving event, or the first row of the group it reads
+    // next. A way whose next row is beyond the table waits, and a row set
+    // that runs past the table is read again for the rest.
+    always_ff @(posedge core_clk) begin
+        for (int w = 0; w < 4; w++) begin
+            if (core_rst || fill_reset) begin
+                frontier_valid[w] <= 1'b0;
+            end else if (arrive_valid && (arrive_way == 2'(w))) begin
+                frontier_valid[w] <= 1'b1;
+            end
+        end
+        if (arrive_valid) begin
+            frontier_tag[arrive_way] <= arrive_tag;
+            frontier_row[arrive_way] <= arrive_frontier;
+        end
+    end
 
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            eligible[w] = fill_enable & want[w] & (way_count[w] <= way_limit);
+            logic [8:0] start;
+            logic [8:0] distance;
+            start    = (frontier_valid[w] && (frontier_tag[w] == want_tag[w])) ? frontier_row[w] : map_row[want_tag[w]];
+            distance = start - release_row;
+            lead[w]     = distance[8] ? 7'd0 : distance[6:0];
+            eligible[w] = fill_enable & want[w] & (distance[8] | (distance < 9'(ROWS)));
         end
     end
 
@@ -517,9 +532,9 @@ module event_fill #(
             chosen[w] = eligible[w];
             for (int v = 0; v < 4; v++) begin
                 if (v < w) begin
-                    chosen[w] = chosen[w] & ~(eligible[v] & (way_count[v] <= way_count[w]));
+                    chosen[w] = chosen[w] & ~(eligible[v] & (lead[v] <= lead[w]));
                 end else if (v > w) begin
-                    chosen[w] = chosen[w] & ~(eligible[v] & (way_count[v] < way_count[w]));
+                    chosen[w] = chosen[w] & ~(eligible[v] & (lead[v] < lead[w]));
                 end
             end
         end
@@ -536,35 +551,6 @@ module event_fill #(
             issue_tag  = issue_tag | (chosen[w] ? want_tag[w] : 3'd0);
             issue_row  = issue_row | (chosen[w] ? want_row[w] : 8'd0);
             issue_skip = issue_skip | (chosen[w] ? want_skip[w] : '0);
-        end
-    end
-
-    // Events of a way: queued after this cycle's removal, written now, and
-    // NUM_SLOTS for every read still on its way, the new one included. A
-    // row set that does not fit fills its way.
-    always_comb begin
-        for (int w = 0; w < 4; w++) begin
-            logic [2:0] reads;
-            reads = 3'(bank_valid & ~bank_kill & (bank_way == 2'(w)))
-                  + 3'(port_valid & ~port_kill & (port_way == 2'(w)))
-                  + 3'(chosen[w]);
-            if (overflow && (arrive_way == 2'(w))) begin
-                way_count_d[w] = way_depth + CNT_BITS'(reads) * CNT_BITS'(NS);
-            end else begin
-                way_count_d[w] = CNT_BITS'(occupancy_after[w])
-                               + ((arrive_valid && (arrive_way == 2'(w))) ? CNT_BITS'(arrive_kept) : '0)
-                               + CNT_BITS'(reads) * CNT_BITS'(NS);
-            end
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        for (int w = 0; w < 4; w++) begin
-            if (core_rst || fill_reset) begin
-                way_count[w] <= '0;
-            end else begin
-                way_count[w] <= way_count_d[w];
-            end
         end
     end
 

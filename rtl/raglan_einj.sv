@@ -236,6 +236,7 @@ module raglan_einj
         .aligned          (aligned),
         .inject_enable    (inject_enable),
         .four_way         (four_way),
+        .am_period        (am_period),
         .sched_start      (sched_start),
         .table_request    (table_request),
         .table_write      (table_write),
