@@ -10,7 +10,6 @@ package einj_model;
     // ========================================================================
     localparam int LANES           = 16;
     localparam int LATENCY         = 8;
-    localparam int SPEC_NUM_SLOTS  = 4;
     localparam int LEAD_LIMIT      = 124;
     localparam int MIN_AM_PERIOD   = 255;
     localparam int SYMBOLS         = 544;
@@ -360,7 +359,7 @@ package einj_model;
     // ========================================================================
     class einj_reference;
 
-        // configuration; the slot count is read from CONFIG at the start of a run
+        // configuration; the slot count is the bench's own
         int           num_slots;
         bit           enable;
         bit           four_way;
@@ -439,7 +438,7 @@ package einj_model;
         longint       trace_to;
         longint       cut_discarded;
 
-        function new();
+        function new(int slots);
             for (int l = 0; l < LANES; l++)
                 lock[l] = new();
             for (int b = 0; b < 4; b++)
@@ -457,7 +456,7 @@ package einj_model;
                 input_data[h]  = '0;
                 input_valid[h] = '0;
             end
-            num_slots     = SPEC_NUM_SLOTS;
+            num_slots     = slots;
             cycle         = 0;
             cycle_now     = 0;
             window_id     = 0;

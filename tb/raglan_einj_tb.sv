@@ -3,7 +3,13 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module raglan_einj_tb;
+// NUM_SLOTS is the slot count that CONFIG must read and that the model
+// applies. It is not passed to the block, because the bench also runs on
+// netlists, which have no parameters. A build at another count therefore
+// also changes the block's default.
+module raglan_einj_tb #(
+    parameter int NUM_SLOTS = 4
+);
 
     import einj_model::*;
     import einj_stimulus::*;
@@ -1007,16 +1013,15 @@ module raglan_einj_tb;
         reset_both(60);
         wait_core(20);
 
-        // the slot count is a build parameter; the model takes it from CONFIG
+        // slot count of the build
         f = new_frame(COMMAND_READ, ring_node_id, REG_CONFIG, 32'h0);
         f.custom = 1;
         send_frame(f);
         finish_frame(f);
         handshakes++;
-        if (f.seen[7] != STATUS_OK || !(f.seen_data() inside {32'd4, 32'd8, 32'd12}))
-            fail($sformatf("CONFIG read: status %02h value %08h", f.seen[7], f.seen_data()));
-        else
-            model.num_slots = f.seen_data();
+        if (f.seen[7] != STATUS_OK || f.seen_data() != 32'(NUM_SLOTS))
+            fail($sformatf("CONFIG read: status %02h value %08h, expected %0d slots", f.seen[7], f.seen_data(),
+                           NUM_SLOTS));
         note($sformatf("%0d slots", model.num_slots));
     endtask
 
@@ -2728,7 +2733,7 @@ module raglan_einj_tb;
         burst_begin();
         read_all_registers();
         reg_expect(REG_ID, BLOCK_ID);
-        reg_expect(REG_CONFIG, SPEC_NUM_SLOTS);
+        reg_expect(REG_CONFIG, 32'(NUM_SLOTS));
         reg_expect(REG_AM_PERIOD, 255);
         foreach (read_only[i]) begin
             reg_write(read_only[i], random.word());
@@ -2921,7 +2926,7 @@ module raglan_einj_tb;
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
-        model = new();
+        model = new(NUM_SLOTS);
         if (!$value$plusargs("max_errors=%d", max_errors))
             max_errors = 12;
         if ($value$plusargs("trace_from=%d", model.trace_from))
