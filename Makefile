@@ -228,19 +228,45 @@ ci:
 # The load bound of interface specification 3.3 is not met at four-way, so
 # the late_bound run fails and is kept out of design.json, where it would
 # stop sign-off's coverage and mutant checks. It stands in signoff/pending.
-BENCH          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-LATE_BOUND     := $(BUILD)/late_bound
+# The run is built at each slot count that the design specification allows.
+# The bench does not set the block's parameters, so every build takes a copy
+# of the top level with its NUM_SLOTS default changed.
+BENCH            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LATE_BOUND       := $(BUILD)/late_bound
+LATE_BOUND_SLOTS := 4 8 12
+LATE_BOUND_JOBS  ?= 4
+
+# LATE_BOUND_ARGS adds plusargs to each run, for example +max_errors=100000
+# to go on to every case's counters after the first mismatch.
 
 check-late-bound:
-	mkdir -p $(LATE_BOUND)
+	@$(MAKE) --no-print-directory -k -j $(LATE_BOUND_JOBS) $(addprefix late-bound-,$(LATE_BOUND_SLOTS)); \
+	status=$$?; \
+	for slots in $(LATE_BOUND_SLOTS); do \
+	    verdict=$$(grep -v '^- ' $(LATE_BOUND)/slots_$$slots/run.log 2>/dev/null | tail -n 1); \
+	    echo "NUM_SLOTS $$slots: $${verdict:-no run}"; \
+	    test "$$verdict" = "BENCH PASS" || status=1; \
+	done; \
+	exit $$status
+
+# A slot count's build is kept while its sources are unchanged.
+.PRECIOUS: $(LATE_BOUND)/slots_%/obj/bench
+
+$(LATE_BOUND)/slots_%/obj/bench: $(call sums,scripts/icg_model.v $(wildcard rtl/models/*.v) $(RTL) $(BENCH))
+	mkdir -p $(LATE_BOUND)/slots_$*
+	sed -E 's/^(\s*parameter int NUM_SLOTS\s*=\s*)[0-9]+/\1$*/' rtl/raglan_einj.sv > $(LATE_BOUND)/slots_$*/raglan_einj.sv
+	grep -Eq '^\s*parameter int NUM_SLOTS\s*=\s*$*\b' $(LATE_BOUND)/slots_$*/raglan_einj.sv
 	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench -o bench \
-	    --Mdir $(LATE_BOUND)/obj --top-module raglan_einj_tb -Irtl -Itb \
-	    scripts/icg_model.v rtl/models/*.v $(RTL) $(BENCH) > $(LATE_BOUND)/build.log 2>&1
-	$(MAKE) -s -C $(LATE_BOUND)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(LATE_BOUND)/build.log 2>&1
-	$(LATE_BOUND)/obj/bench +test=late_bound +period_ns=1 > $(LATE_BOUND)/run.log; \
-	verdict=$$(grep -v '^- ' $(LATE_BOUND)/run.log | tail -n 1); \
-	echo "$$verdict"; test "$$verdict" = "BENCH PASS"
+	    --Mdir $(LATE_BOUND)/slots_$*/obj --top-module raglan_einj_tb -GNUM_SLOTS=$* -Irtl -Itb \
+	    scripts/icg_model.v rtl/models/*.v $(filter-out rtl/raglan_einj.sv,$(RTL)) \
+	    $(LATE_BOUND)/slots_$*/raglan_einj.sv $(BENCH) > $(LATE_BOUND)/slots_$*/build.log 2>&1
+	$(MAKE) -s -C $(LATE_BOUND)/slots_$*/obj -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	    >> $(LATE_BOUND)/slots_$*/build.log 2>&1
+
+late-bound-%: $(LATE_BOUND)/slots_%/obj/bench
+	rm -f $(LATE_BOUND)/slots_$*/run.log
+	$< +test=late_bound +period_ns=1 $(LATE_BOUND_ARGS) > $(LATE_BOUND)/slots_$*/run.log
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/platform
