@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=races"
+      "+test=races",
+      "+test=late_bound"
     ]
   },
   "spec": "doc/spec.rst",

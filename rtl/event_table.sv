@@ -360,20 +360,5 @@ module event_table #(
         end
     end
 
-`ifdef TABLE_DEBUG
-    always_ff @(posedge core_clk) begin
-        if (arrive_valid) begin
-            for (int i = 0; i < NS; i++) begin
-                if (arrive_keep[i])
-                    $display("DBG %0t arrive way %0d tag %0d pos %0d row %0d cut %0b late %0b over %0b taken %0b rp %0d lane %0d sym %0d",
-                             $time, arrive_way, arrive_tag, arrive_events[21*i +: 10], event_row[i], event_cut[i], event_late[i],
-                             event_over[i], event_taken[i], release_next, event_slot[i].lane, event_slot[i].symbol);
-            end
-        end
-        if (go)
-            $display("DBG %0t go row %0d tag %0d word %0d pair %0b count %0d/%0d offset %0d", $time, walk_row, walk_tag, walk_word,
-                     walk_pair, read_count[0], read_count[1], word_offset);
-    end
-`endif
 
 endmodule

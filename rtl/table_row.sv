@@ -63,12 +63,12 @@ module table_row #(
             merged[k] = entry[18*k +: 18];
             if (SLOT_BITS'(k) >= below) begin
                 for (int m = 0; m < NS; m++) begin
-                    if ((SLOT_BITS'(k) == below + SLOT_BITS'(m)) && (SLOT_BITS'(m) < added)) begin
+                    if ((k == int'(below) + m) && (m < int'(added))) begin
                         merged[k] = incoming[m];
                     end
                 end
                 for (int j = 0; j < NS; j++) begin
-                    if ((SLOT_BITS'(k) == SLOT_BITS'(j) + added) && (SLOT_BITS'(j) >= below) && (added != '0)) begin
+                    if ((k == j + int'(added)) && (j >= int'(below)) && (added != '0)) begin
                         merged[k] = entry[18*j +: 18];
                     end
                 end
