@@ -225,12 +225,13 @@ ci:
 	echo "ci: function part exit $$function_status, flow part exit $$flow_status"; \
 	test $$function_status -eq 0 && test $$flow_status -eq 0
 
-# The load bound of interface specification 3.3 is not met at four-way, so
-# the late_bound run fails and is kept out of design.json, where it would
-# stop sign-off's coverage and mutant checks. It stands in signoff/pending.
-# The run is built at each slot count that the design specification allows.
-# The bench does not set the block's parameters, so every build takes a copy
-# of the top level with its NUM_SLOTS default changed.
+# The late_bound run of the load bound (interface specification 3.3) is
+# listed in design.json, where sign-off runs it at the build's 4 slots. Here
+# it is built at each slot count that the design specification allows. The
+# bench does not set the block's parameters, so every build takes a copy of
+# the top level with its NUM_SLOTS default changed. The bench's one large
+# initial process takes about half an hour to compile at -O1 and under three
+# minutes at -O0, so these builds use -O0.
 BENCH            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LATE_BOUND       := $(BUILD)/late_bound
 LATE_BOUND_SLOTS := 4 8 12
@@ -261,7 +262,7 @@ $(LATE_BOUND)/slots_%/obj/bench: $(call sums,scripts/icg_model.v $(wildcard rtl/
 	    --Mdir $(LATE_BOUND)/slots_$*/obj --top-module raglan_einj_tb -GNUM_SLOTS=$* -Irtl -Itb \
 	    scripts/icg_model.v rtl/models/*.v $(filter-out rtl/raglan_einj.sv,$(RTL)) \
 	    $(LATE_BOUND)/slots_$*/raglan_einj.sv $(BENCH) > $(LATE_BOUND)/slots_$*/build.log 2>&1
-	$(MAKE) -s -C $(LATE_BOUND)/slots_$*/obj -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	$(MAKE) -s -C $(LATE_BOUND)/slots_$*/obj -f Vbench.mk OPT_FAST=-O0 OPT_GLOBAL=-O0 \
 	    >> $(LATE_BOUND)/slots_$*/build.log 2>&1
 
 late-bound-%: $(LATE_BOUND)/slots_%/obj/bench

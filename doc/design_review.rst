@@ -55,8 +55,8 @@ The findings and their coverage are listed in Table 1.
    * - R-6
      - Dropped events still use bank reads, so in-share events after a burst arrive late (two-way, a 16-symbol burst then one error per word).
      - moderate
-     - Per-way queues are filled ahead and hold twice one word's worst case of a way, with separate OVER_SLOTS and LATE counters and a specified loss rule (interface specification, section 3.3).
-     - bench ``interleave``
+     - A slot table is filled ahead, one row for each word and group, and a row keeps only the first NUM_SLOTS events due in its word and counts the rest. OVER_SLOTS and LATE are separate counters, and a load bound rules out late events (interface specification, section 3.3).
+     - bench ``interleave``, ``late_bound``
    * - R-7
      - A synchronous reset behind activity clock gates does not reach gated flops during a reset with idle lanes.
      - moderate

@@ -210,15 +210,19 @@ and the rest are dropped and counted in OVER_SLOTS. An applied event XORs its
 value into its symbol's bits in words u, u + 1 and u + 2 of its lane. Every
 applied event is counted in APPLIED.
 
-Each way has an event queue that is filled ahead from the banks, 32 events
-deep at four-way and 64 at two-way in this build (128 events in all at 4 and
-8 slots). The engine reads one row set a core cycle, for the way with the
-fewest events queued or in flight, lowest way first on a tie. A way reads
-only the codeword of the next word's first symbol or one of the two after
-it. A row set carries the events of one pattern only, so the last row of a
-pattern can carry fewer, and a row set that does not fit its queue is read
-again for the rest. An event that reaches its queue after its word has been
-released is late. It is discarded, never applied, and counted in LATE.
+The engine fills a slot table ahead from the banks. The table has one row
+for each word and codeword group that the group touches, so a word that holds
+the end of one group and the start of the next has two rows. A row keeps the
+first NUM_SLOTS events due in its word, in ascending way and stream order, and
+counts the rest. The table holds 128 rows in this build. The engine reads one
+row set a core cycle, for the way whose next event falls in the earliest row,
+lowest way first on a tie. A way reads only the codeword of the next word's
+first symbol or one of the two after it, and only rows less than 128 after the
+oldest row not yet released. A row set carries the events of one pattern only,
+so the last row of a pattern can carry fewer, and a row set that runs past the
+table is read again for the rest. An event that reaches the table after its
+word has been released is late. It is discarded, never applied, and counted in
+LATE.
 
 A pattern of n events takes ceil(n / NUM_SLOTS) reads, and two more cycles are
 lost at its end. No event is late when, for every codeword group, these reads
@@ -236,7 +240,7 @@ in LATE.
 Setting CTRL.ENABLE while the block is aligned starts injection at the first
 AM word released after at least 32 further words have been released, counted
 from the cycle after the enable is seen in the core domain. The engine fills
-its queues in that time. If ENABLE is cleared before that AM word, nothing is
+its slot table in that time. If ENABLE is cleared before that AM word, nothing is
 injected and BUSY clears at once. Codeword group 0 of that AM period then
 receives the first events of every way's SCHED_START entry. STATUS.ACTIVE is
 set from that word on.
@@ -427,6 +431,6 @@ as Table 7 lists.
    two frames back to back for this node                      both performed in arrival order
    an event due in the same word as a carry on its lane       both are XORed in, on different bits
    two events on the same symbol (pattern not ascending)      both XORed in, each counted as applied
-   alignment lost in the middle of a codeword                 queues, placed events and carries cleared (section 3.4)
+   alignment lost in the middle of a codeword                 slot table, placed events and carries cleared (section 3.4)
    AM_PERIOD changed while lanes are locked                   lanes use the new spacing from their next expected marker
    ========================================================  =================================================================

@@ -35,7 +35,7 @@ own file. Memories, clock gates and synchronizers sit behind wrappers.
    ``deskew_ctrl``       1       core   alignment state, common read index, release, skew status
    ``lane_reorder``      1       core   16x16 crossbar of 32-bit lanes into PCS lane order
    ``codeword_tracker``  1       core   symbols that start in each released word, per way
-   ``event_engine``      1       core   schedule, pattern banks, event queues, pooled slot choice
+   ``event_engine``      1       core   schedule, pattern banks, group map, slot table by word
    ``symbol_steer``      1       core   shift to bit offset, steer to lane, carry, XOR, output register
    ``reg_bank``          1       core   registers, table access, core side of the request handshake
    ``ring_node``         1       ring   frame receive and forward, ring side of the handshake
@@ -133,8 +133,8 @@ bytes. Forcing ``response_status`` unknown after the first frame makes it
 fail.
 
 Clock gates with a test enable sit on each lane lock's search logic, each
-deskew pair's window and row buffers (six a pair), the event engine's queues
-and the register bank. Where gated flops have a reset, the enable is the
+deskew pair's window and row buffers (six a pair), the event engine's slot
+table and the register bank. Where gated flops have a reset, the enable is the
 unit's activity ORed with the reset, so they see edges during reset. The
 window, row-buffer and stage data have no reset and their gates no reset
 term. The test enable is ``scan_en``.
@@ -250,31 +250,45 @@ beyond its own.
 ----------------
 
 The engine follows the schedule for every way, reads row sets from the four
-pattern banks and fills one queue per way. The queues are four banks of
-BANK_ROWS x NUM_SLOTS entries (BANK_ROWS is 8 at 4 slots and 4 at 8 and 12
-slots), 128 events in all at 4 and 8 slots. A way owns one bank at four-way
-and two at two-way, so its queue holds twice the events that one word can
-start on its lanes (16 at four-way, 32 at two-way). The depth was set from
-the bench. With half of it, a way with an event on every lane symbol ran dry
-at each codeword-group boundary, because the end of a pattern is known only
-when its last row arrives and the next codeword's first row lands four
-cycles later.
+pattern banks and writes their events into a slot table. The table has 128
+rows of NUM_SLOTS slots. A group takes one row for every released word that it
+touches, in order, so a word that holds the end of group g and the start of
+g + 1 has two rows. A row keeps the first NUM_SLOTS events due in its word in
+ascending way and stream order, and a count of every event due in it. An
+arriving event of way w goes behind the row's events of ways up to w, and an
+event pushed past the last slot is only counted. Only NUM_SLOTS events of a
+word can be applied, so the table holds no more, and it reaches far enough
+ahead for the load bound of the interface specification (section 3.3) at
+every slot count, 128 rows being about three four-way groups. The bound was
+simulated at 4, 8 and 12 slots (the late_bound run).
+
+A group map gives each codeword tag its first row, its number of rows and its
+start offset, three groups ahead of the tracker. Group g + 1 starts 340W bits
+after group g, or at the next AM word when that comes first. The map then
+ends group g before the AM word, and when the AM word cuts g short it marks
+the next group's first row as one that receives no events. The map takes
+AM_PERIOD as each AM word is released, and the lanes take a new spacing from
+their next expected marker, so a change of AM_PERIOD must reach the register
+more than 124 words before the lanes' next marker. An event's row is its
+group's first row plus its word within the group, which is the group's start
+offset plus ten times its lane symbol, divided by 32. Its slot holds the XOR
+value, the PCS lane and the index of its symbol among the word's symbol
+starts.
 
 The pattern-bank address, enable and write data are registered beside each
 bank, so a row set chosen in cycle x is at the bank ports in x + 1, leaves
-the banks in x + 2 and is registered as the arriving row set for x + 3. Each
-entry carries a three-bit codeword tag, and the queues compare signed tag
-differences, because the queued tags run from one codeword behind the
-tracker to two ahead of it. Each way's events are in ascending position,
-which is ascending lane symbol, so the due events of a word are a prefix of
-each queue.
+the banks in x + 2 and is registered as the arriving row set for x + 3. The
+fill reads for the way whose next event falls in the earliest row. An event
+of a released row is late, and an event 128 rows or more ahead of the oldest
+held row stops its row set, which the fill reads again from that event.
 
-For the word in stage 4 the engine marks the due prefix of each queue, takes
-the first NUM_SLOTS due events in ascending way, registers them as slots with
-stage 5, counts the rest as over-slot events and removes the whole prefix.
-Events of a group later than the stopping group, and events with an invalid
-position, are removed without effect. The next schedule entry of each way is
-read before the word in which its codeword starts.
+For the word in stage 3 the engine reads the word's row, and the next group's
+first row when the word holds that group's start. In stage 4 it ranks both
+rows' events in way order, registers the first NUM_SLOTS as slots with
+stage 5 and counts the rest as over-slot events. Released rows are cleared.
+While stopping, the row of a group later than the stopping group is not read.
+The next schedule entry of each way is read before the word in which its
+codeword starts.
 
 The fill policy, the late-event rule and the start and stop rules are those
 of the interface specification, section 3.

@@ -68,14 +68,13 @@ module event_table #(
         logic [9:0] value;
         logic [3:0] lane;
         logic [1:0] symbol;
-        logic [1:0] way;
     } slot_t;
 
     logic                      four_way_q;
 
     logic [6:0]                count        [ROWS];
-    logic [18*NS-1:0]          entry        [ROWS];
-    logic [18*NS-1:0]          event_packed;
+    logic [16*NS-1:0]          entry        [ROWS];
+    logic [16*NS-1:0]          event_packed;
 
     logic [2:0]                walk_tag;
     logic [5:0]                walk_word;
@@ -180,7 +179,6 @@ module event_table #(
             event_slot[i].value  = arrive_events[21*i + 10 +: 10];
             event_slot[i].lane   = four_way_q ? {position[1:0], arrive_way} : {position[2:0], arrive_way[0]};
             event_slot[i].symbol = (low >= 5'd30) ? 2'd3 : (low >= 5'd20) ? 2'd2 : (low >= 5'd10) ? 2'd1 : 2'd0;
-            event_slot[i].way    = arrive_way;
             event_row[i]         = map_row[arrive_tag] + 9'(word);
 
             // Rows released in this cycle are cleared at its end, so the
@@ -223,7 +221,7 @@ module event_table #(
 
     always_comb begin
         for (int i = 0; i < NS; i++) begin
-            event_packed[18*i +: 18] = event_slot[i];
+            event_packed[16*i +: 16] = event_slot[i];
         end
     end
 
@@ -241,6 +239,7 @@ module event_table #(
         ) u_row (
             .core_clk  (core_clk),
             .queue_clk (queue_clk),
+            .four_way  (four_way_q),
             .clear     (core_rst | flush | row_clear[r]),
             .write     (arrive_valid),
             .way       (arrive_way),
@@ -263,10 +262,14 @@ module event_table #(
             index         = INDEX'(walk_row + 9'(h));
             read_count[h] = count[index];
             for (int k = 0; k < NS; k++) begin
-                read_entry[h][k] = entry[index][18*k +: 18];
+                read_entry[h][k] = entry[index][16*k +: 16];
             end
         end
     end
+
+    function automatic logic [1:0] way_of(slot_t slot);
+        return four_way_q ? slot.lane[1:0] : {1'b0, slot.lane[0]};
+    endfunction
 
     function automatic logic tag_after(logic [2:0] tag, logic [2:0] group);
         logic [2:0] relative;
@@ -312,11 +315,11 @@ module event_table #(
                 rank    = i;
                 for (int j = 0; j < NS; j++) begin
                     if (h == 0) begin
-                        if (plan_pair && (7'(j) < plan_count[1]) && (plan_entry[1][j].way < plan_entry[0][i].way)) begin
+                        if (plan_pair && (7'(j) < plan_count[1]) && (way_of(plan_entry[1][j]) < way_of(plan_entry[0][i]))) begin
                             rank = rank + 1;
                         end
                     end else begin
-                        if ((7'(j) < plan_count[0]) && (plan_entry[0][j].way <= plan_entry[1][i].way)) begin
+                        if ((7'(j) < plan_count[0]) && (way_of(plan_entry[0][j]) <= way_of(plan_entry[1][i]))) begin
                             rank = rank + 1;
                         end
                     end

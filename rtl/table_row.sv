@@ -7,15 +7,17 @@ module table_row #(
     input  logic                       core_clk,
     input  logic                       queue_clk,
     input  logic                       clear,
+    input  logic                       four_way,
     input  logic                       write,
     input  logic [1:0]                 way,
     input  logic [NUM_SLOTS-1:0]       match,
-    input  logic [18*NUM_SLOTS-1:0]    fresh,
+    input  logic [16*NUM_SLOTS-1:0]    fresh,
     output logic [6:0]                 count,
-    output logic [18*NUM_SLOTS-1:0]    entry
+    output logic [16*NUM_SLOTS-1:0]    entry
 );
 
-    // A slot is {value, lane, symbol index, way}, 18 bits. The events that
+    // A slot is {value, lane, symbol index}, 16 bits, and its way is the
+    // low bits of its PCS lane. The events that
     // match this row are merged behind the stored events of their way or a
     // lower one, and those pushed past the last slot are only counted.
 
@@ -25,34 +27,30 @@ module table_row #(
     localparam int SLOT_BITS = $clog2(NS + 1);
 
     logic [SLOT_BITS-1:0] added;
+    logic [SLOT_BITS-1:0] first;
     logic [SLOT_BITS-1:0] below;
-    logic [17:0]          incoming [NS];
-    logic [17:0]          merged   [NS];
+    logic [15:0]          merged   [NS];
     logic [7:0]           sum;
 
-    // Matching events, packed down
+    // The matching events are consecutive in the row set, which ascends.
     always_comb begin
-        logic [SLOT_BITS-1:0] index;
-        index = '0;
-        for (int m = 0; m < NS; m++) begin
-            incoming[m] = '0;
-        end
-        for (int i = 0; i < NS; i++) begin
-            for (int m = 0; m < NS; m++) begin
-                if (match[i] && (index == SLOT_BITS'(m))) begin
-                    incoming[m] = fresh[18*i +: 18];
-                end
+        added = '0;
+        first = '0;
+        for (int i = NS - 1; i >= 0; i--) begin
+            added = added + SLOT_BITS'(match[i]);
+            if (match[i]) begin
+                first = SLOT_BITS'(i);
             end
-            index = index + SLOT_BITS'(match[i]);
         end
-        added = index;
     end
 
     // Stored events of a way up to this one
     always_comb begin
         below = '0;
         for (int k = 0; k < NS; k++) begin
-            if ((7'(k) < count) && (entry[18*k +: 2] <= way)) begin
+            logic [1:0] stored_way;
+            stored_way = four_way ? entry[16*k + 2 +: 2] : {1'b0, entry[16*k + 2]};
+            if ((7'(k) < count) && (stored_way <= way)) begin
                 below = SLOT_BITS'(k + 1);
             end
         end
@@ -60,16 +58,21 @@ module table_row #(
 
     always_comb begin
         for (int k = 0; k < NS; k++) begin
-            merged[k] = entry[18*k +: 18];
-            if (SLOT_BITS'(k) >= below) begin
-                for (int m = 0; m < NS; m++) begin
-                    if ((k == int'(below) + m) && (m < int'(added))) begin
-                        merged[k] = incoming[m];
+            int fresh_index;
+            int stored_index;
+            fresh_index  = int'(first) + k - int'(below);
+            stored_index = k - int'(added);
+            merged[k]    = entry[16*k +: 16];
+            if (k >= int'(below) + int'(added)) begin
+                for (int j = 0; j < NS; j++) begin
+                    if (j == stored_index) begin
+                        merged[k] = entry[16*j +: 16];
                     end
                 end
-                for (int j = 0; j < NS; j++) begin
-                    if ((k == j + int'(added)) && (j >= int'(below)) && (added != '0)) begin
-                        merged[k] = entry[18*j +: 18];
+            end else if (k >= int'(below)) begin
+                for (int i = 0; i < NS; i++) begin
+                    if (i == fresh_index) begin
+                        merged[k] = fresh[16*i +: 16];
                     end
                 end
             end
@@ -89,7 +92,7 @@ module table_row #(
     always_ff @(posedge queue_clk) begin
         if (write && (added != '0)) begin
             for (int k = 0; k < NS; k++) begin
-                entry[18*k +: 18] <= merged[k];
+                entry[16*k +: 16] <= merged[k];
             end
         end
     end
