@@ -315,6 +315,10 @@ check-faults: $(FLOW_BUILD)/3_1_scan.odb $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUIL
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/slvt_share.tcl,check_slvt.tcl))
 	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_EDIT=tests/cases/utilization_outline.tcl,check_utilization.tcl))
 	grep -q '^FAIL: routed die or core differs' $(CASES)/utilization.txt
+	cd $(ROOT) && CASE_INPUT=$(FLOW_BUILD)/3_1_scan.odb CASE_OUTPUT=$(CASES)/floorplan_wider.odb \
+	    $(OPENROAD) tests/cases/floorplan_wider.tcl
+	! ($(call CHECK_TCL,CHECK_DIR=$(CASES) CHECK_FLOORPLAN=$(CASES)/floorplan_wider.odb,check_utilization.tcl))
+	grep -q '^FAIL: floorplan die .* differ from the frozen' $(CASES)/utilization.txt
 	grep -l FAIL $(CASES)/*.txt
 	@echo "every check fails on its broken case"
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// event_engine.sv : schedule, pattern banks, event queues and slot choice
+// event_engine.sv : schedule, pattern banks, slot table and slot choice
 // ----------------------------------------------------------------------------
 module event_engine #(
     parameter int NUM_SLOTS = 8
@@ -180,11 +180,10 @@ module event_engine #(
         end
     end
 
-    // The stopping group applies to the marking of the word after the one
-    // in stage 3, from the cycle in which the disable is seen. The landing
-    // register marks the word in stage 3 itself, one cycle behind. The fill
-    // follows the stop from the next cycle: a row set read in between for
-    // the following group is only marked not due.
+    // The stopping group applies to the word after the one in stage 3,
+    // from the cycle in which the disable is seen, so the table reads it one
+    // cycle behind. The fill follows the stop from the next cycle, and a row
+    // set read in between for the following group is never released.
     assign stop_next     = (state == STOP) | ((state == RUN) & ~inject_enable);
     assign stop_tag_next = (state == STOP) ? stop_tag : next_tag;
 
@@ -301,7 +300,7 @@ module event_engine #(
         .rdata    (schedule_rdata)
     );
 
-    // The queue storage is clocked only while injection is armed or running,
+    // The table storage is clocked only while injection is armed or running,
     // and during reset so that a reset of minimum length reaches it.
     assign queue_active = (state != IDLE) | core_rst;
 

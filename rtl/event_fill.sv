@@ -23,7 +23,7 @@ module event_fill #(
     input  logic [8:0]                                      release_row,
     input  logic [8:0]                                      arrive_frontier,
 
-    // row set to the queues
+    // row set to the slot table
     output logic                                            arrive_valid,
     output logic [1:0]                                      arrive_way,
     output logic [2:0]                                      arrive_tag,
@@ -224,9 +224,9 @@ module event_fill #(
 
     // Event i of a row set is in bank i mod 4, slot i div 4. The row set
     // ends at the event with LAST set or before the first invalid position,
-    // and the pattern ends with it. A row read again after it did not fit
-    // skips the events already queued, so the rest is moved down to event
-    // 0. Only this sits between the bank outputs and the arriving register.
+    // and the pattern ends with it. A row read again after it ran past the
+    // table skips the events already taken, so the rest is moved down to
+    // event 0. Only this sits between the bank outputs and the arriving register.
     always_comb begin
         for (int i = 0; i < NS; i++) begin
             event_word[i]    = pattern_rdata[i % 4][21*(i/4) +: 21];
@@ -271,18 +271,15 @@ module event_fill #(
     // Row sets that do not fit
     // ========================================================================
 
-    // Reads are chosen without waiting for room (see the choice below). A
-    // row set that does not fit beside the events left after this cycle's
-    // removal is written only as far as it fits before that removal, and
-    // the way reads the row again for the rest, skipping the events
-    // written.
+    // A row set is taken up to its first event beyond the table, and the
+    // way reads the row again for the rest, skipping the events taken.
     assign overflow = arrive_short;
 
     // Reads behind one that ends a pattern, or behind one that did not fit,
     // were issued before this was known and are dropped on their way in.
     // The choice in this cycle sees a pattern end but not the overflow,
-    // which keeps the queue count off its path. A read that it issues for
-    // a way that rewinds is dropped in the next cycle.
+    // which keeps the table's row compares off its path. A read that it
+    // issues for a way that rewinds is dropped in the next cycle.
     assign end_seen  = arrive_valid & arrive_end;
     assign cutting   = end_seen | overflow;
     assign port_kill = (cutting & (port_way == arrive_way) & (port_tag == arrive_tag))
@@ -363,7 +360,7 @@ module event_fill #(
     end
 
     // The next state of a way is worked out both for a row set that was
-    // written whole and for one that did not fit, and the queue's late
+    // taken whole and for one that ran past the table, and the table's late
     // overflow test only picks between them.
     always_comb begin
         for (int w = 0; w < 4; w++) begin

@@ -22,7 +22,7 @@ module group_map (
     // group takes one table row for every released word that it touches,
     // so a word that holds the end of one group and the start of the next
     // has two rows. The map runs three groups ahead of the tracker, one
-    // group a cycle, in the tags that the fill and the queues use.
+    // group a cycle, in the tags that the fill and the table use.
 
     logic                four_way_q;
     logic [19:0]         am_period_q;
