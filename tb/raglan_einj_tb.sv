@@ -1750,6 +1750,123 @@ module raglan_einj_tb #(
 
         late_bound_run(1, "four-way");
         late_bound_run(0, "four-way and two-way");
+
+        // further cases, four-way and then two-way
+        for (int index = 0; index < 3; index++)
+            for (int k = 0; k < 2; k++)
+                late_case_run(index, k == 0);
+    endtask
+
+    // ========================================================================
+    // late_bound: further loads at the bound
+    // ========================================================================
+    // A way's codeword has its events on every lane symbol at its end or at
+    // its start, or in groups of NUM_SLOTS on adjacent lane symbols, spread
+    // evenly over the codeword and offset from way to way. A way without
+    // reads gets NONE entries.
+    typedef enum int {
+        SHAPE_END,
+        SHAPE_START,
+        SHAPE_SPREAD
+    } shape_t;
+
+    typedef struct {
+        int     reads;
+        shape_t first;
+        shape_t second;
+    } way_load_t;
+
+    function automatic void late_case(int index, bit four, output string name, output way_load_t load [4]);
+        foreach (load[w])
+            load[w] = '{0, SHAPE_END, SHAPE_END};
+        case (index)
+            // Way 0 alone takes 40 reads a codeword at four-way and 19 at
+            // two-way, and the other ways none. With its 2 lost cycles that
+            // is 42 of 42 or 21 of 21 words.
+            0: begin
+                name    = "one way";
+                load[0] = '{four ? 40 : 19, SHAPE_END, SHAPE_START};
+            end
+
+            // Every way takes 8 reads a codeword, 4 x 10 = 40 of 42 words at
+            // four-way and 2 x 10 = 20 of 21 at two-way. Equal ways cannot
+            // make up exactly 42 or 21.
+            1: begin
+                name = "spread";
+                for (int w = 0; w < (four ? 4 : 2); w++)
+                    load[w] = '{8, SHAPE_SPREAD, SHAPE_SPREAD};
+            end
+
+            // At four-way the ways take 16, 10, 4 and 4 reads, 18 + 12 + 6 + 6
+            // = 42 of 42 words. At two-way they take 13 and 4, 15 + 6 = 21 of 21.
+            default: begin
+                name = "uneven";
+                if (four) begin
+                    load[0] = '{16, SHAPE_END, SHAPE_START};
+                    load[1] = '{10, SHAPE_START, SHAPE_START};
+                    load[2] = '{4, SHAPE_END, SHAPE_END};
+                    load[3] = '{4, SHAPE_START, SHAPE_END};
+                end else begin
+                    load[0] = '{13, SHAPE_END, SHAPE_START};
+                    load[1] = '{4, SHAPE_START, SHAPE_START};
+                end
+            end
+        endcase
+    endfunction
+
+    // reads x NUM_SLOTS ascending positions of one codeword of a way
+    function automatic void shape_positions(shape_t shape, int reads, int way, bit four, ref int positions [$]);
+        int events  = reads * model.num_slots;
+        int lanes   = four ? 4 : 8;
+        int symbols = SYMBOLS / lanes;
+        int stagger = symbols / (reads * (four ? 4 : 2));
+        positions.delete();
+        case (shape)
+            SHAPE_END:
+                for (int p = SYMBOLS - events; p < SYMBOLS; p++)
+                    positions.push_back(p);
+            SHAPE_START:
+                for (int p = 0; p < events; p++)
+                    positions.push_back(p);
+            default:
+                for (int group = 0; group < reads; group++)
+                    for (int e = 0; e < model.num_slots; e++)
+                        positions.push_back(lanes * (group * symbols / reads + way * stagger) + e);
+        endcase
+    endfunction
+
+    // Way w alternates entries 2w and 2w + 1, one codeword each. Each case
+    // starts from cleared counters, so its figures are its own.
+    task automatic late_case_run(int index, bit four);
+        way_load_t load [4];
+        string     name;
+        shape_t    shape;
+        int        positions [$];
+        int        rows [2];
+
+        late_case(index, four, name, load);
+        clear_counters();
+        next_row = 0;
+        burst_begin();
+        for (int w = 0; w < 4; w++) begin
+            rows = '{0, 0};
+            for (int half = 0; half < 2; half++) begin
+                shape = half ? load[w].second : load[w].first;
+                if (load[w].reads > 0 && (half == 0 || shape != load[w].first)) begin
+                    shape_positions(shape, load[w].reads, w, four, positions);
+                    load_list(positions, rows[half]);
+                end else
+                    rows[half] = rows[0];
+                load_schedule(2 * w + half, rows[half], load[w].reads == 0, 1, 2 * w + 1 - half);
+            end
+        end
+        reg_write(REG_SCHED_START, 32'h0604_0200);
+        burst_end();
+        if (four)
+            name = {name, ", four-way"};
+        else
+            name = {name, ", two-way"};
+        late_bound_run(four, name);
     endtask
 
     // ========================================================================
