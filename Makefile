@@ -240,7 +240,8 @@ LATE_BOUND_JOBS  ?= 4
 # to go on to every case's counters after the first mismatch.
 
 check-late-bound:
-	@$(MAKE) --no-print-directory -k -j $(LATE_BOUND_JOBS) $(addprefix late-bound-,$(LATE_BOUND_SLOTS)); \
+	@rm -f $(foreach slots,$(LATE_BOUND_SLOTS),$(LATE_BOUND)/slots_$(slots)/run.log); \
+	$(MAKE) --no-print-directory -k -j $(LATE_BOUND_JOBS) $(addprefix late-bound-,$(LATE_BOUND_SLOTS)); \
 	status=$$?; \
 	for slots in $(LATE_BOUND_SLOTS); do \
 	    verdict=$$(grep -v '^- ' $(LATE_BOUND)/slots_$$slots/run.log 2>/dev/null | tail -n 1); \
@@ -249,7 +250,11 @@ check-late-bound:
 	done; \
 	exit $$status
 
-# A slot count's build is kept while its sources are unchanged.
+# A slot count's build is kept while its sources are unchanged. Verilator
+# inlines every task of the bench into its initial process, which it writes
+# to Vbench___024root__0. Optimizing that file takes about half an hour, so
+# it is moved to the slow-path files, which are compiled unoptimized. The
+# files are not grouped, since a group would take the process with it.
 .PRECIOUS: $(LATE_BOUND)/slots_%/obj/bench
 
 $(LATE_BOUND)/slots_%/obj/bench: $(call sums,scripts/icg_model.v $(wildcard rtl/models/*.v) $(RTL) $(BENCH))
@@ -257,10 +262,13 @@ $(LATE_BOUND)/slots_%/obj/bench: $(call sums,scripts/icg_model.v $(wildcard rtl/
 	sed -E 's/^(\s*parameter int NUM_SLOTS\s*=\s*)[0-9]+/\1$*/' rtl/raglan_einj.sv > $(LATE_BOUND)/slots_$*/raglan_einj.sv
 	grep -Eq '^\s*parameter int NUM_SLOTS\s*=\s*$*\b' $(LATE_BOUND)/slots_$*/raglan_einj.sv
 	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench -o bench \
+	    --output-split-cfuncs 1000 --prefix Vbench -o bench \
 	    --Mdir $(LATE_BOUND)/slots_$*/obj --top-module raglan_einj_tb -GNUM_SLOTS=$* -Irtl -Itb \
 	    scripts/icg_model.v rtl/models/*.v $(filter-out rtl/raglan_einj.sv,$(RTL)) \
 	    $(LATE_BOUND)/slots_$*/raglan_einj.sv $(BENCH) > $(LATE_BOUND)/slots_$*/build.log 2>&1
+	grep -q '^ *Vbench___024root__0 \\$$' $(LATE_BOUND)/slots_$*/obj/Vbench_classes.mk
+	sed -i '/^ *Vbench___024root__0 \\$$/d' $(LATE_BOUND)/slots_$*/obj/Vbench_classes.mk
+	echo 'VM_CLASSES_SLOW += Vbench___024root__0' >> $(LATE_BOUND)/slots_$*/obj/Vbench_classes.mk
 	$(MAKE) -s -C $(LATE_BOUND)/slots_$*/obj -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 	    >> $(LATE_BOUND)/slots_$*/build.log 2>&1
 
