@@ -229,9 +229,7 @@ ci:
 # listed in design.json, where sign-off runs it at the build's 4 slots. Here
 # it is built at each slot count that the design specification allows. The
 # bench does not set the block's parameters, so every build takes a copy of
-# the top level with its NUM_SLOTS default changed. The bench's one large
-# initial process takes about half an hour to compile at -O1 and under three
-# minutes at -O0, so these builds use -O0.
+# the top level with its NUM_SLOTS default changed.
 BENCH            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LATE_BOUND       := $(BUILD)/late_bound
 LATE_BOUND_SLOTS := 4 8 12
@@ -241,7 +239,8 @@ LATE_BOUND_JOBS  ?= 4
 # to go on to every case's counters after the first mismatch.
 
 check-late-bound:
-	@$(MAKE) --no-print-directory -k -j $(LATE_BOUND_JOBS) $(addprefix late-bound-,$(LATE_BOUND_SLOTS)); \
+	@rm -f $(foreach slots,$(LATE_BOUND_SLOTS),$(LATE_BOUND)/slots_$(slots)/run.log); \
+	$(MAKE) --no-print-directory -k -j $(LATE_BOUND_JOBS) $(addprefix late-bound-,$(LATE_BOUND_SLOTS)); \
 	status=$$?; \
 	for slots in $(LATE_BOUND_SLOTS); do \
 	    verdict=$$(grep -v '^- ' $(LATE_BOUND)/slots_$$slots/run.log 2>/dev/null | tail -n 1); \
@@ -250,7 +249,11 @@ check-late-bound:
 	done; \
 	exit $$status
 
-# A slot count's build is kept while its sources are unchanged.
+# A slot count's build is kept while its sources are unchanged. Verilator
+# inlines every task of the bench into its initial process, which it writes
+# to Vbench___024root__0. Optimizing that file takes about half an hour, so
+# it is moved to the slow-path files, which are compiled unoptimized. The
+# files are not grouped, since a group would take the process with it.
 .PRECIOUS: $(LATE_BOUND)/slots_%/obj/bench
 
 $(LATE_BOUND)/slots_%/obj/bench: $(call sums,scripts/icg_model.v $(wildcard rtl/models/*.v) $(RTL) $(BENCH))
@@ -258,11 +261,14 @@ $(LATE_BOUND)/slots_%/obj/bench: $(call sums,scripts/icg_model.v $(wildcard rtl/
 	sed -E 's/^(\s*parameter int NUM_SLOTS\s*=\s*)[0-9]+/\1$*/' rtl/raglan_einj.sv > $(LATE_BOUND)/slots_$*/raglan_einj.sv
 	grep -Eq '^\s*parameter int NUM_SLOTS\s*=\s*$*\b' $(LATE_BOUND)/slots_$*/raglan_einj.sv
 	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench -o bench \
+	    --output-split-cfuncs 1000 --prefix Vbench -o bench \
 	    --Mdir $(LATE_BOUND)/slots_$*/obj --top-module raglan_einj_tb -GNUM_SLOTS=$* -Irtl -Itb \
 	    scripts/icg_model.v rtl/models/*.v $(filter-out rtl/raglan_einj.sv,$(RTL)) \
 	    $(LATE_BOUND)/slots_$*/raglan_einj.sv $(BENCH) > $(LATE_BOUND)/slots_$*/build.log 2>&1
-	$(MAKE) -s -C $(LATE_BOUND)/slots_$*/obj -f Vbench.mk OPT_FAST=-O0 OPT_GLOBAL=-O0 \
+	grep -q '^ *Vbench___024root__0 \\$$' $(LATE_BOUND)/slots_$*/obj/Vbench_classes.mk
+	sed -i '/^ *Vbench___024root__0 \\$$/d' $(LATE_BOUND)/slots_$*/obj/Vbench_classes.mk
+	echo 'VM_CLASSES_SLOW += Vbench___024root__0' >> $(LATE_BOUND)/slots_$*/obj/Vbench_classes.mk
+	$(MAKE) -s -C $(LATE_BOUND)/slots_$*/obj -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 	    >> $(LATE_BOUND)/slots_$*/build.log 2>&1
 
 late-bound-%: $(LATE_BOUND)/slots_%/obj/bench

@@ -1761,8 +1761,9 @@ module raglan_einj_tb #(
     // late_bound: further loads at the bound
     // ========================================================================
     // A way's codeword has its events on every lane symbol at its end or at
-    // its start, or in groups of NUM_SLOTS spread over the whole codeword,
-    // each group due in one word. A way without reads gets NONE entries.
+    // its start, or in groups of NUM_SLOTS on adjacent lane symbols, spread
+    // evenly over the codeword and offset from way to way. A way without
+    // reads gets NONE entries.
     typedef enum int {
         SHAPE_END,
         SHAPE_START,
