@@ -440,8 +440,8 @@ well above the 15 symbols that RS(544,514) corrects.
    ====================  ======  ==============  ==============
 
 The event path was then reworked for deeper queues and registered bank
-ports (section 7.2). The frozen RTL synthesizes to the counts of Table 7 at
-4 slots. The event engine grew most, with its 128-entry queues.
+ports. The frozen RTL synthesized to the counts of Table 7 at 4 slots, with
+per-way event queues of 128 entries in all.
 
 .. table:: Table 7. Cells of the frozen RTL at 4 slots
 
@@ -460,8 +460,15 @@ ports (section 7.2). The frozen RTL synthesizes to the counts of Table 7 at
    total                         142,446
    ====================  ======  ==============
 
-The plan's 48,000 instances are therefore corrected to 142,500 instances at
-four slots. The size limits that follow from it are given in Table 8. The
+The per-way queues were then replaced by the slot table of section 7.2, so
+that no event is late within the load bound of the interface specification
+(section 3.3). The current RTL synthesizes to 242,161 cells at 4 slots, of
+which the event engine takes 159,366 (128 table rows of about 880 cells).
+The outline stays that of section 12, so the floorplan utilization is 66.8%
+against the 46% at which the outline was sized.
+
+The plan's 48,000 instances were corrected to 142,500 instances at four
+slots at the freeze. The size limits that follow from it are given in Table 8. The
 outline of section 12 is sized from the netlist of Table 7.
 
 .. table:: Table 8. Size limits
