@@ -13,6 +13,13 @@ register ring. The ports and registers are specified in the Raglan-EINJ
 interface specification, and the structure in the Raglan-EINJ design
 specification.
 
+The figures in these notes are those of the r14 and r15 layouts, whose RTL
+has per-way event queues. The slot table that replaces them (design
+specification, section 7.2) changes the event engine's size, power and
+clock loads, and its layout is not yet signed off, so the power, clock and
+scan figures below are to be taken again from that layout. The ports, pins,
+modes and constraints do not change.
+
 1 Hand-off views
 ================
 

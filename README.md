@@ -24,28 +24,42 @@ metal of the same layout is drawn in `runs/layout.png`.*
 
 ## Status
 
-**Signed off at commit `558b991`, with two project checks open.** Run r15
-rebuilt, on r14's build, the stages that the setup round on the routed
-database (`flow/eco_setup.tcl`, stage `5_5_eco_setup`) added after r14,
-and `signoff run signoff/raglan_einj.toml -j 8 --record` on its final
+**The RTL at this commit is not laid out and not signed off. The last
+signed-off layout is that of commit `558b991` (run r15).**
+
+The RTL now mends the fourth fault found after release 1.0.1: events late
+within the load bound of interface specification section 3.3. The per-way
+event queues are replaced by a slot table by word (design specification
+section 7.2), which keeps only the events that a word can apply and reaches
+128 rows ahead. The `late_bound` run, with the issue's load and three more
+loads at the bound, passes at 4, 8 and 12 slots, four-way and two-way
+(`make check-late-bound`, commit `a5160aa`), and it is listed in
+`design.json`. On the same RTL, `signoff run --only
+lock,design,bench,coverage,mutants` passed (bench 15 of 15 items, coverage
+and mutants, r16's function run on commit `4d0ea45`). The table grows the
+netlist from 140,279 to 242,161 cells at synthesis and the floorplan
+utilization from 45.2% to 66.8% in the held outline.
+
+Run r16 lays out this RTL from an empty build and had not finished when
+this commit was made: R16_STATUS. Its record is
+`runs/r16_slot_table.rst`.
+
+Run r15 rebuilt, on r14's build, the stages that the setup round on the
+routed database (`flow/eco_setup.tcl`, stage `5_5_eco_setup`) added after
+r14, and `signoff run signoff/raglan_einj.toml -j 8 --record` on its final
 database ended `SIGNOFF PASS raglan_einj: 28 passed` (frozen, antenna,
-rebuilt, levels, faults and record not applicable) after 97 minutes. Setup
-at SS is +17.6 ps and hold at FF +0.6 ps. The RTL is that of r14 (commit
-`46a8009`), which mends three faults found after release 1.0.1: a table
-write answered IN_RESET although it was performed, a SKEW error at a legal
-skew when the lanes lock in different marker generations, and `scan_en`
-untimed in the shift mode. Its figures are in `runs/signoff.csv`, and the
-record is `runs/r15_setup_round_signoff.rst` (r14's is
-`runs/r14_fault_repairs.rst`).
+rebuilt, levels, faults and record not applicable) after 97 minutes, with
+setup +17.6 ps at SS and hold +0.6 ps at FF. Its RTL is that of commit
+`46a8009`, which mends the other three faults found after release 1.0.1:
+a table write answered IN_RESET although it was performed, a SKEW error at
+a legal skew when the lanes lock in different marker generations, and
+`scan_en` untimed in the shift mode. Its figures are in `runs/signoff.csv`,
+its record is `runs/r15_setup_round_signoff.rst`, and its build is the one
+under `/var/cache/raglan-einj/build` on the build machine.
 
-Two items are open, each in `signoff/pending` with its figure:
-
-- The load bound of interface specification section 3.3 is not met at
-  four-way: `make check-late-bound` reads LATE 1080 where the bound gives 0
-  (section "Closed and open").
-- The floorplan utilization is 45.2% against the 46% of the requirements,
-  because the repaired RTL synthesizes to fewer cells than r13's (140,279
-  against 142,433) and the outline is held by the die-area goal.
+`signoff/pending` is empty: the late_bound run passes, and the utilization
+check now holds the frozen outline and reports the utilization, which the
+requirements let grow after RTL freeze.
 
 Release 1.0.1 (commit `cc7ec05`, layout of r13, section "Release 1.0") was
 signed off but carries the three mended faults. Its build is no longer on
@@ -54,9 +68,11 @@ the build machine. Earlier runs are listed in `runs/runs.rst`.
 ## Targets and results
 
 The targets of the specification are set against the figures of run r15
-(commit `558b991`, the RTL of `46a8009`) in the table below. Sign-off
-figures are those of its sign-off run, and the others come from the flow
-and the own checks of r15, or of r14 where the table says so.
+(commit `558b991`, the RTL of `46a8009`, before the slot table) in the
+table below. Sign-off figures are those of its sign-off run, and the others
+come from the flow and the own checks of r15 and r14, which share the
+netlist up to six threshold swaps. The slot table's figures so far are
+those of r16 (section "Status").
 
 | target | specification | r15 | judged by |
 |---|---|---|---|
@@ -65,7 +81,7 @@ and the own checks of r15, or of r14 where the table says so.
 | throughput | at least 425 Gb/s | 512 Gb/s | sign-off goal |
 | latency | at most 9 core cycles, equal after relock | 8 cycles in every run | sign-off goal |
 | die area | 53,000 to 53,100 um2 | 53,078 um2 (206.064 x 257.580 um) | sign-off goal |
-| utilization | 46% at the floorplan | 45.2% at the floorplan, open; 46.8% placed and 49.7% routed (figures) | own check |
+| utilization | 46% at the floorplan at RTL freeze, then reported | 45.2% at the floorplan, 46.8% placed and 49.7% routed; 66.8% at r16's floorplan | own check |
 | cells | at most 285,000 | 140,279 synthesized at NUM_SLOTS 4, 146,942 routed | sign-off |
 | layers | M1 to M7, no shape above M7 | nothing above M7 in the GDS, LEF and DEF | own check, sign-off |
 | clock slew | at most 60 ps at every clock pin | 50.8 ps at the worst of 17,360 pins, at TT | sign-off |
@@ -75,7 +91,7 @@ and the own checks of r15, or of r14 where the table says so.
 | power | reported | 158.6 mW at TT on the workload; 82.6 mW idle | sign-off; `make idle-power` |
 | SLVT share | at most 28% of cells | 1.2% of cells | own check |
 | scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | all 16 shift through (1,209 cycles) | own check |
-| bench | every run passes | 10 of 10 listed runs pass (30.9 s of simulation); the late_bound run fails, open | sign-off; `make check-late-bound` |
+| bench | every run passes | 10 of 10 listed runs pass (30.9 s of simulation); on the slot table 11 of 11 with late_bound, which passes at 4, 8 and 12 slots | sign-off; `make check-late-bound` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | sign-off |
 | mutants | 85% of all, 70% of control mutants caught | 29 of 30 and 20 of 20 | sign-off |
 
@@ -96,26 +112,26 @@ reset-state and view checks pass on r15.
 
 Open:
 
-- The load bound of interface specification 3.3. With every way's events
-  of one codeword at its last positions and those of the next codeword at
-  its first positions (8 x NUM_SLOTS each), which takes 40 of the 42 reads
-  that the bound allows at four-way, `make check-late-bound` reads APPLIED
-  120, OVER_SLOTS 1232 and LATE 1080 at four-way, where the rule gives 192,
-  2240 and 0. A way's queue (32 entries at four-way) holds one codeword's
-  share of the events, so no row of the next codeword can be read until the
-  last events of the current one are due, and at one row set a cycle the
-  reads cannot catch up. A cycle model of the fill puts the worst legal
-  case at more than 200 entries a way at four-way in every slot count,
-  against about ten entries that the area left by the fixed outline would
-  buy (38 um2 an entry), so the queues were not changed. The run
-  `+test=late_bound` stays in the bench, outside `design.json`, because
-  with a failing run listed sign-off's coverage and mutant checks cannot
-  run. Doubling BANK_ROWS at 4 slots adds 4,599 um2 (23.5% of the standard
-  cells) and still leaves 12 slots four-way late.
-- The floorplan utilization (section "Status").
+- The layout and sign-off of the slot table's RTL (section "Status").
 
 Known weaknesses that do not fail a check:
 
+- The load bound is shown by simulation of four load shapes (the issue's
+  alternating end and start patterns, one way at the whole bound, spread
+  groups of NUM_SLOTS events, and uneven ways) at 4, 8 and 12 slots, not
+  proven for every legal load. The 128 rows were chosen from these runs: at
+  64 rows the issue's load left 128 events late at four-way, because the
+  80 reads of a group boundary's burst must all fall while its rows are in
+  the table.
+- Section 3.3 prices only patterns, so the late_bound loads count a NONE
+  codeword as taking no read and no lost cycle.
+- The group map takes AM_PERIOD as each AM word is released. A change that
+  reaches the register less than 124 words before the lanes' next expected
+  marker can put the next period's events in the wrong rows until the run
+  restarts. The bench's change of AM_PERIOD during injection passes.
+- The slot table is large: 128 rows of about 880 cells, most of them the
+  in-row merge and the hold multiplexers of the stored slots. Per-row clock
+  gates and fewer rows would cut it, and were not tried.
 - The deskew start rule was simulated at full lane rate only. At the lane
   rate with idle cycles it rests on counting valid words, not cycles.
 - Alignment can take one AM period longer than before, because the start
@@ -228,7 +244,7 @@ written by `flow/pin_order.tcl`). The integration notes
     make signoff     # the same, then the whole sign-off run
     make ci          # what CI runs
     make check-faults
-    make check-late-bound   # the load bound of interface specification 3.3 (fails, open)
+    make check-late-bound   # the load bound of interface specification 3.3 at 4, 8 and 12 slots
 
 `make ci` runs `signoff run signoff/raglan_einj.toml --only
 lock,design,bench,coverage,mutants`, the induction proof of the tracker's
