@@ -97,7 +97,7 @@ module event_engine #(
     logic [SLOT_BITS-1:0]          arrive_taken;
     logic                          arrive_short;
     logic [8:0]                    arrive_frontier;
-    logic [SLOT_BITS-1:0]          arrive_late;
+    logic [$clog2(2*NS+1)-1:0]     arrive_late;
     logic [8:0]                    release_row;
 
     logic [3:0]                    pattern_enable;
@@ -114,7 +114,7 @@ module event_engine #(
     logic                          chosen_valid;
     logic [SLOT_BITS-1:0]          chosen_applied;
     logic [7:0]                    chosen_over;
-    logic [SLOT_BITS-1:0]          late_step;
+    logic [$clog2(2*NS+1)-1:0]     late_step;
     logic                          count_valid;
     logic [SLOT_BITS-1:0]          count_applied_step;
     logic [7:0]                    count_over_step;
@@ -406,7 +406,7 @@ module event_engine #(
     );
 
     event_counter #(
-        .STEP_BITS (SLOT_BITS)
+        .STEP_BITS ($clog2(2*NS+1))
     ) u_late (
         .core_clk (core_clk),
         .core_rst (core_rst),

@@ -28,7 +28,7 @@ module event_table #(
     output logic [$clog2(NUM_SLOTS+1)-1:0] arrive_taken,
     output logic                      arrive_short,
     output logic [8:0]                arrive_frontier,
-    output logic [$clog2(NUM_SLOTS+1)-1:0] arrive_late,
+    output logic [$clog2(2*NUM_SLOTS+1)-1:0] arrive_late,
     output logic [8:0]                release_row,
 
     // released word in stage 3
@@ -74,7 +74,6 @@ module event_table #(
 
     logic [6:0]                count        [ROWS];
     logic [16*NS-1:0]          entry        [ROWS];
-    logic [16*NS-1:0]          event_packed;
 
     logic [2:0]                walk_tag;
     logic [5:0]                walk_word;
@@ -94,6 +93,13 @@ module event_table #(
     logic [SLOT_BITS-1:0]      late_count;
 
     logic [ROWS-1:0]           row_clear;
+
+    logic                      land_valid;
+    logic [1:0]                land_way;
+    logic [NS-1:0]             land_write;
+    logic [8:0]                land_row     [NS];
+    logic [16*NS-1:0]          land_packed;
+    logic [SLOT_BITS-1:0]      land_late;
 
     logic                      plan_go;
     logic                      plan_pair;
@@ -199,7 +205,7 @@ module event_table #(
 
     assign arrive_short = arrive_valid & |event_over;
     assign arrive_taken = arrive_short ? taken_count : arrive_kept;
-    assign arrive_late  = arrive_valid ? late_count : '0;
+    assign arrive_late  = $clog2(2*NS+1)'(arrive_valid ? late_count : '0) + $clog2(2*NS+1)'(land_late);
 
     // The way's next read starts at or after its last taken event, or at
     // the first event that did not fit.
@@ -219,9 +225,33 @@ module event_table #(
     // Rows
     // ========================================================================
 
-    always_comb begin
+    // The taken events are registered before they reach the rows, to keep
+    // the row compares and the merge in separate cycles. An event whose row
+    // is released in the cycle in which it lands is late.
+    always_ff @(posedge core_clk) begin
+        if (core_rst || flush) begin
+            land_valid <= 1'b0;
+            land_write <= '0;
+        end else begin
+            land_valid <= arrive_valid;
+            land_write <= arrive_valid ? event_write : '0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        land_way <= arrive_way;
         for (int i = 0; i < NS; i++) begin
-            event_packed[16*i +: 16] = event_slot[i];
+            land_row[i]                <= event_row[i];
+            land_packed[16*i +: 16]    <= event_slot[i];
+        end
+    end
+
+    always_comb begin
+        land_late = '0;
+        for (int i = 0; i < NS; i++) begin
+            logic released;
+            released  = step & ((land_row[i] == walk_row) | (walk_pair & (land_row[i] == walk_row + 9'd1)));
+            land_late = land_late + SLOT_BITS'(land_write[i] & released);
         end
     end
 
@@ -230,7 +260,7 @@ module event_table #(
 
         always_comb begin
             for (int i = 0; i < NS; i++) begin
-                match[i] = event_write[i] & (event_row[i][INDEX-1:0] == INDEX'(r));
+                match[i] = land_write[i] & (land_row[i][INDEX-1:0] == INDEX'(r));
             end
         end
 
@@ -241,10 +271,10 @@ module event_table #(
             .queue_clk (queue_clk),
             .four_way  (four_way_q),
             .clear     (core_rst | flush | row_clear[r]),
-            .write     (arrive_valid),
-            .way       (arrive_way),
+            .write     (land_valid),
+            .way       (land_way),
             .match     (match),
-            .fresh     (event_packed),
+            .fresh     (land_packed),
             .count     (count[r]),
             .entry     (entry[r])
         );
