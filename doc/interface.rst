@@ -217,12 +217,11 @@ first NUM_SLOTS events due in its word, in ascending way and stream order, and
 counts the rest. The table holds 128 rows in this build. The engine reads one
 row set a core cycle, for the way whose next event falls in the earliest row,
 lowest way first on a tie. A way reads only the codeword of the next word's
-first symbol or one of the two after it, and only rows less than 128 after the
-oldest row not yet released. A row set carries the events of one pattern only,
-so the last row of a pattern can carry fewer, and a row set that runs past the
-table is read again for the rest. An event that reaches the table after its
-word has been released is late. It is discarded, never applied, and counted in
-LATE.
+first symbol or one of the two after it, and only once every row of that
+codeword's group lies less than 128 rows after the oldest row not yet
+released. A row set carries the events of one pattern only, so the last row of
+a pattern can carry fewer. An event that reaches the table after its word has
+been released is late. It is discarded, never applied, and counted in LATE.
 
 A pattern of n events takes ceil(n / NUM_SLOTS) reads, and two more cycles are
 lost at its end. No event is late when, for every codeword group, these reads

@@ -278,9 +278,11 @@ starts.
 The pattern-bank address, enable and write data are registered beside each
 bank, so a row set chosen in cycle x is at the bank ports in x + 1, leaves
 the banks in x + 2 and is registered as the arriving row set for x + 3. The
-fill reads for the way whose next event falls in the earliest row. An event
-of a released row is late, and an event 128 rows or more ahead of the oldest
-held row stops its row set, which the fill reads again from that event.
+fill reads for the way whose next event falls in the earliest row, and reads
+a group only once all of its rows are held, so no event falls beyond the
+table. Both figures are registered per group a cycle ahead. An arriving
+event's row is worked out in x + 3 and registered, and the event is merged
+into its row in x + 4. An event of a row released by then is late.
 
 For the word in stage 3 the engine reads the word's row, and the next group's
 first row when the word holds that group's start. In stage 4 it ranks both

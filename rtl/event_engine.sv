@@ -93,9 +93,6 @@ module event_engine #(
     logic [2:0]                    arrive_tag;
     logic [21*NS-1:0]              arrive_events;
     logic [NS-1:0]                 arrive_keep;
-    logic [SLOT_BITS-1:0]          arrive_kept;
-    logic [SLOT_BITS-1:0]          arrive_taken;
-    logic                          arrive_short;
     logic [8:0]                    arrive_frontier;
     logic [$clog2(2*NS+1)-1:0]     arrive_late;
     logic [8:0]                    release_row;
@@ -251,6 +248,7 @@ module event_engine #(
         .stop_held       (stop_held),
         .stop_tag        (stop_tag),
         .map_row         (map_row),
+        .map_length      (map_length),
         .release_row     (release_row),
         .arrive_frontier (arrive_frontier),
         .arrive_valid    (arrive_valid),
@@ -258,9 +256,6 @@ module event_engine #(
         .arrive_tag      (arrive_tag),
         .arrive_events   (arrive_events),
         .arrive_keep     (arrive_keep),
-        .arrive_kept     (arrive_kept),
-        .arrive_taken    (arrive_taken),
-        .arrive_short    (arrive_short),
         .pattern_enable  (pattern_enable),
         .pattern_write   (pattern_write),
         .pattern_row     (pattern_row),
@@ -330,9 +325,6 @@ module event_engine #(
         .arrive_tag      (arrive_tag),
         .arrive_events   (arrive_events),
         .arrive_keep     (arrive_keep),
-        .arrive_kept     (arrive_kept),
-        .arrive_taken    (arrive_taken),
-        .arrive_short    (arrive_short),
         .arrive_frontier (arrive_frontier),
         .arrive_late     (arrive_late),
         .release_row     (release_row),

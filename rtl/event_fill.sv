@@ -20,6 +20,7 @@ module event_fill #(
     // table rows of each group, the next row to be released, and where
     // the arriving way's next read starts
     input  logic [7:0][8:0]                                 map_row,
+    input  logic [7:0][5:0]                                 map_length,
     input  logic [8:0]                                      release_row,
     input  logic [8:0]                                      arrive_frontier,
 
@@ -29,9 +30,6 @@ module event_fill #(
     output logic [2:0]                                      arrive_tag,
     output logic [21*NUM_SLOTS-1:0]                         arrive_events,
     output logic [NUM_SLOTS-1:0]                            arrive_keep,
-    output logic [$clog2(NUM_SLOTS+1)-1:0]                  arrive_kept,
-    input  logic [$clog2(NUM_SLOTS+1)-1:0]                  arrive_taken,
-    input  logic                                            arrive_short,
 
     // pattern banks
     output logic [3:0]                                      pattern_enable,
@@ -58,8 +56,6 @@ module event_fill #(
 );
 
     localparam int NS        = NUM_SLOTS;
-    localparam int SLOT_BITS = $clog2(NS + 1);
-    localparam int SKIP_BITS = (NS > 1) ? $clog2(NS) : 1;
 
     // schedule entry fields
     localparam int PATTERN_LSB = 0;
@@ -83,18 +79,7 @@ module event_fill #(
     logic [3:0]              fill_open;
     logic [2:0]              fill_tag        [4];
     logic [7:0]              fill_row        [4];
-    logic [SKIP_BITS-1:0]    fill_skip       [4];
 
-    logic [1:0][3:0]         step_valid;
-    logic [1:0][3:0]         step_ahead_ok;
-    logic [1:0][3:0]         step_open;
-    logic [31:0]             step_entry      [2][4];
-    logic [11:0]             step_left       [2][4];
-    logic [31:0]             step_ahead      [2][4];
-    logic [7:0]              step_address    [2][4];
-    logic [2:0]              step_tag        [2][4];
-    logic [7:0]              step_row        [2][4];
-    logic [SKIP_BITS-1:0]    step_skip       [2][4];
     logic [3:0]              entry_valid_d;
     logic [31:0]             entry_d         [4];
     logic [11:0]             entry_left_d    [4];
@@ -104,38 +89,23 @@ module event_fill #(
     logic [3:0]              fill_open_d;
     logic [2:0]              fill_tag_d      [4];
     logic [7:0]              fill_row_d      [4];
-    logic [SKIP_BITS-1:0]    fill_skip_d     [4];
 
     logic                    port_valid;
     logic [1:0]              port_way;
     logic [2:0]              port_tag;
-    logic [7:0]              port_row;
-    logic [SKIP_BITS-1:0]    port_skip;
     logic                    bank_valid;
     logic [1:0]              bank_way;
     logic [2:0]              bank_tag;
-    logic [7:0]              bank_row;
-    logic [SKIP_BITS-1:0]    bank_skip;
-    logic [7:0]              arrive_row;
-    logic [SKIP_BITS-1:0]    arrive_skip;
 
     logic [20:0]             event_word      [NS];
     logic [NS-1:0]           event_invalid;
     logic [NS-1:0]           event_end;
     logic [NS-1:0]           event_keep;
     logic                    ended;
-    logic [20:0]             fresh_word      [NS];
-    logic [NS-1:0]           fresh_keep;
-    logic [SLOT_BITS-1:0]    fresh_kept;
     logic                    arrive_end;
 
-    logic                    overflow;
     logic                    end_seen;
-    logic                    cutting;
     logic [3:0]              end_way;
-    logic [3:0]              rewind_way;
-    logic                    rewound;
-    logic [1:0]              rewound_way;
     logic                    port_kill;
     logic                    bank_kill;
 
@@ -146,19 +116,19 @@ module event_fill #(
     logic [3:0]              want;
     logic [7:0]              want_row        [4];
     logic [2:0]              want_tag        [4];
-    logic [SKIP_BITS-1:0]    want_skip       [4];
 
     logic [3:0]              frontier_valid;
     logic [2:0]              frontier_tag    [4];
     logic [8:0]              frontier_row    [4];
     logic [6:0]              lead            [4];
+    logic [7:0]              group_fits;
+    logic [6:0]              group_lead      [8];
     logic [3:0]              eligible;
     logic [3:0]              chosen;
     logic                    issue;
     logic [1:0]              issue_way;
     logic [2:0]              issue_tag;
     logic [7:0]              issue_row;
-    logic [SKIP_BITS-1:0]    issue_skip;
 
     logic [3:0]              schedule_need;
     logic                    schedule_issue;
@@ -190,7 +160,7 @@ module event_fill #(
 
     // A row set chosen in cycle x sits in the bank port registers in x + 1,
     // leaves the banks in x + 2 and is registered here as the arriving row
-    // set for x + 3. Its way, codeword, row and skip count travel alongside.
+    // set for x + 3. Its way and codeword travel alongside.
     always_ff @(posedge core_clk) begin
         if (core_rst || fill_reset) begin
             port_valid   <= 1'b0;
@@ -204,18 +174,12 @@ module event_fill #(
     end
 
     always_ff @(posedge core_clk) begin
-        port_way    <= issue_way;
-        port_tag    <= issue_tag;
-        port_row    <= issue_row;
-        port_skip   <= issue_skip;
-        bank_way    <= port_way;
-        bank_tag    <= port_tag;
-        bank_row    <= port_row;
-        bank_skip   <= port_skip;
-        arrive_way  <= bank_way;
-        arrive_tag  <= bank_tag;
-        arrive_row  <= bank_row;
-        arrive_skip <= bank_skip;
+        port_way   <= issue_way;
+        port_tag   <= issue_tag;
+        bank_way   <= port_way;
+        bank_tag   <= port_tag;
+        arrive_way <= bank_way;
+        arrive_tag <= bank_tag;
     end
 
     // ========================================================================
@@ -224,9 +188,7 @@ module event_fill #(
 
     // Event i of a row set is in bank i mod 4, slot i div 4. The row set
     // ends at the event with LAST set or before the first invalid position,
-    // and the pattern ends with it. A row read again after it ran past the
-    // table skips the events already taken, so the rest is moved down to
-    // event 0. Only this sits between the bank outputs and the arriving register.
+    // and the pattern ends with it.
     always_comb begin
         for (int i = 0; i < NS; i++) begin
             event_word[i]    = pattern_rdata[i % 4][21*(i/4) +: 21];
@@ -243,66 +205,28 @@ module event_fill #(
         end
     end
 
-    always_comb begin
-        fresh_kept = '0;
-        for (int i = 0; i < NS; i++) begin
-            fresh_word[i] = '0;
-            fresh_keep[i] = 1'b0;
-            for (int k = 0; k < NS; k++) begin
-                if ((i + k < NS) && (bank_skip == SKIP_BITS'(k))) begin
-                    fresh_word[i] = event_word[i + k];
-                    fresh_keep[i] = event_keep[i + k];
-                end
-            end
-            fresh_kept = fresh_kept + SLOT_BITS'(fresh_keep[i]);
-        end
-    end
-
     always_ff @(posedge core_clk) begin
         for (int i = 0; i < NS; i++) begin
-            arrive_events[21*i +: 21] <= fresh_word[i];
+            arrive_events[21*i +: 21] <= event_word[i];
         end
-        arrive_keep  <= fresh_keep;
-        arrive_kept  <= fresh_kept;
+        arrive_keep  <= event_keep;
         arrive_end   <= |event_end;
     end
 
     // ========================================================================
-    // Row sets that do not fit
+    // Pattern ends
     // ========================================================================
 
-    // A row set is taken up to its first event beyond the table, and the
-    // way reads the row again for the rest, skipping the events taken.
-    assign overflow = arrive_short;
-
-    // Reads behind one that ends a pattern, or behind one that did not fit,
-    // were issued before this was known and are dropped on their way in.
-    // The choice in this cycle sees a pattern end but not the overflow,
-    // which keeps the table's row compares off its path. A read that it
-    // issues for a way that rewinds is dropped in the next cycle.
+    // Reads behind one that ends a pattern were issued before this was
+    // known and are dropped on their way in.
     assign end_seen  = arrive_valid & arrive_end;
-    assign cutting   = end_seen | overflow;
-    assign port_kill = (cutting & (port_way == arrive_way) & (port_tag == arrive_tag))
-                     | (rewound & (port_way == rewound_way));
-    assign bank_kill = cutting & (bank_way == arrive_way) & (bank_tag == arrive_tag);
+    assign port_kill = end_seen & (port_way == arrive_way) & (port_tag == arrive_tag);
+    assign bank_kill = end_seen & (bank_way == arrive_way) & (bank_tag == arrive_tag);
 
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            end_way[w]    = end_seen & (arrive_way == 2'(w)) & (arrive_tag == fill_tag[w]);
-            rewind_way[w] = overflow & (arrive_way == 2'(w)) & (arrive_tag == fill_tag[w]) & fill_open[w];
+            end_way[w] = end_seen & (arrive_way == 2'(w)) & (arrive_tag == fill_tag[w]);
         end
-    end
-
-    always_ff @(posedge core_clk) begin
-        if (core_rst || fill_reset) begin
-            rewound <= 1'b0;
-        end else begin
-            rewound <= |rewind_way;
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        rewound_way <= arrive_way;
     end
 
     // ========================================================================
@@ -344,119 +268,80 @@ module event_fill #(
 
             want[w] = (way_active[w] & fill_open[w] & allowed[w] & ~end_way[w]) | starting[w] | chain_seen[w];
             if (chain_seen[w]) begin
-                want_row[w]  = next_entry[PATTERN_LSB +: 8];
-                want_tag[w]  = fill_tag[w] + 3'd1;
-                want_skip[w] = '0;
+                want_row[w] = next_entry[PATTERN_LSB +: 8];
+                want_tag[w] = fill_tag[w] + 3'd1;
             end else if (fill_open[w]) begin
-                want_row[w]  = fill_row[w];
-                want_tag[w]  = fill_tag[w];
-                want_skip[w] = fill_skip[w];
+                want_row[w] = fill_row[w];
+                want_tag[w] = fill_tag[w];
             end else begin
-                want_row[w]  = entry[w][PATTERN_LSB +: 8];
-                want_tag[w]  = fill_tag[w];
-                want_skip[w] = '0;
+                want_row[w] = entry[w][PATTERN_LSB +: 8];
+                want_tag[w] = fill_tag[w];
             end
         end
     end
 
-    // The next state of a way is worked out both for a row set that was
-    // taken whole and for one that ran past the table, and the table's late
-    // overflow test only picks between them.
+    // Next state of each way
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            for (int fit = 0; fit < 2; fit++) begin
-                logic ending;
-                logic rewind;
-                logic chain;
-                logic closing;
-                logic skipping;
-                logic consume;
-                logic issued;
+            logic closing;
+            logic skipping;
+            logic consume;
+            logic issued;
 
-                ending = (fit == 1) ? end_way[w] : 1'b0;
-                rewind = (fit == 1) ? 1'b0 : rewind_way[w];
-                chain  = (fit == 1) ? chain_seen[w] : 1'b0;
+            entry_valid_d[w]   = entry_valid[w];
+            ahead_valid_d[w]   = ahead_valid[w];
+            fill_open_d[w]     = fill_open[w];
+            entry_d[w]         = entry[w];
+            entry_left_d[w]    = entry_left[w];
+            ahead_d[w]         = ahead[w];
+            entry_address_d[w] = entry_address[w];
+            fill_tag_d[w]      = fill_tag[w];
+            fill_row_d[w]      = fill_row[w];
 
-                step_valid[fit][w]   = entry_valid[w];
-                step_ahead_ok[fit][w] = ahead_valid[w];
-                step_open[fit][w]    = fill_open[w];
-                step_entry[fit][w]   = entry[w];
-                step_left[fit][w]    = entry_left[w];
-                step_ahead[fit][w]   = ahead[w];
-                step_address[fit][w] = entry_address[w];
-                step_tag[fit][w]     = fill_tag[w];
-                step_row[fit][w]     = fill_row[w];
-                step_skip[fit][w]    = fill_skip[w];
+            closing  = fill_open[w] & (behind[w] | end_way[w]);
+            skipping = ~fill_open[w] & entry_valid[w] & (behind[w] | (allowed[w] & entry[w][NONE_BIT]));
+            consume  = way_active[w] & (closing | skipping);
+            issued   = issue & (issue_way == 2'(w));
 
-                closing  = fill_open[w] & (behind[w] | ending);
-                skipping = ~fill_open[w] & entry_valid[w] & (behind[w] | (allowed[w] & entry[w][NONE_BIT]));
-                consume  = way_active[w] & (closing | skipping);
-                issued   = issue & (issue_way == 2'(w));
+            if (issued && (fill_open[w] || starting[w] || chain_seen[w])) begin
+                fill_row_d[w] = want_row[w] + 8'd1;
+            end else if (starting[w] || chain_seen[w]) begin
+                fill_row_d[w] = want_row[w];
+            end
 
-                // A rewind wins over a read chosen in the same cycle, which
-                // is dropped in the next one.
-                if (rewind && !closing) begin
-                    step_row[fit][w]  = arrive_row;
-                    step_skip[fit][w] = arrive_skip + SKIP_BITS'(arrive_taken);
-                end else if (issued && (fill_open[w] || starting[w] || chain)) begin
-                    step_row[fit][w]  = want_row[w] + 8'd1;
-                    step_skip[fit][w] = '0;
-                end else if (starting[w] || chain) begin
-                    step_row[fit][w]  = want_row[w];
-                    step_skip[fit][w] = '0;
-                end
-
-                if (consume) begin
-                    step_open[fit][w] = 1'b0;
-                    step_tag[fit][w]  = fill_tag[w] + 3'd1;
-                    if (entry[w][COUNT_LSB +: 12] != 12'd0) begin
-                        if (entry_left[w] == 12'd1) begin
-                            if (ahead_valid[w]) begin
-                                step_entry[fit][w]    = ahead[w];
-                                step_left[fit][w]     = ahead[w][COUNT_LSB +: 12];
-                                step_ahead_ok[fit][w] = 1'b0;
-                            end else begin
-                                step_valid[fit][w]   = 1'b0;
-                                step_address[fit][w] = entry[w][NEXT_LSB +: 8];
-                            end
+            if (consume) begin
+                fill_open_d[w] = 1'b0;
+                fill_tag_d[w]  = fill_tag[w] + 3'd1;
+                if (entry[w][COUNT_LSB +: 12] != 12'd0) begin
+                    if (entry_left[w] == 12'd1) begin
+                        if (ahead_valid[w]) begin
+                            entry_d[w]       = ahead[w];
+                            entry_left_d[w]  = ahead[w][COUNT_LSB +: 12];
+                            ahead_valid_d[w] = 1'b0;
                         end else begin
-                            step_left[fit][w] = entry_left[w] - 12'd1;
+                            entry_valid_d[w]   = 1'b0;
+                            entry_address_d[w] = entry[w][NEXT_LSB +: 8];
                         end
-                    end
-                end
-
-                if (schedule_busy && (schedule_way == 2'(w))) begin
-                    if (!step_valid[fit][w]) begin
-                        step_valid[fit][w] = 1'b1;
-                        step_entry[fit][w] = schedule_rdata;
-                        step_left[fit][w]  = schedule_rdata[COUNT_LSB +: 12];
                     end else begin
-                        step_ahead_ok[fit][w] = 1'b1;
-                        step_ahead[fit][w]    = schedule_rdata;
+                        entry_left_d[w] = entry_left[w] - 12'd1;
                     end
-                end
-
-                if (starting[w] || chain) begin
-                    step_open[fit][w] = 1'b1;
                 end
             end
-        end
-    end
 
-    always_comb begin
-        for (int w = 0; w < 4; w++) begin
-            int pick;
-            pick = (overflow && (arrive_way == 2'(w))) ? 0 : 1;
-            entry_valid_d[w]   = step_valid[pick][w];
-            ahead_valid_d[w]   = step_ahead_ok[pick][w];
-            fill_open_d[w]     = step_open[pick][w];
-            entry_d[w]         = step_entry[pick][w];
-            entry_left_d[w]    = step_left[pick][w];
-            ahead_d[w]         = step_ahead[pick][w];
-            entry_address_d[w] = step_address[pick][w];
-            fill_tag_d[w]      = step_tag[pick][w];
-            fill_row_d[w]      = step_row[pick][w];
-            fill_skip_d[w]     = step_skip[pick][w];
+            if (schedule_busy && (schedule_way == 2'(w))) begin
+                if (!entry_valid_d[w]) begin
+                    entry_valid_d[w] = 1'b1;
+                    entry_d[w]       = schedule_rdata;
+                    entry_left_d[w]  = schedule_rdata[COUNT_LSB +: 12];
+                end else begin
+                    ahead_valid_d[w] = 1'b1;
+                    ahead_d[w]       = schedule_rdata;
+                end
+            end
+
+            if (starting[w] || chain_seen[w]) begin
+                fill_open_d[w] = 1'b1;
+            end
         end
     end
 
@@ -486,7 +371,6 @@ module event_fill #(
             entry_left[w] <= entry_left_d[w];
             ahead[w]      <= ahead_d[w];
             fill_row[w]   <= fill_row_d[w];
-            fill_skip[w]  <= fill_skip_d[w];
         end
     end
 
@@ -497,8 +381,10 @@ module event_fill #(
     // One row set a cycle goes to the way whose next read starts in the
     // earliest table row, lowest way first. That row is the one after the
     // way's last arriving event, or the first row of the group it reads
-    // next. A way whose next row is beyond the table waits, and a row set
-    // that runs past the table is read again for the rest.
+    // next. A way reads a group only once all of the group's rows are in
+    // the table, so no event can fall beyond it. Both figures are taken per
+    // group a cycle ahead. The table only moves on, so a group that fitted
+    // still fits, and the priority is off by at most two rows.
     always_ff @(posedge core_clk) begin
         for (int w = 0; w < 4; w++) begin
             if (core_rst || fill_reset) begin
@@ -513,14 +399,31 @@ module event_fill #(
         end
     end
 
+    always_ff @(posedge core_clk) begin
+        for (int t = 0; t < 8; t++) begin
+            logic [8:0] start;
+            logic [8:0] reach;
+            start = map_row[t] - release_row;
+            reach = map_row[t] + 9'(map_length[t]) - release_row;
+            if (core_rst || fill_reset) begin
+                group_fits[t] <= 1'b0;
+            end else begin
+                group_fits[t] <= reach[8] | (reach <= 9'(ROWS));
+            end
+            group_lead[t] <= start[8] ? 7'd0 : (start[7] ? 7'd127 : start[6:0]);
+        end
+    end
+
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            logic [8:0] start;
             logic [8:0] distance;
-            start    = (frontier_valid[w] && (frontier_tag[w] == want_tag[w])) ? frontier_row[w] : map_row[want_tag[w]];
-            distance = start - release_row;
-            lead[w]     = distance[8] ? 7'd0 : distance[6:0];
-            eligible[w] = fill_enable & want[w] & (distance[8] | (distance < 9'(ROWS)));
+            distance = frontier_row[w] - release_row;
+            if (frontier_valid[w] && (frontier_tag[w] == want_tag[w])) begin
+                lead[w] = distance[8] ? 7'd0 : (distance[7] ? 7'd127 : distance[6:0]);
+            end else begin
+                lead[w] = group_lead[want_tag[w]];
+            end
+            eligible[w] = fill_enable & want[w] & group_fits[want_tag[w]];
         end
     end
 
@@ -538,16 +441,14 @@ module event_fill #(
     end
 
     always_comb begin
-        issue      = |chosen;
-        issue_way  = '0;
-        issue_tag  = '0;
-        issue_row  = '0;
-        issue_skip = '0;
+        issue     = |chosen;
+        issue_way = '0;
+        issue_tag = '0;
+        issue_row = '0;
         for (int w = 0; w < 4; w++) begin
-            issue_way  = issue_way | (chosen[w] ? 2'(w) : 2'd0);
-            issue_tag  = issue_tag | (chosen[w] ? want_tag[w] : 3'd0);
-            issue_row  = issue_row | (chosen[w] ? want_row[w] : 8'd0);
-            issue_skip = issue_skip | (chosen[w] ? want_skip[w] : '0);
+            issue_way = issue_way | (chosen[w] ? 2'(w) : 2'd0);
+            issue_tag = issue_tag | (chosen[w] ? want_tag[w] : 3'd0);
+            issue_row = issue_row | (chosen[w] ? want_row[w] : 8'd0);
         end
     end
 

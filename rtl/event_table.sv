@@ -24,9 +24,6 @@ module event_table #(
     input  logic [2:0]                arrive_tag,
     input  logic [21*NUM_SLOTS-1:0]   arrive_events,
     input  logic [NUM_SLOTS-1:0]      arrive_keep,
-    input  logic [$clog2(NUM_SLOTS+1)-1:0] arrive_kept,
-    output logic [$clog2(NUM_SLOTS+1)-1:0] arrive_taken,
-    output logic                      arrive_short,
     output logic [8:0]                arrive_frontier,
     output logic [$clog2(2*NUM_SLOTS+1)-1:0] arrive_late,
     output logic [8:0]                release_row,
@@ -86,10 +83,7 @@ module event_table #(
     logic [8:0]                event_row    [NS];
     logic [NS-1:0]             event_cut;
     logic [NS-1:0]             event_late;
-    logic [NS-1:0]             event_over;
-    logic [NS-1:0]             event_taken;
     logic [NS-1:0]             event_write;
-    logic [SLOT_BITS-1:0]      taken_count;
     logic [SLOT_BITS-1:0]      late_count;
 
     logic [ROWS-1:0]           row_clear;
@@ -159,14 +153,10 @@ module event_table #(
 
     // Each event's word within its group follows from the group's start
     // offset and the event's lane symbol. Events that an AM word cuts off
-    // are dropped uncounted, events of released rows are late, and the row
-    // set stops at the first event beyond the table, which the fill reads
-    // again.
+    // are dropped uncounted, and events of released rows are late. The fill
+    // reads a group only when all of its rows are in the table.
     always_comb begin
-        logic stopped;
-        stopped     = 1'b0;
-        taken_count = '0;
-        late_count  = '0;
+        late_count = '0;
         for (int i = 0; i < NS; i++) begin
             logic [9:0]  position;
             logic [7:0]  symbol;
@@ -174,50 +164,35 @@ module event_table #(
             logic [5:0]  word;
             logic [4:0]  low;
             logic [8:0]  distance;
-            logic [8:0]  reach;
 
-            position = arrive_events[21*i +: 10];
-            symbol   = four_way_q ? position[9:2] : {1'b0, position[9:3]};
+            position  = arrive_events[21*i +: 10];
+            symbol    = four_way_q ? position[9:2] : {1'b0, position[9:3]};
             bit_place = 11'(map_offset[arrive_tag]) + 11'(symbol) * 11'd10;
-            word     = bit_place[10:5];
-            low      = bit_place[4:0];
+            word      = bit_place[10:5];
+            low       = bit_place[4:0];
 
             event_slot[i].value  = arrive_events[21*i + 10 +: 10];
             event_slot[i].lane   = four_way_q ? {position[1:0], arrive_way} : {position[2:0], arrive_way[0]};
             event_slot[i].symbol = (low >= 5'd30) ? 2'd3 : (low >= 5'd20) ? 2'd2 : (low >= 5'd10) ? 2'd1 : 2'd0;
             event_row[i]         = map_row[arrive_tag] + 9'(word);
 
-            // Rows released in this cycle are cleared at its end, so the
-            // table reaches from the oldest row still held before that.
             distance      = event_row[i] - release_next;
-            reach         = event_row[i] - walk_row;
             event_cut[i]  = (word >= map_length[arrive_tag]) | (map_blocked[arrive_tag] & (word == 6'd0));
             event_late[i] = arrive_keep[i] & ~event_cut[i] & distance[8];
-            event_over[i] = arrive_keep[i] & ~event_cut[i] & ~distance[8] & ~reach[8] & (reach >= 9'(ROWS));
-
-            stopped        = stopped | event_over[i];
-            event_taken[i] = arrive_keep[i] & ~stopped;
-            event_write[i] = event_taken[i] & ~event_cut[i] & ~event_late[i];
-            taken_count    = taken_count + SLOT_BITS'(event_taken[i]);
-            late_count     = late_count + SLOT_BITS'(event_taken[i] & event_late[i]);
+            event_write[i] = arrive_keep[i] & ~event_cut[i] & ~event_late[i];
+            late_count    = late_count + SLOT_BITS'(event_late[i]);
         end
     end
 
-    assign arrive_short = arrive_valid & |event_over;
-    assign arrive_taken = arrive_short ? taken_count : arrive_kept;
-    assign arrive_late  = $clog2(2*NS+1)'(arrive_valid ? late_count : '0) + $clog2(2*NS+1)'(land_late);
+    assign arrive_late = $clog2(2*NS+1)'(arrive_valid ? late_count : '0) + $clog2(2*NS+1)'(land_late);
 
-    // The way's next read starts at or after its last taken event, or at
-    // the first event that did not fit.
+    // The way's next read starts at or after its last event
     always_comb begin
-        logic found;
-        found           = 1'b0;
         arrive_frontier = map_row[arrive_tag];
         for (int i = 0; i < NS; i++) begin
-            if (arrive_keep[i] && !found) begin
+            if (arrive_keep[i]) begin
                 arrive_frontier = event_row[i];
             end
-            found = found | event_over[i];
         end
     end
 
