@@ -52,4 +52,6 @@ does not give.
    r14   ECO setup 2  4         +17.6       0             +0.6 (FF)    -         -          19,758               ``r14_fault_repairs.rst``
    r15   final        4         +17.6       0             +0.6 (FF)    -         0          19,758               ``r15_setup_round_signoff.rst``
    r15   sign-off     4         +17.6       0             +0.6 (FF)    -         0          19,758               ``r15_setup_round_signoff.rst``
+   r16   placement    4         -12.4       -0.03         -            -         -          -                    ``r16_slot_table.rst``
+   r16   clock tree   4         -290.3      -94.9         -366.0 (FF)  -         -          30,854               ``r16_slot_table.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

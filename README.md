@@ -30,19 +30,23 @@ signed-off layout is that of commit `558b991` (run r15).**
 The RTL now mends the fourth fault found after release 1.0.1: events late
 within the load bound of interface specification section 3.3. The per-way
 event queues are replaced by a slot table by word (design specification
-section 7.2), which keeps only the events that a word can apply and reaches
-128 rows ahead. The `late_bound` run, with the issue's load and three more
-loads at the bound, passes at 4, 8 and 12 slots, four-way and two-way
-(`make check-late-bound`, commit `a5160aa`), and it is listed in
-`design.json`. On the same RTL, `signoff run --only
-lock,design,bench,coverage,mutants` passed (bench 15 of 15 items, coverage
-and mutants, r16's function run on commit `4d0ea45`). The table grows the
-netlist from 140,279 to 242,161 cells at synthesis and the floorplan
-utilization from 45.2% to 66.8% in the held outline.
+section 7.2). A row keeps only the events that its word can apply, with a
+count of the rest, and the fill reads a group once all of the group's rows
+are among the table's 128. The `late_bound` run, with the issue's load and
+three more loads at the bound, passes at 4, 8 and 12 slots, four-way and
+two-way (`make check-late-bound` on commit `8a613fd`, 4 min 3 s from clean
+builds), and it is listed in `design.json`. On the same commit,
+`signoff run --only lock,design,bench,coverage,mutants` passed (bench 15
+of 15 items, coverage 3 of 3, mutants 2 of 2 with six survivors, section
+"Closed and open"). The table grows the synthesized netlist from 140,279 to 242,411 cells and the
+floorplan utilization from 45.2% to 66.7% in the held outline.
 
 Run r16 lays out this RTL from an empty build and had not finished when
-this commit was made: R16_STATUS. Its record is
-`runs/r16_slot_table.rst`.
+this commit was made. Synthesis, placement and the clock tree are done:
+after placement repair the worst setup slack was -12.4 ps at SS with
+estimated wires, on 21 endpoints of the late-event count, and the clock
+tree's timing repair was running. Routing and sign-off are still to come.
+Its record is `runs/r16_slot_table.rst`.
 
 Run r15 rebuilt, on r14's build, the stages that the setup round on the
 routed database (`flow/eco_setup.tcl`, stage `5_5_eco_setup`) added after
@@ -59,10 +63,10 @@ under `/var/cache/raglan-einj/build` on the build machine.
 
 `signoff/pending` is empty: the late_bound run passes, and the utilization
 check now holds the frozen outline and reports the utilization, which the
-requirements let grow after RTL freeze.
+outline fixed at RTL freeze leaves free to grow with later netlists.
 
 Release 1.0.1 (commit `cc7ec05`, layout of r13, section "Release 1.0") was
-signed off but carries the three mended faults. Its build is no longer on
+signed off but carries the four mended faults. Its build is no longer on
 the build machine. Earlier runs are listed in `runs/runs.rst`.
 
 ## Targets and results
@@ -112,7 +116,17 @@ reset-state and view checks pass on r15.
 
 Open:
 
-- The layout and sign-off of the slot table's RTL (section "Status").
+- The layout and sign-off of the slot table's RTL (section "Status"). Its
+  worst path after placement is the late-event count (`late_step`), which
+  adds the arriving row set's late events and those of a row released as
+  they land in one cycle.
+- Mutants of the slot table RTL that the bench does not catch (commit
+  `8a613fd`, sign-off's mutant check passed its thresholds): the value bit
+  of a stored event shifted up in row 63 (survivor 10), the choice of the
+  arriving event for a slot in rows 102 and 56 (96 and 99), the per-group
+  read priority written to the neighbouring tag (22), and the closing of a
+  way's codeword that falls behind the tracker (107). Survivor 13 is the
+  tracker constant shown unobservable by `make prove-tracker`.
 
 Known weaknesses that do not fail a check:
 
@@ -210,9 +224,9 @@ with nothing open (5,004 s). `make check-faults` on the same build showed
 every own check failing on its broken case. The record is
 `runs/r13_release.rst`.
 
-Release 1.0.1 has the three faults that r14 mends (section "Status") and
-the late events of section 3.3, which r14 still has. No later release has
-been made.
+Release 1.0.1 has the three faults that r14 mends and the late events of
+section 3.3, which the slot table mends (section "Status"). No later
+release has been made.
 
 Release 1.0.1 replaces release 1.0 (commit `16ac6ab`, tag `v1.0`, run
 r12's layout, `runs/r12_release.rst`), whose release run ran beside its
