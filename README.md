@@ -206,10 +206,11 @@ Known weaknesses that do not fail a check:
   (CI on commit `f032b96` and r14's final check).
 - `flow/detail_place.tcl` repeats the dont-use list of `flow/corners.tcl`,
   so the two can drift apart.
-- CI passed on commit `f032b96` in 28 min 10 s (function part 875 s,
-  flow part 1,686 s, side by side), beside the ECO rounds of r14, against
-  an aim of 20 minutes. Synthesis (8 minutes) and timing-driven global
-  placement (11 to 13 minutes) take most of the flow part.
+- CI passed on commit `7e5fe15` in 65 min 26 s (function part 1,215 s,
+  flow part 3,922 s, side by side), beside r16's timing repair on 14
+  threads, against an aim of 20 minutes. The slot table's timing-driven
+  global placement takes most of the flow part (38 minutes on r16's 14
+  threads), and synthesis about 10 minutes.
 
 ## Release 1.0
 
