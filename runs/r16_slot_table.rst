@@ -78,7 +78,7 @@ ahead, so the rewind is gone.
 
 Every stage ran from an empty build with ``make -k all THREADS=14`` on
 commit ``8a613fd``, with CI beside it on six threads. The run had reached
-the timing repair after the clock tree when this record was written, and
+the shift repair after the clock tree when this record was written, and
 goes on in the same build. The figures so far are listed in Table 3, at SS
 in the functional mode.
 
@@ -94,6 +94,9 @@ in the functional mode.
    detail placement    659 s       after repair WNS -12.4 ps, 21 endpoints (``late_step``)
    clock tree          532 s       core_clk insertion 441.7 to 515.1 ps; setup -290.3 ps and
                                    hold -540.3 ps before repair; 243,547 cells, 71.4%
+   repair (func)       running     setup -3.1 ps on 14 endpoints (``late_step``); hold from
+                                   8,344 endpoints to -23.2 ps on one table scan-in pin, for
+                                   the shift repair that follows
    ==================  ==========  ================================================================
 
 The worst endpoints after placement repair are the late-event count

@@ -42,10 +42,11 @@ of 15 items, coverage 3 of 3, mutants 2 of 2 with six survivors, section
 floorplan utilization from 45.2% to 66.7% in the held outline.
 
 Run r16 lays out this RTL from an empty build and had not finished when
-this commit was made. Synthesis, placement and the clock tree are done:
-after placement repair the worst setup slack was -12.4 ps at SS with
-estimated wires, on 21 endpoints of the late-event count, and the clock
-tree's timing repair was running. Routing and sign-off are still to come.
+this commit was made. Synthesis, placement and the clock tree are done.
+After the functional repair that follows the tree, setup at SS is -3.1 ps
+on 14 endpoints of the late-event count and hold at FF -23.2 ps on one
+scan-in pin of the table, which the shift repair that was running takes
+next. Routing and sign-off are still to come.
 Its record is `runs/r16_slot_table.rst`.
 
 Run r15 rebuilt, on r14's build, the stages that the setup round on the
