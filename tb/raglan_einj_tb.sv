@@ -1870,6 +1870,221 @@ module raglan_einj_tb #(
     endtask
 
     // ========================================================================
+    // table_rows: stored events moved up and row sets split across rows
+    // ========================================================================
+    // Event clusters sit on every fourth two-way lane symbol, so that no
+    // word holds two clusters at either interleave. Way 0 opens each
+    // codeword with four clusters of four events, and then takes the
+    // clusters in turn as one, four and three events. At four slots that
+    // splits every later four-event word over two row sets and brings every
+    // three-event word in one row set. Way 1 has one event in each
+    // three-event word. Its pattern is short, so it is read right after way
+    // 0's first row sets, and way 0's three events then move it up. The
+    // three entries of a way rotate the roles over the clusters.
+    localparam int CLUSTERS = 17;
+    localparam int OPENING  = 4;
+
+    function automatic void cluster_positions(int variant, ref int low [$], ref int high [$]);
+        int base;
+        int skip;
+        low.delete();
+        high.delete();
+        for (int m = 0; m < CLUSTERS; m++) begin
+            base = 32 * m + 4 * random.below(2);
+            if (m < OPENING) begin
+                for (int k = 0; k < 4; k++)
+                    low.push_back(base + k);
+                continue;
+            end
+            if (m < OPENING + variant)
+                continue;
+            case ((m - OPENING - variant) % 3)
+                0: low.push_back(base + random.below(4));
+                1: for (int k = 0; k < 4; k++)
+                       low.push_back(base + k);
+                default: begin
+                    skip = random.below(4);
+                    for (int k = 0; k < 4; k++)
+                        if (k != skip)
+                            low.push_back(base + k);
+                    high.push_back(base + random.below(4));
+                end
+            endcase
+        end
+    endfunction
+
+    // counters of a run within the load bound, read after its stop
+    task automatic rule_counters(string what);
+        logic [15:0] address [3] = '{REG_APPLIED, REG_OVER_SLOTS, REG_LATE};
+        logic [31:0] count [3];
+        logic [7:0]  status;
+
+        foreach (address[i]) begin
+            read_again(address[i], count[i], status);
+            if (status != STATUS_OK)
+                fail($sformatf("%s: read of %04h status %02h", what, address[i], status));
+        end
+        note($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, the rule gives %0d, %0d and 0",
+                       what, count[0], count[1], count[2], model.applied, model.over_slots));
+        if (count[0] != model.applied || count[1] != model.over_slots || count[2] != 0)
+            fail($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, expected %0d, %0d and 0",
+                           what, count[0], count[1], count[2], model.applied, model.over_slots));
+    endtask
+
+    task automatic table_rows_run(bit four, int periods, string what);
+        clear_counters();
+        model.allow_crowded = 1;
+        write_ctrl_quiet({30'b0, four, 1'b1});
+        wait_active(2000);
+        wait_core(periods * MIN_AM_PERIOD);
+        stop_injection();
+        model.allow_crowded = 0;
+        wait_core(40);
+        rule_counters(what);
+    endtask
+
+    // The enable is written with the lanes stalled 34 to 38 words before an
+    // AM word, close to the 32-word minimum, so that the slot table has
+    // little time to fill before the run starts there.
+    task automatic start_soon(bit four, output longint ahead);
+        ring_frame f;
+        int        waited;
+
+        for (int attempt = 0; attempt < 8; attempt++) begin
+            do begin
+                @(core_done);
+                ahead = model.current.period_base + model.current.period - model.current.released;
+            end while (ahead < 34 || ahead > 38);
+            stall_all(1);
+            wait_core(16);
+            ahead = model.current.period_base + model.current.period - model.current.released;
+            if (ahead >= 34)
+                break;
+            stall_all(0);
+        end
+        if (ahead < 34)
+            fail($sformatf("bench: lanes stalled %0d words before an AM word, at least 34 wanted", ahead));
+
+        f = new_frame(COMMAND_WRITE, ring_node_id, REG_CTRL, {30'b0, four, 1'b1});
+        send_frame(f);
+        waited = 0;
+        while (!model.enable && waited < 2000) begin
+            @(core_done);
+            waited++;
+        end
+
+        // The model takes the write as the ring side raises it, a few cycles
+        // before the core sees it.
+        wait_core(8);
+        stall_all(0);
+        finish_frame(f);
+    endtask
+
+    task automatic test_table_rows();
+        int          offsets [LANES];
+        int          leads [LANES];
+        int          ns;
+        int          low [$];
+        int          high [$];
+        logic [9:0]  values [$];
+        int          row_low [3];
+        int          row_high [3];
+        int          row_end;
+        int          row_start;
+        longint      ahead;
+        longint      planned;
+        logic [31:0] applied;
+        logic [31:0] over;
+        logic [31:0] late;
+        logic [7:0]  status;
+
+        random_offsets(offsets);
+        random_leads(10, leads);
+        start_run(3, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        // Entries 0 to 2 belong to way 0 and 3 to 5 to way 1, over five
+        // codewords. Way 1's values, which are the ones moved up, walk a one
+        // through the ten bits in its first two entries and a zero in the
+        // third. Entry 6 has no errors. Entries 7 and 8 carry 10 row sets at
+        // the end of a codeword and one at its start, and entry 9 the first
+        // for 24 codewords only.
+        ns = model.num_slots;
+        burst_begin();
+        for (int v = 0; v < 3; v++) begin
+            cluster_positions(v, low, high);
+            random_values(low.size(), values);
+            add_pattern(low, values, row_low[v]);
+            values.delete();
+            foreach (high[i])
+                values.push_back(v < 2 ? 10'(1) << ((i + 3 * v) % 10) : ~(10'(1) << ((i + 3 * v) % 10)));
+            add_pattern(high, values, row_high[v]);
+        end
+        load_span(SYMBOLS - 10 * ns, SYMBOLS - 1, row_end);
+        load_span(0, ns - 1, row_start);
+        for (int v = 0; v < 3; v++) begin
+            load_schedule(v, row_low[v], 0, v < 2 ? 2 : 1, (v + 1) % 3);
+            load_schedule(3 + v, row_high[v], 0, v < 2 ? 2 : 1, 3 + (v + 1) % 3);
+        end
+        load_schedule(6, 0, 1, 0, 6);
+        load_schedule(7, row_end, 0, 0, 7);
+        load_schedule(8, row_start, 0, 0, 8);
+        load_schedule(9, row_end, 0, 24, 6);
+        reg_write(REG_SCHED_START, 32'h0606_0300);
+        burst_end();
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+
+        // The AM period moves the rows of a group by 2 table rows at
+        // four-way and by 8 at two-way, so every row index takes each role.
+        table_rows_run(1, 24, "rows, four-way");
+        table_rows_run(0, 16, "rows, two-way");
+
+        // Ways 0 to 2 take entry 7 and way 3 entry 8, 39 of 42 words a group
+        // with the lost cycles. Way 3's events are due in the first word of
+        // a group and the others' in its last words, so way 3 must be read
+        // first although the others have more to read.
+        clear_counters();
+        reg_write(REG_SCHED_START, 32'h0807_0707);
+        model.allow_crowded = 1;
+        start_soon(1, ahead);
+        note($sformatf("enable seen with %0d words left before the AM word", ahead));
+        wait_active(2000);
+        wait_core(2 * MIN_AM_PERIOD);
+        stop_injection();
+        model.allow_crowded = 0;
+        wait_core(40);
+        rule_counters("early start");
+
+        // Overload at two-way, 24 row sets a group against 21 words. A way
+        // whose codeword is still open when the tracker passes it drops the
+        // rest, and the codewords of entry 6 then receive no errors.
+        clear_counters();
+        reg_write(REG_SCHED_START, 32'h0606_0909);
+        model.allow_crowded = 1;
+        model.loose_begin();
+        model.counts_open   = 1;
+        planned             = model.planned_events;
+        write_ctrl_quiet(32'h0000_0001);
+        wait_active(2000);
+        wait_core(4 * MIN_AM_PERIOD);
+        stop_injection();
+        planned = model.planned_events - planned;
+        wait_core(40);
+        model.loose         = 0;
+        model.allow_crowded = 0;
+        read_again(REG_APPLIED, applied, status);
+        read_again(REG_OVER_SLOTS, over, status);
+        read_again(REG_LATE, late, status);
+        note($sformatf("overload: %0d events planned, APPLIED %0d OVER_SLOTS %0d LATE %0d",
+                       planned, applied, over, late));
+        if (longint'(applied) + over + late > planned)
+            fail($sformatf("overload of %0d events: APPLIED %0d OVER_SLOTS %0d LATE %0d", planned, applied, over, late));
+        if (applied != model.loose_applied)
+            fail($sformatf("overload: APPLIED %0d, but %0d events seen whole at the east pins", applied, model.loose_applied));
+        model.counts_open = 0;
+    endtask
+
+    // ========================================================================
     // offsets: AM offsets differing between lanes, carries two words on
     // ========================================================================
     task automatic test_offsets();
@@ -3066,6 +3281,7 @@ module raglan_einj_tb #(
             "registers":  test_registers();
             "races":      test_races();
             "late_bound": test_late_bound();
+            "table_rows": test_table_rows();
             default:      fail($sformatf("no run named %s", test_name));
         endcase
 
