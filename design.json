@@ -71,7 +71,8 @@
       "+test=ring_reset",
       "+test=registers",
       "+test=races",
-      "+test=late_bound"
+      "+test=late_bound",
+      "+test=table_rows"
     ]
   },
   "spec": "doc/spec.rst",

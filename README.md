@@ -121,13 +121,14 @@ Open:
   worst path after placement is the late-event count (`late_step`), which
   adds the arriving row set's late events and those of a row released as
   they land in one cycle.
-- Mutants of the slot table RTL that the bench does not catch (commit
-  `8a613fd`, sign-off's mutant check passed its thresholds): the value bit
-  of a stored event shifted up in row 63 (survivor 10), the choice of the
-  arriving event for a slot in rows 102 and 56 (96 and 99), the per-group
-  read priority written to the neighbouring tag (22), and the closing of a
-  way's codeword that falls behind the tracker (107). Survivor 13 is the
-  tracker constant shown unobservable by `make prove-tracker`.
+- Survivor 96 of the slot table RTL (the choice of the arriving event for
+  a slot, stuck at 1, in row 102) is not caught. The `table_rows` run
+  (every row merging across ways and row sets, an early start, and an
+  overload followed by NONE codewords) catches survivors 10, 22, 99 and
+  107 of commit `8a613fd`: with it, sign-off's function checks on the
+  bench of this commit passed (bench 16 of 16 items, coverage, mutants 2 of
+  2), with survivors 13 and 96 left. Survivor 13 is the tracker constant
+  shown unobservable by `make prove-tracker`.
 
 Known weaknesses that do not fail a check:
 
