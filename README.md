@@ -122,13 +122,19 @@ Open:
   adds the arriving row set's late events and those of a row released as
   they land in one cycle.
 - Survivor 96 of the slot table RTL (the choice of the arriving event for
-  a slot, stuck at 1, in row 102) is not caught. The `table_rows` run
-  (every row merging across ways and row sets, an early start, and an
-  overload followed by NONE codewords) catches survivors 10, 22, 99 and
-  107 of commit `8a613fd`: with it, sign-off's function checks on the
-  bench of this commit passed (bench 16 of 16 items, coverage, mutants 2 of
-  2), with survivors 13 and 96 left. Survivor 13 is the tracker constant
-  shown unobservable by `make prove-tracker`.
+  a slot, stuck at 1, in row 102) is not caught by a test. A Yosys SAT
+  miter of `table_row` against the mutant, with no input assumptions, found
+  them equal at 4, 8 and 12 slots (the same miter separates survivors 10
+  and 99), because the forced stage only ever selects the event that the
+  original selects. That proof ran outside the repository and is not yet a
+  make target like `make prove-tracker`. The `table_rows` run (every row
+  merging across ways and row sets, an early start, and an overload
+  followed by NONE codewords) catches survivors 10, 22, 99 and 107 of
+  commit `8a613fd`: with it, sign-off's function checks passed (bench 16 of
+  16 items, coverage, mutants 2 of 2), with survivors 13 and 96 left.
+  Survivor 22 shows only with registers starting at ones, as sign-off
+  starts them. Survivor 13 is the tracker constant shown unobservable by
+  `make prove-tracker`.
 
 Known weaknesses that do not fail a check:
 
