@@ -72,7 +72,9 @@
       "+test=registers",
       "+test=races",
       "+test=late_bound",
-      "+test=table_rows"
+      "+test=table_rows",
+      "+test=cut_group",
+      "+test=first_group"
     ]
   },
   "spec": "doc/spec.rst",

@@ -237,7 +237,7 @@ in LATE.
 -------------------------
 
 Setting CTRL.ENABLE while the block is aligned starts injection at the first
-AM word released after at least 32 further words have been released, counted
+AM word released after at least 64 further words have been released, counted
 from the cycle after the enable is seen in the core domain. The engine fills
 its slot table in that time. If ENABLE is cleared before that AM word, nothing is
 injected and BUSY clears at once. Codeword group 0 of that AM period then

@@ -44,7 +44,7 @@ module event_engine #(
     output logic [3:0]                slot_offset
 );
 
-    // The slot table holds 64 rows, one for each word and group that a
+    // The slot table holds 128 rows, one for each word and group that a
     // group touches, which covers the most that the fill must read ahead
     // under the load bound at every slot count and interleave.
     localparam int NS         = NUM_SLOTS;
@@ -60,7 +60,7 @@ module event_engine #(
     } run_state_t;
 
     run_state_t                    state;
-    logic [5:0]                    arm_count;
+    logic [6:0]                    arm_count;
     logic [1:0]                    drain_count;
     logic [2:0]                    stop_tag;
     logic                          start_now;
@@ -120,11 +120,13 @@ module event_engine #(
     // Start and stop
     // ========================================================================
 
-    // Injection starts at the first AM word released after at least 32
-    // further words, and stops at the end of the group of the first symbol
-    // of the next word to be marked. Two more released words carry the
-    // tails of that group's symbols before the engine is idle again.
-    assign start_now = (state == ARM) & inject_enable & s3_release & s3_am & (arm_count == 6'd32);
+    // Injection starts at the first AM word released after at least 64
+    // further words, which gives the fill time for the reads of a whole
+    // group at the load bound (42 at most) and their latency before group
+    // 0's first word is due. It stops at the end of the group of the first
+    // symbol of the next word to be marked. Two more released words carry
+    // the tails of that group's symbols before the engine is idle again.
+    assign start_now = (state == ARM) & inject_enable & s3_release & s3_am & (arm_count == 7'd64);
     assign go        = aligned & s3_release & ~am_cut & ((state == RUN) | (state == STOP) | start_now);
 
     always_ff @(posedge core_clk) begin
@@ -146,8 +148,8 @@ module event_engine #(
                         state <= IDLE;
                     end else if (start_now) begin
                         state <= RUN;
-                    end else if (s3_release && (arm_count != 6'd32)) begin
-                        arm_count <= arm_count + 6'd1;
+                    end else if (s3_release && (arm_count != 7'd64)) begin
+                        arm_count <= arm_count + 7'd1;
                     end
                 end
                 RUN: begin

@@ -77,6 +77,7 @@ module event_table #(
     logic [8:0]                walk_row;
     logic                      walk_last;
     logic                      walk_pair;
+    logic                      walk_skip;
     logic [8:0]                release_next;
 
     slot_t                     event_slot   [NS];
@@ -118,9 +119,13 @@ module event_table #(
 
     // Rows are released in order, one a word and two for a word that ends
     // one group and starts the next. The walk follows the tracker's steps
-    // from the AM word at which the run starts.
+    // from the AM word at which the run starts. A group whose only row goes
+    // out with such a pair (a group that an AM word cuts to less than one
+    // word) is passed over, so the walk enters the group after it at its
+    // first word.
     assign walk_last    = (walk_word == map_length[walk_tag] - 6'd1);
     assign walk_pair    = walk_last & map_straddle[walk_tag];
+    assign walk_skip    = walk_pair & (map_length[walk_tag + 3'd1] == 6'd1);
     assign release_next = step ? (walk_row + (walk_pair ? 9'd2 : 9'd1)) : walk_row;
     assign release_row  = walk_row;
 
@@ -132,8 +137,8 @@ module event_table #(
         end else if (step) begin
             walk_row <= release_next;
             if (walk_last) begin
-                walk_tag  <= walk_tag + 3'd1;
-                walk_word <= walk_pair ? 6'd1 : 6'd0;
+                walk_tag  <= walk_tag + (walk_skip ? 3'd2 : 3'd1);
+                walk_word <= (walk_pair & ~walk_skip) ? 6'd1 : 6'd0;
             end else begin
                 walk_word <= walk_word + 6'd1;
             end

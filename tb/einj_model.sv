@@ -13,7 +13,7 @@ package einj_model;
     localparam int LEAD_LIMIT      = 124;
     localparam int MIN_AM_PERIOD   = 255;
     localparam int SYMBOLS         = 544;
-    localparam int START_WORDS     = 32;
+    localparam int START_WORDS     = 64;
     localparam int HISTORY         = 64;
     localparam int RING_SLOTS      = 128;
     localparam int RING_DELAY      = 12;
@@ -873,7 +873,7 @@ package einj_model;
             end
         endfunction
 
-        // first AM word released at or after start_word, 32 words on
+        // first AM word released at or after start_word, START_WORDS words on
         function void plan_start(align_context x, longint next_word);
             x.start_pending = 1;
             x.start_word    = next_word + START_WORDS;
