@@ -107,6 +107,23 @@ proc total_negative {corner side} {
     return $total
 }
 
+# Functional hold endpoints in the shift mode
+proc leave_functional_hold {} {
+    # The shift SDC's 10 ns period hides functional setup from the resizer,
+    # while D and macro pins see the same clocks and delays in both modes.
+    # Their hold is left to the functional rounds, which keep setup at 1 GHz.
+    set registers [all_registers -cells]
+    set pins [get_pins -of_objects $registers -filter "lib_pin_name == D"]
+    set macros [get_cells -filter "ref_name =~ fake*" *]
+    foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {clk rclk wclk}} {
+            lappend pins $pin
+        }
+    }
+    set_false_path -hold -to $pins
+    puts "functional hold endpoints left to the func rounds: [llength $pins]"
+}
+
 # Register clock arrivals
 proc clock_arrivals {} {
     set found {}

@@ -95,6 +95,9 @@ if {$mode ne "shift"} {
     }
 }
 # Hold repair with delay cells
+if {$mode eq "shift"} {
+    leave_functional_hold
+}
 set misses [sta::endpoint_violation_count min]
 puts "hold misses: $misses"
 if {$misses > 0} {

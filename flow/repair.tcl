@@ -45,6 +45,9 @@ if {$mode eq "func"} {
 # ============================================================================
 
 # Hold repair with delay cells
+if {$mode eq "shift"} {
+    leave_functional_hold
+}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $delay_cells
