@@ -260,7 +260,9 @@ event pushed past the last slot is only counted. Only NUM_SLOTS events of a
 word can be applied, so the table holds no more, and it reaches far enough
 ahead for the load bound of the interface specification (section 3.3) at
 every slot count, 128 rows being about three four-way groups. The bound was
-simulated at 4, 8 and 12 slots (the late_bound run).
+simulated at 4, 8 and 12 slots (the late_bound run), as were AM periods that
+cut a group to less than one word (the cut_group run) and the fill time that
+the start rule leaves at the bound (the first_group run).
 
 A group map gives each codeword tag its first row, its number of rows and its
 start offset, three groups ahead of the tracker. Group g + 1 starts 340W bits

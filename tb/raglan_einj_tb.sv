@@ -2085,6 +2085,282 @@ module raglan_einj_tb #(
     endtask
 
     // ========================================================================
+    // cut_group: AM periods that cut the last group to less than a word
+    // ========================================================================
+    // The spacing is written while injection is idle and every lane is
+    // clear of its markers, so the lanes and the group map take it from the
+    // same AM word.
+    task automatic change_period(int period);
+        wait_markers_clear(0, 40);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_AM_PERIOD, period);
+        for (int l = 0; l < LANES; l++)
+            source[l].change_period(period);
+        wait_core(4);
+        stall_all(0);
+    endtask
+
+    // Pattern A covers every group of a period but the last whole one,
+    // which takes pattern B, and the cut group takes a NONE entry, so every
+    // period repeats the same codewords. Ways 0 and 1 follow entries 0 to
+    // 2 and ways 2 and 3 entries 3 to 5. The run holds ENABLE for three AM
+    // periods and stops in the middle of the fourth.
+    task automatic cut_group_run(bit four, int period, int rows [4]);
+        int     group_bits = 340 * (four ? 4 : 2);
+        int     groups     = 32 * period / group_bits;
+        int     cut_bits   = 32 * period % group_bits;
+        longint first;
+        longint discarded;
+        string  what;
+
+        what = four ? "four-way" : "two-way";
+        if (cut_bits > 0)
+            what = $sformatf("%s, AM_PERIOD %0d, %0d whole groups and a cut group of %0d bits", what, period, groups,
+                             cut_bits);
+        else
+            what = $sformatf("%s, AM_PERIOD %0d, %0d whole groups", what, period, groups);
+        burst_begin();
+        for (int chain = 0; chain < 2; chain++) begin
+            load_schedule(3 * chain, rows[2 * chain], 0, groups - 1, 3 * chain + 1);
+            load_schedule(3 * chain + 1, rows[2 * chain + 1], 0, 1, 3 * chain + (cut_bits > 0 ? 2 : 0));
+            load_schedule(3 * chain + 2, 0, 1, 1, 3 * chain);
+        end
+        reg_write(REG_SCHED_START, 32'h0303_0000);
+        burst_end();
+        change_period(period);
+        clear_counters();
+
+        discarded           = model.cut_discarded;
+        model.allow_crowded = 1;
+        write_ctrl_quiet({30'b0, four, 1'b1});
+        wait_active(2 * period + 200);
+        first = model.current.period_base;
+        while (model.current.released < first + 3 * period + 120)
+            @(core_done);
+        stop_injection();
+        model.allow_crowded = 0;
+        wait_core(40);
+        note($sformatf("%s: %0d events due in cutting AM words discarded", what, model.cut_discarded - discarded));
+        rule_counters(what);
+    endtask
+
+    task automatic test_cut_group();
+        int offsets [LANES];
+        int leads [LANES];
+        int rows [4];
+
+        for (int l = 0; l < LANES; l++)
+            offsets[l] = 0;
+        random_leads(10, leads);
+        start_run(5, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        // A has events at both ends of the codeword and a few between, so
+        // a word that ends one group and starts the next holds both ends
+        burst_begin();
+        for (int chain = 0; chain < 2; chain++) begin
+            load_list('{0, 1, 2, 3, 4, 5, 6, 7, 100, 271, 402, 536, 537, 538, 539, 540, 541, 542, 543},
+                      rows[2 * chain]);
+            load_list('{2, 9, 150, 151, 536, 537, 538, 539, 540, 541, 542, 543}, rows[2 * chain + 1]);
+        end
+        burst_end();
+        model.allow_cut_groups = 1;
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+
+        // Cut groups of 8 to 24 bits that start inside a word, then a
+        // period of whole groups and one whose cut group spans three words
+        cut_group_run(1, 383, rows);
+        cut_group_run(1, 298, rows);
+        cut_group_run(1, 468, rows);
+        cut_group_run(1, 340, rows);
+        cut_group_run(0, 277, rows);
+        cut_group_run(0, 404, rows);
+        cut_group_run(0, 319, rows);
+        cut_group_run(0, 300, rows);
+    endtask
+
+    // ========================================================================
+    // first_group: fill time of the start rule at the load bound
+    // ========================================================================
+    // The rule counts released words from the cycle after the core sees the
+    // enable, which the pins do not show. The bench measures it once as the
+    // enable lead, the cycle relative to the ring side's request after which
+    // the rule counts the words that the model releases. The clocks keep a
+    // fixed phase, so the figure holds for every write of the run.
+    int enable_lead;
+
+    function automatic longint words_to_am();
+        return model.current.period_base + model.current.period - model.current.released;
+    endfunction
+
+    // CTRL write whose request the ring side raises with exactly words
+    // words left before the next AM word, every lane at full rate from 50
+    // cycles before. The lanes are stalled before that to set the phase,
+    // which costs no fill time because nothing is enabled yet. With tell
+    // set, the model takes the write at cycle after relative to the ring
+    // side's request.
+    task automatic enable_at(logic [31:0] value, int words, bit tell, int after, output longint am_word);
+        ring_frame   f;
+        longint      reference;
+        logic [7:0]  status;
+        logic [31:0] read_data;
+        bit          exact;
+        bit          from_history;
+
+        while (words_to_am() != words + 50)
+            @(core_done);
+        stall_all(1);
+        am_word = model.current.released + words + 50;
+
+        f = new_frame(COMMAND_WRITE, ring_node_id, REG_CTRL, value);
+        f.custom     = 1;
+        f.not_before = ring_cycle + 2;
+        send_frame(f);
+        while (f.start < 0)
+            @(ring_done);
+        reference = core_at_ring[f.start % 256] + 90;
+        if (core_cycle >= reference - 50)
+            fail($sformatf("bench: CTRL request raised at cycle %0d, too soon to set the phase", reference));
+        while (core_cycle < reference - 50)
+            @(core_done);
+        stall_all(0);
+
+        if (tell) begin
+            while (core_cycle < reference + after)
+                @(core_done);
+            model.access(1, REG_CTRL, value, status, read_data, exact, from_history);
+        end
+        finish_frame(f);
+        if (f.seen[7] != STATUS_OK)
+            fail($sformatf("CTRL write of %08h: status %02h", value, f.seen[7]));
+        else
+            handshakes++;
+    endtask
+
+    // With every codeword NONE, the enable is swept upward over the
+    // boundary of the rule, and STATUS.ACTIVE read after the aimed AM word
+    // shows whether the run started there. The model is never told, and
+    // its pins and counters do not change.
+    task automatic measure_enable_lead(bit four);
+        ring_frame   f;
+        longint      am_word;
+        logic [31:0] value;
+        logic [7:0]  status;
+        int          first_start = 1000;
+
+        for (int words = START_WORDS - 12; words <= START_WORDS + 24; words++) begin
+            enable_at({30'b0, four, 1'b1}, words, 0, 0, am_word);
+            while (model.current.released < am_word + 20)
+                @(core_done);
+            read_again(REG_STATUS, value, status);
+
+            f = new_frame(COMMAND_WRITE, ring_node_id, REG_CTRL, {30'b0, four, 1'b0});
+            f.custom = 1;
+            send_frame(f);
+            finish_frame(f);
+            if (f.seen[7] == STATUS_OK)
+                handshakes++;
+            wait_core(300);
+
+            note($sformatf("enable raised %0d words before AM word %0d: STATUS %08h", words, am_word, value));
+            if (status != STATUS_OK)
+                fail($sformatf("STATUS read status %02h", status));
+            if (value[1] && first_start == 1000)
+                first_start = words;
+            else if (!value[1] && first_start != 1000)
+                fail($sformatf("no start at %0d words after a start at %0d", words, first_start));
+            if (first_start != 1000 && words == first_start + 2)
+                break;
+        end
+        if (first_start == 1000 || first_start == START_WORDS - 12)
+            fail("bench: the enable sweep did not cross the start rule");
+        enable_lead = first_start - START_WORDS;
+        note($sformatf("the rule counts the words released from cycle %0d after the ring side's enable request",
+                       enable_lead));
+    endtask
+
+    // Three groups from the aimed AM word, then a stop and the counters
+    task automatic first_group_run(bit four, int ahead);
+        longint am_word;
+        string  what;
+
+        what = four ? "four-way" : "two-way";
+        clear_counters();
+        model.allow_crowded = 1;
+        enable_at({30'b0, four, 1'b1}, ahead + enable_lead, 1, enable_lead, am_word);
+        wait_active(2000);
+        what = $sformatf("%s, enable seen %0d words before AM word %0d", what, ahead, am_word);
+        if (model.current.period_base != am_word)
+            fail($sformatf("%s: the run started at word %0d", what, model.current.period_base));
+        while (model.current.released < am_word + (four ? 128 : 64))
+            @(core_done);
+        stop_injection();
+        model.allow_crowded = 0;
+        wait_core(40);
+        rule_counters(what);
+    endtask
+
+    // Every way repeats 8 x NUM_SLOTS events from position 0, 8 reads and 2
+    // lost cycles a codeword: 40 of 42 words at four-way and 20 of 21 at
+    // two-way, all of them read for group 0 before its first word is due.
+    task automatic test_first_group();
+        int     offsets [LANES];
+        int     leads [LANES];
+        int     row;
+        int     last;
+        longint start_word;
+
+        for (int l = 0; l < LANES; l++)
+            offsets[l] = 0;
+        random_leads(10, leads);
+        start_run(4, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        burst_begin();
+        load_span(0, 8 * model.num_slots - 1, row);
+        load_schedule(0, row, 0, 0, 0);
+        load_schedule(1, 0, 1, 0, 1);
+        reg_write(REG_SCHED_START, 32'h0101_0101);
+        reg_write(REG_CTRL, 32'h0000_0002);
+        burst_end();
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+        measure_enable_lead(1);
+        reg_write(REG_SCHED_START, 32'h0000_0000);
+
+        for (int k = 0; k <= 8; k++)
+            first_group_run(1, START_WORDS + k);
+        for (int k = 0; k <= 8; k++)
+            first_group_run(0, START_WORDS + k);
+
+        // A realignment with ENABLE still set starts the run again by the
+        // same rule. The counters are cleared with the lanes stalled after
+        // the realignment, because the loss leaves them open.
+        model.allow_crowded = 1;
+        write_ctrl_quiet(32'h0000_0003);
+        wait_active(2000);
+        last = last_lane();
+        while (source[last].words_since_marker() != 100)
+            @(core_done);
+        source[last].break_markers = 1;
+        wait_state(BLOCK_UNLOCKED, 4000, "loss of lock");
+        source[last].break_markers = 0;
+        wait_state(BLOCK_ALIGNED, 4000, "realignment");
+        stall_all(1);
+        wait_core(16);
+        clear_counters();
+        stall_all(0);
+        wait_active(2000);
+        start_word = model.current.period_base;
+        while (model.current.released < start_word + 128)
+            @(core_done);
+        stop_injection();
+        model.allow_crowded = 0;
+        wait_core(40);
+        rule_counters($sformatf("four-way, restart at word %0d after realignment", start_word));
+    endtask
+
+    // ========================================================================
     // offsets: AM offsets differing between lanes, carries two words on
     // ========================================================================
     task automatic test_offsets();
@@ -3270,19 +3546,21 @@ module raglan_einj_tb #(
                  core_period_ns, ring_period_ns);
 
         case (test_name)
-            "workload":   test_workload();
-            "skew":       test_skew();
-            "relock":     test_relock();
-            "interleave": test_interleave();
-            "offsets":    test_offsets();
-            "stop":       test_stop();
-            "core_reset": test_core_reset();
-            "ring_reset": test_ring_reset();
-            "registers":  test_registers();
-            "races":      test_races();
-            "late_bound": test_late_bound();
-            "table_rows": test_table_rows();
-            default:      fail($sformatf("no run named %s", test_name));
+            "workload":    test_workload();
+            "skew":        test_skew();
+            "relock":      test_relock();
+            "interleave":  test_interleave();
+            "offsets":     test_offsets();
+            "stop":        test_stop();
+            "core_reset":  test_core_reset();
+            "ring_reset":  test_ring_reset();
+            "registers":   test_registers();
+            "races":       test_races();
+            "late_bound":  test_late_bound();
+            "table_rows":  test_table_rows();
+            "cut_group":   test_cut_group();
+            "first_group": test_first_group();
+            default:       fail($sformatf("no run named %s", test_name));
         endcase
 
         wait_core(40);
