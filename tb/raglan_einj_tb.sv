@@ -1943,9 +1943,10 @@ module raglan_einj_tb #(
         rule_counters(what);
     endtask
 
-    // The enable is written with the lanes stalled 34 to 38 words before an
-    // AM word, close to the 32-word minimum, so that the slot table has
-    // little time to fill before the run starts there.
+    // The enable is written with the lanes stalled START_WORDS + 2 to
+    // START_WORDS + 6 words before an AM word, close to the least that the
+    // start rule allows, so that the slot table has little time to fill
+    // before the run starts there.
     task automatic start_soon(bit four, output longint ahead);
         ring_frame f;
         int        waited;
@@ -1954,16 +1955,17 @@ module raglan_einj_tb #(
             do begin
                 @(core_done);
                 ahead = model.current.period_base + model.current.period - model.current.released;
-            end while (ahead < 34 || ahead > 38);
+            end while (ahead < START_WORDS + 2 || ahead > START_WORDS + 6);
             stall_all(1);
             wait_core(16);
             ahead = model.current.period_base + model.current.period - model.current.released;
-            if (ahead >= 34)
+            if (ahead >= START_WORDS + 2)
                 break;
             stall_all(0);
         end
-        if (ahead < 34)
-            fail($sformatf("bench: lanes stalled %0d words before an AM word, at least 34 wanted", ahead));
+        if (ahead < START_WORDS + 2)
+            fail($sformatf("bench: lanes stalled %0d words before an AM word, at least %0d wanted", ahead,
+                           START_WORDS + 2));
 
         f = new_frame(COMMAND_WRITE, ring_node_id, REG_CTRL, {30'b0, four, 1'b1});
         send_frame(f);
