@@ -225,27 +225,32 @@ ci:
 	echo "ci: function part exit $$function_status, flow part exit $$flow_status"; \
 	test $$function_status -eq 0 && test $$flow_status -eq 0
 
-# The late_bound run of the load bound (interface specification 3.3) is
-# listed in design.json, where sign-off runs it at the build's 4 slots. Here
-# it is built at each slot count that the design specification allows. The
-# bench does not set the block's parameters, so every build takes a copy of
-# the top level with its NUM_SLOTS default changed.
+# The runs of the event path's load bound, group cut and start rule
+# (interface specification 3.3, 3.4 and 5) are listed in design.json, where
+# sign-off runs them at the build's 4 slots. Here they are built at each
+# slot count that the design specification allows. The bench does not set
+# the block's parameters, so every build takes a copy of the top level with
+# its NUM_SLOTS default changed.
 BENCH            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LATE_BOUND       := $(BUILD)/late_bound
 LATE_BOUND_SLOTS := 4 8 12
+LATE_BOUND_RUNS  := late_bound cut_group first_group
 LATE_BOUND_JOBS  ?= 4
 
 # LATE_BOUND_ARGS adds plusargs to each run, for example +max_errors=100000
 # to go on to every case's counters after the first mismatch.
 
 check-late-bound:
-	@rm -f $(foreach slots,$(LATE_BOUND_SLOTS),$(LATE_BOUND)/slots_$(slots)/run.log); \
-	$(MAKE) --no-print-directory -k -j $(LATE_BOUND_JOBS) $(addprefix late-bound-,$(LATE_BOUND_SLOTS)); \
+	@rm -f $(foreach slots,$(LATE_BOUND_SLOTS),$(foreach run,$(LATE_BOUND_RUNS),$(LATE_BOUND)/slots_$(slots)/$(run).log)); \
+	$(MAKE) --no-print-directory -k -j $(LATE_BOUND_JOBS) \
+	    $(foreach slots,$(LATE_BOUND_SLOTS),$(foreach run,$(LATE_BOUND_RUNS),$(LATE_BOUND)/slots_$(slots)/$(run).log)); \
 	status=$$?; \
 	for slots in $(LATE_BOUND_SLOTS); do \
-	    verdict=$$(grep -v '^- ' $(LATE_BOUND)/slots_$$slots/run.log 2>/dev/null | tail -n 1); \
-	    echo "NUM_SLOTS $$slots: $${verdict:-no run}"; \
-	    test "$$verdict" = "BENCH PASS" || status=1; \
+	    for run in $(LATE_BOUND_RUNS); do \
+	        verdict=$$(grep -v '^- ' $(LATE_BOUND)/slots_$$slots/$$run.log 2>/dev/null | tail -n 1); \
+	        echo "NUM_SLOTS $$slots, $$run: $${verdict:-no run}"; \
+	        test "$$verdict" = "BENCH PASS" || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -271,9 +276,15 @@ $(LATE_BOUND)/slots_%/obj/bench: $(call sums,scripts/icg_model.v $(wildcard rtl/
 	$(MAKE) -s -C $(LATE_BOUND)/slots_$*/obj -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 	    >> $(LATE_BOUND)/slots_$*/build.log 2>&1
 
-late-bound-%: $(LATE_BOUND)/slots_%/obj/bench
-	rm -f $(LATE_BOUND)/slots_$*/run.log
-	$< +test=late_bound +period_ns=1 $(LATE_BOUND_ARGS) > $(LATE_BOUND)/slots_$*/run.log
+# One rule for each run, whose log is named after it in the directory of
+# its slot count's build, for example $(LATE_BOUND)/slots_8/cut_group.log.
+define late_bound_run
+$$(LATE_BOUND)/slots_%/$(1).log: $$(LATE_BOUND)/slots_%/obj/bench
+	rm -f $$@
+	$$< +test=$(1) +period_ns=1 $$(LATE_BOUND_ARGS) > $$@
+endef
+
+$(foreach run,$(LATE_BOUND_RUNS),$(eval $(call late_bound_run,$(run))))
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/platform

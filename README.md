@@ -267,7 +267,7 @@ written by `flow/pin_order.tcl`). The integration notes
     make signoff     # the same, then the whole sign-off run
     make ci          # what CI runs
     make check-faults
-    make check-late-bound   # the load bound of interface specification 3.3 at 4, 8 and 12 slots
+    make check-late-bound   # late_bound, cut_group and first_group at 4, 8 and 12 slots
 
 `make ci` runs `signoff run signoff/raglan_einj.toml --only
 lock,design,bench,coverage,mutants`, the induction proof of the tracker's
