@@ -81,10 +81,17 @@ $(PLATFORM_DIR)/config.mk: $(call platform_sums,scripts/setup_platform.tcl scrip
 # Synthesis
 # ============================================================================
 
+# Synthesis reads only the source list of design.json, so its stamp holds
+# that list, and the bench and sign-off fields can change without a new
+# netlist. Like the other stamps, it is written only when it changes.
+RTL_LIST       := $(SUMS)/design.json.files
+$(shell mkdir -p $(SUMS) && list='$(RTL)' && \
+        { [ "$$(cat $(RTL_LIST) 2>/dev/null)" = "$$list" ] || echo "$$list" > $(RTL_LIST); })
+
 synth: $(FLOW_BUILD)/1_2_yosys.v
 
 $(FLOW_BUILD)/1_2_yosys.v: $(PLATFORM_DIR)/config.mk \
-                           $(call sums,flow/config.mk design.json constraints/func.sdc scripts/unit_cells.tcl $(RTL))
+                           $(RTL_LIST) $(call sums,flow/config.mk constraints/func.sdc scripts/unit_cells.tcl $(RTL))
 	rm -f $(FLOW_BUILD)/1_1_yosys_canonicalize.rtlil $(FLOW_BUILD)/1_2_yosys.v
 	$(ORFS) $(FLOW_BUILD)/1_2_yosys.v
 	tclsh scripts/unit_cells.tcl $(FLOW_BUILD)/reports/synth_stat.txt | tee $(FLOW_BUILD)/reports/unit_cells.txt

@@ -72,9 +72,7 @@
       "+test=registers",
       "+test=races",
       "+test=late_bound",
-      "+test=table_rows",
-      "+test=cut_group",
-      "+test=first_group"
+      "+test=table_rows"
     ]
   },
   "spec": "doc/spec.rst",

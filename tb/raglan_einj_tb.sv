@@ -3558,8 +3558,14 @@ module raglan_einj_tb #(
             "ring_reset":  test_ring_reset();
             "registers":   test_registers();
             "races":       test_races();
-            "late_bound":  test_late_bound();
-            "table_rows":  test_table_rows();
+            "late_bound":  begin
+                test_late_bound();
+                test_first_group();
+            end
+            "table_rows":  begin
+                test_table_rows();
+                test_cut_group();
+            end
             "cut_group":   test_cut_group();
             "first_group": test_first_group();
             default:       fail($sformatf("no run named %s", test_name));
