@@ -77,10 +77,10 @@ ahead, so the rewind is gone.
 ========
 
 Every stage ran from an empty build with ``make -k all THREADS=14`` on
-commit ``8a613fd``, with CI beside it on six threads. The run had reached
-the shift repair after the clock tree when this record was written, and
-goes on in the same build. The figures so far are listed in Table 3, at SS
-in the functional mode.
+commit ``8a613fd``, with CI beside it on six threads. The session ended
+during the repair of global routing, and the run was not continued,
+because the next RTL (r17) replaced it. The figures are listed in Table 3,
+at SS in the functional mode.
 
 .. table:: Table 3. Figures by stage
 
@@ -94,10 +94,21 @@ in the functional mode.
    detail placement    659 s       after repair WNS -12.4 ps, 21 endpoints (``late_step``)
    clock tree          532 s       core_clk insertion 441.7 to 515.1 ps; setup -290.3 ps and
                                    hold -540.3 ps before repair; 243,547 cells, 71.4%
-   repair (func)       running     setup -3.1 ps on 14 endpoints (``late_step``); hold from
-                                   8,344 endpoints to -23.2 ps on one table scan-in pin, for
-                                   the shift repair that follows
+   repair (func)       2,490 s     setup repair to -3.1 ps on 14 endpoints (``late_step``);
+                                   hold repair of 8,344 endpoints to -21.8 ps; the stage report
+                                   then reads setup -71.6 ps on a deskew path to a register
+                                   file's write data, through three hold buffers
+   repair (shift)      471 s       319 hold buffers on scan-in pins and functional D pins
+   global route        stopped     no overflow (43.97% of the resources); setup -236.9 ps
+                                   before repair, on a deskew stage-4 D path through three
+                                   hold buffers of the shift repair
    ==================  ==========  ================================================================
+
+The shift repair times setup at the shift SDC's 10 ns period, so it gave
+the D pins that it repaired hold buffers of about 110 ps each without
+seeing the 1 GHz setup cost. D and macro data pins have the same clocks and
+delays in both modes, so from r17 on the shift rounds leave their hold to
+the functional rounds.
 
 The worst endpoints after placement repair are the late-event count
 (``late_step``), which sums the arriving row set's late events and the

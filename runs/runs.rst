@@ -54,5 +54,6 @@ does not give.
    r15   sign-off     4         +17.6       0             +0.6 (FF)    -         0          19,758               ``r15_setup_round_signoff.rst``
    r16   placement    4         -12.4       -0.03         -            -         -          -                    ``r16_slot_table.rst``
    r16   clock tree   4         -290.3      -94.9         -366.0 (FF)  -         -          30,854               ``r16_slot_table.rst``
-   r16   repair func  4         -3.1        -0.003        -23.2        -         -          -                    ``r16_slot_table.rst``
+   r16   repair func  4         -71.6       -0.686        -21.8 (SS)   -         -          -                    ``r16_slot_table.rst``
+   r16   global rte   4         -236.9      -11.906       -17.7 (FF)   0         -          -                    ``r16_slot_table.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
