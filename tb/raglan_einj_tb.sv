@@ -3221,6 +3221,191 @@ module raglan_einj_tb #(
     endfunction
 
     // ========================================================================
+    // review runs: slot table cases
+    // ========================================================================
+    // Runs of the slot table review. Each prints the case it sets up, and
+    // the east pins and counters are checked against the model as in every
+    // other run.
+
+    // common start: four-way or two-way, way 0 on entry 0 and the other
+    // ways on a NONE entry, aligned at the given AM spacing
+    task automatic review_setup(int period, int positions [$], logic [9:0] values [$]);
+        int offsets [LANES];
+        int leads [LANES];
+        int row;
+
+        random_offsets(offsets);
+        random_leads(10, leads);
+        start_run(2, offsets, leads, 1, 0);
+        if (period != MIN_AM_PERIOD) begin
+            reg_write(REG_AM_PERIOD, period);
+            set_period(period);
+        end
+        burst_begin();
+        add_pattern(positions, values, row);
+        load_schedule(0, row, 0, 0, 0);
+        load_schedule(1, 0, 1, 0, 1);
+        reg_write(REG_SCHED_START, 32'h0101_0100);
+        burst_end();
+        run_lanes(1);
+        wait_state(BLOCK_ALIGNED, 8000, "alignment");
+    endtask
+
+    // run for some AM periods, stop and compare the counters with the model
+    task automatic review_counts(bit four, int periods, string what);
+        clear_counters();
+        write_ctrl_quiet({30'b0, four, 1'b1});
+        wait_active(4000);
+        wait_core(periods * model.current.period);
+        stop_injection();
+        wait_core(40);
+        rule_counters(what);
+    endtask
+
+    // Two events on one symbol with an event of another word between them
+    // (positions 5, 300, 5 at four-way), which interface specification
+    // section 6 has both XORed in.
+    task automatic test_review_repeat_gap();
+        logic [9:0] values [$] = '{10'h001, 10'h3C0, 10'h020};
+        review_setup(MIN_AM_PERIOD, '{5, 300, 5}, values);
+        review_counts(1, 2, "positions 5, 300, 5");
+    endtask
+
+    // 140 events on one symbol, 35 row sets and two lost cycles of 42
+    // words, so every event is due in one word and 136 are over the slots
+    task automatic test_review_repeat_count();
+        int         positions [$];
+        logic [9:0] values [$];
+        for (int e = 0; e < 140; e++)
+            positions.push_back(5);
+        random_values(140, values);
+        model.allow_crowded = 1;
+        review_setup(MIN_AM_PERIOD, positions, values);
+        review_counts(1, 2, "140 events at position 5");
+        model.allow_crowded = 0;
+    endtask
+
+    // ENABLE cleared and set again while the next word is word 180 of an
+    // AM period of 255 words, in four-way group 4 (words 170 to 212).
+    task automatic test_review_busy_restart();
+        int         positions [$];
+        logic [9:0] values [$];
+        longint     target;
+
+        for (int s = 0; s < 136; s += 8)
+            positions.push_back(4 * s);
+        random_values(positions.size(), values);
+        review_setup(MIN_AM_PERIOD, positions, values);
+        write_ctrl_quiet(32'h0000_0003);
+        wait_active(2000);
+        target = model.current.period_base + model.current.period + 180;
+        while (model.current.released != target)
+            @(core_done);
+        stall_all(1);
+        wait_core(16);
+        reg_write(REG_CTRL, 32'h0000_0002);
+        reg_write(REG_CTRL, 32'h0000_0003);
+        note($sformatf("disabled and enabled at word %0d (AM-relative 180), model stop ends at word %0d and starts at the first AM word from word %0d",
+                       target, model.current.stop_end_word, model.current.start_word));
+        stall_all(0);
+        wait_core(3 * MIN_AM_PERIOD);
+        check_counters(1, 0, 0);
+    endtask
+
+    // A period of AM_PERIOD words with a cut group, and the disable swept
+    // over the words around its AM word, or around the AM-relative word
+    // given by +around. +am_period and +four select the case, for example
+    // 383 four-way (a group cut to one shared word).
+    task automatic test_review_cut();
+        int         period;
+        int         four;
+        int         around;
+        int         positions [$] = '{0, 5, 9, 14, 300, 541};
+        logic [9:0] values [$];
+        longint     target;
+
+        if (!$value$plusargs("am_period=%d", period))
+            period = 383;
+        if (!$value$plusargs("four=%d", four))
+            four = 1;
+        if (!$value$plusargs("around=%d", around))
+            around = period;
+        random_values(positions.size(), values);
+        model.allow_cut_groups = 1;
+        model.allow_crowded    = 1;
+        review_setup(period, positions, values);
+        load_schedule(1, 0, 0, 0, 1);
+        reg_write(REG_SCHED_START, 32'h0000_0000);
+        review_counts(1'(four), 3, $sformatf("AM_PERIOD %0d, %0d-way", period, four ? 4 : 2));
+        for (int k = -3; k <= 2; k++) begin
+            clear_counters();
+            write_ctrl_quiet({30'b0, 1'(four), 1'b1});
+            wait_active(4000);
+            target = model.current.period_base + around;
+            while (model.current.released != target + k)
+                @(core_done);
+            stall_all(1);
+            wait_core(16);
+            reg_write(REG_CTRL, {30'b0, 1'(four), 1'b0});
+            note($sformatf("disable with the next word at word %0d of the period: stop group %0d of period %0d, last word %0d",
+                           around + k, model.current.stop_group, model.current.stop_period, model.current.stop_end_word));
+            stall_all(0);
+            wait_core(300);
+            rule_counters($sformatf("stop at word %0d", around + k));
+        end
+        model.allow_crowded    = 0;
+        model.allow_cut_groups = 0;
+    endtask
+
+    // The largest AM_PERIOD values. The run starts at the fourth marker and
+    // checks the first word of the period after it. +am_period selects it.
+    task automatic test_review_long_period();
+        int          period;
+        longint      base;
+        logic [9:0]  values [$];
+        logic [31:0] value;
+
+        if (!$value$plusargs("am_period=%d", period))
+            period = 1048570;
+        watchdog_cycles = 5 * longint'(period) + 20000;
+        random_values(6, values);
+        model.allow_cut_groups = 1;
+        begin
+            int offsets [LANES];
+            int leads [LANES];
+            int row;
+            random_offsets(offsets);
+            random_leads(10, leads);
+            start_run(2, offsets, leads, 1, 0);
+            reg_write(REG_AM_PERIOD, period);
+            reg_read(REG_AM_PERIOD, value);
+            note($sformatf("AM_PERIOD reads %0d", value));
+            for (int l = 0; l < LANES; l++) begin
+                source[l].period         = period;
+                source[l].earlier_period = period;
+                source[l].word_index    += period - 800;
+            end
+            burst_begin();
+            add_pattern('{0, 1, 2, 3, 200, 400}, values, row);
+            load_schedule(0, row, 0, 0, 0);
+            load_schedule(1, 0, 1, 0, 1);
+            reg_write(REG_SCHED_START, 32'h0101_0100);
+            burst_end();
+        end
+        run_lanes(1);
+        wait_state(BLOCK_ALIGNED, 3 * period + 10000, "alignment");
+        note("aligned");
+        write_ctrl_quiet(32'h0000_0003);
+        wait_active(2 * period + 10000);
+        base = model.current.period_base;
+        note($sformatf("active from word %0d", base));
+        while (model.current.released < base + period + 200)
+            @(core_done);
+        check_counters(1, 0, 0);
+        model.allow_cut_groups = 0;
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
     initial begin
@@ -3282,6 +3467,11 @@ module raglan_einj_tb #(
             "races":      test_races();
             "late_bound": test_late_bound();
             "table_rows": test_table_rows();
+            "review_repeat_gap":   test_review_repeat_gap();
+            "review_repeat_count": test_review_repeat_count();
+            "review_busy_restart": test_review_busy_restart();
+            "review_cut":          test_review_cut();
+            "review_long_period":  test_review_long_period();
             default:      fail($sformatf("no run named %s", test_name));
         endcase
 
