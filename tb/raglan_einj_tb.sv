@@ -3358,15 +3358,19 @@ module raglan_einj_tb #(
     endtask
 
     // The largest AM_PERIOD values. The run starts at the fourth marker and
-    // checks the first word of the period after it. +am_period selects it.
+    // checks the first words of the period after it. +am_period and +four
+    // select the case.
     task automatic test_review_long_period();
         int          period;
+        int          four;
         longint      base;
         logic [9:0]  values [$];
         logic [31:0] value;
 
         if (!$value$plusargs("am_period=%d", period))
             period = 1048570;
+        if (!$value$plusargs("four=%d", four))
+            four = 1;
         watchdog_cycles = 5 * longint'(period) + 20000;
         random_values(6, values);
         model.allow_cut_groups = 1;
@@ -3395,7 +3399,7 @@ module raglan_einj_tb #(
         run_lanes(1);
         wait_state(BLOCK_ALIGNED, 3 * period + 10000, "alignment");
         note("aligned");
-        write_ctrl_quiet(32'h0000_0003);
+        write_ctrl_quiet({30'b0, 1'(four), 1'b1});
         wait_active(2 * period + 10000);
         base = model.current.period_base;
         note($sformatf("active from word %0d", base));
