@@ -52,7 +52,7 @@ SETUP_TCL      := flow/setup.tcl
 
 .PHONY: all signoff platform synth floorplan place feed-points check-feed-points check-floorplan \
         check-floorplan-faults ci-function function-checks prove-tracker ci-flow early ci clean-flow \
-        check-late-bound
+        check-late-bound check-review
 
 # Everything from the RTL to the routed GDS, the hand-off views, the final
 # timing reports and the project's own checks.
@@ -233,11 +233,11 @@ ci:
 	test $$function_status -eq 0 && test $$flow_status -eq 0
 
 # The runs of the event path's load bound, group cut and start rule
-# (interface specification 3.3, 3.4 and 5) are listed in design.json, where
-# sign-off runs them at the build's 4 slots. Here they are built at each
-# slot count that the design specification allows. The bench does not set
-# the block's parameters, so every build takes a copy of the top level with
-# its NUM_SLOTS default changed.
+# (interface specification 3.3, 3.4 and 5) run in design.json's late_bound
+# and table_rows, where sign-off runs them at the build's 4 slots. Here they
+# are built at each slot count that the design specification allows. The
+# bench does not set the block's parameters, so every build takes a copy of
+# the top level with its NUM_SLOTS default changed.
 BENCH            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LATE_BOUND       := $(BUILD)/late_bound
 LATE_BOUND_SLOTS := 4 8 12
@@ -292,6 +292,26 @@ $$(LATE_BOUND)/slots_%/$(1).log: $$(LATE_BOUND)/slots_%/obj/bench
 endef
 
 $(foreach run,$(LATE_BOUND_RUNS),$(eval $(call late_bound_run,$(run))))
+
+# The slot table review's runs (design review, section 3) at 4 slots. The
+# runs of its open findings fail until those are mended, so the target is
+# kept out of all and CI, and signoff/pending lists it.
+REVIEW_RUNS      := review_cut review_busy_restart review_repeat_gap review_repeat_count \
+                    review_long_period
+
+check-review:
+	@rm -f $(foreach run,$(REVIEW_RUNS),$(LATE_BOUND)/slots_4/$(run).log); \
+	$(MAKE) --no-print-directory -k -j $(LATE_BOUND_JOBS) \
+	    $(foreach run,$(REVIEW_RUNS),$(LATE_BOUND)/slots_4/$(run).log); \
+	status=$$?; \
+	for run in $(REVIEW_RUNS); do \
+	    verdict=$$(grep -v '^- ' $(LATE_BOUND)/slots_4/$$run.log 2>/dev/null | tail -n 1); \
+	    echo "NUM_SLOTS 4, $$run: $${verdict:-no run}"; \
+	    test "$$verdict" = "BENCH PASS" || status=1; \
+	done; \
+	exit $$status
+
+$(foreach run,$(REVIEW_RUNS),$(eval $(call late_bound_run,$(run))))
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(BUILD)/platform

@@ -98,3 +98,64 @@ crossbar delay (about 450 of 800 ps), the deskew depth at 120 ns, the bank row
 width at 4, 8 and 12 slots, and the request round trip against the frame
 length. The outline arithmetic has since been replaced by the first
 synthesis (design specification, sections 11 and 12).
+
+3 Slot table review
+===================
+
+The slot table that replaced the per-way event queues (design
+specification, section 7.2) changed the architecture of the event engine,
+so it was reviewed in the same way as the plan. Cases were worked through
+the RTL in bench runs at 4, 8 and 12 slots, and only faults shown in
+simulation are listed. The findings are listed in Table 2. S-1 to S-3 are
+mended, and their runs pass. S-4 to S-6 are open, and their runs fail
+(``make check-review``, listed in ``signoff/pending``).
+
+.. list-table:: Table 2. Slot table findings
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - An AM word cuts a group to less than one word, inside the word in which the group before it ends (four-way, AM_PERIOD 383, group 9 is bits 16 to 31 of word 382). The release walk looks for that group's last word and stays a row or more behind from the next period on.
+     - serious
+     - The walk passes over a group whose only row is released with the pair of the word before it.
+     - bench ``cut_group`` (in ``table_rows``), ``review_cut``
+   * - S-2
+     - Group 0 of a run at the load bound (four-way, 40 of 42 reads) is late when the enable is seen 32 to 38 words before the AM word at which the run starts.
+     - serious
+     - The start rule waits for 64 released words (interface specification, section 3.4).
+     - bench ``first_group`` (in ``late_bound``)
+   * - S-3
+     - ENABLE cleared and set again while BUSY: Table 7 counted the restart's words from the end of the stop with the old figure, and the reference model counted them from the write.
+     - minor
+     - Table 7 gives 64 words from the end of the stop, and the model follows it.
+     - bench ``review_busy_restart``
+   * - S-4
+     - Two events on one symbol with another word's event between them (four-way, way 0's pattern at positions 5, 300, 5). The row takes the set's events in order, so the event of another row lands in the row of position 5 with its own lane and symbol, and the second event on position 5 is lost. APPLIED counts all three.
+     - moderate
+     - Open. A row must take only the events that match it, or the fill must end a pattern at a position that does not ascend.
+     - bench ``review_repeat_gap`` (fails)
+   * - S-5
+     - A row's count saturates at 127, so OVER_SLOTS undercounts when more than 127 events fall due in one word (140 events at position 5 of one way, within the load bound): 1,599 against 1,768 over 13 codewords at 4 slots.
+     - minor
+     - Open. The count must reach the most events that one group's reads can bring to a word.
+     - bench ``review_repeat_count`` (fails)
+   * - S-6
+     - AM_PERIOD of 1,048,561 to 1,048,575. The group map's 20-bit word sum wraps at the period's last whole group, the AM cut is missed, and released words after the first injected period are wrong.
+     - moderate
+     - Open. The sum needs one more bit.
+     - bench ``review_long_period`` (fails)
+
+These cases were run and found sound: stops at and next to the words that
+hold two groups and at the AM word, at both interleaves; the cut groups of
+AM_PERIOD 256, 276, 277, 297, 340 and 383 (``review_cut``) and of the
+periods of ``cut_group``; and a restart after realignment with ENABLE still
+set (``first_group``). These were read in the RTL and not run: the 9-bit
+row numbers and their wrap, an event whose row is released in the cycle in
+which it lands, the stage-4 merge of two rows, and blocked and straddled
+rows. The load bound of section 3.3 was not proved, and no formal check was
+run.
