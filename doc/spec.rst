@@ -466,10 +466,10 @@ per-way event queues of 128 entries in all.
 
 The per-way queues were then replaced by the slot table of section 7.2, so
 that no event is late within the load bound of the interface specification
-(section 3.3). The current RTL synthesizes to 242,411 cells at 4 slots, of
-which the event engine takes 159,616 (128 table rows of about 880 cells).
-The outline stays that of section 12, so the floorplan utilization is 66.7%
-against the 46% at which the outline was sized.
+(section 3.3). The current RTL synthesizes to 250,860 cells at 4 slots, of
+which the event engine takes 168,065, most of them in 128 table rows (run
+r17). The outline stays that of section 12, so the floorplan utilization is
+66.9% against the 46% at which the outline was sized.
 
 The plan's 48,000 instances were corrected to 142,500 instances at four
 slots at the freeze. The size limits that follow from it are given in Table 8. The
