@@ -303,6 +303,7 @@ package einj_model;
 
         // injection run
         bit           start_pending;
+        bit           after_stop;
         longint       start_word;
         bit           active;
         bit           stopping;
@@ -324,6 +325,7 @@ package einj_model;
             period        = MIN_AM_PERIOD;
             way_count     = 2;
             start_pending = 0;
+            after_stop    = 0;
             start_word    = 0;
             active        = 0;
             stopping      = 0;
@@ -859,7 +861,9 @@ package einj_model;
         function void set_enable(bit value);
             if (value && !enable) begin
                 enable = 1;
-                if (current != null && current.state == BLOCK_ALIGNED)
+                if (current != null && current.state == BLOCK_ALIGNED && current.stopping)
+                    plan_restart(current);
+                else if (current != null && current.state == BLOCK_ALIGNED)
                     plan_start(current, current.released);
                 else if (current != null)
                     plan_start(current, 0);
@@ -876,7 +880,21 @@ package einj_model;
         // first AM word released at or after start_word, START_WORDS words on
         function void plan_start(align_context x, longint next_word);
             x.start_pending = 1;
+            x.after_stop    = 0;
             x.start_word    = next_word + START_WORDS;
+        endfunction
+
+        // A re-enable during a stop counts the START_WORDS words from the end
+        // of the stop, the release of stop_end_word. Whether that word, the
+        // next or the one after is counted first is not stated, so the start
+        // follows the last reading and inject reports an AM word that only
+        // the earlier readings reach.
+        function void plan_restart(align_context x);
+            x.start_pending = 1;
+            x.after_stop    = 1;
+            x.start_word    = x.stop_end_word + START_WORDS + 2;
+            notes.push_back($sformatf("enable again during the stop: run from the first AM word at or after word %0d",
+                                      x.start_word));
         endfunction
 
         function void plan_stop(align_context x);
@@ -1020,6 +1038,9 @@ package einj_model;
             end
             offset_word = word - x.period_base;
 
+            if (x.start_pending && x.after_stop && am && word >= x.start_word - 2 && word < x.start_word)
+                problem($sformatf("AM word %0d comes %0d words after the stop ended at word %0d, where the restart rule is not exact",
+                                  word, word - x.stop_end_word, x.stop_end_word));
             if (x.start_pending && am && word >= x.start_word) begin
                 x.start_pending = 0;
                 begin_run(x);
