@@ -2303,6 +2303,63 @@ module raglan_einj_tb #(
         rule_counters(what);
     endtask
 
+    // ENABLE is cleared and set again with the lanes stalled and the next
+    // word in the given group, so the stop cannot end between the writes
+    // and the STATUS read between them shows BUSY. The run must start again
+    // at the first AM word that comes at least START_WORDS words after the
+    // end of the stop, periods AM periods after the one that it stopped in.
+    task automatic restart_run(bit four, int group, int periods);
+        longint base;
+        longint target;
+        longint end_word;
+        longint restart;
+        int     waited;
+        string  what;
+
+        clear_counters();
+        model.allow_crowded = 1;
+        write_ctrl_quiet({30'b0, four, 1'b1});
+        wait_active(2000);
+        base   = model.current.period_base;
+        target = base + 340 * (four ? 4 : 2) * group / 32 + 1;
+        while (model.current.released != target)
+            @(core_done);
+
+        // stop and start again while busy
+        stall_all(1);
+        wait_core(16);
+        burst_begin();
+        reg_write(REG_CTRL, {30'b0, four, 1'b0});
+        reg_expect(REG_STATUS, 32'h7);
+        reg_write(REG_CTRL, {30'b0, four, 1'b1});
+        burst_end();
+        end_word = model.current.stop_end_word;
+        restart  = base + periods * model.current.period;
+        what     = four ? "four-way" : "two-way";
+        what     = $sformatf("%s, enable again in the stop of group %0d, which ends %0d words before AM word %0d",
+                             what, group, base + model.current.period - end_word, base + model.current.period);
+        wait_core(4);
+        stall_all(0);
+
+        // restart word
+        waited = 0;
+        while ((model.current.stopping || !model.current.active) && waited < 3 * model.current.period) begin
+            @(core_done);
+            waited++;
+        end
+        if (!model.current.active || model.current.stopping)
+            fail($sformatf("%s: injection never started again in the model", what));
+        else if (model.current.period_base != restart)
+            fail($sformatf("%s: the run started again at word %0d, expected %0d", what, model.current.period_base,
+                           restart));
+        while (model.current.released < restart + (four ? 128 : 64))
+            @(core_done);
+        stop_injection();
+        model.allow_crowded = 0;
+        wait_core(40);
+        rule_counters($sformatf("%s, restart at word %0d", what, restart));
+    endtask
+
     // Every way repeats 8 x NUM_SLOTS events from position 0, 8 reads and 2
     // lost cycles a codeword: 40 of 42 words at four-way and 20 of 21 at
     // two-way, all of them read for group 0 before its first word is due.
@@ -2360,6 +2417,15 @@ module raglan_einj_tb #(
         model.allow_crowded = 0;
         wait_core(40);
         rule_counters($sformatf("four-way, restart at word %0d after realignment", start_word));
+
+        // ENABLE cleared and set again while BUSY. The stops of group 4 at
+        // four-way and group 8 at two-way end 41 and 63 words before the
+        // next AM word, so the run skips it, and those of groups 3 and 7 end
+        // 84 words before it, so the run starts there.
+        restart_run(1, 4, 2);
+        restart_run(1, 3, 1);
+        restart_run(0, 8, 2);
+        restart_run(0, 7, 1);
     endtask
 
     // ========================================================================
