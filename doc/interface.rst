@@ -424,7 +424,7 @@ as Table 7 lists.
    write to ID, STATUS, LOCK, CONFIG, LANE_ID or AM_OFFSET    REFUSED, nothing changes
    counter or MAX_LEAD write in a cycle with an increment     the register clears and that cycle's increment is lost
    ERRORS write in a cycle in which an error is detected      the bit stays set
-   ENABLE cleared and set again while BUSY                    the stop completes, then injection restarts by the rule of section 3.4, with the 64 words counted from the end of the stop
+   ENABLE cleared and set again while BUSY                    the stop completes, then injection restarts by the rule of section 3.4, as if the enable were seen in the cycle after the release that ends the stop
    ring access during core reset                              IN_RESET, nothing changes
    ring access during ring reset                              the frame is lost
    two frames back to back for this node                      both performed in arrival order
