@@ -132,8 +132,8 @@ mended, and their runs pass. S-4 to S-6 are open, and their runs fail
    * - S-3
      - ENABLE cleared and set again while BUSY: Table 7 counted the restart's words from the end of the stop with the old figure, and the reference model counted them from the write.
      - minor
-     - Table 7 gives 64 words from the end of the stop, and the model follows it.
-     - bench ``review_busy_restart``
+     - Table 7 counts the 64 words as if the enable were seen in the cycle after the release that ends the stop, and the model follows it.
+     - bench ``first_group`` (in ``late_bound``), ``review_busy_restart``
    * - S-4
      - Two events on one symbol with another word's event between them (four-way, way 0's pattern at positions 5, 300, 5). The row takes the set's events in order, so the event of another row lands in the row of position 5 with its own lane and symbol, and the second event on position 5 is lost. APPLIED counts all three.
      - moderate
