@@ -216,7 +216,7 @@ foreach bterm [$block getBTerms] {
 proc chain_loads {net} {
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
