@@ -55,5 +55,9 @@ does not give.
    r16   placement    4         -12.4       -0.03         -            -         -          -                    ``r16_slot_table.rst``
    r16   clock tree   4         -290.3      -94.9         -366.0 (FF)  -         -          30,854               ``r16_slot_table.rst``
    r16   repair func  4         -71.6       -0.686        -21.8 (SS)   -         -          -                    ``r16_slot_table.rst``
-   r16   global rte   4         -236.9      -11.906       -17.7 (FF)   0         -          -                    ``r16_slot_table.rst``
+   r16   grt before   4         -236.9      -11.906       -17.7 (FF)   0         -          -                    ``r16_slot_table.rst``
+   r17   placement    4         -2.5        -0.008        -            -         -          -                    ``r17_slot_table_repairs.rst``
+   r17   clock tree   4         -224.7      -158.6        -366.5 (FF)  -         -          31,614               ``r17_slot_table_repairs.rst``
+   r17   repair func  4         -111.4      -9.570        +2.0 (FF)    -         -          32,566               ``r17_slot_table_repairs.rst``
+   r17   global rte   4         -80.8       -0.419        -4.6 (FF)    0         -          32,808               ``r17_slot_table_repairs.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================
