@@ -89,7 +89,7 @@ listed in Table 2, at SS in the functional mode unless marked.
    clock tree          521 s       core_clk insertion 449.6 to 564.2 ps at SS (spread
                                    114.5 ps), 282.1 to 350.6 ps at FF; setup -224.7 ps and
                                    hold -542.4 ps before repair; 254,723 cells, 72.9%
-   repair (func)       2,702 s     setup repair to -19 ps (``late_step``); hold repair of
+   repair (func)       2,702 s     setup repair to -2.0 ps (``plan_entry``); hold repair of
                                    7,684 endpoints to +2.0 ps at FF; the stage report then
                                    reads setup -111.4 ps (TNS -9.57 ns, 271 endpoints, all
                                    but 38 in the deskew pairs and ``deskew_ctrl``)
