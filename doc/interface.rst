@@ -254,7 +254,7 @@ word released after the group's last word, and the tables cannot be accessed
 until then. STATUS.ACTIVE clears when the group's last word is released.
 The last codeword group of a run is therefore complete and repeatable.
 
-Loss of alignment or a core reset stops injection at once. Queued events,
+Loss of alignment or a core reset stops injection at once. The slot table,
 placed events and carries are cleared, nothing is applied to a pass-through
 word or after a relock, and the cleared events are counted nowhere. Whether an
 event whose bits all fall into words cleared by the loss is counted in APPLIED

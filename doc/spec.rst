@@ -16,8 +16,8 @@ registers is specified in the Raglan-EINJ interface specification. This
 document gives the structure, the sizes and the margins behind it.
 
 The block is one flat level, ``raglan_einj``, on ASAP7 with the metal stack
-cut to M1 to M7. It holds about 142,500 instances at four slots and 13 SRAM
-macros.
+cut to M1 to M7. It holds 250,860 cells at four slots after synthesis
+(section 11) and 13 SRAM macros.
 
 1 Units
 =======

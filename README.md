@@ -114,6 +114,14 @@ Open:
   `make prove-tracker`.
 - The mutant survivor 13 (a tracker constant) is shown unobservable by
   `make prove-tracker`, not caught by a test.
+- An AM_PERIOD write does not always follow interface specification
+  Table 7. Each lane takes AM_PERIOD at its own marker, but the group map
+  takes it when the AM word is released, after the last lane's marker and
+  the deskew. A write that reaches the register between the two can give
+  the map the other spacing for one period, so that period's events can
+  fall in the wrong rows until the run restarts (design specification,
+  section 7.2). This is found by reading the RTL, and no run shows it. The
+  bench's writes during injection, away from the markers, pass.
 
 Known weaknesses that do not fail a check:
 
@@ -123,10 +131,6 @@ Known weaknesses that do not fail a check:
   proven for every legal load.
 - Section 3.3 prices only patterns, so a NONE codeword counts as taking no
   read and no lost cycle.
-- The group map takes AM_PERIOD as each AM word is released. A change that
-  reaches the register less than 124 words before the lanes' next expected
-  marker can put the next period's events in the wrong rows until the run
-  restarts. The bench's change of AM_PERIOD during injection passes.
 - The slot table is large: 128 rows, most of their cells in the in-row
   merge and the hold multiplexers of the stored slots. Per-row clock gates
   and fewer rows would cut it, and were not tried.
