@@ -98,6 +98,10 @@ listed in Table 2, at SS in the functional mode unless marked.
    global route        2,421 s     no overflow (44.66% of the resources); setup -238.2 ps
                                    before repair, +4.5 ps after the setup repair, -80.8 ps
                                    (TNS -0.42 ns) and hold -4.6 ps at FF in the stage report
+   detailed route      stopped     147,606 violations after the first iteration, 6,129 after the
+                                   fourth, 303 after the 13th and 268 after the 14th, when the
+                                   run was stopped with the session (2 h 40 min); iterations
+                                   had grown to about 25 minutes
    ==================  ==========  ================================================================
 
 The deskew endpoints that fail after the functional repair share their
@@ -109,3 +113,19 @@ and the deskew counters' setup paths through them (``word_count`` to
 ``wdata_in``) then miss. At global route the worst path is one of them: an
 AO21x1 drives 23 fF to ``wdata_in[17]`` with a 358 ps slew behind two hold
 buffers.
+
+The router's violations after its 8th iteration were mostly end-of-line
+keep-outs, corner spacing and shorts on M2 and M3. Of 456, 143 lay in one
+20 um square of the reorder crossbar (x 140 to 160 um, y 120 to 140 um) and
+76 in the south-west corner (lane 15's lane lock), the rest spread over the
+west quarter. r15's router, with 140,279 synthesized cells at 49.7% routed
+utilization, ended at 0 after 14 iterations from 57,348; r17 runs at about
+75%.
+
+4 Not covered
+=============
+
+The routed database, the ECO rounds, the hand-off views, the own checks on
+the layout and the sign-off run were not reached. The next run can start
+from ``5_1_grt.odb`` in the same build, which ``make`` finds up to date on
+main, so detailed routing starts again from its first iteration.

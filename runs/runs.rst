@@ -60,4 +60,5 @@ does not give.
    r17   clock tree   4         -224.7      -158.6        -366.5 (FF)  -         -          31,614               ``r17_slot_table_repairs.rst``
    r17   repair func  4         -111.4      -9.570        +2.0 (FF)    -         -          32,566               ``r17_slot_table_repairs.rst``
    r17   global rte   4         -80.8       -0.419        -4.6 (FF)    0         -          32,808               ``r17_slot_table_repairs.rst``
+   r17   routing      4         -           -             -            -         268        -                    ``r17_slot_table_repairs.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

@@ -30,10 +30,11 @@ off.** Run r17 starts from an empty build (`runs/r17_slot_table_repairs.rst`).
 Synthesis, placement, the clock tree, its repair and global route are
 done, and global route leaves no overflow. After its repair, setup at SS
 reads -80.8 ps, on a deskew path to a register file's write data, and hold
-at FF -4.6 ps (stage report, estimated wires). Detailed routing was at its
-13th iteration with 303 violations left when this commit was made. At the
-8th iteration nearly half of them lay in the reorder crossbar and in the
-south-west corner of the lane lock. The ECO rounds on the routed database,
+at FF -4.6 ps (stage report, estimated wires). Detailed routing had left
+268 violations after 14 of its 64 iterations (2 h 40 min), each iteration
+removing about a tenth of them, when this commit was made and the run was
+stopped. At the 8th iteration nearly half of them lay in the reorder
+crossbar and in the south-west corner of the lane lock. The ECO rounds on the routed database,
 the hand-off views, the project's own checks on the layout and the whole
 sign-off run are still to come, so no figure below is a sign-off figure.
 
@@ -104,6 +105,12 @@ yet run on r17.
 
 Open:
 
+- The layout of this RTL and its sign-off (section "Status"). The
+  functional hold repair after the clock tree puts delay cells on deskew
+  gates that the deskew counters' setup paths to the register files' write
+  data share (-111.4 ps after that repair, -80.8 ps after global route),
+  and detailed routing at about 75% utilization converges slowly in the
+  reorder crossbar and the lane lock's south-west corner.
 - The three open findings of the slot table review (section "Status",
   design review S-4 to S-6).
 - Survivor 96 (the choice of the arriving event for a slot, stuck at 1,
