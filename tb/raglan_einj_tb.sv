@@ -2183,6 +2183,202 @@ module raglan_einj_tb #(
     endtask
 
     // ========================================================================
+    // am_period_window: AM_PERIOD written between a lane marker and its AM word
+    // ========================================================================
+    // Latest marker word of each west lane at the pins, and the model's
+    // latest AM word release
+    longint marker_cycle [LANES];
+    longint index_seen [LANES];
+    longint am_release_cycle;
+    longint am_base_seen = -1;
+    event   markers_done;
+
+    always @(core_done) begin
+        for (int l = 0; l < LANES; l++) begin
+            if (source[l] == null)
+                continue;
+            if (source[l].word_index != index_seen[l] && source[l].marker_position(source[l].word_index - 1) == 0)
+                marker_cycle[l] = core_cycle;
+            index_seen[l] = source[l].word_index;
+        end
+        if (model != null && model.current != null && model.current.period_base != am_base_seen) begin
+            am_base_seen     = model.current.period_base;
+            am_release_cycle = core_cycle;
+        end
+        -> markers_done;
+    end
+
+    // The register takes the write as the ring side raises the request. A
+    // lane keeps the old spacing for marker k when that marker word was at
+    // the pins two or more cycles earlier, so the landing is set to the last
+    // such cycle.
+    localparam int WRITE_LANDS = -2;
+
+    // Table 7 gives a lane that has passed marker k when the write lands the
+    // new spacing from marker k + 1, and any other lane from marker k. The
+    // sources follow that, lane by lane. With every lane past marker k the
+    // model is told once it has released AM word k and its lanes have
+    // checked their markers, so the tracker also keeps the old spacing up to
+    // marker k + 1. Otherwise it is told as the write lands.
+    task automatic window_write(int old_period, int new_period, int ahead, string lanes);
+        ring_frame   f;
+        longint      reference;
+        longint      landing;
+        longint      am_word;
+        longint      prior_release;
+        longint      am_release;
+        longint      first_marker;
+        longint      last_marker;
+        int          passed;
+        int          errors_before;
+        logic [31:0] value [3];
+        logic [7:0]  status;
+        logic [31:0] read_data;
+        bit          exact;
+        bit          from_history;
+        string       what;
+
+        if (model.busy())
+            stop_injection();
+        change_period(old_period);
+        clear_counters();
+        model.allow_crowded = 1;
+        write_ctrl_quiet(32'h0000_0003);
+        wait_active(2 * old_period + 200);
+        while (model.current.released < model.current.period_base + 60)
+            @(markers_done);
+        errors_before = errors;
+
+        // request raised with the lanes at full rate from 50 cycles before
+        while (words_to_am() != ahead + 50)
+            @(markers_done);
+        stall_all(1);
+        am_word       = model.current.released + ahead + 50;
+        prior_release = am_release_cycle;
+        f = new_frame(COMMAND_WRITE, ring_node_id, REG_AM_PERIOD, new_period);
+        f.custom     = 1;
+        f.not_before = ring_cycle + 2;
+        send_frame(f);
+        while (f.start < 0)
+            @(ring_done);
+        reference = core_at_ring[f.start % 256] + 90;
+        landing   = reference + WRITE_LANDS;
+        if (core_cycle >= reference - 50)
+            fail($sformatf("bench: AM_PERIOD request raised at cycle %0d, too soon to set the phase", reference));
+        while (core_cycle < reference - 50)
+            @(markers_done);
+        stall_all(0);
+
+        // spacing of each source from the landing
+        while (core_cycle < landing)
+            @(markers_done);
+        passed = 0;
+        for (int l = 0; l < LANES; l++) begin
+            if (marker_cycle[l] > prior_release)
+                passed++;
+            source[l].change_period(new_period);
+        end
+        if (passed != LANES)
+            model.access(1, REG_AM_PERIOD, new_period, status, read_data, exact, from_history);
+
+        // AM word k
+        while (model.current.period_base < am_word)
+            @(markers_done);
+        am_release   = am_release_cycle;
+        first_marker = marker_cycle[0];
+        last_marker  = marker_cycle[0];
+        for (int l = 1; l < LANES; l++) begin
+            if (marker_cycle[l] < first_marker)
+                first_marker = marker_cycle[l];
+            if (marker_cycle[l] > last_marker)
+                last_marker = marker_cycle[l];
+        end
+        if (passed == LANES) begin
+            while (core_cycle < last_marker + 3)
+                @(markers_done);
+            model.access(1, REG_AM_PERIOD, new_period, status, read_data, exact, from_history);
+        end
+        what = $sformatf("%s, AM_PERIOD %0d to %0d landing at cycle %0d", lanes, old_period, new_period, landing);
+        note($sformatf("%s: %0d cycles after the first lane's marker k, %0d after the last, %0d before the model releases AM word %0d, %0d lanes past marker k",
+                       what, landing - first_marker, landing - last_marker, am_release - landing, am_word, passed));
+        if (passed != LANES && passed != 0)
+            note($sformatf("%s: lanes split between the two spacings, which the model does not follow", what));
+
+        // three periods on, then a stop
+        while (model.current.released < am_word + old_period + 2 * new_period + 60)
+            @(markers_done);
+        stop_injection();
+        model.allow_crowded = 0;
+        wait_core(40);
+        rule_counters(what);
+        read_again(REG_ERRORS, value[0], status);
+        read_again(REG_STATUS, value[1], status);
+        read_again(REG_LOCK, value[2], status);
+        note($sformatf("%s: ERRORS %08h STATUS %08h LOCK %04h, %0d bench errors", what, value[0], value[1],
+                       value[2][15:0], errors - errors_before));
+    endtask
+
+    task automatic test_am_period_window();
+        int offsets [LANES];
+        int leads [LANES];
+        int row;
+
+        max_errors      = 4000;
+        watchdog_cycles = 3000000;
+        random_offsets(offsets);
+        for (int l = 0; l < LANES; l++)
+            leads[l] = 0;
+        start_run(1, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        // events at both ends of every codeword and a few between, on every way
+        burst_begin();
+        load_list('{0, 1, 2, 3, 100, 271, 402, 540, 541, 542, 543}, row);
+        load_schedule(0, row, 0, 0, 0);
+        reg_write(REG_SCHED_START, 32'h0000_0000);
+        reg_write(REG_CTRL, 32'h0000_0002);
+        burst_end();
+        model.allow_cut_groups = 1;
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+
+        // aligned lanes, from seven cycles after the marker words to five before
+        for (int ahead = -8; ahead <= 4; ahead++)
+            window_write(340, 255, ahead, "aligned lanes");
+        for (int ahead = -8; ahead <= 4; ahead++)
+            window_write(383, 340, ahead, "aligned lanes");
+    endtask
+
+    task automatic test_am_period_skewed();
+        int offsets [LANES];
+        int leads [LANES];
+        int row;
+
+        max_errors      = 4000;
+        watchdog_cycles = 3000000;
+        random_offsets(offsets);
+        for (int l = 0; l < LANES; l++)
+            leads[l] = (l % 2 == 0) ? 118 : 0;
+        start_run(1, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        burst_begin();
+        load_list('{0, 1, 2, 3, 100, 271, 402, 540, 541, 542, 543}, row);
+        load_schedule(0, row, 0, 0, 0);
+        reg_write(REG_SCHED_START, 32'h0000_0000);
+        reg_write(REG_CTRL, 32'h0000_0002);
+        burst_end();
+        model.allow_cut_groups = 1;
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+
+        // every lane past marker k, then the leading lanes only, which
+        // splits the lanes between the two spacings
+        for (int ahead = -6; ahead <= -3; ahead++)
+            window_write(383, 340, ahead, "skewed lanes");
+        for (int ahead = -6; ahead <= -3; ahead++)
+            window_write(340, 255, ahead, "skewed lanes");
+        window_write(340, 255, 60, "skewed lanes");
+    endtask
+    // ========================================================================
     // first_group: fill time of the start rule at the load bound
     // ========================================================================
     // The rule counts released words from the cycle after the core sees the
@@ -3823,6 +4019,11 @@ module raglan_einj_tb #(
             end
             "cut_group":   test_cut_group();
             "first_group": test_first_group();
+            "am_period_window": begin
+                test_am_period_window();
+                test_am_period_skewed();
+            end
+            "am_period_skewed": test_am_period_skewed();
             "review_repeat_gap":   test_review_repeat_gap();
             "review_repeat_count": test_review_repeat_count();
             "review_busy_restart": test_review_busy_restart();
