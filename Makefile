@@ -297,7 +297,7 @@ $(foreach run,$(LATE_BOUND_RUNS),$(eval $(call late_bound_run,$(run))))
 # runs of its open findings fail until those are mended, so the target is
 # kept out of all and CI, and signoff/pending lists it.
 REVIEW_RUNS      := review_cut review_busy_restart review_repeat_gap review_repeat_count \
-                    review_long_period
+                    review_long_period am_period_window
 
 check-review:
 	@rm -f $(foreach run,$(REVIEW_RUNS),$(LATE_BOUND)/slots_4/$(run).log); \

@@ -127,8 +127,14 @@ Open:
   the deskew. A write that reaches the register between the two can give
   the map the other spacing for one period, so that period's events can
   fall in the wrong rows until the run restarts (design specification,
-  section 7.2). This is found by reading the RTL, and no run shows it. The
-  bench's writes during injection, away from the markers, pass.
+  section 7.2). The run `am_period_window` (in `make check-review`) shows
+  it with aligned lanes, four-way, 4 slots: a write from AM_PERIOD 383 to
+  340 that lands in the two cycles between the lanes' marker and the AM
+  word's release leaves 162 east words wrong, APPLIED 648 against the
+  model's 644. Writes one cycle either side, and writes between multiples
+  of 85, pass. Its trials with skewed lanes that split the lanes between
+  the two spacings end in a SKEW error and realignment, which the model
+  cannot predict, so their errors measure nothing.
 
 Known weaknesses that do not fail a check:
 
