@@ -111,8 +111,8 @@ Open:
   data share (-111.4 ps after that repair, -80.8 ps after global route),
   and detailed routing at about 75% utilization converges slowly in the
   reorder crossbar and the lane lock's south-west corner.
-- The three open findings of the slot table review (section "Status",
-  design review S-4 to S-6).
+- The open findings of the slot table review (section "Status", design
+  review S-4 to S-7).
 - Survivor 96 (the choice of the arriving event for a slot, stuck at 1,
   in row 102) is not caught by a test. A Yosys SAT miter of `table_row`
   against the mutant, run outside the repository, found the two equal at
