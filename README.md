@@ -51,10 +51,11 @@ commit `9783792`). On a clean clone of the same commit, CI's `signoff run
 coverage 3 of 3, mutants 2 of 2 with survivors 13 and 96).
 
 The slot table was reviewed like the plan (design review, section 3). Of
-its six findings, three are mended and three are open: a pattern with two
+its seven findings, three are mended and four are open: a pattern with two
 events on one symbol and another word's event between them, a row count
-that saturates at 127 events, and AM_PERIOD values from 1,048,561 to
-1,048,575. Their runs fail in `make check-review` and stand in
+that saturates at 127 events, AM_PERIOD values from 1,048,561 to
+1,048,575, and an AM_PERIOD write that lands between the lanes' marker and
+the AM word's release. Their runs fail in `make check-review` and stand in
 `signoff/pending`.
 
 The last signed-off layout, r15 (commit `558b991`), has the per-way queues.
