@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------------
 // event_engine.sv : schedule, pattern banks, slot table and slot choice
 // ----------------------------------------------------------------------------
-module event_engine #(
+module event_engine
+    import einj_pkg::*;
+#(
     parameter int NUM_SLOTS = 8
 ) (
     input  logic                      core_clk,
@@ -18,6 +20,7 @@ module event_engine #(
     input  logic                      four_way,
     input  logic [19:0]               am_period,
     input  logic [31:0]               sched_start,
+    input  logic [15:0]               period_take,
 
     // table port
     input  logic                      table_request,
@@ -50,6 +53,10 @@ module event_engine #(
     localparam int NS         = NUM_SLOTS;
     localparam int ROWS       = 128;
     localparam int SLOT_BITS  = $clog2(NS + 1);
+    // A row counts every event that the load bound of the interface
+    // specification (section 3.3) lets one group's reads bring to a word:
+    // 42 row sets of NUM_SLOTS events at most.
+    localparam int COUNT_BITS = $clog2(42 * NS + 1);
 
     typedef enum logic [2:0] {
         IDLE,
@@ -84,6 +91,8 @@ module event_engine #(
 
     logic [7:0][8:0]               map_row;
     logic [7:0][5:0]               map_length;
+    logic [7:0]                    map_known;
+    logic [19:0]                   am_period_taken;
     logic [7:0][4:0]               map_offset;
     logic [7:0]                    map_blocked;
     logic [7:0]                    map_straddle;
@@ -110,11 +119,28 @@ module event_engine #(
 
     logic                          chosen_valid;
     logic [SLOT_BITS-1:0]          chosen_applied;
-    logic [7:0]                    chosen_over;
+    logic [COUNT_BITS:0]           chosen_over;
     logic [$clog2(2*NS+1)-1:0]     late_step;
     logic                          count_valid;
     logic [SLOT_BITS-1:0]          count_applied_step;
-    logic [7:0]                    count_over_step;
+    logic [COUNT_BITS:0]           count_over_step;
+
+    // ========================================================================
+    // AM spacing taken by the lanes
+    // ========================================================================
+
+    // Each lane loads AM_PERIOD into its word counter at its expected
+    // marker, for the period that the marker starts. The value taken is
+    // kept here for the group map, so that the map and the lanes use one
+    // spacing for each AM period, whenever AM_PERIOD is written. Lanes that
+    // take different values split and are realigned by the deskew.
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            am_period_taken <= 20'(MIN_AM_PERIOD);
+        end else if (|period_take) begin
+            am_period_taken <= am_period;
+        end
+    end
 
     // ========================================================================
     // Start and stop
@@ -225,12 +251,13 @@ module event_engine #(
         .core_clk     (core_clk),
         .core_rst     (core_rst),
         .four_way     (four_way),
-        .am_period    (am_period),
+        .am_period_taken (am_period_taken),
         .map_reset    (state == IDLE),
         .am_step      (s3_release & s3_am),
         .current_tag  (start_tag[0]),
         .map_row      (map_row),
         .map_length   (map_length),
+        .map_known    (map_known),
         .map_offset   (map_offset),
         .map_blocked  (map_blocked),
         .map_straddle (map_straddle)
@@ -251,6 +278,7 @@ module event_engine #(
         .stop_tag        (stop_tag),
         .map_row         (map_row),
         .map_length      (map_length),
+        .map_known       (map_known),
         .release_row     (release_row),
         .arrive_frontier (arrive_frontier),
         .arrive_valid    (arrive_valid),
@@ -309,8 +337,9 @@ module event_engine #(
     );
 
     event_table #(
-        .NUM_SLOTS (NS),
-        .ROWS      (ROWS)
+        .NUM_SLOTS  (NS),
+        .ROWS       (ROWS),
+        .COUNT_BITS (COUNT_BITS)
     ) u_table (
         .core_clk        (core_clk),
         .queue_clk       (queue_clk),
@@ -390,7 +419,7 @@ module event_engine #(
     );
 
     event_counter #(
-        .STEP_BITS (8)
+        .STEP_BITS (COUNT_BITS + 1)
     ) u_over_slots (
         .core_clk (core_clk),
         .core_rst (core_rst),

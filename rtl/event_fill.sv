@@ -21,6 +21,7 @@ module event_fill #(
     // the arriving way's next read starts
     input  logic [7:0][8:0]                                 map_row,
     input  logic [7:0][5:0]                                 map_length,
+    input  logic [7:0]                                      map_known,
     input  logic [8:0]                                      release_row,
     input  logic [8:0]                                      arrive_frontier,
 
@@ -381,10 +382,11 @@ module event_fill #(
     // One row set a cycle goes to the way whose next read starts in the
     // earliest table row, lowest way first. That row is the one after the
     // way's last arriving event, or the first row of the group it reads
-    // next. A way reads a group only once all of the group's rows are in
-    // the table, so no event can fall beyond it. Both figures are taken per
-    // group a cycle ahead. The table only moves on, so a group that fitted
-    // still fits, and the priority is off by at most two rows.
+    // next. A way reads a group only once the map has set the group's rows
+    // and length and all of its rows are in the table, so no event can fall
+    // beyond it. Both figures are taken per group a cycle ahead. The table
+    // only moves on, so a group that fitted still fits, and the priority is
+    // off by at most two rows.
     always_ff @(posedge core_clk) begin
         for (int w = 0; w < 4; w++) begin
             if (core_rst || fill_reset) begin
@@ -408,7 +410,7 @@ module event_fill #(
             if (core_rst || fill_reset) begin
                 group_fits[t] <= 1'b0;
             end else begin
-                group_fits[t] <= reach[8] | (reach <= 9'(ROWS));
+                group_fits[t] <= map_known[t] & (reach[8] | (reach <= 9'(ROWS)));
             end
             group_lead[t] <= start[8] ? 7'd0 : (start[7] ? 7'd127 : start[6:0]);
         end

@@ -2,8 +2,9 @@
 // event_table.sv : slot table by word, filled ahead from the banks
 // ----------------------------------------------------------------------------
 module event_table #(
-    parameter int NUM_SLOTS = 8,
-    parameter int ROWS      = 64
+    parameter int NUM_SLOTS  = 8,
+    parameter int ROWS       = 64,
+    parameter int COUNT_BITS = 9
 ) (
     input  logic                      core_clk,
     input  logic                      queue_clk,
@@ -40,7 +41,7 @@ module event_table #(
     // counts for the word just chosen
     output logic                      chosen_valid,
     output logic [$clog2(NUM_SLOTS+1)-1:0] chosen_applied,
-    output logic [7:0]                chosen_over,
+    output logic [COUNT_BITS:0]       chosen_over,
 
     // stage 5 slots
     output logic [NUM_SLOTS-1:0]      slot_valid,
@@ -60,6 +61,7 @@ module event_table #(
     localparam int NS        = NUM_SLOTS;
     localparam int SLOT_BITS = $clog2(NS + 1);
     localparam int INDEX     = $clog2(ROWS);
+    localparam int PLACE     = (NS > 1) ? $clog2(NS) : 1;
 
     typedef struct packed {
         logic [9:0] value;
@@ -69,7 +71,7 @@ module event_table #(
 
     logic                      four_way_q;
 
-    logic [6:0]                count        [ROWS];
+    logic [COUNT_BITS-1:0]     count        [ROWS];
     logic [16*NS-1:0]          entry        [ROWS];
 
     logic [2:0]                walk_tag;
@@ -82,6 +84,8 @@ module event_table #(
 
     slot_t                     event_slot   [NS];
     logic [8:0]                event_row    [NS];
+    logic [5:0]                event_word   [NS];
+    logic [PLACE-1:0]          event_place  [NS];
     logic [NS-1:0]             event_cut;
     logic [NS-1:0]             event_late;
     logic [NS-1:0]             event_write;
@@ -99,12 +103,12 @@ module event_table #(
     logic                      plan_go;
     logic                      plan_pair;
     logic [3:0]                plan_offset;
-    logic [6:0]                plan_count   [2];
+    logic [COUNT_BITS-1:0]     plan_count   [2];
     slot_t                     plan_entry   [2][NS];
-    logic [6:0]                read_count   [2];
+    logic [COUNT_BITS-1:0]     read_count   [2];
     slot_t                     read_entry   [2][NS];
 
-    logic [7:0]                word_total;
+    logic [COUNT_BITS:0]       word_total;
     logic [NS-1:0]             choice_valid;
     slot_t                     choice       [NS];
 
@@ -180,6 +184,7 @@ module event_table #(
             event_slot[i].lane   = four_way_q ? {position[1:0], arrive_way} : {position[2:0], arrive_way[0]};
             event_slot[i].symbol = (low >= 5'd30) ? 2'd3 : (low >= 5'd20) ? 2'd2 : (low >= 5'd10) ? 2'd1 : 2'd0;
             event_row[i]         = map_row[arrive_tag] + 9'(word);
+            event_word[i]        = word;
 
             distance      = event_row[i] - release_next;
             event_cut[i]  = (word >= map_length[arrive_tag]) | (map_blocked[arrive_tag] & (word == 6'd0));
@@ -205,6 +210,23 @@ module event_table #(
     // Rows
     // ========================================================================
 
+    // A row takes its events as one run of the row set. A pattern that does
+    // not ascend can put another word's event between two events of one
+    // word, so the set is registered in order of word, each word's events
+    // in stream order. Events of one word share their row, so they are cut,
+    // late or written together, and the events after a pattern's end come
+    // after every kept event of their word.
+    always_comb begin
+        for (int i = 0; i < NS; i++) begin
+            event_place[i] = '0;
+            for (int j = 0; j < NS; j++) begin
+                if ((event_word[j] < event_word[i]) || ((j < i) && (event_word[j] == event_word[i]))) begin
+                    event_place[i] = event_place[i] + PLACE'(1);
+                end
+            end
+        end
+    end
+
     // The taken events are registered before they reach the rows, to keep
     // the row compares and the merge in separate cycles. An event whose row
     // is released in the cycle in which it lands is late.
@@ -214,15 +236,32 @@ module event_table #(
             land_write <= '0;
         end else begin
             land_valid <= arrive_valid;
-            land_write <= arrive_valid ? event_write : '0;
+            for (int p = 0; p < NS; p++) begin
+                logic taken;
+                taken = 1'b0;
+                for (int i = 0; i < NS; i++) begin
+                    taken = taken | ((event_place[i] == PLACE'(p)) & event_write[i]);
+                end
+                land_write[p] <= arrive_valid & taken;
+            end
         end
     end
 
     always_ff @(posedge core_clk) begin
         land_way <= arrive_way;
-        for (int i = 0; i < NS; i++) begin
-            land_row[i]                <= event_row[i];
-            land_packed[16*i +: 16]    <= event_slot[i];
+        for (int p = 0; p < NS; p++) begin
+            logic [8:0]  row;
+            logic [15:0] packed_slot;
+            row         = '0;
+            packed_slot = '0;
+            for (int i = 0; i < NS; i++) begin
+                if (event_place[i] == PLACE'(p)) begin
+                    row         = row | event_row[i];
+                    packed_slot = packed_slot | event_slot[i];
+                end
+            end
+            land_row[p]             <= row;
+            land_packed[16*p +: 16] <= packed_slot;
         end
     end
 
@@ -245,7 +284,8 @@ module event_table #(
         end
 
         table_row #(
-            .NUM_SLOTS (NS)
+            .NUM_SLOTS  (NS),
+            .COUNT_BITS (COUNT_BITS)
         ) u_row (
             .core_clk  (core_clk),
             .queue_clk (queue_clk),
@@ -321,15 +361,15 @@ module event_table #(
         for (int h = 0; h < 2; h++) begin
             for (int i = 0; i < NS; i++) begin
                 logic present;
-                present = (7'(i) < plan_count[h]) & ((h == 0) | plan_pair);
+                present = (COUNT_BITS'(i) < plan_count[h]) & ((h == 0) | plan_pair);
                 rank    = i;
                 for (int j = 0; j < NS; j++) begin
                     if (h == 0) begin
-                        if (plan_pair && (7'(j) < plan_count[1]) && (way_of(plan_entry[1][j]) < way_of(plan_entry[0][i]))) begin
+                        if (plan_pair && (COUNT_BITS'(j) < plan_count[1]) && (way_of(plan_entry[1][j]) < way_of(plan_entry[0][i]))) begin
                             rank = rank + 1;
                         end
                     end else begin
-                        if ((7'(j) < plan_count[0]) && (way_of(plan_entry[0][j]) <= way_of(plan_entry[1][i]))) begin
+                        if ((COUNT_BITS'(j) < plan_count[0]) && (way_of(plan_entry[0][j]) <= way_of(plan_entry[1][i]))) begin
                             rank = rank + 1;
                         end
                     end
@@ -344,7 +384,7 @@ module event_table #(
         end
     end
 
-    assign word_total = 8'(plan_count[0]) + (plan_pair ? 8'(plan_count[1]) : 8'd0);
+    assign word_total = (COUNT_BITS+1)'(plan_count[0]) + (plan_pair ? (COUNT_BITS+1)'(plan_count[1]) : '0);
 
     // ========================================================================
     // Stage 5 slots and counts
@@ -368,8 +408,8 @@ module event_table #(
         end else begin
             slot_valid     <= plan_go ? choice_valid : '0;
             chosen_valid   <= plan_go;
-            chosen_applied <= (word_total > 8'(NS)) ? SLOT_BITS'(NS) : SLOT_BITS'(word_total);
-            chosen_over    <= (word_total > 8'(NS)) ? (word_total - 8'(NS)) : 8'd0;
+            chosen_applied <= (word_total > (COUNT_BITS+1)'(NS)) ? SLOT_BITS'(NS) : SLOT_BITS'(word_total);
+            chosen_over    <= (word_total > (COUNT_BITS+1)'(NS)) ? (word_total - (COUNT_BITS+1)'(NS)) : '0;
         end
     end
 

@@ -20,6 +20,9 @@ module lane_lock
     output logic        s2_valid,
     output logic        s2_am,
 
+    // AM spacing taken into the word counter in this cycle
+    output logic        period_take,
+
     // lock status
     output logic        locked,
     output logic [3:0]  lane_number,
@@ -172,6 +175,11 @@ module lane_lock
     // stage 1, so a new candidate starts the count at AM_PERIOD - 3.
     assign searching = ~confirming & ~locked;
     assign predicted = ~searching & (remaining == 20'd1);
+
+    // The counter loads AM_PERIOD in the valid words in which it searches
+    // and at each predicted marker; the engine's group map follows the
+    // value taken (period_take).
+    assign period_take = s1_valid & ~core_rst & (searching | predicted);
 
     always_ff @(posedge search_clk) begin
         if (core_rst) begin

@@ -45,6 +45,7 @@ module raglan_einj
     logic [15:0]  s2_valid;
     logic [15:0]  s2_am;
     logic [15:0]  lane_locked;
+    logic [15:0]  period_take;
     logic [63:0]  lane_number;
     logic [79:0]  lane_am_offset;
 
@@ -136,6 +137,7 @@ module raglan_einj
             .in_data     (in_data[32*lane +: 32]),
             .in_valid    (in_valid[lane]),
             .am_period   (am_period),
+            .period_take (period_take[lane]),
             .s2_data     (s2_data[32*lane +: 32]),
             .s2_valid    (s2_valid[lane]),
             .s2_am       (s2_am[lane]),
@@ -238,6 +240,7 @@ module raglan_einj
         .four_way         (four_way),
         .am_period        (am_period),
         .sched_start      (sched_start),
+        .period_take      (period_take),
         .table_request    (table_request),
         .table_write      (table_write),
         .table_select     (table_select),

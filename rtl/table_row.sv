@@ -2,7 +2,8 @@
 // table_row.sv : one slot table row, kept in way order
 // ----------------------------------------------------------------------------
 module table_row #(
-    parameter int NUM_SLOTS = 8
+    parameter int NUM_SLOTS  = 8,
+    parameter int COUNT_BITS = 9
 ) (
     input  logic                       core_clk,
     input  logic                       queue_clk,
@@ -12,7 +13,7 @@ module table_row #(
     input  logic [1:0]                 way,
     input  logic [NUM_SLOTS-1:0]       match,
     input  logic [16*NUM_SLOTS-1:0]    fresh,
-    output logic [6:0]                 count,
+    output logic [COUNT_BITS-1:0]      count,
     output logic [16*NUM_SLOTS-1:0]    entry
 );
 
@@ -30,9 +31,10 @@ module table_row #(
     logic [SLOT_BITS-1:0] first;
     logic [SLOT_BITS-1:0] below;
     logic [15:0]          merged   [NS];
-    logic [7:0]           sum;
+    logic [COUNT_BITS:0]  sum;
 
-    // The matching events are consecutive in the row set, which ascends.
+    // The matching events are consecutive in the row set, which the table
+    // orders by word.
     always_comb begin
         added = '0;
         first = '0;
@@ -50,7 +52,7 @@ module table_row #(
         for (int k = 0; k < NS; k++) begin
             logic [1:0] stored_way;
             stored_way = four_way ? entry[16*k + 2 +: 2] : {1'b0, entry[16*k + 2]};
-            if ((7'(k) < count) && (stored_way <= way)) begin
+            if ((COUNT_BITS'(k) < count) && (stored_way <= way)) begin
                 below = SLOT_BITS'(k + 1);
             end
         end
@@ -79,13 +81,15 @@ module table_row #(
         end
     end
 
-    assign sum = 8'(count) + 8'(added);
+    // The count covers every event that the load bound of the interface
+    // specification (section 3.3) can bring to one word, and saturates.
+    assign sum = (COUNT_BITS+1)'(count) + (COUNT_BITS+1)'(added);
 
     always_ff @(posedge core_clk) begin
         if (clear) begin
             count <= '0;
         end else if (write) begin
-            count <= sum[7] ? 7'd127 : sum[6:0];
+            count <= sum[COUNT_BITS] ? '1 : sum[COUNT_BITS-1:0];
         end
     end
 
