@@ -3946,6 +3946,8 @@ module raglan_einj_tb #(
         while (model.current.released < base + period + 200)
             @(core_done);
         check_counters(1, 0, 0);
+        stop_injection();
+        wait_core(40);
         model.allow_cut_groups = 0;
     endtask
 
