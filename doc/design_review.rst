@@ -106,9 +106,9 @@ The slot table that replaced the per-way event queues (design
 specification, section 7.2) changed the architecture of the event engine,
 so it was reviewed in the same way as the plan. Cases were worked through
 the RTL in bench runs at 4, 8 and 12 slots, and only faults shown in
-simulation are listed. The findings are listed in Table 2. S-1 to S-3 are
-mended, and their runs pass. S-4 to S-7 are open, and their runs fail
-(``make check-review``, listed in ``signoff/pending``).
+simulation are listed. The findings are listed in Table 2. Every one is
+mended, and its runs pass (``make check-late-bound`` and ``make
+check-review``).
 
 .. list-table:: Table 2. Slot table findings
    :header-rows: 1
@@ -137,23 +137,28 @@ mended, and their runs pass. S-4 to S-7 are open, and their runs fail
    * - S-4
      - Two events on one symbol with another word's event between them (four-way, way 0's pattern at positions 5, 300, 5). The row takes the set's events in order, so the event of another row lands in the row of position 5 with its own lane and symbol, and the second event on position 5 is lost. APPLIED counts all three.
      - moderate
-     - Open. A row must take only the events that match it, or the fill must end a pattern at a position that does not ascend.
-     - bench ``review_repeat_gap`` (fails)
+     - The arriving row set is registered in order of word, each word's events in stream order, so a row's events form one run.
+     - bench ``review_repeat_gap``
    * - S-5
      - A row's count saturates at 127, so OVER_SLOTS undercounts when more than 127 events fall due in one word (140 events at position 5 of one way, within the load bound): 1,599 against 1,768 over 13 codewords at 4 slots.
      - minor
-     - Open. The count must reach the most events that one group's reads can bring to a word.
-     - bench ``review_repeat_count`` (fails)
+     - The count has ceil(log2(42 x NUM_SLOTS + 1)) bits, enough for the 42 row sets of a group at the load bound.
+     - bench ``review_repeat_count``
    * - S-6
      - AM_PERIOD of 1,048,561 to 1,048,575. The group map's 20-bit word sum wraps at the period's last whole group, the AM cut is missed, and released words after the first injected period are wrong.
      - moderate
-     - Open. The sum needs one more bit.
-     - bench ``review_long_period`` (fails)
+     - The sum has 21 bits.
+     - bench ``review_long_period``
    * - S-7
      - An AM_PERIOD write that lands between the lanes taking the spacing at their marker and the group map taking it at the AM word's release (two cycles with aligned lanes). The map has the new spacing for a period in which the lanes keep the old one, and with a period that is not a multiple of 85 the events fall in the wrong rows until the run stops (383 to 340, four-way: 162 east words wrong).
      - moderate
-     - Open. The map must take the spacing that the lanes took for that AM word.
-     - bench ``am_period_window`` (fails)
+     - The engine keeps the value that the lanes load at their marker, and the map takes that value.
+     - bench ``am_period_window``
+   * - S-8
+     - A group read before the map has written its length. The map set a group's first row when it reached the group and its length one step later, and the length had no reset, so the fill judged the group by the length held before in its tag (21 or 22 words after a two-way run, a cut group's, or the power-up value). Four-way with lanes valid one cycle in eight after a two-way run: way 0's group 4 was read when the walk reached row 86, its event due in word 212 (row 214) went into row 86, whose 7 index bits are the same, and was applied in word 85.
+     - serious
+     - A group is marked as mapped once its length is written, and the fill reads only mapped groups. The map's lengths are reset with it.
+     - bench ``group_length``
 
 These cases were run and found sound: stops at and next to the words that
 hold two groups and at the AM word, at both interleaves; the cut groups of

@@ -231,7 +231,8 @@ many events of one way as its lanes can start (32 at two-way, 16 at four-way),
 and the events over NUM_SLOTS are counted in OVER_SLOTS, not in LATE. Beyond
 this load events can be late, and which of them are applied is not specified.
 Beyond this load, an event discarded by a cut (section 5) can also be counted
-in LATE.
+in LATE, and OVER_SLOTS can count fewer events than were dropped, because each
+table row counts at most 255 events at 4 slots and 511 at 8 and 12.
 
 3.4 Starting and stopping
 -------------------------

@@ -256,7 +256,10 @@ touches, in order, so a word that holds the end of group g and the start of
 g + 1 has two rows. A row keeps the first NUM_SLOTS events due in its word in
 ascending way and stream order, and a count of every event due in it. An
 arriving event of way w goes behind the row's events of ways up to w, and an
-event pushed past the last slot is only counted. Only NUM_SLOTS events of a
+event pushed past the last slot is only counted. The count has
+ceil(log2(42 x NUM_SLOTS + 1)) bits (8 at 4 slots, 9 at 8 and 12), enough for
+every event that the 42 row sets of one group at the load bound can bring to
+a word, and saturates beyond it. Only NUM_SLOTS events of a
 word can be applied, so the table holds no more, and it reaches far enough
 ahead for the load bound of the interface specification (section 3.3) at
 every slot count, 128 rows being about three four-way groups. The bound was
@@ -268,10 +271,15 @@ A group map gives each codeword tag its first row, its number of rows and its
 start offset, three groups ahead of the tracker. Group g + 1 starts 340W bits
 after group g, or at the next AM word when that comes first. The map then
 ends group g before the AM word, and when the AM word cuts g short it marks
-the next group's first row as one that receives no events. The map takes
-AM_PERIOD as each AM word is released, and the lanes take a new spacing from
-their next expected marker, so a change of AM_PERIOD must reach the register
-more than 124 words before the lanes' next marker. An event's row is its
+the next group's first row as one that receives no events. A group's first
+row is set when the map reaches it and its number of rows one step later, and
+the group is marked as mapped only then, because nothing may read a group
+whose length is still that of the group held before in its tag. Each lane
+loads AM_PERIOD into its word counter at its expected marker, and the engine
+keeps the value loaded. The map takes that value as each AM word is released,
+so the lanes and the map use one spacing for every AM period, whenever
+AM_PERIOD is written. The map's word sum has 21 bits, so the last whole group
+of a period of up to 2^20 - 1 words still reaches the AM word. An event's row is its
 group's first row plus its word within the group, which is the group's start
 offset plus ten times its lane symbol, divided by 32. Its slot holds the XOR
 value, the PCS lane and the index of its symbol among the word's symbol
@@ -281,10 +289,12 @@ The pattern-bank address, enable and write data are registered beside each
 bank, so a row set chosen in cycle x is at the bank ports in x + 1, leaves
 the banks in x + 2 and is registered as the arriving row set for x + 3. The
 fill reads for the way whose next event falls in the earliest row, and reads
-a group only once all of its rows are held, so no event falls beyond the
-table. Both figures are registered per group a cycle ahead. An arriving
-event's row is worked out in x + 3 and registered, and the event is merged
-into its row in x + 4. An event of a row released by then is late.
+a group only once it is mapped and all of its rows are held, so no event
+falls beyond the table. Both figures are registered per group a cycle ahead.
+An arriving event's row is worked out in x + 3, and the row set is registered
+in order of row, each row's events in stream order, so that a row takes its
+events as one run even from a pattern that does not ascend. The event is
+merged into its row in x + 4. An event of a row released by then is late.
 
 For the word in stage 3 the engine reads the word's row, and the next group's
 first row when the word holds that group's start. In stage 4 it ranks both
