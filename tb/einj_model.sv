@@ -1169,7 +1169,7 @@ package einj_model;
         // ====================================================================
         function bit deskew(align_context x, logic [511:0] data, logic [15:0] valid, bit am [LANES],
                             bit is_shadow, output logic [511:0] east, output logic [511:0] plain,
-                            output longint word);
+                            output longint word, output bit split);
             bit           ready;
             lane_word_t   head;
             logic [511:0] ordered;
@@ -1187,6 +1187,7 @@ package einj_model;
                     x.queue[l].push_back('{data[32*l +: 32], cycle, am[l]});
             end
 
+            split = 0;
             ready = 1;
             for (int l = 0; l < LANES; l++)
                 if (x.queue[l].size() == 0)
@@ -1204,8 +1205,7 @@ package einj_model;
             end
             for (int n = 0; n < LANES; n++)
                 east[32*n +: 32] = ordered[32*x.east_source[n] +: 32];
-            if (any_am && !all_am && !is_shadow)
-                problem($sformatf("released word %0d is an AM word on some lanes only", x.released));
+            split = any_am && !all_am && !is_shadow;
 
             word = x.released;
             x.released++;
@@ -1295,6 +1295,8 @@ package einj_model;
             longint       word;
             longint       shadow_word;
             bit           released;
+            bit           split;
+            bit           shadow_split;
             bit           shadow_released;
             bit           shadow_fresh;
             expect_t      e;
@@ -1402,7 +1404,7 @@ package einj_model;
             // ---------------- deskew and release ----------------
             released = 0;
             if (current != null) begin
-                released = deskew(current, data, valid, am, 0, east, plain, word);
+                released = deskew(current, data, valid, am, 0, east, plain, word, split);
                 if (current.state == BLOCK_ALIGNED && state != BLOCK_ALIGNED) begin
                     state = BLOCK_ALIGNED;
                     notes.push_back($sformatf("model: aligned, lead %0d words", current.lead()));
@@ -1412,8 +1414,11 @@ package einj_model;
                 if (now >= max_lead_settle && current.lead() > max_lead_low)
                     max_lead_low = current.lead();
 
-                // lead over the buffer: this cycle's word belongs to the old state
-                if (current.lead() > LEAD_LIMIT) begin
+                // Lead over the buffer, or a word that is an expected AM
+                // word on some lanes only (lanes that took different
+                // AM_PERIOD values at their markers). This cycle's word
+                // belongs to the old state.
+                if (current.lead() > LEAD_LIMIT || split) begin
                     error_skew = 1;
                     if (current.state == BLOCK_ALIGNED) begin
                         shadow          = current;
@@ -1428,7 +1433,11 @@ package einj_model;
                     released = 0;
                     state    = BLOCK_ALIGNING;
                     start_context();
-                    notes.push_back("model: lead over the limit, skew error, aligning");
+                    if (split)
+                        notes.push_back($sformatf("model: released word %0d is an AM word on some lanes only, skew error, aligning",
+                                                  word));
+                    else
+                        notes.push_back("model: lead over the limit, skew error, aligning");
                 end
             end
 
@@ -1436,7 +1445,8 @@ package einj_model;
             if (!shadow_fresh) begin
                 shadow_released = 0;
                 if (shadow != null && now <= shadow_until)
-                    shadow_released = deskew(shadow, data, valid, none, 1, shadow_east, shadow_plain, shadow_word);
+                    shadow_released = deskew(shadow, data, valid, none, 1, shadow_east, shadow_plain, shadow_word,
+                                             shadow_split);
                 else
                     shadow = null;
             end

@@ -1913,22 +1913,40 @@ module raglan_einj_tb #(
         end
     endfunction
 
-    // counters of a run within the load bound, read after its stop
+    // Counters of a run within the load bound, read after its stop. After a
+    // loss of alignment APPLIED and OVER_SLOTS are judged only within the
+    // model's range, because section 3.4 does not say whether the events of
+    // words cleared by the loss are counted.
     task automatic rule_counters(string what);
         logic [15:0] address [3] = '{REG_APPLIED, REG_OVER_SLOTS, REG_LATE};
         logic [31:0] count [3];
         logic [7:0]  status;
+        longint      applied_low;
+        longint      applied_high;
+        longint      over_low;
+        longint      over_high;
 
         foreach (address[i]) begin
             read_again(address[i], count[i], status);
             if (status != STATUS_OK)
                 fail($sformatf("%s: read of %04h status %02h", what, address[i], status));
         end
-        note($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, the rule gives %0d, %0d and 0",
-                       what, count[0], count[1], count[2], model.applied, model.over_slots));
-        if (count[0] != model.applied || count[1] != model.over_slots || count[2] != 0)
-            fail($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, expected %0d, %0d and 0",
+        applied_low  = model.applied - model.applied_short;
+        applied_high = model.applied + model.applied_extra;
+        over_low     = model.over_slots - model.over_short;
+        over_high    = model.over_slots + model.over_extra;
+        if (applied_low == applied_high && over_low == over_high) begin
+            note($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, the rule gives %0d, %0d and 0",
                            what, count[0], count[1], count[2], model.applied, model.over_slots));
+        end else begin
+            note($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, the rule gives %0d to %0d, %0d to %0d and 0",
+                           what, count[0], count[1], count[2], applied_low, applied_high, over_low, over_high));
+            note($sformatf("%s: counts of the events cleared by the loss of alignment not judged", what));
+        end
+        if (count[0] < applied_low || count[0] > applied_high || count[1] < over_low || count[1] > over_high ||
+            count[2] != 0)
+            fail($sformatf("%s: APPLIED %0d OVER_SLOTS %0d LATE %0d, expected %0d to %0d, %0d to %0d and 0",
+                           what, count[0], count[1], count[2], applied_low, applied_high, over_low, over_high));
     endtask
 
     task automatic table_rows_run(bit four, int periods, string what);
@@ -2219,7 +2237,10 @@ module raglan_einj_tb #(
     // sources follow that, lane by lane. With every lane past marker k the
     // model is told once it has released AM word k and its lanes have
     // checked their markers, so the tracker also keeps the old spacing up to
-    // marker k + 1. Otherwise it is told as the write lands.
+    // marker k + 1. Otherwise it is told as the write lands. Lanes split
+    // between the two spacings give a released word that is an AM word on
+    // some lanes only, so SKEW is set and the block aligns again, and the
+    // run then restarts by the start rule and is followed for two periods.
     task automatic window_write(int old_period, int new_period, int ahead, string lanes);
         ring_frame   f;
         longint      reference;
@@ -2237,11 +2258,13 @@ module raglan_einj_tb #(
         bit          exact;
         bit          from_history;
         string       what;
+        align_context run_context;
 
         if (model.busy())
             stop_injection();
         change_period(old_period);
         clear_counters();
+        reg_write(REG_ERRORS, 32'h3);
         model.allow_crowded = 1;
         write_ctrl_quiet(32'h0000_0003);
         wait_active(2 * old_period + 200);
@@ -2302,20 +2325,31 @@ module raglan_einj_tb #(
         note($sformatf("%s: %0d cycles after the first lane's marker k, %0d after the last, %0d before the model releases AM word %0d, %0d lanes past marker k",
                        what, landing - first_marker, landing - last_marker, am_release - landing, am_word, passed));
         if (passed != LANES && passed != 0)
-            note($sformatf("%s: lanes split between the two spacings, which the model does not follow", what));
+            note($sformatf("%s: lanes split between the two spacings", what));
 
-        // three periods on, then a stop
-        while (model.current.released < am_word + old_period + 2 * new_period + 60)
+        // three periods on, or two after a realignment, then a stop
+        run_context = model.current;
+        while (model.current == run_context && model.current.released < am_word + old_period + 2 * new_period + 60)
             @(markers_done);
+        if (model.current != run_context) begin
+            if (passed == LANES || passed == 0)
+                fail($sformatf("%s: alignment lost with every lane on one spacing", what));
+            note($sformatf("%s: realigning after the skew error", what));
+            wait_active(4 * new_period + 400);
+            am_word = model.current == null ? 0 : model.current.period_base;
+            while (model.current != null && model.current.released < am_word + 2 * new_period + 60)
+                @(markers_done);
+        end else if (passed != LANES && passed != 0)
+            fail($sformatf("%s: the model kept alignment with the lanes split", what));
         stop_injection();
         model.allow_crowded = 0;
         wait_core(40);
         rule_counters(what);
-        read_again(REG_ERRORS, value[0], status);
-        read_again(REG_STATUS, value[1], status);
-        read_again(REG_LOCK, value[2], status);
-        note($sformatf("%s: ERRORS %08h STATUS %08h LOCK %04h, %0d bench errors", what, value[0], value[1],
-                       value[2][15:0], errors - errors_before));
+        reg_read(REG_ERRORS, value[0]);
+        reg_read(REG_STATUS, value[1]);
+        reg_read(REG_LOCK, value[2]);
+        note($sformatf("%s: ERRORS %08h STATUS %08h LOCK %04h, model SKEW %0d, %0d bench errors", what, value[0],
+                       value[1], value[2][15:0], model.error_skew, errors - errors_before));
     endtask
 
     task automatic test_am_period_window();
@@ -2348,35 +2382,50 @@ module raglan_einj_tb #(
             window_write(383, 340, ahead, "aligned lanes");
     endtask
 
-    task automatic test_am_period_skewed();
+    // Even lanes lead by 118 words. The lanes are started again after a
+    // trial that splits them, because their markers then lie on two grids
+    // and change_period finds no slot clear of every marker. The tables
+    // keep their contents through the core reset.
+    task automatic skewed_lanes();
         int offsets [LANES];
         int leads [LANES];
-        int row;
 
-        max_errors      = 4000;
-        watchdog_cycles = 3000000;
         random_offsets(offsets);
         for (int l = 0; l < LANES; l++)
             leads[l] = (l % 2 == 0) ? 118 : 0;
         start_run(1, offsets, leads, 1, 0);
         run_lanes(1);
+        reg_write(REG_CTRL, 32'h0000_0002);
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+    endtask
 
+    task automatic skewed_write(int old_period, int new_period, int ahead);
+        window_write(old_period, new_period, ahead, "skewed lanes");
+        if (model.error_skew)
+            skewed_lanes();
+    endtask
+
+    task automatic test_am_period_skewed();
+        int row;
+
+        max_errors      = 4000;
+        watchdog_cycles = 3000000;
+        skewed_lanes();
         burst_begin();
         load_list('{0, 1, 2, 3, 100, 271, 402, 540, 541, 542, 543}, row);
         load_schedule(0, row, 0, 0, 0);
         reg_write(REG_SCHED_START, 32'h0000_0000);
-        reg_write(REG_CTRL, 32'h0000_0002);
         burst_end();
         model.allow_cut_groups = 1;
-        wait_state(BLOCK_ALIGNED, 6000, "alignment");
 
         // every lane past marker k, then the leading lanes only, which
-        // splits the lanes between the two spacings
+        // splits the lanes between the two spacings at both changes
         for (int ahead = -6; ahead <= -3; ahead++)
-            window_write(383, 340, ahead, "skewed lanes");
+            skewed_write(383, 340, ahead);
         for (int ahead = -6; ahead <= -3; ahead++)
-            window_write(340, 255, ahead, "skewed lanes");
-        window_write(340, 255, 60, "skewed lanes");
+            skewed_write(340, 255, ahead);
+        skewed_write(340, 255, 60);
+        window_write(383, 340, 60, "skewed lanes");
     endtask
     // ========================================================================
     // first_group: fill time of the start rule at the load bound
