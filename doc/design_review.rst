@@ -106,9 +106,9 @@ The slot table that replaced the per-way event queues (design
 specification, section 7.2) changed the architecture of the event engine,
 so it was reviewed in the same way as the plan. Cases were worked through
 the RTL in bench runs at 4, 8 and 12 slots, and only faults shown in
-simulation are listed. The findings are listed in Table 2. S-1 to S-3 are
-mended, and their runs pass. S-4 to S-7 are open, and their runs fail
-(``make check-review``, listed in ``signoff/pending``).
+simulation are listed. The findings are listed in Table 2. S-1 to S-3 and
+S-7 are mended, and their runs pass. S-4 to S-6 are open, and their runs
+fail (``make check-review``, listed in ``signoff/pending``).
 
 .. list-table:: Table 2. Slot table findings
    :header-rows: 1
@@ -152,8 +152,8 @@ mended, and their runs pass. S-4 to S-7 are open, and their runs fail
    * - S-7
      - An AM_PERIOD write that lands between the lanes taking the spacing at their marker and the group map taking it at the AM word's release (two cycles with aligned lanes). The map has the new spacing for a period in which the lanes keep the old one, and with a period that is not a multiple of 85 the events fall in the wrong rows until the run stops (383 to 340, four-way: 162 east words wrong).
      - moderate
-     - Open. The map must take the spacing that the lanes took for that AM word.
-     - bench ``am_period_window`` (fails)
+     - Each lane flags the cycle in which it takes AM_PERIOD at its marker, and the event engine keeps the value taken for the group map. A write between a leading and a lagging lane's marker splits the lanes between the two spacings, which gives an AM word on some lanes only, so SKEW is set and the block aligns again (interface specification, section 2.3). The reference model follows that split.
+     - bench ``am_period_window``
 
 These cases were run and found sound: stops at and next to the words that
 hold two groups and at the AM word, at both interleaves; the cut groups of

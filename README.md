@@ -51,12 +51,16 @@ commit `9783792`). On a clean clone of the same commit, CI's `signoff run
 coverage 3 of 3, mutants 2 of 2 with survivors 13 and 96).
 
 The slot table was reviewed like the plan (design review, section 3). Of
-its seven findings, three are mended and four are open: a pattern with two
+its seven findings, four are mended and three are open: a pattern with two
 events on one symbol and another word's event between them, a row count
-that saturates at 127 events, AM_PERIOD values from 1,048,561 to
-1,048,575, and an AM_PERIOD write that lands between the lanes' marker and
-the AM word's release. Their runs fail in `make check-review` and stand in
-`signoff/pending`.
+that saturates at 127 events, and AM_PERIOD values from 1,048,561 to
+1,048,575. Their runs fail in `make check-review` and stand in
+`signoff/pending`. The mended AM_PERIOD write window is covered by
+`am_period_window`, which passes at 4 slots on commit `ac51c8e` with all
+36 of its trials checked against the model. Two of them split skewed
+lanes between the old and the new spacing, and they end in SKEW,
+realignment and a restart of injection, as interface specification
+section 2.3 gives.
 
 The last signed-off layout, r15 (commit `558b991`), has the per-way queues.
 Its record is `runs/r15_setup_round_signoff.rst`, and its figures are in
@@ -113,7 +117,7 @@ Open:
   and detailed routing at about 75% utilization converges slowly in the
   reorder crossbar and the lane lock's south-west corner.
 - The open findings of the slot table review (section "Status", design
-  review S-4 to S-7).
+  review S-4 to S-6).
 - Survivor 96 (the choice of the arriving event for a slot, stuck at 1,
   in row 102) is not caught by a test. A Yosys SAT miter of `table_row`
   against the mutant, run outside the repository, found the two equal at
@@ -122,20 +126,6 @@ Open:
   `make prove-tracker`.
 - The mutant survivor 13 (a tracker constant) is shown unobservable by
   `make prove-tracker`, not caught by a test.
-- An AM_PERIOD write does not always follow interface specification
-  Table 7. Each lane takes AM_PERIOD at its own marker, but the group map
-  takes it when the AM word is released, after the last lane's marker and
-  the deskew. A write that reaches the register between the two can give
-  the map the other spacing for one period, so that period's events can
-  fall in the wrong rows until the run restarts (design specification,
-  section 7.2). The run `am_period_window` (in `make check-review`) shows
-  it with aligned lanes, four-way, 4 slots: a write from AM_PERIOD 383 to
-  340 that lands in the two cycles between the lanes' marker and the AM
-  word's release leaves 162 east words wrong, APPLIED 648 against the
-  model's 644. Writes one cycle either side, and writes between multiples
-  of 85, pass. Its trials with skewed lanes that split the lanes between
-  the two spacings end in a SKEW error and realignment, which the model
-  cannot predict, so their errors measure nothing.
 
 Known weaknesses that do not fail a check:
 
