@@ -152,7 +152,7 @@ check-review``).
    * - S-7
      - An AM_PERIOD write that lands between the lanes taking the spacing at their marker and the group map taking it at the AM word's release (two cycles with aligned lanes). The map has the new spacing for a period in which the lanes keep the old one, and with a period that is not a multiple of 85 the events fall in the wrong rows until the run stops (383 to 340, four-way: 162 east words wrong).
      - moderate
-     - The engine keeps the value that the lanes load at their marker, and the map takes that value.
+     - Each lane flags the cycle in which it takes AM_PERIOD at its marker, and the event engine keeps the value taken for the group map. A write between a leading and a lagging lane's marker splits the lanes between the two spacings, which gives an AM word on some lanes only, so SKEW is set and the block aligns again (interface specification, section 2.3). The reference model follows that split.
      - bench ``am_period_window``
    * - S-8
      - A group read before the map has written its length. The map set a group's first row when it reached the group and its length one step later, and the length had no reset, so the fill judged the group by the length held before in its tag (21 or 22 words after a two-way run, a cut group's, or the power-up value). Four-way with lanes valid one cycle in eight after a two-way run: way 0's group 4 was read when the walk reached row 86, its event due in word 212 (row 214) went into row 86, whose 7 index bits are the same, and was applied in word 85.
