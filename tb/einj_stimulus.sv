@@ -52,6 +52,8 @@ package einj_stimulus;
         int          cadence;
         int          phase;
         int          idle_slot;
+        int          valid_every;
+        int          valid_phase;
         bit          stall;
         int          hold;
         bit          break_markers;
@@ -70,6 +72,8 @@ package einj_stimulus;
             cadence       = 0;
             phase         = 0;
             idle_slot     = 0;
+            valid_every   = 0;
+            valid_phase   = 0;
             stall         = 0;
             hold          = 0;
             break_markers = 0;
@@ -145,6 +149,13 @@ package einj_stimulus;
             if (hold > 0) begin
                 hold--;
                 return;
+            end
+            // one valid word in every valid_every cycles, in step on every
+            // lane whose phase was set in the same cycle
+            if (valid_every > 0) begin
+                valid_phase = (valid_phase + 1) % valid_every;
+                if (valid_phase != 1 % valid_every)
+                    return;
             end
             // one idle word in every cadence words, at a random place
             if (cadence > 0) begin

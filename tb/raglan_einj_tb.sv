@@ -2625,6 +2625,127 @@ module raglan_einj_tb #(
     endtask
 
     // ========================================================================
+    // group_length: a group read only once all of its rows fit the table
+    // ========================================================================
+    // Every way takes one event at position 541 in every codeword, due in
+    // the last words of its group. At four-way that word is 127 table rows
+    // after the first word of the group two before, so a read that takes
+    // the wrong length for the group places the event in a row still in
+    // use. The lanes are slowed to one valid cycle in every few, so the
+    // fill runs far ahead of the release.
+    task automatic set_valid_every(int every);
+        for (int l = 0; l < LANES; l++) begin
+            source[l].valid_every = every;
+            source[l].valid_phase = 0;
+        end
+    endtask
+
+    // At a slow valid rate the stop can take a whole group and two words
+    // more, so the model is waited for. STATUS must then read aligned and
+    // idle.
+    task automatic stop_and_wait(string what);
+        int waited = 0;
+        write_ctrl_quiet({30'b0, model.four_way, 1'b0});
+        while (model.busy() && waited < 20000) begin
+            @(core_done);
+            waited++;
+        end
+        if (model.busy())
+            fail($sformatf("%s: injection still busy in the model after a stop", what));
+        wait_core(40);
+        reg_expect(REG_STATUS, 32'h0000_0001);
+    endtask
+
+    // both resets, then the spacing, the pattern and the schedule
+    task automatic group_length_setup(int period);
+        int offsets [LANES];
+        int leads [LANES];
+
+        for (int l = 0; l < LANES; l++) begin
+            offsets[l] = 0;
+            leads[l]   = 0;
+        end
+        start_run(7, offsets, leads, 0, 0);
+        if (period != MIN_AM_PERIOD) begin
+            reg_write(REG_AM_PERIOD, period);
+            set_period(period);
+        end
+        burst_begin();
+        load_pattern(60, '{541}, '{10'h127});
+        load_schedule(5, 60, 0, 0, 5);
+        reg_write(REG_SCHED_START, 32'h0505_0505);
+        burst_end();
+        run_lanes(1);
+        wait_state(BLOCK_ALIGNED, 4 * period + 4000, "alignment");
+    endtask
+
+    // about 510 words of two-way injection at full rate
+    task automatic two_way_first();
+        longint first;
+
+        set_valid_every(0);
+        write_ctrl_quiet(32'h0000_0001);
+        first = model.current.released;
+        while (model.current.released < first + 510)
+            @(core_done);
+        stop_and_wait("two-way run");
+    endtask
+
+    // FOUR_WAY set while idle, then the lanes slowed and a four-way run
+    // from its first AM word to the AM word after it. With aim set, the
+    // enable is written START_WORDS + 6 words before an AM word, so the run
+    // starts there.
+    task automatic four_way_run(int every, bit aim, string what);
+        longint base;
+        int     limit;
+
+        write_ctrl_quiet(32'h0000_0002);
+        set_valid_every(every);
+        clear_counters();
+        if (aim)
+            while (words_to_am() != START_WORDS + 6)
+                @(core_done);
+        write_ctrl_quiet(32'h0000_0003);
+        limit = (2 * model.current.period + START_WORDS) * every + 2000;
+        wait_active(limit);
+        base = model.current.period_base;
+        what = $sformatf("%s, four-way from AM word %0d, lanes valid one cycle in %0d", what, base, every);
+        while (model.current.released < base + model.current.period + 2)
+            @(core_done);
+        stop_and_wait(what);
+        rule_counters(what);
+    endtask
+
+    // The first case is a power-up only when this run comes first in the
+    // simulation. Every later case starts from a core reset.
+    task automatic test_group_length();
+        int cadences [3] = '{5, 6, 10};
+        int periods [4]  = '{300, 301, 383, 424};
+
+        // four-way from power-up
+        group_length_setup(MIN_AM_PERIOD);
+        four_way_run(8, 0, "from power-up");
+
+        // two-way at full rate, then four-way with the lanes slowed
+        group_length_setup(MIN_AM_PERIOD);
+        two_way_first();
+        four_way_run(8, 0, "after a two-way run");
+        foreach (cadences[i]) begin
+            two_way_first();
+            four_way_run(cadences[i], 1, "after a two-way run");
+        end
+
+        // spacings that cut the last group of a period
+        model.allow_cut_groups = 1;
+        foreach (periods[i]) begin
+            group_length_setup(periods[i]);
+            two_way_first();
+            four_way_run(8, 1, $sformatf("after a two-way run, AM_PERIOD %0d", periods[i]));
+        end
+        model.allow_cut_groups = 0;
+    endtask
+
+    // ========================================================================
     // offsets: AM offsets differing between lanes, carries two words on
     // ========================================================================
     task automatic test_offsets();
@@ -4013,12 +4134,17 @@ module raglan_einj_tb #(
                 test_late_bound();
                 test_first_group();
             end
+            // group_length comes first, so that its first case starts from
+            // power-up, and the generator is seeded again for the rest
             "table_rows":  begin
+                test_group_length();
+                random = new(seed);
                 test_table_rows();
                 test_cut_group();
             end
             "cut_group":   test_cut_group();
             "first_group": test_first_group();
+            "group_length": test_group_length();
             "am_period_window": begin
                 test_am_period_window();
                 test_am_period_skewed();
