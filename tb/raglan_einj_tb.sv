@@ -4067,6 +4067,10 @@ module raglan_einj_tb #(
         while (model.current.released < base + period + 200)
             @(core_done);
         check_counters(1, 0, 0);
+
+        // stopped first, because the model flags a cut group once they are
+        // no longer allowed
+        stop_injection();
         model.allow_cut_groups = 0;
     endtask
 
