@@ -294,9 +294,9 @@ endef
 
 $(foreach run,$(LATE_BOUND_RUNS),$(eval $(call late_bound_run,$(run))))
 
-# The slot table review's runs (design review, section 3) at 4 slots. The
-# runs of its open findings fail until those are mended, so the target is
-# kept out of all and CI, and signoff/pending lists it.
+# The slot table review's runs (design review, section 3) at 4 slots. They
+# are kept out of all and CI, because review_long_period alone simulates
+# over four million cycles.
 REVIEW_RUNS      := review_cut review_busy_restart review_repeat_gap review_repeat_count \
                     review_long_period am_period_window
 
