@@ -232,16 +232,17 @@ ci:
 	echo "ci: function part exit $$function_status, flow part exit $$flow_status"; \
 	test $$function_status -eq 0 && test $$flow_status -eq 0
 
-# The runs of the event path's load bound, group cut and start rule
-# (interface specification 3.3, 3.4 and 5) run in design.json's late_bound
-# and table_rows, where sign-off runs them at the build's 4 slots. Here they
-# are built at each slot count that the design specification allows. The
-# bench does not set the block's parameters, so every build takes a copy of
-# the top level with its NUM_SLOTS default changed.
+# The runs of the event path's load bound, group cut, start rule and row
+# order (interface specification 3.3, 3.4 and 5) run in design.json's
+# late_bound and table_rows, where sign-off runs them at the build's 4
+# slots. Here they are built at each slot count that the design
+# specification allows. The bench does not set the block's parameters, so
+# every build takes a copy of the top level with its NUM_SLOTS default
+# changed.
 BENCH            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LATE_BOUND       := $(BUILD)/late_bound
 LATE_BOUND_SLOTS := 4 8 12
-LATE_BOUND_RUNS  := late_bound cut_group first_group
+LATE_BOUND_RUNS  := late_bound cut_group first_group row_order
 LATE_BOUND_JOBS  ?= 4
 
 # LATE_BOUND_ARGS adds plusargs to each run, for example +max_errors=100000

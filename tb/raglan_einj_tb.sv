@@ -2201,6 +2201,81 @@ module raglan_einj_tb #(
     endtask
 
     // ========================================================================
+    // row_order: overloaded words on every table row
+    // ========================================================================
+    // Every way follows one pattern of clusters, each of NUM_SLOTS / W + 1
+    // events on one lane symbol, so a cluster's word is due more than
+    // NUM_SLOTS events. A row takes the events of a higher way after those
+    // of a lower one, and at two-way, where a cluster is not a whole number
+    // of row sets, some rows take the events of one way from two row sets.
+    // Only the row's merge order then decides which events are applied.
+    // Clusters are at least four lane symbols apart, one to a word, and as
+    // many as the load bound allows (reads and lost cycles of 20 of 21
+    // words at two-way, 40 of 42 at four-way). Each AM period moves a
+    // group's rows by 8 table rows at two-way and by 2 at four-way, so 8 and
+    // 4 periods put overloaded words on every row index.
+    task automatic cluster_pattern(bit four, output int row);
+        int         ways  = four ? 4 : 2;
+        int         lanes = 16 / ways;
+        int         spots = SYMBOLS / lanes / 4;
+        int         size  = model.num_slots / ways + 1;
+        int         words = four ? 42 : 21;
+        int         count = 0;
+        int         reads;
+        int         positions [$];
+        logic [9:0] values [$];
+        bit         used [1024];
+        logic [9:0] value;
+
+        for (int h = 1; h <= spots; h++) begin
+            reads = (h * size + model.num_slots - 1) / model.num_slots;
+            if (ways * (reads + 2) <= words)
+                count = h;
+        end
+
+        foreach (used[i])
+            used[i] = 0;
+        for (int i = 0; i < count; i++)
+            for (int k = 0; k < size; k++) begin
+                positions.push_back(lanes * 4 * (i * spots / count) + k);
+                do
+                    value = nonzero_value();
+                while (used[value]);
+                used[value] = 1;
+                values.push_back(value);
+            end
+        add_pattern(positions, values, row);
+        note($sformatf("%0d-way: %0d clusters of %0d events a way, %0d events due in each cluster's word",
+                       ways, count, size, ways * size));
+    endtask
+
+    task automatic test_row_order();
+        int offsets [LANES];
+        int leads [LANES];
+        int row_two;
+        int row_four;
+
+        random_offsets(offsets);
+        random_leads(10, leads);
+        start_run(7, offsets, leads, 1, 0);
+        run_lanes(1);
+
+        next_row = 0;
+        burst_begin();
+        cluster_pattern(0, row_two);
+        cluster_pattern(1, row_four);
+        load_schedule(0, row_two, 0, 0, 0);
+        load_schedule(1, row_four, 0, 0, 1);
+        reg_write(REG_SCHED_START, 32'h0000_0000);
+        burst_end();
+        wait_state(BLOCK_ALIGNED, 6000, "alignment");
+
+        table_rows_run(0, 8, "row order, two-way");
+        reg_write(REG_SCHED_START, 32'h0101_0101);
+        table_rows_run(1, 4, "row order, four-way");
+    endtask
+
+    // ========================================================================
     // am_period_window: AM_PERIOD written between a lane marker and its AM word
     // ========================================================================
     // Latest marker word of each west lane at the pins, and the model's
@@ -4067,7 +4142,9 @@ module raglan_einj_tb #(
             "table_rows":  begin
                 test_table_rows();
                 test_cut_group();
+                test_row_order();
             end
+            "row_order":   test_row_order();
             "cut_group":   test_cut_group();
             "first_group": test_first_group();
             "am_period_window": begin

@@ -225,7 +225,7 @@ written by `flow/pin_order.tcl`). The integration notes
     make signoff     # the same, then the whole sign-off run
     make ci          # what CI runs
     make check-faults
-    make check-late-bound   # late_bound, cut_group and first_group at 4, 8 and 12 slots
+    make check-late-bound   # late_bound, cut_group, first_group and row_order at 4, 8 and 12 slots
     make check-review       # the slot table review's runs at 4 slots; three fail (signoff/pending)
 
 `make ci` runs `signoff run signoff/raglan_einj.toml --only
