@@ -12,112 +12,101 @@ level, `raglan_einj`, on ASAP7 with the metal stack cut to M1 to M7, at a
 
 ![Placed units, macros and pins of raglan_einj](runs/placement.png)
 
-*The r17 placement after global route (206.064 x 257.580 um, north up),
+*The r18 placement after global route (206.064 x 257.580 um, north up),
 drawn from its `build/flow/5_1_grt.odb`. The event engine (red) with its
-128-row slot table now takes most of the block, from the pattern banks and
-the schedule table on the north and south edges to the symbol steering
-(purple) on the east side and the reorder crossbar (orange) at its east
-end. Lane lock (blue) and the deskew pairs (green) are pressed into the
-west quarter around the two stacks of deskew register files. The black
-bars outside the outline are the signal pins: lanes on the west and east
-edges, the ring on the north edge, and clock, resets and test on the south
-edge. `runs/layout.png` still shows the routed metal of r14.*
+128-row slot table takes most of the block, from the pattern banks and the
+schedule table on the north and south edges to the symbol steering
+(purple) on the east side, with the reorder crossbar (orange) inside it.
+Lane lock (blue) and the deskew pairs (green) are pressed into the west
+quarter around the two stacks of deskew register files, with many repair
+buffers (grey) among them in the south-west corner. The black bars outside
+the outline are the signal pins: lanes on the west and east edges, the
+ring on the north edge, and clock, resets and test on the south edge.
+`runs/layout.png` still shows the routed metal of r14.*
 
 ## Status
 
-**The RTL at this commit is being laid out by run r17 and is not signed
-off.** Run r17 starts from an empty build (`runs/r17_slot_table_repairs.rst`).
-Synthesis, placement, the clock tree, its repair and global route are
-done, and global route leaves no overflow. After its repair, setup at SS
-reads -80.8 ps, on a deskew path to a register file's write data, and hold
-at FF -4.6 ps (stage report, estimated wires). Detailed routing had left
-268 violations after 14 of its 64 iterations (2 h 40 min), each iteration
-removing about a tenth of them, when this commit was made and the run was
-stopped. At the 8th iteration nearly half of them lay in the reorder
-crossbar and in the south-west corner of the lane lock. The ECO rounds on the routed database,
-the hand-off views, the project's own checks on the layout and the whole
-sign-off run are still to come, so no figure below is a sign-off figure.
+**The RTL at this commit is not signed off, and no layout of it has
+finished.** The last signed-off layout is r15 (commit `558b991`, record
+`runs/r15_setup_round_signoff.rst`, figures in `runs/signoff.csv`), whose
+RTL still has the per-way event queues and the fault that the slot table
+replaced.
 
-The RTL replaces the per-way event queues by a slot table by word (design
-specification, section 7.2), so that no event is late within the load
-bound of interface specification 3.3. A row keeps only the events that its
-word can apply, with a count of the rest, and the fill reads a group once
-all of the group's rows are among the table's 128. Injection starts 64
-released words after the enable (section 3.4). The bench runs
-`late_bound` (with `first_group`) and `table_rows` (with `cut_group`) pass
-at 4, 8 and 12 slots, four-way and two-way (`make check-late-bound` on
-commit `9783792`). On a clean clone of the same commit, CI's `signoff run
---only lock,design,bench,coverage,mutants` passed (bench 16 of 16 items,
-coverage 3 of 3, mutants 2 of 2 with survivors 13 and 96).
+The RTL mends five faults of the slot table (design review, section 3).
+The fill no longer reads a codeword group before the group map has written
+its length (S-8), a row takes its own events when a pattern does not
+ascend (S-4), a row counts every event that the load bound can bring to a
+word (S-5), the map's word sum has 21 bits (S-6), and the map takes the AM
+spacing that the lanes loaded at their marker (S-7), so interface
+specification Table 7 is the one rule for an AM_PERIOD write. Each has a
+bench run that fails on the RTL before the mend and passes after it, and
+`make check-late-bound` and `make check-review` pass every run on commit
+`847718b`.
 
-The slot table was reviewed like the plan (design review, section 3). Of
-its seven findings, four are mended and three are open: a pattern with two
-events on one symbol and another word's event between them, a row count
-that saturates at 127 events, and AM_PERIOD values from 1,048,561 to
-1,048,575. Their runs fail in `make check-review` and stand in
-`signoff/pending`. The mended AM_PERIOD write window is covered by
-`am_period_window`, which passes at 4 slots on commit `ac51c8e` with all
-36 of its trials checked against the model. Two of them split skewed
-lanes between the old and the new spacing, and they end in SKEW,
-realignment and a restart of injection, as interface specification
-section 2.3 gives.
-
-The last signed-off layout, r15 (commit `558b991`), has the per-way queues.
-Its record is `runs/r15_setup_round_signoff.rst`, and its figures are in
-`runs/signoff.csv`. Every run is listed in `runs/runs.rst`.
+Run r18 lays out this RTL from an empty build
+(`runs/r18_group_map_repairs.rst`). It reached global route without
+overflow at 74.4% utilization, but the last legalization of that stage
+pushed cells out of the packed south-west corner, and setup at SS then
+read -952.9 ps on a deskew path behind a displaced hold buffer. Detailed
+routing was started to see how the router converges, and the ECO rounds,
+hand-off views, own checks and the sign-off run were not reached. The
+causes and what the next run changes are given under "Closed and open".
 
 ## Targets and results
 
-The targets of the specification are set against the figures of run r17
-in the table below. Figures marked "flow" are the stage reports of
-r17 in its build, and the function figures are those of CI's run on a
-clean clone of commit `9783792`. A dash marks a figure that r17 has not
-yet produced.
+The targets of the specification are set against the figures of run r18
+in the table below. Figures marked "flow" are r18's stage reports in its
+build, and the function figures are those of sign-off's function checks on
+commit `ff80795` with the testbench before `group_length` and `row_order`.
+A dash marks a figure that r18 has not produced.
 
-| target | specification | r17 | judged by |
+| target | specification | r18 | judged by |
 |---|---|---|---|
-| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | -80.8 ps after global route (flow, estimated wires) | sign-off |
-| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | -4.6 ps at FF after global route (flow) | sign-off |
+| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | -952.9 ps after global route (flow, estimated wires) | sign-off |
+| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | -10.4 ps at FF after global route (flow) | sign-off |
 | throughput | at least 425 Gb/s | 512 Gb/s | sign-off goal |
 | latency | at most 9 core cycles, equal after relock | 8 cycles in every run | sign-off goal |
 | die area | 53,000 to 53,100 um2 | 53,078 um2 (206.064 x 257.580 um) | sign-off goal |
-| utilization | 46% at the floorplan at RTL freeze, then reported | 66.9% at the floorplan, 75.3% after global route | own check |
-| cells | at most 285,000 | 250,860 synthesized, 265,073 after global route | sign-off |
+| utilization | 46% at the floorplan at RTL freeze, then reported | 66.9% at the floorplan, 74.4% after global route | own check |
+| cells | at most 285,000 | 242,969 synthesized, 256,681 after global route | sign-off |
 | layers | M1 to M7, no shape above M7 | - | own check, sign-off |
 | clock slew | at most 60 ps at every clock pin | - | sign-off |
 | DRC | clean | - | sign-off |
-| strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | M7 19.4%, M6 15.5% (floorplan check) | own check |
+| strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | - | own check |
 | static IR drop | at most 3% per rail | - | sign-off |
 | power | reported | - | sign-off; `make idle-power` |
-| SLVT share | at most 28% of cells | 2.5% of cells after global route | own check |
-| scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | 15 chains of 1,543 or 1,544 flops and one of 178 (floorplan check); shift simulation not yet run | own check |
-| bench | every run passes | 12 of 12 listed runs pass (19.2 s of simulation); the load-bound, cut-group and start runs pass at 4, 8 and 12 slots | sign-off; `make check-late-bound` |
+| SLVT share | at most 28% of cells | 2.0% of cells after global route | own check |
+| scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | - | own check |
+| bench | every run passes | 12 of 12 listed runs pass; `check-late-bound` and `check-review` pass | sign-off; `make check-late-bound` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | sign-off |
-| mutants | 85% of all, 70% of control mutants caught | 29 of 30 and 19 of 20 | sign-off |
+| mutants | 85% of all, 70% of control mutants caught | 28 of 30 and 19 of 20 | sign-off |
 
 Power, clock insertion, the Liberty arcs of the lane ports and the scan
-chain lengths are given in the integration notes (`doc/integration.rst`).
+chain lengths in the integration notes (`doc/integration.rst`) are still
+those of the r14 and r15 layouts.
 
 ## Closed and open
 
 Closed on the RTL at this commit: the function checks of sign-off (lock,
-design, bench, coverage, mutants) and the load bound at 4, 8 and 12 slots.
-Closed on r17's placement: the floorplan and scan-chain check. Closed on
-CI's placement of the same RTL: the early sign-off checks (placement, SDC,
-constraints, exceptions). The
-layout's timing, DRC, LVS, power, IR drop and the rest of sign-off are not
-yet run on r17.
+design, bench, coverage, mutants, on commit `ff80795`), the load bound at
+4, 8 and 12 slots and the runs of the slot table review. The layout's
+timing, DRC, LVS, power, IR drop and the rest of sign-off are not run on
+this RTL.
 
 Open:
 
-- The layout of this RTL and its sign-off (section "Status"). The
-  functional hold repair after the clock tree puts delay cells on deskew
-  gates that the deskew counters' setup paths to the register files' write
-  data share (-111.4 ps after that repair, -80.8 ps after global route),
-  and detailed routing at about 75% utilization converges slowly in the
-  reorder crossbar and the lane lock's south-west corner.
-- The open findings of the slot table review (section "Status", design
-  review S-4 to S-6).
+- The layout of this RTL and its sign-off. r18's record gives two causes
+  that the next run must remove. The south-west corner, where pair 7's
+  deskew logic, lanes 14 and 15 of the lane lock and the south-edge pins
+  meet, is packed so tightly that each legalization after a repair moves
+  cells by several microns, and r17's router also converged slowest there.
+  The register files' clock arrives 40 to 70 ps after the registers around
+  them at FF, so their write data needs hold buffers, which land on the
+  deskew window outputs that also feed stage 4.
+- Survivor 10 of sign-off's mutant sample (`table_row.sv` line 55, the
+  stored-way condition stuck at 0 in row 63 for one slot) is not yet
+  caught. The run `row_order` catches the condition stuck at 0 for every
+  slot in that row, but not the single slot that sign-off mutates.
 - Survivor 96 (the choice of the arriving event for a slot, stuck at 1,
   in row 102) is not caught by a test. A Yosys SAT miter of `table_row`
   against the mutant, run outside the repository, found the two equal at
