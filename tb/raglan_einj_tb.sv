@@ -2203,22 +2203,23 @@ module raglan_einj_tb #(
     // ========================================================================
     // row_order: overloaded words on every table row
     // ========================================================================
-    // Every way follows one pattern of clusters, each of NUM_SLOTS / W + 1
-    // events on one lane symbol, so a cluster's word is due more than
-    // NUM_SLOTS events. A row takes the events of a higher way after those
-    // of a lower one, and at two-way, where a cluster is not a whole number
-    // of row sets, some rows take the events of one way from two row sets.
-    // Only the row's merge order then decides which events are applied.
-    // Clusters are at least four lane symbols apart, one to a word, and as
-    // many as the load bound allows (reads and lost cycles of 20 of 21
-    // words at two-way, 40 of 42 at four-way). Each AM period moves a
-    // group's rows by 8 table rows at two-way and by 2 at four-way, so 8 and
-    // 4 periods put overloaded words on every row index.
-    task automatic cluster_pattern(bit four, output int row);
+    // Each busy way follows one pattern of clusters, each of
+    // NUM_SLOTS / busy + 1 events from the start of one lane symbol, so the
+    // busy ways bring more than NUM_SLOTS events to a cluster. A row takes
+    // the events of a higher way after those of a lower one, and where a
+    // cluster is not a whole number of row sets, some rows take the events
+    // of one way from two row sets. Only the row's merge order then decides
+    // which events are applied. Clusters are at least four lane symbols
+    // apart and as many as the load bound allows (reads and lost cycles of
+    // 20 of 21 words at two-way, 40 of 42 at four-way, up to 21 of 21 with
+    // way 0 alone). Each AM period moves a group's rows by 8 table rows at
+    // two-way and by 2 at four-way, so 8 and 4 periods put overloaded words
+    // on every row index.
+    task automatic cluster_pattern(bit four, int busy, output int row);
         int         ways  = four ? 4 : 2;
         int         lanes = 16 / ways;
         int         spots = SYMBOLS / lanes / 4;
-        int         size  = model.num_slots / ways + 1;
+        int         size  = model.num_slots / busy + 1;
         int         words = four ? 42 : 21;
         int         count = 0;
         int         reads;
@@ -2229,7 +2230,7 @@ module raglan_einj_tb #(
 
         for (int h = 1; h <= spots; h++) begin
             reads = (h * size + model.num_slots - 1) / model.num_slots;
-            if (ways * (reads + 2) <= words)
+            if (busy * (reads + 2) <= words)
                 count = h;
         end
 
@@ -2245,8 +2246,7 @@ module raglan_einj_tb #(
                 values.push_back(value);
             end
         add_pattern(positions, values, row);
-        note($sformatf("%0d-way: %0d clusters of %0d events a way, %0d events due in each cluster's word",
-                       ways, count, size, ways * size));
+        note($sformatf("%0d-way, %0d ways busy: %0d clusters of %0d events a way", ways, busy, count, size));
     endtask
 
     task automatic test_row_order();
@@ -2254,6 +2254,7 @@ module raglan_einj_tb #(
         int leads [LANES];
         int row_two;
         int row_four;
+        int row_one;
 
         random_offsets(offsets);
         random_leads(10, leads);
@@ -2262,10 +2263,13 @@ module raglan_einj_tb #(
 
         next_row = 0;
         burst_begin();
-        cluster_pattern(0, row_two);
-        cluster_pattern(1, row_four);
+        cluster_pattern(0, 2, row_two);
+        cluster_pattern(1, 4, row_four);
+        cluster_pattern(0, 1, row_one);
         load_schedule(0, row_two, 0, 0, 0);
         load_schedule(1, row_four, 0, 0, 1);
+        load_schedule(2, row_one, 0, 0, 2);
+        load_schedule(3, 0, 1, 0, 3);
         reg_write(REG_SCHED_START, 32'h0000_0000);
         burst_end();
         wait_state(BLOCK_ALIGNED, 6000, "alignment");
@@ -2273,6 +2277,13 @@ module raglan_einj_tb #(
         table_rows_run(0, 8, "row order, two-way");
         reg_write(REG_SCHED_START, 32'h0101_0101);
         table_rows_run(1, 4, "row order, four-way");
+
+        // Way 1 idle. At 4 slots every fourth cluster of five reaches its
+        // row as two events and then three, and the three must go behind
+        // both stored events of their own way. At 8 and 12 slots a cluster
+        // takes two lane symbols.
+        reg_write(REG_SCHED_START, 32'h0000_0302);
+        table_rows_run(0, 8, "row order, two-way, way 0 alone");
     endtask
 
     // ========================================================================
