@@ -16,7 +16,7 @@ registers is specified in the Raglan-EINJ interface specification. This
 document gives the structure, the sizes and the margins behind it.
 
 The block is one flat level, ``raglan_einj``, on ASAP7 with the metal stack
-cut to M1 to M7. It holds 250,860 cells at four slots after synthesis
+cut to M1 to M7. It holds 242,969 cells at four slots after synthesis
 (section 11) and 13 SRAM macros.
 
 1 Units
@@ -476,9 +476,9 @@ per-way event queues of 128 entries in all.
 
 The per-way queues were then replaced by the slot table of section 7.2, so
 that no event is late within the load bound of the interface specification
-(section 3.3). The current RTL synthesizes to 250,860 cells at 4 slots, of
-which the event engine takes 168,065, most of them in 128 table rows (run
-r17). The outline stays that of section 12, so the floorplan utilization is
+(section 3.3). The current RTL synthesizes to 242,969 cells at 4 slots, of
+which the event engine takes 159,789, most of them in 128 table rows (run
+r18). The outline stays that of section 12, so the floorplan utilization is
 66.9% against the 46% at which the outline was sized.
 
 The plan's 48,000 instances were corrected to 142,500 instances at four

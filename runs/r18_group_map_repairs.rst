@@ -127,9 +127,22 @@ through gates with 300 to 540 ps of wire delay. It was stopped during the
 repair, since it was no better than r18 on either count.
 
 Variant r18c feeds each macro clock buffer from the net one level above
-the nearest leaf buffer (``flow/cts.tcl`` on branch ``flow18c``), to bring
-the register files' clock level with the registers around them. Its
-figures are in section 5.
+the nearest leaf buffer, to bring the register files' clock level with the
+registers around them, and starts from r18's placed database. The register
+spread stays as it was (58.2 and 63.6 ps at SS), and the hold that the
+macro inputs need at FF before repair falls to a quarter, as Table 3 lists.
+
+.. table:: Table 3. Hold at the macro inputs at FF after the clock tree
+
+   =========================  ===========  ===========
+   figure                     r18          r18c
+   =========================  ===========  ===========
+   inputs failing hold        842 of 1490  636 of 1490
+   worst slack                -47.3 ps     -28.4 ps
+   sum of negative slack      -21.5 ns     -5.5 ns
+   core_clk spread at SS      58.2 ps      63.6 ps
+   =========================  ===========  ===========
+
 
 5 Not covered
 =============
