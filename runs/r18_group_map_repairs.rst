@@ -105,7 +105,25 @@ route, so the weak delay cell ended up driving 43 fF. The gate lies in the
 south-west corner, where pair 7's deskew logic, lanes 14 and 15 of the
 lane lock and the south-edge pins meet, and where r17's detailed router
 left 76 of its 456 violations after eight iterations. The corner is
-packed beyond what the repairs can add without moving cells away.
+packed beyond what the repairs can add without moving cells away. The
+cell area in 20 um bins of the core, measured on the databases by
+``scripts/density_bins.tcl``, shows where the repairs went (Table 3).
+
+.. table:: Table 3. Densest 20 um bins, share of the free area
+
+   ===========================  ============  ============
+   bin (x, y in um)             placement     global route
+   ===========================  ============  ============
+   40 to 60, 60 to 80           73.9%         89.2%
+   40 to 60, 0 to 20            72.5%         87.9%
+   20 to 40, 60 to 80           below 72.3%   86.7%
+   20 to 40, 180 to 200         75.3%         86.0%
+   180 to 200, 80 to 100        77.1%         80.7%
+   mean of 143 bins             58.1%         62.2%
+   ===========================  ============  ============
+
+The west bins took 12 to 15 points of repair cells while the mean rose by
+four.
 
 The write-data hold buffers come from the register files' clock. At FF
 after the clock tree, pair 7's register file was clocked at 391.7 ps,
@@ -130,9 +148,9 @@ Variant r18c feeds each macro clock buffer from the net one level above
 the nearest leaf buffer, to bring the register files' clock level with the
 registers around them, and starts from r18's placed database. The register
 spread stays as it was (58.2 and 63.6 ps at SS), and the hold that the
-macro inputs need at FF before repair falls to a quarter, as Table 3 lists.
+macro inputs need at FF before repair falls to a quarter, as Table 4 lists.
 
-.. table:: Table 3. Hold at the macro inputs at FF after the clock tree
+.. table:: Table 4. Hold at the macro inputs at FF after the clock tree
 
    =========================  ===========  ===========
    figure                     r18          r18c
@@ -143,6 +161,16 @@ macro inputs need at FF before repair falls to a quarter, as Table 3 lists.
    core_clk spread at SS      58.2 ps      63.6 ps
    =========================  ===========  ===========
 
+
+Variant r18d added one site of padding on each side of the 43,461 cells of
+the lane lock, the deskew pairs and deskew control (``set_placement_padding
+-instances``) before global and detail placement, with r18c's clock tree.
+The placed database came out as r18's: the same repair figures after
+detail placement (worst slack +10.1 ps) and the same densest 20 um bins
+within half a point (west bins 73.7 to 75.5%). The global placer does not
+take instance padding, so room for the repairs must come from the density
+target, from partial placement blockages or from the placer's own padding
+of every cell, none of which was tried.
 
 5 Not covered
 =============
