@@ -175,7 +175,12 @@ of every cell, none of which was tried.
 5 Not covered
 =============
 
-Detailed routing of r18 was started on the global-route database to see
-how the router converges at 74.4% utilization. The ECO rounds, the
-hand-off views, the own checks on the layout and the sign-off run were not
-reached, and r18 is not signed off.
+Detailed routing of r18 was started on the global-route database with
+twelve threads, to see how the router converges at 74.4% utilization. It
+left 144,289 violations after its first iteration (r17: 147,606) and
+116,442 at 30% of the second, and was then killed by signal 9 after
+2,299 s with 32.9 GB resident, while r18c's repair, r18d's placement and
+sign-off's function checks ran beside it on the 47 GB machine. Detailed
+routing at this size must run alone. The ECO rounds, the hand-off views,
+the own checks on the layout and the sign-off run were not reached, and
+r18 is not signed off.

@@ -48,9 +48,11 @@ Run r18 lays out this RTL from an empty build
 overflow at 74.4% utilization, but the last legalization of that stage
 pushed cells out of the packed south-west corner, and setup at SS then
 read -952.9 ps on a deskew path behind a displaced hold buffer. Detailed
-routing was started to see how the router converges, and the ECO rounds,
-hand-off views, own checks and the sign-off run were not reached. The
-causes and what the next run changes are given under "Closed and open".
+routing, started to see how the router converges, left 144,289 violations
+after its first iteration and was then killed by the kernel for memory
+(32.9 GB, with other jobs beside it). The ECO rounds, hand-off views, own
+checks and the sign-off run were not reached. The causes and what the next
+run changes are given under "Closed and open".
 
 ## Targets and results
 
