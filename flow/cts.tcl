@@ -194,11 +194,20 @@ dict for {macro_name iterms} $by_macro {
         error "no register leaf of $root_name for $macro_name"
     }
 
-    # New buffer at the leaf
+    # New buffer at the leaf, fed one tree level above the leaf. In r18 a
+    # macro's clock pin arrived 40 to 70 ps after the registers around it at
+    # FF, behind its own buffer and the wire to the pin, and the hold repair
+    # of the register files' write data then slowed the deskew paths that
+    # share those gates.
+    set feed [[$best findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $tree_master macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
