@@ -114,10 +114,14 @@ puts "registers on trunk nets given leaf buffers: $trunk_leaves nets"
 # Macro clock pins on the register tree
 # ============================================================================
 
-# Each macro gets a buffer driven from the same net as the leaf buffer
-# nearest its clock pin, so that it is clocked with the registers around it
-# without loading their leaf. A leaf is an ungated tree buffer output that
-# reaches scan flops.
+# Each macro gets a buffer beside the leaf buffer nearest its clock pin,
+# fed from the net one tree level above that leaf, so that it is clocked
+# with the registers around it without loading their leaf. Fed from the
+# leaf's own input, the register files' clock arrived 40 to 70 ps after
+# their registers at FF, behind the buffer and the wire to the pin, and
+# hold repair of their write data then slowed the deskew paths that share
+# those gates. A leaf is an ungated tree buffer output that reaches scan
+# flops.
 proc ungated {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} {
@@ -194,11 +198,7 @@ dict for {macro_name iterms} $by_macro {
         error "no register leaf of $root_name for $macro_name"
     }
 
-    # New buffer at the leaf, fed one tree level above the leaf. In r18 a
-    # macro's clock pin arrived 40 to 70 ps after the registers around it at
-    # FF, behind its own buffer and the wire to the pin, and the hold repair
-    # of the register files' write data then slowed the deskew paths that
-    # share those gates.
+    # New buffer at the leaf, fed one tree level above it
     set feed [[$best findITerm A] getNet]
     set parent [$feed getFirstOutput]
     if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {

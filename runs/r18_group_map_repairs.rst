@@ -145,7 +145,7 @@ through gates with 300 to 540 ps of wire delay. It was stopped during the
 repair, since it was no better than r18 on either count.
 
 Variant r18c feeds each macro clock buffer from the net one level above
-the nearest leaf buffer, to bring the register files' clock level with the
+the nearest leaf buffer (commit ``9c9c9b4``), to bring the register files' clock level with the
 registers around them, and starts from r18's placed database. The register
 spread stays as it was (58.2 and 63.6 ps at SS), and the hold that the
 macro inputs need at FF before repair falls to a quarter, as Table 4 lists.
@@ -160,6 +160,12 @@ macro inputs need at FF before repair falls to a quarter, as Table 4 lists.
    sum of negative slack      -21.5 ns     -5.5 ns
    core_clk spread at SS      58.2 ps      63.6 ps
    =========================  ===========  ===========
+
+Its functional repair then inserted 512 hold buffers for 8,238 endpoints
+and ended at setup -48.8 ps (TNS -0.52 ns) and hold 0.0 ps at FF, against
+r18's -131.8 ps (TNS -1.53 ns), at the same 73.7% utilization. The change
+is kept in ``flow/cts.tcl`` for the next run. r18c was not carried past
+that stage.
 
 
 Variant r18d added one site of padding on each side of the 43,461 cells of

@@ -61,4 +61,10 @@ does not give.
    r17   repair func  4         -111.4      -9.570        +2.0 (FF)    -         -          32,566               ``r17_slot_table_repairs.rst``
    r17   global rte   4         -80.8       -0.419        -4.6 (FF)    0         -          32,808               ``r17_slot_table_repairs.rst``
    r17   routing      4         -           -             -            -         268        -                    ``r17_slot_table_repairs.rst``
+   r18   placement    4         +7.5        0             -            -         -          -                    ``r18_group_map_repairs.rst``
+   r18   clock tree   4         -311.0      -146.3        -406.3 (FF)  -         -          30,966               ``r18_group_map_repairs.rst``
+   r18   repair func  4         -131.8      -1.526        -0.6 (FF)    -         -          32,027               ``r18_group_map_repairs.rst``
+   r18c  repair func  4         -48.8       -0.519        0.0 (FF)     -         -          31,993               ``r18_group_map_repairs.rst``
+   r18   global rte   4         -952.9      -31.760       -10.4 (FF)   0         -          32,343               ``r18_group_map_repairs.rst``
+   r18   routing      4         -           -             -            -         144,289    -                    ``r18_group_map_repairs.rst``
    ====  ===========  ========  ==========  ============  ===========  ========  =========  ===================  ==============================

@@ -59,7 +59,7 @@ run changes are given under "Closed and open".
 The targets of the specification are set against the figures of run r18
 in the table below. Figures marked "flow" are r18's stage reports in its
 build, and the function figures are those of sign-off's function checks on
-commit `ff80795` with the testbench before `group_length` and `row_order`.
+commit `0fbbff3`, whose RTL and testbench are those of this commit.
 A dash marks a figure that r18 has not produced.
 
 | target | specification | r18 | judged by |
@@ -74,14 +74,14 @@ A dash marks a figure that r18 has not produced.
 | layers | M1 to M7, no shape above M7 | - | own check, sign-off |
 | clock slew | at most 60 ps at every clock pin | - | sign-off |
 | DRC | clean | - | sign-off |
-| strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | - | own check |
+| strap share | M7 at most 1/4, M6 at most 1/6 of the tracks | M7 19.4%, M6 15.5% (floorplan check) | own check |
 | static IR drop | at most 3% per rail | - | sign-off |
 | power | reported | - | sign-off; `make idle-power` |
 | SLVT share | at most 28% of cells | 2.0% of cells after global route | own check |
-| scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | - | own check |
-| bench | every run passes | 12 of 12 listed runs pass; `check-late-bound` and `check-review` pass | sign-off; `make check-late-bound` |
+| scan | 16 chains, 15 on `core_clk` and 1 on `ring_clk` | 15 chains of 1,554 or 1,555 flops and one of 178 (floorplan check); shift simulation not run | own check |
+| bench | every run passes | 12 of 12 listed runs pass (33.3 s of simulation on a loaded machine); `check-late-bound` and `check-review` pass | sign-off; `make check-late-bound` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | sign-off |
-| mutants | 85% of all, 70% of control mutants caught | 28 of 30 and 19 of 20 | sign-off |
+| mutants | 85% of all, 70% of control mutants caught | 29 of 30 and 19 of 20, survivors 13 and 96 | sign-off |
 
 Power, clock insertion, the Liberty arcs of the lane ports and the scan
 chain lengths in the integration notes (`doc/integration.rst`) are still
@@ -90,10 +90,12 @@ those of the r14 and r15 layouts.
 ## Closed and open
 
 Closed on the RTL at this commit: the function checks of sign-off (lock,
-design, bench, coverage, mutants, on commit `ff80795`), the load bound at
-4, 8 and 12 slots and the runs of the slot table review. The layout's
-timing, DRC, LVS, power, IR drop and the rest of sign-off are not run on
-this RTL.
+design, bench, coverage, mutants, on commit `0fbbff3`), the load bound at
+4, 8 and 12 slots and the runs of the slot table review. Closed on r18's
+placement: the floorplan and scan-chain check and the early sign-off
+checks (placement, SDC, constraints, exceptions). The layout's timing,
+DRC, LVS, power, IR drop and the rest of sign-off are not run on this
+RTL.
 
 Open:
 
@@ -102,13 +104,14 @@ Open:
   deskew logic, lanes 14 and 15 of the lane lock and the south-edge pins
   meet, is packed so tightly that each legalization after a repair moves
   cells by several microns, and r17's router also converged slowest there.
-  The register files' clock arrives 40 to 70 ps after the registers around
-  them at FF, so their write data needs hold buffers, which land on the
-  deskew window outputs that also feed stage 4.
-- Survivor 10 of sign-off's mutant sample (`table_row.sv` line 55, the
-  stored-way condition stuck at 0 in row 63 for one slot) is not yet
-  caught. The run `row_order` catches the condition stuck at 0 for every
-  slot in that row, but not the single slot that sign-off mutates.
+  The register files' clock arrived 40 to 70 ps after the registers around
+  them at FF, so their write data needed hold buffers, which landed on the
+  deskew window outputs that also feed stage 4. `flow/cts.tcl` now feeds
+  the macro clock buffers one tree level higher, which cut that hold to a
+  quarter and left -48.8 ps after the functional repair instead of
+  -131.8 ps (variant r18c), but no run has yet gone past that stage with
+  it. The south-west density has no remedy yet: instance padding does not
+  reach the global placer (variant r18d).
 - Survivor 96 (the choice of the arriving event for a slot, stuck at 1,
   in row 102) is not caught by a test. A Yosys SAT miter of `table_row`
   against the mutant, run outside the repository, found the two equal at
@@ -188,8 +191,9 @@ placement takes most of the flow part.
 Release 1.0.1 is commit `cc7ec05` (tag `v1.0.1`) with the layout and
 hand-off views of run r13, signed off in its release run
 (`runs/r13_release.rst`). It predates the slot table and the repairs
-recorded in `runs/r14_fault_repairs.rst`, `runs/r16_slot_table.rst` and
-`runs/r17_slot_table_repairs.rst`. No later release has been made.
+recorded in `runs/r14_fault_repairs.rst`, `runs/r16_slot_table.rst`,
+`runs/r17_slot_table_repairs.rst` and `runs/r18_group_map_repairs.rst`. No
+later release has been made.
 
 ## Hand-off views
 
