@@ -173,10 +173,26 @@ the lane lock, the deskew pairs and deskew control (``set_placement_padding
 -instances``) before global and detail placement, with r18c's clock tree.
 The placed database came out as r18's: the same repair figures after
 detail placement (worst slack +10.1 ps) and the same densest 20 um bins
-within half a point (west bins 73.7 to 75.5%). The global placer does not
-take instance padding, so room for the repairs must come from the density
-target, from partial placement blockages or from the placer's own padding
-of every cell, none of which was tried.
+within half a point (west bins 73.7 to 75.5%), because the global placer
+does not take instance padding.
+
+Variant r18e lowered the global placer's target density from 0.75 (the
+standard cells' share plus 12 points) to 0.68 (plus 5). The placer
+refused it:
+
+::
+
+   [WARNING GPL-0302] Target density 0.6764 is too low for the available free area.
+   Automatically adjusting to uniform density 0.7500.
+
+r18 itself had asked for 0.7464 and got the same warning, so every run of
+this RTL places at the lowest uniform density that the placer accepts,
+and the bins after global placement are those of r18 to the tenth of a
+point. With its pin-density allowance the placer counts 31,996 um2 of
+cells, three quarters of the free area, so the outline leaves no room for
+the repairs to come from the density target. It must come from fewer
+cells, or from an outline that the specification does not allow (53,000
+to 53,100 um2). r18e was stopped in detail placement.
 
 5 Not covered
 =============

@@ -110,8 +110,12 @@ Open:
   the macro clock buffers one tree level higher, which cut that hold to a
   quarter and left -48.8 ps after the functional repair instead of
   -131.8 ps (variant r18c), but no run has yet gone past that stage with
-  it. The south-west density has no remedy yet: instance padding does not
-  reach the global placer (variant r18d).
+  it. The density has no remedy in the flow: the global placer already
+  works at the lowest uniform density it accepts (0.75, GPL-0302 in r18
+  and r18e), and instance padding does not reach it (r18d). The room for
+  the repairs must come from fewer cells. Most of the RTL's cells are in
+  the 128 rows of the slot table, whose stored slots hold their values
+  through multiplexers that per-row clock gates would remove.
 - Survivor 96 (the choice of the arriving event for a slot, stuck at 1,
   in row 102) is not caught by a test. A Yosys SAT miter of `table_row`
   against the mutant, run outside the repository, found the two equal at
