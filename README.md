@@ -114,8 +114,9 @@ Open:
   works at the lowest uniform density it accepts (0.75, GPL-0302 in r18
   and r18e), and instance padding does not reach it (r18d). The room for
   the repairs must come from fewer cells. Most of the RTL's cells are in
-  the 128 rows of the slot table, whose stored slots hold their values
-  through multiplexers that per-row clock gates would remove.
+  the 128 rows of the slot table, in the in-row merge and the multiplexers
+  that hold the stored slots. Per-row clock gates would remove the latter,
+  and fewer rows would cut both. Neither was tried.
 - Survivor 96 (the choice of the arriving event for a slot, stuck at 1,
   in row 102) is not caught by a test. A Yosys SAT miter of `table_row`
   against the mutant, run outside the repository, found the two equal at
@@ -133,9 +134,6 @@ Known weaknesses that do not fail a check:
   proven for every legal load.
 - Section 3.3 prices only patterns, so a NONE codeword counts as taking no
   read and no lost cycle.
-- The slot table is large: 128 rows, most of their cells in the in-row
-  merge and the hold multiplexers of the stored slots. Per-row clock gates
-  and fewer rows would cut it, and were not tried.
 - The end of BUSY after a stop whose last group is a cut group is not
   checked by the bench, and section 3.4's "group's last word" does not say
   which word that is for a cut group.
