@@ -42,15 +42,19 @@ earlier findings, are listed in Table 1. "Before" is the RTL of commit
                          two cycles between marker and release        them split skewed lanes
    ====================  ==========================================  =============================
 
-On the merged testbench (commit ``847718b``), ``make check-late-bound``
-passed late_bound, cut_group, first_group and group_length at 4, 8 and 12
-slots, and ``make check-review`` passed all six of its runs. The function
+On commit ``7185aef``, ``make check-late-bound`` passed late_bound,
+cut_group, first_group and group_length at 4, 8 and 12 slots, and ``make
+check-review`` passed all six of its runs. On commit ``8a73b36``, with
+row_order added, ``make check-late-bound`` passed all 15 of its runs. The function
 checks of sign-off (lock, design, bench, coverage, mutants) passed on the
 RTL of ``ff80795`` with the testbench before group_length and row_order:
 bench 16 of 16 items, lines 99.6%, branches 99.3%, mutants 28 of 30 and
 control 19 of 20. The sample left survivor 10 (``table_row.sv`` line 55,
-the stored-way condition stuck at 0 in row 63 for one slot), which no run
-then caught.
+the stored-way condition stuck at 0 in row 63 for one slot), which the
+third part of row_order (two-way, way 0 alone, clusters of NUM_SLOTS + 1
+events on one lane symbol) now catches. On commit ``0fbbff3`` the same
+checks passed with mutants 29 of 30 and control 19 of 20 (survivors 13
+and 96), lines 99.6%, branches 99.3% and 33.3 s of simulation.
 
 Synthesis gave 242,969 cells (event engine 159,789), against 250,860 for
 r17, because the row merge no longer needs the offset of the first

@@ -39,9 +39,10 @@ ascend (S-4), a row counts every event that the load bound can bring to a
 word (S-5), the map's word sum has 21 bits (S-6), and the map takes the AM
 spacing that the lanes loaded at their marker (S-7), so interface
 specification Table 7 is the one rule for an AM_PERIOD write. Each has a
-bench run that fails on the RTL before the mend and passes after it, and
-`make check-late-bound` and `make check-review` pass every run on commit
-`847718b`.
+bench run that fails on the RTL before the mend and passes after it.
+`make check-late-bound` passes its 15 runs on commit `8a73b36`, whose
+testbench is this commit's, and `make check-review` its six on commit
+`7185aef`.
 
 Run r18 lays out this RTL from an empty build
 (`runs/r18_group_map_repairs.rst`). It reached global route without
